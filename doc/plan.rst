@@ -1,0 +1,258 @@
+Plinth-SIU plan
+===============
+
+Plinth-SIU replays the eight members of an OTUC8 FlexO group with a programmed skew per member
+and with chosen alignment and overhead fields replaced, so that a far end's deskew can be tested.
+Each member arrives from its own receive PHY, already FEC-corrected, as 160-bit words on its own
+receive clock, and leaves through its own transmit PHY on ``core_clk``. The design is built in
+ASAP7 at 1.125 GHz as a top level ``siu_top`` with eight copies of one hardened partition
+``siu_member`` (``u_member0`` to ``u_member7``) and 24 SRAMs. What the ports and registers do is
+in the interface note (Plinth-SIU interface), which also gives the word, row, frame and marker
+formats.
+
+Data flow
+---------
+
+A member's words pass through its partition's ingress, through the top's delay buffer and back
+through the same partition's egress.
+
+- Ingress (partition, receive clock then ``core_clk``): ``rx_port`` registers the pins,
+  ``rx_fifo`` moves words into ``core_clk``, ``am_lock`` finds the alignment marker at any bit
+  offset, ``aligner`` rotates the stream so rows start on word boundaries, and ``oh_extract``
+  writes the marker bits.
+- Top (``core_clk``): ``delay_unit`` (one per member) writes the member into its three SRAMs and
+  reads it back at the member's delay, ``group_pace`` issues one strobe per group word once every
+  active member has delivered that word, and ``host_if`` with ``cfg_fanout`` runs the registers.
+- Egress (partition, ``core_clk``): ``pattern_table`` and ``overwrite`` replace AM, PID and MAP
+  fields in row 0 of selected frames, ``oh_crc`` recomputes the overhead CRC, ``rs_parity``
+  recomputes each row's parity, and the transmit register drives the pins.
+
+Every member delivers at most one word per receive cycle, 0.622 words per core cycle, so a member
+carries 112.0 Gb/s at most, above the FlexO member rate of about 111.81 Gb/s.
+
+Ingress
+-------
+
+``rx_port`` registers ``rx_data`` and ``rx_valid`` on ``rx_clk``. ``rx_fifo`` is eight words deep
+with its storage and write pointer on ``rx_clk``. Its Gray pointers cross through ``sync_2ff``
+synchronizers. The core side reads a word in every cycle in which the FIFO is not empty, into a
+read register, and since ``core_clk`` is faster than any ``rx_clk`` the FIFO never fills. It holds
+at most three words in steady traffic.
+
+``am_lock`` keeps a window of the last two words (320 bits) and compares the 48-bit lock pattern
+at all 160 bit offsets in every cycle. The pattern is a constant, so each offset costs one wide
+AND of true or inverted window bits and the comparison closes in one cycle. While hunting, a hit
+at offset ``o`` starts a candidate, and a second hit at the same offset exactly 4,352 words later
+declares lock. In lock, the marker is checked only at the expected word, and three misses in a
+row drop lock. A different offset seen while locked is ignored. The aligned word is
+``window[319-o -: 160]``.
+
+``aligner`` takes the rotation in two register stages, by 16-bit steps and then by the last four
+bits. ``oh_extract`` counts words and rows, sets the marker bits, and reads MFAS from word 8 of
+row 0 to predict the next multiframe start. ``ing_count`` is registered beside the second aligner
+stage, two cycles ahead of ``ing_valid``. The lock bit travels with the stream in every cycle, so
+``ing_mark[9]`` drops with the first word that is not delivered and a counted word is always
+delivered.
+
+Delay buffer
+------------
+
+Each member owns three ``fakeram_256x128`` behind the wrapper ``sram_256x128``, used as one
+single-port memory of 256 rows by 384 bits. A row holds a pair of words, each 160 data and 10
+marker bits (340 bits), and the 44 spare bits are written as zero. The buffer therefore holds 512
+words. Word ``2j`` takes row bits [169:0] (marker bits above data bits) and word ``2j+1`` bits [339:170].
+The port is shared by a write slot and a read slot in every two cycles, set by a free-running
+phase bit. A write pair register collects words 2j and 2j+1 of the member's stream and writes the
+row in the next write slot. The read side reads the row of the word it needs in its read slot into
+a read pair register.
+
+Buffer indices are group word indices modulo 512. ``group_pace`` numbers the group's words from the
+first group frame start after reset, and a member's word carries the index of the group word it
+belongs to. At the strobe for group word ``k`` the delay unit of member ``m`` sends word
+``k - d_m``, a fixed number of cycles after the strobe. A word whose row has not yet been written
+at that time (at delay 0 or 1, or after a receive gap) is taken from the write pair register or
+the row being written, so the slot wait never shows at the port.
+
+The occupancy of a member's buffer is its lead over the strobe plus its delay. Limits in words:
+
+==============  =====  ===========================================================
+limit           words  reason
+==============  =====  ===========================================================
+buffer          512    256 rows of two words
+fill            496    leaves 16 words for the pair registers and read pipeline
+join            464    leaves 32 words below fill for receive clock phase wander
+                       and gaps after a member joins
+==============  =====  ===========================================================
+
+Pacing and the active set
+-------------------------
+
+``group_pace`` keeps for each member its lead, the number of words the member has delivered
+beyond the last strobe, counted from ``ing_count``. It issues the strobe for the next group word in
+any cycle in which every active member's lead is at least one, and then lowers every lead by one.
+No member is therefore read before it is written, whatever the phases of the receive clocks. The
+strobe and the group word index reach all eight delay units through one register stage each.
+
+A member is active while it is locked and delivers words. It leaves the active set when:
+
+- its lock drops (``ing_mark[9]`` low), in that cycle;
+- it delivers no word for 256 core cycles (flag ``timeout``); or
+- the occupancy of any active member reaches the fill limit while this member's lead is zero, so
+  it is one of the members holding the strobe back (flag ``slow``). This catches a member that
+  stops or slows before any buffer overruns, where the timeout alone could be too late at a large
+  delay, and it keeps the members that are still delivering.
+
+A member that is locked but not active is a candidate. Lock is declared on a frame start word, so a
+candidate's first delivered word is a frame start. Each time a candidate delivers a frame start
+word, its write index is set to the index of the next group frame start that has not been strobed,
+and its lead counts the words it has delivered since. With no member active, the next strobe is
+always a group frame start. Candidates join only at a group frame start, the strobe of the first
+word of a group frame. When it is due:
+
+- A candidate whose lead plus delay is at most the join limit joins at this strobe.
+- A candidate whose lead is more than half a frame (2,176 words) is later than the group. Unless it
+  is flagged, it holds the strobe until its next frame start word arrives, and then joins. The hold
+  ends early when the occupancy of any active member reaches the join limit (with none active, of
+  any candidate about to join), and the candidate is then flagged ``late``.
+- Any other candidate is early by more than its buffer holds at its delay, and is flagged ``skew``.
+
+A flagged candidate never holds the strobe, but it can still join at a later group frame start
+without a hold. Its right to a hold returns when it loses lock or when the host clears its flags.
+With no member active, the first candidate frame start makes the group frame start due, and the
+hold then waits for the later candidates. A joining member sends nothing before its first frame
+start word, so its transmit port starts on a frame boundary.
+
+Delay steps and ramps
+---------------------
+
+A commit tags the pending targets with the next group frame number (modulo 4). A delay unit applies
+its target at its first output frame start of that frame, where the word it is about to send is a
+frame start. At every output frame start from then on, the delay in force moves toward the target
+by at most the step (1 to 64 words):
+
+- An increase of ``n`` holds the read index for ``n`` strobes with ``tx_valid`` low, so the frame
+  start word leaves ``n`` strobes later.
+- A decrease of ``n`` sends ``n`` extra words in cycles with no strobe, one per cycle, so the frame
+  is sent without a gap and the transmit port runs in bursts above the member rate. At most 64
+  extra words are needed in a frame that offers about 2,650 cycles without a strobe.
+
+No word is dropped or repeated, and every output frame stays whole. The bench leaves out the words
+sent while a delay changes from its latency check.
+
+Egress
+------
+
+Egress keeps a frame counter that restarts at 0 on a multiframe start and counts frame starts
+otherwise. Frame ``f`` selects pattern entry ``f mod PATTERN_DEPTH``. Before the first multiframe
+start after reset the counter starts at 0 on the first frame start seen. With the table enabled,
+``overwrite`` replaces AM words 0 to 5, PID and MAP of row 0 according to the selected entry's
+enables. ``oh_crc`` then recomputes the CRC of every row 0, enabled or not, and ``rs_parity``
+recomputes the parity of every row.
+
+The parity update is the hardest path. Because 514 is not a multiple of 16, the encoder is fed 14
+leading zero symbols, which leave the remainder unchanged, so group ``g`` holds the last 14 symbols
+of word ``g-1`` and the first two of word ``g``, and the last group closes on symbol 513. The
+update matrix has 23,868 ones over 160 inputs and 300 outputs, about 80 inputs per output bit, so
+the loop needs at least seven XOR2 levels. It is computed in the RTL by a constant function from
+the generator polynomial. The data register runs one cycle behind the encoder, so the final
+remainder is stored in a parity register before it is muxed into words 32 and 33.
+
+Latency
+-------
+
+The limit of 18 core cycles from the FIFO read to the transmit port applies to the last member to
+deliver a group word, at delay 0. Other members wait in their buffers by their input skew, and the
+bench checks them by their alignment at the transmit ports.
+
+=======  ==============  ======================================================
+cycle    level           stage
+=======  ==============  ======================================================
+0        partition       FIFO read register
+1        partition       ``am_lock`` window
+2        partition       ``aligner`` first stage
+3        partition       ``aligner`` second stage, ``ing_count`` register
+4        partition       ``oh_extract``
+5        partition       ingress output register
+4        top             ``ing_count`` input register (in parallel)
+5        top             ``group_pace`` strobe register (in parallel)
+6        top             ingress input register, strobe at the delay units
+7 to 12  top             ``delay_unit`` write pair, slot, read pair and selection
+13       top             egress output register
+14       partition       egress input register
+15       partition       ``overwrite``
+16       partition       ``oh_crc``
+17       partition       ``rs_parity`` data register
+18       partition       transmit register
+=======  ==============  ======================================================
+
+The FIFO adds its own crossing ahead of cycle 0: the receive port register, the write, and two
+synchronizer stages, at most two receive cycles and three core cycles. The bench sees ports only,
+so it checks the last member at delay 0 against 24 core cycles from the receive clock edge that
+samples a word to the core clock edge that sends it.
+
+Resets
+------
+
+``core_rst_n`` is synchronized once at the top by ``reset_sync`` and distributed to the top's
+logic and to every partition through two register stages of equal depth, so all core logic
+leaves reset in the same cycle. Partitions take it as a synchronous input. ``rx_rst_nN`` goes to
+partition N, where one ``reset_sync`` serves the receive side and a second, on ``core_clk``, the
+core side. The core side's reset also enters the receive side through its own ``reset_sync``, and
+the receive reset reaches the core side likewise, so a reset of either side flushes both and
+writing resumes only when both have left reset. Flops other than the reset synchronizers have
+synchronous or no reset, because no ASAP7 scan flop has an asynchronous reset.
+
+Modes, clocks and scan
+----------------------
+
+One ``clock_mux`` at the root of the top's tree selects ``scan_clk`` when ``scan_mode`` is 1, so in
+shift the scan clock reaches the top's flops, the SRAMs and every partition's ``core_clk`` pin
+through the same tree as in func. This matters because SDFH cells keep a hold check on D with
+``scan_en`` at 1. In each partition a second ``clock_mux`` selects the ``core_clk`` pin in place of
+``rx_clk`` when ``scan_mode`` is 1, so the receive chain shifts on the scan clock. The partition has
+no scan clock pin, and its shift constraints create ``scan_clk`` on the ``core_clk`` port.
+
+Flops are mapped to DFFHQN cells (DFFHQx4 is not used) and swapped to SDFH cells after the
+floorplan. Chains are stitched by location after global placement, never mix clock domains and
+never end on a synchronizer's first stage. Clock gates (``clock_gate``, ICGx1 with its test enable
+on ``scan_en``) are inferred in synthesis ahead of flop mapping.
+
+Clocking targets
+----------------
+
+==========================================  ========  ===========================
+item                                        limit     plan
+==========================================  ========  ===========================
+core_clk insertion, top pin to any sink     595 ps    top 330 ps, partition 220 ps
+rx_clk insertion                            350 ps    partition 250 ps
+skew, scheduled offsets aside               100/80    60 ps core, 50 ps receive
+early SRAM clock at FF                      45 ps     85 to 90 ps at SS
+==========================================  ========  ===========================
+
+The PHYs and the host fabric balance their clocks to 595 ps (core) and 350 ps (receive) at SS.
+The port budgets count from the mean arrival at the port registers, so those registers are
+scheduled at those arrivals, and after the tree is built a check of our own times the ports
+against outside clocks with those latencies at SS and the matching latencies at FF. The SRAM
+inputs need 50 ps of hold at every corner, met by a scheduled early SRAM clock of at least 45 ps
+at FF, each SRAM within 15 ps of its target.
+
+Floorplan
+---------
+
+A partition is near 2:1 with its long side on the die edge, at 52% final utilization. Its size
+comes from the first synthesis with 25% allowed for scan, tree and repair. Partitions 0 to 3 sit
+side by side along the north edge (R0) and 4 to 7 along the south edge (MX), with channels of at
+most 12 um, and a strip of a few microns to the die edge holds the top's port buffers. The middle
+band holds two rows of SRAMs, each member's three directly inside its partition, turned so that
+their pins face the member's delay-unit logic. ``group_pace`` sits between the SRAM rows and
+``host_if``, ``cfg_fanout``, the clock mux and the scan ports at the west end. Partitions route on
+M1 to M6 with supply pins on M6. The top routes on M1 to M7 with M7 straps as supply pins, M5
+straps over the SRAMs and M6 to M7 connections onto the partitions.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top. The top
+feeds the eight partitions through its M7 straps, so the top's drop analysis loads its grid with
+each partition's power from the workload run, drawn at the partition's M6 supply pins, as well as
+each SRAM at 4 mW.
