@@ -1,0 +1,106 @@
+// Row 0 field overwrite from the pattern entry that the frame count selects.
+module overwrite #(
+  parameter int DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         table_enable,
+
+  input  logic         in_valid,
+  input  logic [159:0] in_data,
+  input  logic [9:0]   in_mark,
+
+  output logic [3:0]   field_entry,
+  output logic [5:0]   field_word,
+  input  logic [2:0]   field_enables,  // {MAP, PID, AM}
+  input  logic [159:0] field_data,
+
+  output logic         out_valid,
+  output logic [159:0] out_data,
+  output logic [9:0]   out_mark
+);
+
+  // FRAME COUNT
+
+  // Only the frame number modulo DEPTH is kept, which is all the entry select needs.
+  logic       started;
+  logic [3:0] entry;
+  logic [3:0] entry_following;
+  logic       frame_enable;
+  logic       frame_start;
+  logic       restart;
+  logic       replace;
+
+  assign frame_start     = in_valid & in_mark[6];
+  assign restart         = in_mark[7] | !started;
+  assign entry_following = entry == 4'(DEPTH - 1) ? 4'd0 : entry + 4'd1;
+
+  // The frame start word is itself overwritten, so it selects the new entry directly.
+  always_comb begin
+    if (!frame_start)
+      field_entry = entry;
+    else if (restart)
+      field_entry = 4'd0;
+    else
+      field_entry = entry_following;
+  end
+
+  assign replace = frame_start ? table_enable : frame_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started      <= 1'b0;
+      entry        <= 4'd0;
+      frame_enable <= 1'b0;
+    end else if (frame_start) begin
+      started      <= 1'b1;
+      entry        <= field_entry;
+      frame_enable <= table_enable;
+    end
+  end
+
+  // FIELD MASK
+
+  logic         am_word;
+  logic         head_word;
+  logic         tail_word;
+  logic         am_replace;
+  logic         pid_replace;
+  logic         head_replace;
+  logic         tail_replace;
+  logic [159:0] mask;
+
+  assign field_word = in_mark[5:0];
+  assign am_word    = in_mark[8] & in_mark[5:0] <= 6'd5;
+  assign head_word  = in_mark[8] & in_mark[5:0] == 6'd8;
+  assign tail_word  = in_mark[8] & in_mark[5:0] == 6'd9;
+
+  assign am_replace   = replace & field_enables[0] & am_word;
+  assign pid_replace  = replace & field_enables[1] & head_word;
+  assign head_replace = replace & field_enables[2] & head_word;
+  assign tail_replace = replace & field_enables[2] & tail_word;
+
+  // PID at OH bits 36 to 43 and MAP at OH bits 48 to 303
+  assign mask = {{36{am_replace}},
+                 {8{am_replace | pid_replace}},
+                 {4{am_replace}},
+                 {96{am_replace | head_replace | tail_replace}},
+                 {16{am_replace | head_replace}}};
+
+  // OUTPUT REGISTER
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      out_data <= in_data & ~mask | field_data & mask;
+      out_mark <= in_mark;
+    end
+  end
+
+endmodule
