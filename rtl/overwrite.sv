@@ -80,10 +80,10 @@ module overwrite #(
   assign head_replace = replace & field_enables[2] & head_word;
   assign tail_replace = replace & field_enables[2] & tail_word;
 
-  // PID at OH bits 36 to 43 and MAP at OH bits 48 to 303
-  assign mask = {{36{am_replace}},
-                 {8{am_replace | pid_replace}},
-                 {4{am_replace}},
+  // PID at OH bits 36 to 43, MAP at OH bits 48 to 303 (word 8 bits 111:0, word 9 bits 159:16)
+  assign mask = {{36{am_replace | tail_replace}},
+                 {8{am_replace | pid_replace | tail_replace}},
+                 {4{am_replace | tail_replace}},
                  {96{am_replace | head_replace | tail_replace}},
                  {16{am_replace | head_replace}}};
 
