@@ -1,0 +1,138 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+
+RTL_DIR ?= $(FLOW_ROOT)/rtl
+MEMBER_SDC ?= $(FLOW_ROOT)/sdc/siu_member_func.sdc
+TOP_SDC ?= $(FLOW_ROOT)/sdc/siu_top_func.sdc
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+MEMBER_WORK = $(FLOW_BUILD)/siu_member
+MEMBER_RESULTS = $(MEMBER_WORK)/results/asap7/siu_member/base
+TOP_WORK = $(FLOW_BUILD)/siu_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/siu_top/base
+
+FLOW_RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
+FLOW_COMMON = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/common.mk
+FLOW_SETTINGS = FLOW_THREADS=$(FLOW_THREADS) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS=$(FLOW_DONT_USE)
+
+# $(call orfs,LEVEL,SDC,TARGETS)
+orfs = mkdir -p $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -C $(FLOW_BUILD)/$(1) \
+  -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_THREADS) RTL_DIR=$(RTL_DIR) SDC_FILE=$(2) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(3)
+
+# A stage's hash covers the content of its inputs and the settings, and is rewritten only when it
+# changes, so a stage reruns on new content and never on a new date alone.
+define input_hash
+	@mkdir -p $(dir $@)
+	@{ echo '$(FLOW_SETTINGS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: member-synth member-floorplan member-gpl member-place member-abstract member-gpl-check
+.PHONY: top-synth top-floorplan top-place flow-check flow-check-member flow-check-top flow-check-bad
+.PHONY: FORCE
+FORCE:
+
+# PARTITION
+member-synth: $(MEMBER_WORK)/stamps/synth.done
+member-floorplan: $(MEMBER_WORK)/stamps/floorplan.done
+member-gpl: $(MEMBER_WORK)/stamps/gpl.done
+member-place: $(MEMBER_WORK)/stamps/place.done
+member-abstract: $(MEMBER_WORK)/stamps/abstract.done
+
+$(MEMBER_WORK)/stamps/synth.hash: FORCE
+	$(call input_hash,$(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk \
+	  $(FLOW_DIR)/scripts/synth.tcl $(MEMBER_SDC),$(MEMBER_SDC))
+
+$(MEMBER_WORK)/stamps/synth.done: $(MEMBER_WORK)/stamps/synth.hash
+	$(call orfs,siu_member,$(MEMBER_SDC),do-yosys-canonicalize do-yosys do-1_synth)
+	cp $< $@
+
+$(MEMBER_WORK)/stamps/floorplan.hash: $(MEMBER_WORK)/stamps/synth.done FORCE
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk \
+	  $(addprefix $(FLOW_DIR)/scripts/,siu_member_floorplan.tcl siu_member_pins.tcl siu_member_pdn.tcl scan_swap.tcl))
+
+$(MEMBER_WORK)/stamps/floorplan.done: $(MEMBER_WORK)/stamps/floorplan.hash
+	$(call orfs,siu_member,$(MEMBER_SDC),do-floorplan)
+	cp $< $@
+
+$(MEMBER_WORK)/stamps/gpl.hash: $(MEMBER_WORK)/stamps/floorplan.done FORCE
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk $(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+$(MEMBER_WORK)/stamps/gpl.done: $(MEMBER_WORK)/stamps/gpl.hash
+	$(call orfs,siu_member,$(MEMBER_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $< $@
+
+$(MEMBER_WORK)/stamps/place.hash: $(MEMBER_WORK)/stamps/gpl.done FORCE
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk)
+
+$(MEMBER_WORK)/stamps/place.done: $(MEMBER_WORK)/stamps/place.hash
+	$(call orfs,siu_member,$(MEMBER_SDC),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	cp $< $@
+
+$(MEMBER_WORK)/stamps/abstract.hash: $(MEMBER_WORK)/stamps/place.done FORCE
+	$(call input_hash,$< $(FLOW_DIR)/scripts/write_abstract.tcl)
+
+# One corner a session, so that each view keeps its own clock-to-output.
+$(MEMBER_WORK)/stamps/abstract.done: $(MEMBER_WORK)/stamps/abstract.hash
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow)
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast)
+	cp $< $@
+
+# CI GATES
+member-gpl-check: member-gpl
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/gate_placement.tcl \
+	  RUN_LOG_NAME_STEM=gate_3_3 GATE_STAGE=3_3_place_gp)
+
+# TOP
+top-synth: $(TOP_WORK)/stamps/synth.done
+top-floorplan: $(TOP_WORK)/stamps/floorplan.done
+top-place: $(TOP_WORK)/stamps/place.done
+
+$(TOP_WORK)/stamps/synth.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
+	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \
+	  $(FLOW_DIR)/scripts/synth.tcl $(TOP_SDC),$(TOP_SDC))
+
+$(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
+	$(call orfs,siu_top,$(TOP_SDC),do-yosys-canonicalize do-yosys do-1_synth)
+	cp $< $@
+
+$(TOP_WORK)/stamps/floorplan.hash: $(TOP_WORK)/stamps/synth.done FORCE
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \
+	  $(addprefix $(FLOW_DIR)/scripts/,siu_top_floorplan.tcl siu_top_pins.tcl siu_top_pdn.tcl scan_swap.tcl))
+
+$(TOP_WORK)/stamps/floorplan.done: $(TOP_WORK)/stamps/floorplan.hash
+	$(call orfs,siu_top,$(TOP_SDC),do-floorplan)
+	cp $< $@
+
+$(TOP_WORK)/stamps/gpl.hash: $(TOP_WORK)/stamps/floorplan.done FORCE
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk $(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+$(TOP_WORK)/stamps/gpl.done: $(TOP_WORK)/stamps/gpl.hash
+	$(call orfs,siu_top,$(TOP_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $< $@
+
+$(TOP_WORK)/stamps/place.hash: $(TOP_WORK)/stamps/gpl.done FORCE
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk)
+
+$(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
+	$(call orfs,siu_top,$(TOP_SDC),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	cp $< $@
+
+# FLOORPLAN AND SCAN TARGETS
+flow-check: flow-check-member flow-check-top
+
+flow-check-member:
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_place)
+
+flow-check-top:
+	$(call orfs,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_place)
