@@ -72,29 +72,36 @@ module rs_parity (
   logic         held_valid;
   logic [159:0] held_data;
   logic [9:0]   held_mark;
-  logic [299:0] remainder;
+  logic [139:0] feedback_high;   // remainder[299:160] plus the last word's symbols 2 to 15
+  logic [159:0] remainder_low;   // remainder[159:0]
   logic [299:0] parity;
 
   logic         row_start;
-  logic [299:0] running;
-  logic [139:0] previous;
-  logic [159:0] feedback;
-  logic [299:0] shifted;
+  logic [19:0]  feedback_low;
+  logic [299:0] high_term;
+  logic [299:0] low_term;
+  logic [299:0] early;
   logic [299:0] remainder_next;
+  logic [139:0] feedback_next;
 
-  // Fourteen leading zero symbols shift the groups so that word 32 closes on s_513.
-  assign row_start = in_mark[5:0] == 6'd0;
-  assign running   = row_start ? '0 : remainder;
-  assign previous  = row_start ? '0 : held_data[139:0];
-  assign feedback  = {previous, in_data[159:140]} ^ running[299:140];
-  assign shifted   = {running[139:0], 160'd0};
+  // Group g is the last 14 symbols of word g-1 and the first 2 of word g, so 14 leading
+  // zero symbols make word 32 close on s_513. The upper 14 remainder symbols are stored
+  // already added to the word's last 14 symbols to keep the feedback XOR out of the loop.
+  // Row start clears the state at the matrix output, where the word index decode has slack.
+  assign row_start    = in_mark[5:0] == 6'd0;
+  assign feedback_low = in_data[159:140] ^ (row_start ? '0 : remainder_low[159:140]);
 
   for (genvar k = 0; k < 30; k++) begin : g_symbol
     localparam logic [9:0][159:0] TAPS = symbol_taps(k);
     for (genvar e = 0; e < 10; e++) begin : g_bit
-      assign remainder_next[10*k + e] = ^{TAPS[e] & feedback, shifted[10*k + e]};
+      assign high_term[10*k + e] = ^(TAPS[e][159:20] & feedback_high);
+      assign low_term[10*k + e]  = ^(TAPS[e][19:0] & feedback_low);
     end
   end
+
+  assign early          = low_term ^ {row_start ? 140'd0 : remainder_low[139:0], 160'd0};
+  assign remainder_next = (row_start ? '0 : high_term) ^ early;
+  assign feedback_next  = (row_start ? '0 : high_term[299:160]) ^ (early[299:160] ^ in_data[139:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -107,10 +114,12 @@ module rs_parity (
     if (in_valid) begin
       held_data <= in_data;
       held_mark <= in_mark;
-      if (!in_mark[5])
-        remainder <= remainder_next;
-      else if (in_mark[5:0] == 6'd32)
+      if (!in_mark[5]) begin
+        feedback_high <= feedback_next;
+        remainder_low <= remainder_next[159:0];
+      end else if (in_mark[5:0] == 6'd32) begin
         parity <= remainder_next;
+      end
     end
   end
 
