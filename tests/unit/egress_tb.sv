@@ -296,7 +296,7 @@ module egress_tb;
       else if (random_reads && $urandom_range(1) == 0) begin
         access.kind = READ;
         access.addr = 12'($urandom());
-        access.data = '0;
+        access.data = $urandom();
         access.loss = 1'b0;
       end else begin
         access.kind = IDLE;
@@ -538,7 +538,7 @@ module egress_tb;
       order.push_back(a);
     order.shuffle();
     foreach (order[i])
-      cfg_push(READ, 12'(order[i]), '0);
+      cfg_push(READ, 12'(order[i]), $urandom());
     cfg_drain();
   endtask
 
@@ -566,7 +566,9 @@ module egress_tb;
     cfg_drain();
   endtask
 
+  // The last write leaves ones on the write data register, so the reset must clear the table on its own.
   task automatic apply_reset();
+    cfg_push(WRITE, 12'h0FF, 32'hFFFF_FFFF);
     cfg_drain();
     stream_idle(LATENCY + 4);
     rst_n = 1'b0;
