@@ -1,0 +1,279 @@
+// Host packet parser, top register file and partition access sequencer.
+module host_if (
+  input  logic        clk,
+  input  logic        rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] host_in_data,  // [47:32] reserved
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        host_in_valid,
+  input  logic        host_in_last,
+  output logic        host_in_ready,
+  output logic [63:0] host_out_data,
+  output logic        host_out_valid,
+  output logic        host_out_last,
+  input  logic        host_out_ready,
+  output logic        part_valid,
+  output logic        part_write,
+  output logic [2:0]  part_sel,
+  output logic [11:0] part_addr,
+  output logic [31:0] part_wdata,
+  input  logic [31:0] part_rdata,
+  input  logic        part_rvalid,
+  output logic        commit,
+  output logic [71:0] dpend,
+  output logic [47:0] dstep,
+  output logic [7:0]  flag_clear,
+  input  logic [7:0]  active,
+  input  logic [7:0]  locked,
+  input  logic [39:0] flag_set,
+  input  logic [71:0] dappl,
+  input  logic [71:0] dtarget,
+  input  logic        commit_waiting,
+  input  logic [1:0]  gframe
+);
+
+  localparam logic [7:0]  OPCODE_WRITE      = 8'h01;
+  localparam logic [7:0]  OPCODE_READ       = 8'h02;
+  localparam logic [7:0]  OPCODE_ERROR      = 8'h80;
+  localparam logic [7:0]  OPCODE_WRITE_DONE = 8'h81;
+  localparam logic [7:0]  OPCODE_READ_DATA  = 8'h82;
+  localparam logic [7:0]  STATUS_DONE       = 8'd0;
+  localparam logic [7:0]  STATUS_MALFORMED  = 8'd1;
+  localparam logic [7:0]  STATUS_UNMAPPED   = 8'd2;
+  localparam logic [31:0] SIU_ID            = 32'h5349_5501;
+  localparam logic [3:0]  PART_ROUND_TRIP   = 4'd4;   // part_valid to part_rvalid
+  localparam logic [3:0]  PART_TIMEOUT      = 4'd15;  // last of 16 wait cycles
+
+  typedef enum logic [1:0] {
+    RECEIVE,
+    DECODE,
+    PART_WAIT,
+    RESPOND
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  beat_count;  // beats of this packet, saturates at 3
+  logic [3:0]  wait_count;
+  logic [7:0]  request_opcode;
+  logic [7:0]  request_tag;
+  logic [15:0] request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] read_data;
+  logic [39:0] flags;
+
+  // REQUEST CAPTURE
+
+  logic in_beat;
+  logic out_beat;
+
+  assign in_beat  = host_in_valid && host_in_ready;
+  assign out_beat = host_out_valid && host_out_ready;
+
+  // Header bits [47:16] are reserved as zero and ignored, so a packet is judged by its
+  // length and opcode alone.
+  always_ff @(posedge clk) begin
+    if (in_beat && beat_count == 2'd0) begin
+      request_opcode  <= host_in_data[63:56];
+      request_tag     <= host_in_data[55:48];
+      request_address <= host_in_data[15:0];
+    end
+    if (in_beat && beat_count == 2'd1)
+      request_wdata <= host_in_data[31:0];
+  end
+
+  // DECODE
+
+  logic       known_opcode;
+  logic       write_request;
+  logic       read_request;
+  logic       top_hit;
+  logic       member_hit;
+  logic       part_hit;
+  logic [2:0] member;
+  logic [1:0] register_select;
+  logic       decode_respond;
+  logic       decode_part;
+
+  assign known_opcode    = request_opcode == OPCODE_WRITE || request_opcode == OPCODE_READ;
+  assign write_request   = request_opcode == OPCODE_WRITE && beat_count == 2'd2;
+  assign read_request    = request_opcode == OPCODE_READ && beat_count == 2'd1;
+  assign top_hit         = request_address[15:2] == 14'h0000;
+  assign member_hit      = request_address[15:7] == 9'h002 && request_address[3:2] == 2'b00;
+  assign part_hit        = request_address[15:12] != 4'h0 && request_address[15:12] <= 4'h8;
+  assign member          = request_address[6:4];
+  assign register_select = request_address[1:0];
+  assign decode_part     = state == DECODE && (write_request || read_request) && part_hit;
+  assign decode_respond  = state == DECODE && !decode_part;
+
+  // TOP REGISTERS
+
+  logic [7:0]  member_write;
+  logic [39:0] flag_clear_mask;
+  logic [7:0]  flag_any;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      member_write[n]           = state == DECODE && write_request && member_hit && member == 3'(n);
+      flag_clear_mask[5*n +: 5] = (member_write[n] && register_select == 2'd3) ? request_wdata[4:0] : 5'd0;
+      flag_any[n]               = |flags[5*n +: 5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dpend      <= '0;
+      dstep      <= '0;
+      flags      <= '0;
+      commit     <= 1'b0;
+      flag_clear <= '0;
+    end else begin
+      for (int n = 0; n < 8; n++) begin
+        if (member_write[n] && register_select == 2'd0)
+          dpend[9*n +: 9] <= request_wdata[8:0];
+        if (member_write[n] && register_select == 2'd1)
+          dstep[6*n +: 6] <= request_wdata[5:0];
+        flag_clear[n] <= |flag_clear_mask[5*n +: 5];
+      end
+
+      // A set pulse in the cycle of a clear wins, so no event is lost.
+      flags  <= (flags & ~flag_clear_mask) | flag_set;
+      commit <= state == DECODE && write_request && top_hit && register_select == 2'd2;
+    end
+  end
+
+  // TOP READ DATA
+
+  logic [31:0] top_rdata;
+
+  always_comb begin
+    top_rdata = '0;
+    if (top_hit) begin
+      case (register_select)
+        2'd0: top_rdata = SIU_ID;
+        2'd1: top_rdata = {8'd0, flag_any, locked, active};
+        2'd2: top_rdata = '0;
+        2'd3: top_rdata = {29'd0, gframe, commit_waiting};
+      endcase
+    end else if (member_hit) begin
+      case (register_select)
+        2'd0: top_rdata = {23'd0, dpend[9*member +: 9]};
+        2'd1: top_rdata = {26'd0, dstep[6*member +: 6]};
+        2'd2: top_rdata = {7'd0, dtarget[9*member +: 9], 7'd0, dappl[9*member +: 9]};
+        2'd3: top_rdata = {22'd0, locked[member], active[member], 3'd0, flags[5*member +: 5]};
+      endcase
+    end
+  end
+
+  // RESPONSE HEADERS
+
+  logic [63:0] decode_header;
+  logic [63:0] part_header;
+  logic        part_done;
+  logic        part_finish;
+
+  // An unknown opcode leaves the header unparsed, so its error carries tag 0.
+  always_comb begin
+    if (write_request || read_request)
+      decode_header = {write_request ? OPCODE_WRITE_DONE : OPCODE_READ_DATA, request_tag,
+                       (top_hit || member_hit || part_hit) ? STATUS_DONE : STATUS_UNMAPPED,
+                       24'd0, request_address};
+    else
+      decode_header = {OPCODE_ERROR, known_opcode ? request_tag : 8'd0, STATUS_MALFORMED,
+                       24'd0, request_address};
+  end
+
+  // Partitions answer a read in a fixed PART_ROUND_TRIP cycles, so the timeout only guards
+  // against a fault and never fires in operation. A write holds its response for the same
+  // round trip so that the partition register has taken the value when the host sees it.
+  assign part_done   = part_write ? wait_count == PART_ROUND_TRIP
+                                  : (part_rvalid || wait_count == PART_TIMEOUT);
+  assign part_finish = state == PART_WAIT && part_done;
+  assign part_header = {part_write ? OPCODE_WRITE_DONE : OPCODE_READ_DATA, request_tag,
+                        (part_write || part_rvalid) ? STATUS_DONE : STATUS_UNMAPPED,
+                        24'd0, request_address};
+
+  // CONTROL
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state          <= RECEIVE;
+      beat_count     <= '0;
+      wait_count     <= '0;
+      host_in_ready  <= 1'b0;
+      host_out_valid <= 1'b0;
+      host_out_last  <= 1'b0;
+      part_valid     <= 1'b0;
+    end else begin
+      part_valid <= decode_part;
+
+      case (state)
+        RECEIVE: begin
+          host_in_ready <= 1'b1;
+          if (in_beat) begin
+            if (beat_count != 2'd3)
+              beat_count <= beat_count + 2'd1;
+            if (host_in_last) begin
+              host_in_ready <= 1'b0;
+              state         <= DECODE;
+            end
+          end
+        end
+
+        DECODE: begin
+          wait_count <= '0;
+          if (decode_part) begin
+            state <= PART_WAIT;
+          end else begin
+            host_out_valid <= 1'b1;
+            host_out_last  <= !read_request;
+            state          <= RESPOND;
+          end
+        end
+
+        PART_WAIT: begin
+          wait_count <= wait_count + 4'd1;
+          if (part_done) begin
+            host_out_valid <= 1'b1;
+            host_out_last  <= part_write;
+            state          <= RESPOND;
+          end
+        end
+
+        RESPOND: begin
+          if (out_beat) begin
+            host_out_last <= 1'b1;
+            if (host_out_last) begin
+              host_out_valid <= 1'b0;
+              host_out_last  <= 1'b0;
+              host_in_ready  <= 1'b1;
+              beat_count     <= '0;
+              state          <= RECEIVE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // RESPONSE AND PARTITION DATA
+
+  always_ff @(posedge clk) begin
+    if (decode_respond) begin
+      host_out_data <= decode_header;
+      read_data     <= top_rdata;
+    end else if (part_finish) begin
+      host_out_data <= part_header;
+      read_data     <= part_rvalid ? part_rdata : 32'd0;
+    end else if (state == RESPOND && out_beat) begin
+      host_out_data <= {32'd0, read_data};
+    end
+
+    if (decode_part) begin
+      part_write <= write_request;
+      part_sel   <= request_address[14:12] - 3'd1;
+      part_addr  <= request_address[11:0];
+      part_wdata <= request_wdata;
+    end
+  end
+
+endmodule
