@@ -1,0 +1,61 @@
+# CLOCKS
+# The partition has no scan clock pin. In shift the top's clock mux sends scan_clk to core_clk.
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 43 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Shift: u_rx_clock_mux passes core_clk to the receive logic, so rx_clk is idle.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift: every scan flop takes SI and every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {tx_data* tx_valid}]
+set_load 10 [get_ports {ing_* cfg_rdata* cfg_rvalid scan_out*}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# Scan chains
+set_input_delay {*}$scan -max 400 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 400 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# Partition ports
+# The top's registers on the far side shift on the same scan clock, so the inner edge keeps
+# its functional budgets.
+set inner_inputs [get_ports {core_rst_n egr_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set inner_outputs [get_ports {ing_* cfg_rdata* cfg_rvalid}]
+set_input_delay {*}$scan -max 400 $inner_inputs
+set_input_delay {*}$scan -min 0 $inner_inputs
+set_output_delay {*}$scan -max 400 $inner_outputs
+set_output_delay {*}$scan -min 0 $inner_outputs
+
+# PHY ports
+set phy_inputs [get_ports {rx_data* rx_valid}]
+set phy_outputs [get_ports {tx_data* tx_valid}]
+set_input_delay {*}$scan -max 570 $phy_inputs
+set_input_delay {*}$scan -min 60 $phy_inputs
+set_output_delay {*}$scan -max 400 $phy_outputs
+set_output_delay {*}$scan -min 0 $phy_outputs
+# The PHYs run on their own clocks and exchange no data while scan_en holds every flop on SI,
+# so the receive and transmit ports are not timed against the scan clock.
+set_false_path -from $phy_inputs
+set_false_path -to $phy_outputs
+
+# RECEIVE RESET
+# rx_rst_n is asynchronous and reaches only reset synchronizers. It is held to one core period,
+# as in functional mode.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports rx_rst_n]
+# Removal is the synchronizers' own matter, since rx_rst_n has no clock.
+set_false_path -hold -from [get_ports rx_rst_n]
