@@ -156,9 +156,8 @@ update matrix has 23,868 ones over 160 inputs and 300 outputs, about 80 inputs p
 the loop needs at least seven XOR2 levels. It is computed in the RTL by a constant function from
 the generator polynomial. The encoder stores the upper 14 remainder symbols already added to the
 incoming word's last 14 symbols, so the feedback addition leaves the loop, and it clears its state
-for a row start at the matrix output, where the word index decode has slack. With the state bits
-loading about 150 XOR inputs each, this took a first placed trial of the unit from 277 ps short to
-9 ps short. The data register runs one cycle behind the encoder, so the final remainder is stored
+for a row start at the matrix output, where the word index decode has slack. Each state bit
+still loads about 150 XOR inputs, so its buffering is part of the loop. The data register runs one cycle behind the encoder, so the final remainder is stored
 in a parity register before it is muxed into words 32 and 33.
 
 Latency
