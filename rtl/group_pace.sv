@@ -1,0 +1,284 @@
+// Group strobe, member leads and the active set of the eight members.
+module group_pace (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [7:0]  ing_count,
+  input  logic [7:0]  word_frame_start,
+  input  logic [7:0]  word_locked,
+  input  logic [71:0] delay_now,
+  input  logic [7:0]  delay_limited,
+
+  input  logic        commit,
+  input  logic [7:0]  flag_clear,
+
+  output logic        strobe,
+  output logic [7:0]  joining,
+  output logic        arm,
+  output logic [7:0]  active,
+  output logic        start_half,   // next unstrobed group frame start is index 256
+  output logic [79:0] lead_out,
+  output logic [7:0]  locked,
+  output logic [39:0] flag_set,     // per member: timeout, delay limited, slow, skew, late
+  output logic        commit_waiting,
+  output logic [1:0]  group_frame
+);
+
+  localparam int FRAME_WORDS  = 4352;
+  localparam int HALF_FRAME   = 2176;
+  localparam int JOIN_LIMIT   = 464;
+  localparam int FILL_LIMIT   = 496;
+  localparam int ARM_POSITION = 4340;
+
+  // INPUT REGISTERS
+  logic [7:0] count_q;
+  logic [7:0] count_d1;
+  logic [7:0] count_d2;
+  logic [7:0] start_seen;
+  logic [7:0] active_d1;
+  logic [7:0] active_d2;
+  logic       half_d1;
+  logic       half_d2;
+  logic [7:0] limited_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q    <= '0;
+      count_d1   <= '0;
+      count_d2   <= '0;
+      start_seen <= '0;
+      locked     <= '0;
+      active_d1  <= '0;
+      active_d2  <= '0;
+      half_d1    <= 1'b0;
+      half_d2    <= 1'b0;
+      limited_q  <= '0;
+    end else begin
+      count_q    <= ing_count;
+      count_d1   <= count_q;
+      count_d2   <= count_d1;
+      start_seen <= word_frame_start;
+      locked     <= word_locked;
+      active_d1  <= active;
+      active_d2  <= active_d1;
+      half_d1    <= start_half;
+      half_d2    <= half_d1;
+      limited_q  <= delay_limited;
+    end
+  end
+
+  // MEMBER STATE
+  logic [12:0] position;
+  logic [1:0]  frame;
+  logic [12:0] lead      [8];
+  logic [13:0] occupancy [8];
+  logic [7:0]  idle      [8];
+  logic [7:0]  synced;
+  logic [7:0]  syncing;
+  logic [7:0]  barred;   // lost the right to hold the strobe
+
+  logic [7:0]  present;
+  logic [7:0]  has_word;
+  logic [7:0]  candidate;
+  logic [7:0]  fits;
+  logic [7:0]  at_limit;
+  logic [7:0]  full;
+  logic [7:0]  joiner;
+  logic [7:0]  late;
+  logic [7:0]  holder;
+  logic [7:0]  skewed;
+  logic [7:0]  idle_out;
+  logic [7:0]  resync_seen;
+
+  for (genvar m = 0; m < 8; m++) begin : g_state
+    assign present[m]   = active[m] & locked[m];
+    assign has_word[m]  = (lead[m] != 13'd0) | count_q[m];
+    assign candidate[m] = ~active[m] & locked[m] & synced[m];
+    assign fits[m]      = occupancy[m] <= 14'(JOIN_LIMIT);
+    assign at_limit[m]  = occupancy[m] >= 14'(JOIN_LIMIT);
+    assign full[m]      = occupancy[m] >= 14'(FILL_LIMIT);
+    assign joiner[m]    = candidate[m] & fits[m];
+    assign late[m]      = candidate[m] & ~fits[m] & (lead[m] > 13'(HALF_FRAME));
+    assign holder[m]    = late[m] & ~barred[m];
+    assign skewed[m]    = candidate[m] & ~fits[m] & ~(lead[m] > 13'(HALF_FRAME));
+    assign idle_out[m]  = (idle[m] == 8'd255) & ~count_q[m];
+
+    // The delay unit renumbered its stream two cycles ago if it then saw
+    // the member as not active.
+    assign resync_seen[m] = start_seen[m] & ~active_d2[m];
+  end
+
+  // STROBE DECISION
+  logic       at_start;
+  logic       limit_hit;
+  logic       hold;
+  logic       paced;
+  logic       strobe_now;
+  logic       start_strobe;
+  logic       jump;
+  logic       fill_hit;
+  logic [7:0] entering;
+  logic [7:0] leave_lock;
+  logic [7:0] leave_slow;
+  logic [7:0] leave_timeout;
+  logic [7:0] leaving;
+  logic [7:0] late_flag;
+  logic [7:0] skew_flag;
+
+  assign at_start     = position == 13'd0;
+  assign limit_hit    = |((present | joiner) & at_limit);
+  assign hold         = |holder & ~limit_hit;
+  assign paced        = &(~present | has_word);
+  assign strobe_now   = paced & (at_start ? ((|present | |joiner) & ~hold) : |present);
+  assign start_strobe = strobe_now & at_start;
+  assign jump         = ~at_start & ~|present;
+  assign entering     = joiner & {8{start_strobe}};
+
+  assign fill_hit      = |(present & full);
+  assign leave_lock    = active & ~locked;
+  assign leave_slow    = present & ~has_word & {8{fill_hit}};
+  assign leave_timeout = present & idle_out;
+  assign leaving       = leave_lock | leave_slow | leave_timeout;
+
+  assign late_flag = holder & {8{at_start & limit_hit}};
+  assign skew_flag = skewed & {8{start_strobe}};
+
+  // GROUP POSITION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position   <= '0;
+      frame      <= '0;
+      start_half <= 1'b0;
+    end else begin
+      if (strobe_now) begin
+        if (position == 13'(FRAME_WORDS - 1)) begin
+          position <= '0;
+          frame    <= frame + 2'd1;
+        end else begin
+          position <= position + 13'd1;
+        end
+      end else if (jump) begin
+        // With no member left, the group skips to its next frame start.
+        position <= '0;
+        frame    <= frame + 2'd1;
+      end
+      start_half <= start_half ^ start_strobe;
+    end
+  end
+
+  assign group_frame = frame;
+
+  // LEADS AND ACTIVE SET
+  for (genvar m = 0; m < 8; m++) begin : g_member
+    logic        taken;
+    logic [12:0] lead_plus;
+
+    assign taken     = strobe_now & (present[m] | entering[m]);
+    assign lead_plus = lead[m] + {12'd0, count_q[m]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lead[m]    <= '0;
+        active[m]  <= 1'b0;
+        synced[m]  <= 1'b0;
+        syncing[m] <= 1'b0;
+        barred[m]  <= 1'b0;
+        idle[m]    <= '0;
+      end else begin
+        active[m] <= (active[m] & ~leaving[m]) | entering[m];
+
+        if (~locked[m] | leaving[m])
+          lead[m] <= '0;
+        else if (resync_seen[m])
+          lead[m] <= 13'd1 + {12'd0, count_d2[m]} + {12'd0, count_d1[m]} + {12'd0, count_q[m]};
+        else if (taken)
+          lead[m] <= lead_plus - 13'd1;
+        else
+          lead[m] <= lead_plus;
+
+        // A resync counts only if the group frame start it was given is
+        // still unstrobed. The candidate takes part one cycle later, once
+        // its occupancy has been recomputed.
+        if (~locked[m] | leaving[m] | entering[m]) begin
+          synced[m]  <= 1'b0;
+          syncing[m] <= 1'b0;
+        end else if (resync_seen[m]) begin
+          synced[m]  <= 1'b0;
+          syncing[m] <= (half_d2 == start_half) & ~start_strobe;
+        end else begin
+          synced[m]  <= synced[m] | syncing[m];
+          syncing[m] <= 1'b0;
+        end
+
+        if (late_flag[m] | skew_flag[m])
+          barred[m] <= 1'b1;
+        else if (~locked[m] | flag_clear[m])
+          barred[m] <= 1'b0;
+
+        if (~active[m] | count_q[m])
+          idle[m] <= '0;
+        else if (idle[m] != 8'd255)
+          idle[m] <= idle[m] + 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      occupancy[m] <= {1'b0, lead[m]} + {5'd0, delay_now[9*m +: 9]};
+    end
+  end
+
+  // COMMIT
+  logic       commit_valid;
+  logic       commit_armed;
+  logic [1:0] commit_tag;
+  logic       near_end;
+  logic       arm_now;
+
+  // The arm goes out twelve words before the tagged frame so that every
+  // delay unit has its step plan ready at its first output frame start.
+  // A commit closer than that to the next frame start takes the frame after.
+  assign near_end = position >= 13'(ARM_POSITION);
+  assign arm_now  = commit_valid & ~commit & (commit_tag == frame + 2'd1) & (near_end | jump);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      commit_armed <= 1'b0;
+      commit_tag   <= '0;
+    end else begin
+      if (commit) begin
+        commit_valid <= 1'b1;
+        commit_tag   <= frame + ((~at_start & near_end) ? 2'd2 : 2'd1);
+      end else if (arm_now) begin
+        commit_valid <= 1'b0;
+      end
+
+      if (arm_now)
+        commit_armed <= 1'b1;
+      else if (start_strobe)
+        commit_armed <= 1'b0;
+    end
+  end
+
+  assign commit_waiting = commit_valid | commit_armed;
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe   <= 1'b0;
+      joining  <= '0;
+      arm      <= 1'b0;
+      lead_out <= '0;
+      flag_set <= '0;
+    end else begin
+      strobe  <= strobe_now;
+      joining <= entering;
+      arm     <= arm_now;
+      for (int m = 0; m < 8; m++) begin
+        lead_out[10*m +: 10] <= (lead[m] > 13'd1023) ? 10'd1023 : lead[m][9:0];
+        flag_set[5*m +: 5]   <= {leave_timeout[m], limited_q[m], leave_slow[m], skew_flag[m], late_flag[m]};
+      end
+    end
+  end
+
+endmodule
