@@ -2,59 +2,50 @@
 module overwrite #(
   parameter int DEPTH = 8
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         table_enable,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             table_enable,
 
-  input  logic         in_valid,
-  input  logic [159:0] in_data,
-  input  logic [9:0]   in_mark,
+  input  logic             in_valid,
+  input  logic [159:0]     in_data,
+  input  logic [9:0]       in_mark,
 
-  output logic [3:0]   field_entry,
-  output logic [5:0]   field_word,
-  input  logic [2:0]   field_enables,  // {MAP, PID, AM}
-  input  logic [159:0] field_data,
+  output logic [DEPTH-1:0] field_select,
+  output logic [5:0]       field_word,
+  input  logic [2:0]       field_enables,  // {MAP, PID, AM}
+  input  logic [159:0]     field_data,
 
-  output logic         out_valid,
-  output logic [159:0] out_data,
-  output logic [9:0]   out_mark
+  output logic             out_valid,
+  output logic [159:0]     out_data,
+  output logic [9:0]       out_mark
 );
 
   // FRAME COUNT
 
-  // Only the frame number modulo DEPTH is kept, which is all the entry select needs.
-  logic       started;
-  logic [3:0] entry;
-  logic [3:0] entry_following;
-  logic       frame_enable;
-  logic       frame_start;
-  logic       restart;
-  logic       replace;
+  // The count is kept as a one-hot entry select, which is all the table needs, so the
+  // frame start word reaches its entry through one mux level.
+  logic             started;
+  logic [DEPTH-1:0] entry_select;
+  logic [DEPTH-1:0] following_select;
+  logic             frame_enable;
+  logic             frame_start;
+  logic             restart;
+  logic             replace;
 
-  assign frame_start     = in_valid & in_mark[6];
-  assign restart         = in_mark[7] | !started;
-  assign entry_following = entry == 4'(DEPTH - 1) ? 4'd0 : entry + 4'd1;
-
-  // The frame start word is itself overwritten, so it selects the new entry directly.
-  always_comb begin
-    if (!frame_start)
-      field_entry = entry;
-    else if (restart)
-      field_entry = 4'd0;
-    else
-      field_entry = entry_following;
-  end
-
-  assign replace = frame_start ? table_enable : frame_enable;
+  assign frame_start      = in_valid & in_mark[6];
+  assign restart          = in_mark[7] | !started;
+  assign following_select = restart ? DEPTH'(1) : {entry_select[DEPTH-2:0], entry_select[DEPTH-1]};
+  assign field_select     = frame_start ? following_select : entry_select;
+  assign replace          = frame_start ? table_enable : frame_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started      <= 1'b0;
-      entry        <= 4'd0;
+      entry_select <= DEPTH'(1);
       frame_enable <= 1'b0;
     end else if (frame_start) begin
       started      <= 1'b1;
-      entry        <= field_entry;
+      entry_select <= following_select;
       frame_enable <= table_enable;
     end
   end

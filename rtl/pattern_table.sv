@@ -2,20 +2,20 @@
 module pattern_table #(
   parameter int DEPTH = 8
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic         access_write,
-  input  logic [3:0]   access_entry,
-  input  logic [5:0]   access_register,
-  input  logic [31:0]  access_wdata,
-  output logic [31:0]  access_rdata,
+  input  logic             access_write,
+  input  logic [3:0]       access_entry,
+  input  logic [5:0]       access_register,
+  input  logic [31:0]      access_wdata,
+  output logic [31:0]      access_rdata,
 
-  input  logic [3:0]   field_entry,
-  input  logic [5:0]   field_word,
-  output logic [2:0]   field_enables,  // {MAP, PID, AM}
-  output logic [159:0] field_data
+  input  logic [DEPTH-1:0] field_select,  // one-hot entry
+  input  logic [5:0]       field_word,
+  output logic [2:0]       field_enables,  // {MAP, PID, AM}
+  output logic [159:0]     field_data
 );
 
   localparam int MAP_REGISTERS = 8;
@@ -30,7 +30,6 @@ module pattern_table #(
   logic [MAP_REGISTERS-1:0] map_select;
   logic [AM_REGISTERS-1:0]  am_select;
   logic [DEPTH-1:0]         access_entry_select;
-  logic [DEPTH-1:0]         field_entry_select;
   logic [5:0]               am_word_select;
   logic                     head_word_select;  // OH word 8
   logic                     tail_word_select;  // OH word 9
@@ -48,7 +47,6 @@ module pattern_table #(
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry_select
     assign access_entry_select[e] = access_entry == 4'(e);
-    assign field_entry_select[e]  = field_entry == 4'(e);
   end
 
   for (genvar w = 0; w < 6; w++) begin : g_word_select
@@ -172,8 +170,8 @@ module pattern_table #(
     field_enables = '0;
     for (int e = 0; e < DEPTH; e++) begin
       access_rdata  = access_rdata | {32{access_entry_select[e]}} & entry_read[e];
-      field_data    = field_data | {160{field_entry_select[e]}} & entry_field[e];
-      field_enables = field_enables | {3{field_entry_select[e]}} & entry_enables[e];
+      field_data    = field_data | {160{field_select[e]}} & entry_field[e];
+      field_enables = field_enables | {3{field_select[e]}} & entry_enables[e];
     end
   end
 

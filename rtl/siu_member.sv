@@ -216,7 +216,7 @@ module siu_member #(
 
   // PATTERN OVERWRITE
 
-  logic [3:0]   field_entry;
+  logic [PATTERN_DEPTH-1:0] field_select;
   logic [5:0]   field_word;
   logic [2:0]   field_enables;
   logic [159:0] field_data;
@@ -232,7 +232,7 @@ module siu_member #(
     .access_register (table_register),
     .access_wdata    (table_wdata),
     .access_rdata    (table_rdata),
-    .field_entry     (field_entry),
+    .field_select    (field_select),
     .field_word      (field_word),
     .field_enables   (field_enables),
     .field_data      (field_data)
@@ -251,7 +251,7 @@ module siu_member #(
     .in_valid      (egress_valid),
     .in_data       (egress_data),
     .in_mark       (egress_mark),
-    .field_entry   (field_entry),
+    .field_select  (field_select),
     .field_word    (field_word),
     .field_enables (field_enables),
     .field_data    (field_data),

@@ -41,7 +41,7 @@ module egress_tb;
   logic [5:0]   table_register;
   logic [31:0]  table_wdata;
   logic [31:0]  table_rdata;
-  logic [3:0]   field_entry;
+  logic [DEPTH-1:0] field_select;
   logic [5:0]   field_word;
   logic [2:0]   field_enables;
   logic [159:0] field_data;
@@ -95,7 +95,7 @@ module egress_tb;
     .access_register (table_register),
     .access_wdata    (table_wdata),
     .access_rdata    (table_rdata),
-    .field_entry     (field_entry),
+    .field_select    (field_select),
     .field_word      (field_word),
     .field_enables   (field_enables),
     .field_data      (field_data)
@@ -108,7 +108,7 @@ module egress_tb;
     .in_valid      (egress_valid),
     .in_data       (egress_data),
     .in_mark       (egress_mark),
-    .field_entry   (field_entry),
+    .field_select  (field_select),
     .field_word    (field_word),
     .field_enables (field_enables),
     .field_data    (field_data),
