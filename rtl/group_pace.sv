@@ -127,7 +127,7 @@ module group_pace (
 
   assign at_start     = position == 13'd0;
   assign limit_hit    = |((present | joiner) & at_limit);
-  assign hold         = |holder & ~limit_hit;
+  assign hold         = |(holder | (syncing & ~barred)) & ~limit_hit;
   assign paced        = &(~present | has_word);
   assign strobe_now   = paced & (at_start ? ((|present | |joiner) & ~hold) : |present);
   assign start_strobe = strobe_now & at_start;
@@ -198,7 +198,8 @@ module group_pace (
 
         // A resync counts only if the group frame start it was given is
         // still unstrobed. The candidate takes part one cycle later, once
-        // its occupancy has been recomputed.
+        // its occupancy has been recomputed, and holds a frame start strobe
+        // in between.
         if (~locked[m] | leaving[m] | entering[m]) begin
           synced[m]  <= 1'b0;
           syncing[m] <= 1'b0;

@@ -1,0 +1,533 @@
+// Unit testbench for group pacing and the eight delay units with their SRAMs.
+module top_datapath_tb;
+
+  localparam int FRAME_WORDS = 4352;
+  localparam int ROW_WORDS   = 34;
+  localparam int RATE        = 600;   // words per 1000 core cycles
+  localparam int BASE        = FRAME_WORDS - 200;
+  localparam int LATENCY     = 8;     // ingress output register (cycle 5) to egress output register (cycle 13)
+  localparam int MAX_CYCLES  = 260000;
+  localparam int MAX_ERRORS  = 12;
+
+  // CLOCK AND DUT
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  // The clock stops at the end, so the run ends without $finish and the verdict is the last line.
+  bit   running = 1'b1;
+
+  initial
+    while (running)
+      #5 clk = ~clk;
+
+  logic [159:0] ing_data [8];
+  logic [9:0]   ing_mark [8];
+  logic [7:0]   ing_valid;
+  logic [7:0]   ing_count;
+  logic [159:0] egr_data [8];
+  logic [9:0]   egr_mark [8];
+  logic [7:0]   egr_valid;
+
+  logic         strobe;
+  logic [7:0]   joining;
+  logic         arm;
+  logic [7:0]   active;
+  logic         start_half;
+  logic [79:0]  lead;
+  logic [7:0]   locked;
+  logic [39:0]  flag_set;
+  logic         commit_waiting;
+  logic [1:0]   group_frame;
+  logic [7:0]   word_frame_start;
+  logic [7:0]   word_locked;
+  logic [71:0]  delay_now;
+  logic [71:0]  delay_target;
+  logic [7:0]   delay_limited;
+
+  logic         commit = 1'b0;
+  logic [71:0]  pending_delay = '0;
+  logic [47:0]  pending_step = '0;
+  logic [7:0]   flag_clear = '0;
+
+  group_pace u_pace (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ing_count        (ing_count),
+    .word_frame_start (word_frame_start),
+    .word_locked      (word_locked),
+    .delay_now        (delay_now),
+    .delay_limited    (delay_limited),
+    .commit           (commit),
+    .flag_clear       (flag_clear),
+    .strobe           (strobe),
+    .joining          (joining),
+    .arm              (arm),
+    .active           (active),
+    .start_half       (start_half),
+    .lead_out         (lead),
+    .locked           (locked),
+    .flag_set         (flag_set),
+    .commit_waiting   (commit_waiting),
+    .group_frame      (group_frame)
+  );
+
+  for (genvar m = 0; m < 8; m++) begin : g_unit
+    delay_unit u_unit (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .ing_data         (ing_data[m]),
+      .ing_mark         (ing_mark[m]),
+      .ing_valid        (ing_valid[m]),
+      .egr_data         (egr_data[m]),
+      .egr_mark         (egr_mark[m]),
+      .egr_valid        (egr_valid[m]),
+      .strobe           (strobe),
+      .joining          (joining[m]),
+      .arm              (arm),
+      .member_active    (active[m]),
+      .start_half       (start_half),
+      .lead             (lead[10*m +: 10]),
+      .word_frame_start (word_frame_start[m]),
+      .word_locked      (word_locked[m]),
+      .delay_now        (delay_now[9*m +: 9]),
+      .delay_target     (delay_target[9*m +: 9]),
+      .delay_limited    (delay_limited[m]),
+      .commit           (commit),
+      .pending_delay    (pending_delay[9*m +: 9]),
+      .pending_step     (pending_step[6*m +: 6])
+    );
+  end
+
+  // Words sent while a decrease runs do not follow the strobe.
+  logic [7:0] catching_up;
+
+  for (genvar m = 0; m < 8; m++) begin : g_probe
+    assign catching_up[m] = g_unit[m].u_unit.extra_count != 7'd0;
+  end
+
+  // WORD CONTENT
+
+  function automatic logic [169:0] make_word(int m, int seq, int frame, int pos);
+    logic [159:0] data;
+    logic [9:0]   mark;
+    data[159:156] = 4'(m);
+    data[155:124] = 32'(seq);
+    data[123:108] = 16'(frame);
+    data[107:95]  = 13'(pos);
+    data[94:0]    = {32'(seq) * 32'h9E3779B1, 32'(seq) ^ 32'h5A5A5A5A, 31'(pos * 7 + m)};
+    mark = {1'b1, pos < ROW_WORDS, (pos == 0) && (frame % 256 == 0), pos == 0, 6'(pos % ROW_WORDS)};
+    return {mark, data};
+  endfunction
+
+  // MEMBER SOURCES
+  // Every member delivers at the same mean rate with a short random
+  // backlog, the way the receive FIFO hands words to the core side.
+
+  int  credit    [8];
+  int  backlog   [8];
+  int  src_pos   [8];
+  int  src_frame [8];
+  int  src_seq   [8];
+  bit  lock_want [8];
+  bit  src_lock  [8];
+  bit  stopped   [8];
+  bit  skip_word [8];
+  int  in_stamp  [8][4096];
+  longint cycle = 0;
+
+  // Two stages between ing_count and ing_valid, as in the partition
+  logic [7:0]   stage_valid [2];
+  logic [7:0]   stage_lock [2];
+  logic [169:0] stage_word [2][8];
+
+  initial begin
+    for (int m = 0; m < 8; m++) begin
+      credit[m]    = 0;
+      backlog[m]   = 0;
+      src_frame[m] = 0;
+      src_seq[m]   = 0;
+      lock_want[m] = 0;
+      src_lock[m]  = 0;
+      stopped[m]   = 0;
+      skip_word[m] = 0;
+    end
+    src_pos[0] = BASE + 60;
+    src_pos[1] = BASE + 40;
+    src_pos[2] = BASE + 3;
+    src_pos[3] = BASE;
+    src_pos[4] = BASE + 80;
+    src_pos[5] = BASE;
+    src_pos[6] = BASE - 30;
+    src_pos[7] = BASE;
+    stage_valid = '{2{8'd0}};
+    stage_lock  = '{2{8'd0}};
+    ing_valid   = '0;
+    ing_count   = '0;
+    for (int m = 0; m < 8; m++) begin
+      ing_mark[m] = '0;
+      ing_data[m] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      bit produce;
+      bit deliver;
+      deliver = 1'b0;
+      credit[m] += RATE;
+      if (credit[m] >= 1000) begin
+        credit[m] -= 1000;
+        backlog[m]++;
+      end
+      // A stopped member loses its words, so it falls behind the group.
+      if (stopped[m])
+        backlog[m] = 0;
+      produce = !stopped[m] && backlog[m] > 0 && (backlog[m] >= 3 || $urandom_range(1) == 1);
+      if (!lock_want[m])
+        src_lock[m] = 1'b0;
+      if (produce) begin
+        backlog[m]--;
+        if (!src_lock[m] && lock_want[m] && src_pos[m] == 0)
+          src_lock[m] = 1'b1;
+        deliver = src_lock[m];
+        if (skip_word[m] && deliver) begin
+          deliver = 1'b0;
+          skip_word[m] = 1'b0;
+        end
+        stage_word[0][m] <= make_word(m, src_seq[m], src_frame[m], src_pos[m]);
+        in_stamp[m][src_seq[m] % 4096] = int'(cycle) + 3;
+        src_seq[m]++;
+        if (src_pos[m] == FRAME_WORDS - 1) begin
+          src_pos[m] = 0;
+          src_frame[m]++;
+        end else begin
+          src_pos[m]++;
+        end
+      end
+      ing_count[m]      <= deliver;
+      stage_valid[0][m] <= deliver;
+      stage_lock[0][m]  <= src_lock[m];
+      stage_valid[1][m] <= stage_valid[0][m];
+      stage_lock[1][m]  <= stage_lock[0][m];
+      if (stage_valid[0][m])
+        stage_word[1][m] <= stage_word[0][m];
+      ing_valid[m]   <= stage_valid[1][m];
+      ing_mark[m][9] <= stage_lock[1][m];
+      if (stage_valid[1][m]) begin
+        ing_mark[m][8:0] <= stage_word[1][m][168:160];
+        ing_data[m]      <= stage_word[1][m][159:0];
+      end
+    end
+  end
+
+  // CHECKS
+
+  int     errors = 0;
+  int     group_frames = 0;
+  bit     strobe_line [16];
+  int     position_line [16];
+  int     delay_line [8][16];
+  bit     busy_line [8][16];
+  bit     trace;
+  logic [7:0] active_seen = '0;
+  bit     active_d1 [8];
+  bit     fresh [8];
+  bit     have_last [8];
+  int     last_frame [8];
+  int     last_pos [8];
+  int     words_out [8];
+  int     extra_words [8];
+  int     latency_min [8];
+  int     flag_count [8][5];
+  bit     ever_active [8];
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  initial begin
+    for (int m = 0; m < 8; m++) begin
+      active_d1[m]   = 0;
+      fresh[m]       = 1;
+      have_last[m]   = 0;
+      words_out[m]   = 0;
+      extra_words[m] = 0;
+      latency_min[m] = 1 << 30;
+      ever_active[m] = 0;
+      for (int f = 0; f < 5; f++)
+        flag_count[m][f] = 0;
+    end
+    for (int i = 0; i < 16; i++)
+      strobe_line[i] = 0;
+  end
+
+  always @(posedge clk) begin
+    int strobed;
+    strobed = (int'(u_pace.position) + FRAME_WORDS - 1) % FRAME_WORDS;
+    for (int i = 15; i > 0; i--) begin
+      strobe_line[i]   = strobe_line[i-1];
+      position_line[i] = position_line[i-1];
+      for (int m = 0; m < 8; m++) begin
+        delay_line[m][i] = delay_line[m][i-1];
+        busy_line[m][i]  = busy_line[m][i-1];
+      end
+    end
+    strobe_line[0]   = rst_n && strobe;
+    position_line[0] = strobed;
+    for (int m = 0; m < 8; m++) begin
+      delay_line[m][0] = int'(delay_now[9*m +: 9]);
+      busy_line[m][0]  = catching_up[m];
+    end
+    if (trace && rst_n && (active != active_seen || flag_set != '0))
+      $display("cycle %0d frame %0d position %0d: active %b flags %h", cycle, group_frames, u_pace.position, active, flag_set);
+    active_seen = rst_n ? active : '0;
+    if (rst_n && strobe && strobed == 0)
+      group_frames++;
+
+    for (int m = 0; m < 8; m++) begin
+      if (rst_n && egr_valid[m]) begin
+        logic [169:0] got;
+        int seq;
+        int frame;
+        int pos;
+        got   = {egr_mark[m], egr_data[m]};
+        seq   = int'(egr_data[m][155:124]);
+        frame = int'(egr_data[m][123:108]);
+        pos   = int'(egr_data[m][107:95]);
+        words_out[m]++;
+        if (int'(egr_data[m][159:156]) != m || pos >= FRAME_WORDS || got != make_word(m, seq, frame, pos))
+          fail($sformatf("member %0d sent a corrupt word (seq %0d frame %0d pos %0d)", m, seq, frame, pos));
+        else begin
+          int latency;
+          if (fresh[m]) begin
+            if (pos != 0)
+              fail($sformatf("member %0d started at word %0d, not at a frame start", m, pos));
+          end else if (have_last[m]) begin
+            int want_pos;
+            int want_frame;
+            want_pos   = (last_pos[m] + 1) % FRAME_WORDS;
+            want_frame = want_pos == 0 ? last_frame[m] + 1 : last_frame[m];
+            if (pos != want_pos || (frame % 65536) != (want_frame % 65536))
+              fail($sformatf("member %0d sent frame %0d word %0d after frame %0d word %0d",
+                             m, frame, pos, last_frame[m], last_pos[m]));
+          end
+          have_last[m]  = 1;
+          fresh[m]      = 0;
+          last_pos[m]   = pos;
+          last_frame[m] = frame;
+
+          // The word for strobe k leaves eight cycles after the strobe
+          // register, and is word k - d of the group.
+          if (strobe_line[8] && !busy_line[m][7]) begin
+            int want;
+            want = (position_line[8] - delay_line[m][7] + FRAME_WORDS) % FRAME_WORDS;
+            if (pos != want)
+              fail($sformatf("member %0d sent word %0d at group word %0d with delay %0d",
+                             m, pos, position_line[8], delay_line[m][7]));
+          end else if (!strobe_line[8]) begin
+            extra_words[m]++;
+          end
+
+          latency = int'(cycle) - in_stamp[m][seq % 4096];
+          if (latency < latency_min[m])
+            latency_min[m] = latency;
+          if (latency < LATENCY)
+            fail($sformatf("member %0d sent word %0d %0d cycles after it arrived", m, pos, latency));
+        end
+      end
+
+      // A member that stops running starts again at a frame start.
+      if (!(active_d1[m] && word_locked[m]))
+        fresh[m] = 1;
+      active_d1[m] = rst_n && active[m];
+      if (rst_n && active[m])
+        ever_active[m] = 1;
+      for (int f = 0; f < 5; f++)
+        if (rst_n && flag_set[5*m + f])
+          flag_count[m][f]++;
+    end
+    if (cycle > longint'(MAX_CYCLES)) begin
+      $display("ERROR: the scenario did not finish in %0d cycles", MAX_CYCLES);
+      $display("BENCH FAIL");
+      running = 0;
+    end
+  end
+
+  // Counted between the edges, so that the source and the checks see the same value.
+  always @(negedge clk)
+    cycle++;
+
+  // SCENARIO
+
+  int target [8];
+  int step   [8];
+
+  task automatic wait_frames(int count);
+    int last_frame_count;
+    last_frame_count = group_frames + count;
+    while (group_frames < last_frame_count)
+      @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic commit_delays();
+    @(negedge clk);
+    for (int m = 0; m < 8; m++) begin
+      pending_delay[9*m +: 9] = 9'(target[m]);
+      pending_step[6*m +: 6]  = 6'(step[m]);
+    end
+    @(negedge clk);
+    commit = 1'b1;
+    @(negedge clk);
+    commit = 1'b0;
+  endtask
+
+  task automatic clear_flags(int m);
+    @(negedge clk);
+    flag_clear[m] = 1'b1;
+    @(negedge clk);
+    flag_clear[m] = 1'b0;
+  endtask
+
+  // Puts an unlocked member's stream the given number of words ahead of member 5.
+  task automatic place(int m, int ahead);
+    src_pos[m] = (src_pos[5] + ahead + 2 * FRAME_WORDS) % FRAME_WORDS;
+  endtask
+
+  function automatic bit flag_seen(int m, int f);
+    return flag_count[m][f] != 0;
+  endfunction
+
+  initial begin
+    bit fault;
+    fault = $test$plusargs("fault");
+    trace = $test$plusargs("trace");
+    target = '{250, 1, 2, 1, 20, 0, 5, 0};
+    step   = '{63, 63, 63, 63, 63, 63, 63, 63};
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    commit_delays();
+    for (int m = 0; m < 6; m++)
+      lock_want[m] = 1;
+
+    // Ramps: up on members 1 and 5, down on members 3 and 4
+    wait_frames(3);
+    target[1] = 33;
+    step[1]   = 7;
+    target[4] = 4;
+    step[4]   = 3;
+    target[5] = 2;
+    step[5]   = 0;
+    target[3] = 0;
+    step[3]   = 0;
+    commit_delays();
+
+    // Late joiner that holds the strobe and joins
+    wait_frames(1);
+    lock_want[6] = 1;
+    if (fault) begin
+      wait_frames(1);
+      skip_word[1] = 1;
+    end
+
+    // Early member flagged skew
+    wait_frames(4);
+    place(7, 1000);
+    lock_want[7] = 1;
+
+    // Late member whose hold ends at the join limit
+    wait_frames(2);
+    lock_want[7] = 0;
+    wait_cycles(20);
+    place(7, -450);
+    lock_want[7] = 1;
+    wait_frames(2);
+    clear_flags(7);
+    wait_frames(1);
+    lock_want[7] = 0;
+
+    // Step up that the buffer cannot hold
+    wait_frames(1);
+    target[0] = 420;
+    commit_delays();
+
+    // A member stops while member 0 runs near the fill limit
+    wait_frames(3);
+    wait_cycles(1600);
+    stopped[3] = 1;
+    wait_cycles(250);
+    stopped[3] = 0;
+
+    // Ramp member 0 down, then give member 3 its hold back
+    wait_frames(2);
+    target[0] = 0;
+    commit_delays();
+    wait_frames(3);
+    clear_flags(3);
+
+    // Lock loss and rejoin
+    wait_frames(1);
+    lock_want[4] = 0;
+    wait_cycles(200);
+    lock_want[4] = 1;
+
+    // A member stops at low occupancy and times out
+    wait_frames(4);
+    stopped[2] = 1;
+    wait_frames(2);
+
+    // VERDICT
+    for (int m = 0; m < 8; m++)
+      $display("member %0d: %0d words, %0d extra, delay %0d target %0d, min latency %0d, flags late %0d skew %0d slow %0d limited %0d timeout %0d",
+               m, words_out[m], extra_words[m], delay_now[9*m +: 9], delay_target[9*m +: 9],
+               latency_min[m], flag_count[m][0], flag_count[m][1], flag_count[m][2],
+               flag_count[m][3], flag_count[m][4]);
+    $display("group frames %0d, active set %b", group_frames, active);
+
+    for (int m = 0; m < 8; m++) begin
+      if (int'(delay_now[9*m +: 9]) != target[m] && m != 0)
+        fail($sformatf("member %0d ends at delay %0d, not %0d", m, delay_now[9*m +: 9], target[m]));
+      if (!ever_active[m] && m != 7)
+        fail($sformatf("member %0d never joined", m));
+    end
+    if (int'(delay_now[8:0]) != 0)
+      fail($sformatf("member 0 ends at delay %0d after its ramp down", delay_now[8:0]));
+    if (active != 8'b0111_1011)
+      fail($sformatf("active set %b at the end, expected 01111011", active));
+    if (latency_min[5] != LATENCY)
+      fail($sformatf("member 5 at delay 0 never left at the budget (min %0d)", latency_min[5]));
+    if (extra_words[0] != 314 || extra_words[3] != 1 || extra_words[4] != 16)
+      fail($sformatf("extra words %0d %0d %0d, expected 314 1 16", extra_words[0], extra_words[3], extra_words[4]));
+
+    // Flags: late 0, skew 1, slow 2, delay limited 3, timeout 4
+    if (!flag_seen(0, 3))
+      fail("member 0 never flagged delay limited");
+    if (!flag_seen(2, 4))
+      fail("member 2 never flagged timeout");
+    if (!flag_seen(3, 2) || !flag_seen(3, 0))
+      fail("member 3 missed its slow or late flag");
+    if (!flag_seen(7, 1) || flag_count[7][0] < 2)
+      fail("member 7 missed its skew flag or its two late flags");
+    for (int m = 0; m < 8; m++)
+      for (int f = 0; f < 5; f++)
+        if (flag_seen(m, f) && !((m == 0 && f == 3) || (m == 2 && f == 4) || (m == 3 && (f == 0 || f == 2)) ||
+                                 (m == 7 && (f == 0 || f == 1))))
+          fail($sformatf("member %0d raised flag %0d", m, f));
+
+    $display("%0d errors", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    running = 0;
+  end
+
+endmodule
