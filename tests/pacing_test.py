@@ -1,0 +1,475 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+import traceback
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import pacing  # noqa: E402
+
+# Limits are restated here so that a wrong limit in the model is caught.
+FRAME_WORDS = 4352
+BUFFER_WORDS = 512
+FILL_LIMIT = 496
+JOIN_LIMIT = 464
+TIMEOUT_CYCLES = 256
+LATE, SKEW, SLOW, DELAY_LIMITED, TIMEOUT = 1, 2, 4, 8, 16
+
+RX_PERIOD = 14285    # 0.1 ps
+CORE_PERIOD = 8888   # 0.1 ps
+GAP_PERIOD = 590     # one idle receive cycle in this many, about 111.81 of 112.0 Gb/s
+
+results = []
+
+
+def check(name, condition, detail=""):
+    results.append(bool(condition))
+    status = "PASS" if condition else "FAIL"
+    print(f"{status} {name}" + (f" ({detail})" if detail and not condition else ""))
+
+
+def run(name, body):
+    try:
+        body()
+    except Exception:
+        traceback.print_exc()
+        check(name + " ran to completion", False)
+
+
+# MEMBER STREAMS
+
+class Source:
+    """Word arrivals of one member at core cycle granularity.
+
+    A positive skew makes the member's frame starts arrive that many words
+    after those of a member at skew 0. Lock is declared on the first frame
+    start word at or after a lock request and dropped at an unlock cycle.
+    """
+
+    def __init__(self, skew=0, phase=0, lock_at=(0,), unlock_at=(), stops=()):
+        self.skew = skew
+        self.phase = phase
+        self.lock_at = sorted(lock_at)
+        self.unlock_at = set(unlock_at)
+        self.stops = stops
+        self.receive_cycle = 0
+        self.word = 0
+        self.hunting = False
+        self.locked = False
+
+    def inputs(self, cycle):
+        if cycle in self.unlock_at:
+            self.locked = False
+            self.hunting = False
+        if self.lock_at and cycle >= self.lock_at[0]:
+            self.lock_at.pop(0)
+            self.hunting = not self.locked
+
+        edge = (self.phase + self.receive_cycle * RX_PERIOD) // CORE_PERIOD + 1
+        if edge != cycle:
+            return False, False, self.locked
+        gap = self.receive_cycle % GAP_PERIOD == GAP_PERIOD - 1
+        self.receive_cycle += 1
+        if gap or any(start <= cycle < end for start, end in self.stops):
+            return False, False, self.locked
+
+        frame_start = (self.word - self.skew) % FRAME_WORDS == 0
+        self.word += 1
+        if self.hunting and frame_start:
+            self.hunting = False
+            self.locked = True
+        return self.locked, frame_start and self.locked, self.locked
+
+
+def idle_source():
+    return Source(lock_at=())
+
+
+# BENCH
+
+class Bench:
+    def __init__(self, sources, seed):
+        rng = random.Random(seed)
+        for source in sources:
+            if source.phase == 0:
+                source.phase = rng.randrange(RX_PERIOD)
+        self.sources = sources + [idle_source() for _ in range(8 - len(sources))]
+        self.model = pacing.GroupPace()
+        self.cycle = 0
+        self.errors = []
+        self.sent = [[] for _ in self.sources]      # (cycle, index, strobe) per member
+        self.joins = [[] for _ in self.sources]     # group index of every join
+        self.leaves = [[] for _ in self.sources]    # cycle of every removal
+        self.last_word = [None for _ in self.sources]
+        self.first_start = None
+        self.delivered = [0 for _ in self.sources]  # words counted so far
+        self.start_words = [set() for _ in self.sources]
+        self.base = [None for _ in self.sources]    # delivered word number of group index 0
+        self.next_word = [None for _ in self.sources]
+        self.delays = [[] for _ in self.sources]    # (first index sent at the new delay, delay)
+        self.holds = []                             # cycles with a held group frame start
+        self.hold_occupancy = 0
+        self.release_occupancy = []                 # deepest buffer at each strobe that ends a hold
+        self.max_occupancy = 0
+        self.strobes = []
+
+    def error(self, text):
+        if len(self.errors) < 10:
+            self.errors.append(f"cycle {self.cycle}: {text}")
+
+    def run(self, cycles, events=None, stop_when=None):
+        events = events or {}
+        for _ in range(cycles):
+            if self.cycle in events:
+                events[self.cycle](self)
+            was_active = [member.active for member in self.model.members]
+            delays = [member.delay for member in self.model.members]
+            inputs = [source.inputs(self.cycle) for source in self.sources]
+            for number, (count, frame_start, _) in enumerate(inputs):
+                if count:
+                    self.last_word[number] = self.cycle
+                    if frame_start:
+                        self.start_words[number].add(self.delivered[number])
+                        self.first_start = self.first_start or self.cycle
+                    self.delivered[number] += 1
+            out = self.model.step(inputs)
+            self.observe(out, was_active, delays)
+            self.cycle += 1
+            if stop_when and stop_when(self):
+                return True
+        return False
+
+    def observe(self, out, was_active, delays):
+        model = self.model
+        active = model.active()
+        if out.strobe:
+            self.strobes.append((self.cycle, out.index))
+            for member in active:
+                if member.written <= out.index:
+                    self.error(f"strobe {out.index} before member {model.members.index(member)} delivered it")
+        if out.strobe and self.holds and self.holds[-1] == self.cycle - 1:
+            deepest = max(model.occupancy(m) + 1 for m in active if was_active[model.members.index(m)])
+            self.release_occupancy.append((self.cycle, deepest))
+        if out.holding:
+            self.holds.append(self.cycle)
+
+        for number, member in enumerate(model.members):
+            if member.active and not was_active[number]:
+                self.joins[number].append(out.index)
+                self.base[number] = max(self.start_words[number]) - out.index
+                self.next_word[number] = max(self.start_words[number])
+            if was_active[number] and not member.active:
+                self.leaves[number].append(self.cycle)
+            if member.delay != delays[number]:
+                self.delays[number].append((member.stepped_at, member.delay))
+            index = out.sends[number]
+            if index is not None:
+                entry = member.buffer[index % BUFFER_WORDS]
+                if index >= member.written:
+                    self.error(f"member {number} read index {index} not below its written index {member.written}")
+                elif entry is None or entry[0] != index:
+                    self.error(f"member {number} word {index} overwritten before it was read")
+                self.sent[number].append((self.cycle, index, out.strobe))
+                word = index + self.base[number]
+                if word != self.next_word[number] or word >= self.delivered[number]:
+                    self.error(f"member {number} sent its word {word} out of order or before delivery")
+                if (word in self.start_words[number]) != (index % FRAME_WORDS == 0):
+                    self.error(f"member {number} frame start sent off a group frame start")
+                self.next_word[number] = word + 1
+            if member.active:
+                occupancy = model.occupancy(member)
+                stored = self.delivered[number] - self.next_word[number]
+                if stored != member.written - member.read:
+                    self.error(f"member {number} holds {stored} words, model counts {member.written - member.read}")
+                self.max_occupancy = max(self.max_occupancy, occupancy, stored)
+                if occupancy > FILL_LIMIT or stored > FILL_LIMIT:
+                    self.error(f"member {number} occupancy {occupancy}, {stored} stored")
+                if model.lead(member) < 0:
+                    self.error(f"member {number} lead {model.lead(member)}")
+                if out.holding:
+                    self.hold_occupancy = max(self.hold_occupancy, occupancy)
+
+    # CHECKS OVER THE RUN
+
+    def stints(self, number):
+        """Runs of consecutive cycles in which a member sent words, split at each join."""
+        runs, current, joins = [], [], set(self.joins[number])
+        for cycle, index, strobe in self.sent[number]:
+            if current and index != current[-1][1] + 1 and index in joins:
+                runs.append(current)
+                current = []
+            current.append((cycle, index, strobe))
+        return runs + ([current] if current else [])
+
+    def check_streams(self, name, numbers):
+        for number in numbers:
+            whole = True
+            for stint in self.stints(number):
+                indices = [index for _, index, _ in stint]
+                if indices[0] % FRAME_WORDS or indices != list(range(indices[0], indices[0] + len(indices))):
+                    whole = False
+            check(f"{name}: member {number} sends every group word once, from a frame start", whole)
+
+    def check_invariants(self, name):
+        check(f"{name}: invariants at every cycle", not self.errors, "; ".join(self.errors[:3]))
+
+    def lead(self, number):
+        return self.model.lead(self.model.members[number])
+
+    def aligned_from(self, number, first_index):
+        """True if at every strobe from first_index the member sends index - delay."""
+        sent = {cycle: index for cycle, index, strobe in self.sent[number] if strobe}
+        delay = self.model.members[number].delay
+        return all(sent.get(cycle) == index - delay for cycle, index in self.strobes if index >= first_index)
+
+
+def commit(delays):
+    def action(bench):
+        for number, (delay, step) in delays.items():
+            bench.model.set_pending(number, delay, step)
+        bench.model.commit()
+    return action
+
+
+# SCENARIOS
+
+def zero_skew():
+    bench = Bench([Source() for _ in range(8)], seed=1)
+    bench.run(4 * 7100)
+    model = bench.model
+    check("zero skew: all eight members active", all(m.active for m in model.members))
+    check("zero skew: group index 0 is strobed with the first frame start word",
+          bench.strobes[0] == (bench.first_start, 0), f"{bench.strobes[0]}, first frame start {bench.first_start}")
+    check("zero skew: members join at group frame 0 or 1",
+          all(joins and joins[0] in (0, FRAME_WORDS) for joins in bench.joins), str(bench.joins))
+    check("zero skew: every member sends the strobed word from group frame 2",
+          all(bench.aligned_from(n, 2 * FRAME_WORDS) for n in range(8)))
+    check("zero skew: occupancy stays within a few words", bench.max_occupancy <= 3, str(bench.max_occupancy))
+    check("zero skew: no flag set", not any(m.flags for m in model.members))
+    bench.check_streams("zero skew", range(8))
+    bench.check_invariants("zero skew")
+
+
+def fixed_skews():
+    skews = [0, 37, 150, 300, 5, 420, 220, 90]
+    bench = Bench([Source(skew=s) for s in skews], seed=2)
+    bench.run(3 * 7100)
+    model = bench.model
+    check("fixed skews: all eight members active", all(m.active for m in model.members))
+    check("fixed skews: held once for the later members, at most 464 words deep",
+          bench.holds and bench.hold_occupancy <= JOIN_LIMIT, str(bench.hold_occupancy))
+    check("fixed skews: every member sends the strobed word from group frame 2",
+          all(bench.aligned_from(n, 2 * FRAME_WORDS) for n in range(8)))
+    leads = [bench.lead(n) for n in range(8)]
+    check("fixed skews: each lead is the member's skew ahead of the latest",
+          all(abs(lead - (max(skews) - skew)) <= 2 for lead, skew in zip(leads, skews)), str(leads))
+    check("fixed skews: no flag set", not any(m.flags for m in model.members))
+    bench.check_streams("fixed skews", range(8))
+    bench.check_invariants("fixed skews")
+
+
+def member_stops():
+    stop = 10 * 7100
+    sources = [Source(skew=20), Source(skew=10, stops=[(stop, 10 ** 9)]), Source(skew=0)]
+    bench = Bench(sources, seed=3)
+    bench.run(3 * 7100, events={2 * 7100: commit({n: (384, 64) for n in range(3)})})
+    bench.run(stop - bench.cycle)
+    model = bench.model
+    check("member stops: delays ramped to 384", [m.delay for m in model.members[:3]] == [384] * 3,
+          str([m.delay for m in model.members[:3]]))
+    stopped = model.members[1]
+    bench.run(400, stop_when=lambda b: not stopped.active)
+    removed_after = bench.cycle - stop
+    bench.run(3000)
+    check("member stops: removed by the fill rule before the timeout",
+          not stopped.active and stopped.flags == SLOW and removed_after < TIMEOUT_CYCLES,
+          f"flags {stopped.flags}, {removed_after} cycles")
+    check("member stops: the others stay active without flags",
+          all(model.members[n].active and not model.members[n].flags for n in (0, 2)))
+    check("member stops: no buffer passed 496", bench.max_occupancy <= FILL_LIMIT, str(bench.max_occupancy))
+    check("member stops: strobes resumed", bench.strobes[-1][0] > stop + 2000)
+    bench.check_streams("member stops", range(3))
+    bench.check_invariants("member stops")
+
+
+def timeout_and_lock_loss():
+    stop, unlock = 2 * 7100 + 1000, 2 * 7100 + 3000
+    sources = [Source(), Source(skew=4, stops=[(stop, 10 ** 9)]),
+               Source(skew=8, lock_at=(0, unlock + 50), unlock_at=(unlock,))]
+    bench = Bench(sources, seed=10)
+    bench.run(5 * 7100)
+    model = bench.model
+    quiet = bench.leaves[1][0] - bench.last_word[1] if bench.leaves[1] else None
+    check("timeout: a stopped member at delay 0 leaves 256 cycles after its last word",
+          quiet == TIMEOUT_CYCLES and model.members[1].flags == TIMEOUT, f"{quiet} cycles")
+    check("lock loss: the member leaves in the cycle its lock drops", bench.leaves[2][:1] == [unlock],
+          str(bench.leaves[2]))
+    check("lock loss: it rejoins at a later group frame start",
+          len(bench.joins[2]) == 2 and bench.joins[2][1] % FRAME_WORDS == 0 and model.members[2].active
+          and not model.members[2].flags, str(bench.joins[2]))
+    first = bench.joins[0][0]
+    check("lock loss: member 0 sends at every strobe throughout", bench.aligned_from(0, first + FRAME_WORDS))
+    bench.check_streams("timeout and lock loss", range(3))
+    bench.check_invariants("timeout and lock loss")
+
+
+def late_joiner():
+    sources = [Source(skew=0), Source(skew=5), Source(skew=10), Source(skew=250, lock_at=(15000,))]
+    bench = Bench(sources, seed=4)
+    bench.run(5 * 7100)
+    model = bench.model
+    late = model.members[3]
+    check("late joiner: joined at a group frame start after its lock",
+          late.active and bench.joins[3] and bench.joins[3][0] % FRAME_WORDS == 0
+          and bench.joins[3][0] >= 2 * FRAME_WORDS, str(bench.joins[3]))
+    hold_cycles = len([c for c in bench.holds if c > 15000])
+    check("late joiner: the group frame start was held for it", hold_cycles > 300, str(hold_cycles))
+    check("late joiner: occupancy during the hold at most 464",
+          bench.hold_occupancy <= JOIN_LIMIT, str(bench.hold_occupancy))
+    check("late joiner: all members send the strobed word after the join",
+          all(bench.aligned_from(n, bench.joins[3][0] + 2 * FRAME_WORDS) for n in range(4)))
+    check("late joiner: no flag set", not any(m.flags for m in model.members))
+    bench.check_streams("late joiner", range(4))
+    bench.check_invariants("late joiner")
+
+
+def late_beyond_limit():
+    unlock, relock = 8 * 7100, 8 * 7100 + 100
+    sources = [Source(), Source(), Source(skew=1500, lock_at=(5000, relock), unlock_at=(unlock,))]
+    bench = Bench(sources, seed=5)
+    late = bench.model.members[2]
+
+    def holds_in(start, end):
+        return len([c for c in bench.holds if start <= c < end])
+
+    bench.run(2 * 7100 + 3000)
+    check("late beyond limit: hold ended at 464 and flagged late",
+          late.flags == LATE and not late.active and holds_in(5000, bench.cycle) > 200
+          and bench.release_occupancy[-1][1] == JOIN_LIMIT,
+          f"flags {late.flags}, {bench.release_occupancy}")
+
+    mark = bench.cycle
+    bench.run(4 * 7100 - mark)
+    check("late beyond limit: a flagged candidate does not hold again", holds_in(mark, bench.cycle) == 0)
+
+    mark = bench.cycle
+    bench.model.clear_flags(2)
+    bench.run(6 * 7100 - mark)
+    check("late beyond limit: clearing the flags gives back the hold",
+          holds_in(mark, bench.cycle) > 200 and late.flags == LATE)
+
+    mark = bench.cycle
+    bench.run(10 * 7100 - mark)
+    check("late beyond limit: losing lock gives back the hold", holds_in(relock, bench.cycle) > 200
+          and holds_in(mark, unlock) == 0 and late.flags == LATE)
+    check("late beyond limit: never joined", not bench.joins[2])
+    bench.check_streams("late beyond limit", range(2))
+    bench.check_invariants("late beyond limit")
+
+
+def too_early():
+    sources = [Source(), Source(skew=3), Source(skew=-1000, lock_at=(10000,))]
+    bench = Bench(sources, seed=6)
+    bench.run(4 * 7100)
+    early = bench.model.members[2]
+    check("too early: flagged skew and never joined", early.flags == SKEW and not bench.joins[2],
+          f"flags {early.flags}")
+    check("too early: no hold for it", not [c for c in bench.holds if c > 10000])
+    check("too early: the others run aligned",
+          all(bench.aligned_from(n, FRAME_WORDS) for n in range(2)) and bench.model.members[0].active)
+    bench.check_streams("too early", range(2))
+    bench.check_invariants("too early")
+
+
+def commit_far_apart():
+    bench = Bench([Source(), Source(skew=2)], seed=7)
+    bench.run(2 * 7100, events={7100 + 3000: commit({0: (8, 64), 1: (300, 64)})})
+    bench.run(12 * 7100, stop_when=lambda b: b.model.members[1].delay == 300)
+    model = bench.model
+    check("commit far apart: ramped to 8 and 300", [m.delay for m in model.members[:2]] == [8, 300])
+    for number in range(2):
+        bench.delays[number].clear()
+
+    def commit_at(position, delays):
+        bench.run(2 * 7100, stop_when=lambda b: b.model.next_index % FRAME_WORDS == position)
+        strobe_frame = model.next_index // FRAME_WORDS
+        commit(delays)(bench)
+        bench.run(2 * 7100)
+        applied = [bench.delays[n][0][0] // FRAME_WORDS if bench.delays[n] else None for n in range(2)]
+        for number in range(2):
+            bench.delays[number].clear()
+        return strobe_frame, applied
+
+    strobe_frame, applied = commit_at(100, {0: (40, 64), 1: (260, 64)})
+    check("commit far apart: at position 100 both apply at the next group frame",
+          applied == [strobe_frame + 1] * 2, f"commit in frame {strobe_frame}, applied {applied}")
+    check("commit far apart: delays in force 40 and 260", [m.delay for m in model.members[:2]] == [40, 260])
+
+    strobe_frame, applied = commit_at(4, {0: (0, 64), 1: (300, 64)})
+    check("commit far apart: at position 4, before any member sent the frame start, both apply in that frame",
+          applied == [strobe_frame] * 2, f"commit in frame {strobe_frame}, applied {applied}")
+    check("commit far apart: no commit left waiting", not any(m.commit for m in model.members[:2]))
+    bench.check_streams("commit far apart", range(2))
+    bench.check_invariants("commit far apart")
+
+
+def steps_up_and_down():
+    bench = Bench([Source(), Source(skew=1), Source(skew=2)], seed=8)
+    bench.run(2 * 7100 + 2000)
+    model = bench.model
+    start = bench.cycle
+    commit({0: (64, 64), 1: (100, 30), 2: (0, 1)})(bench)
+    bench.run(5 * 7100)
+    check("steps: delays 64 and 100 reached", [m.delay for m in model.members[:3]] == [64, 100, 0])
+    check("steps: member 1 ramps 30, 60, 90, 100 at successive frame starts",
+          [d for _, d in bench.delays[1]] == [30, 60, 90, 100]
+          and all(i % FRAME_WORDS == 0 for i, _ in bench.delays[1]), str(bench.delays[1]))
+
+    def gaps(number, since):
+        strobe_cycles = {c for c, _ in bench.strobes if c >= since}
+        sent = {c for c, _, _ in bench.sent[number] if c >= since}
+        held = len(strobe_cycles - sent)
+        extra = len([c for c, _, strobe in bench.sent[number] if c >= since and not strobe])
+        return held, extra
+
+    check("steps: an increase holds exactly the step in strobes",
+          gaps(0, start) == (64, 0) and gaps(1, start) == (100, 0), f"{gaps(0, start)}, {gaps(1, start)}")
+
+    mark = bench.cycle
+    commit({0: (0, 64), 1: (0, 64)})(bench)
+    bench.run(3 * 7100)
+    check("steps: delays back to 0", [m.delay for m in model.members[:3]] == [0, 0, 0])
+    check("steps: a decrease sends the step as extra words without a strobe",
+          gaps(0, mark) == (0, 64) and gaps(1, mark) == (0, 100), f"{gaps(0, mark)}, {gaps(1, mark)}")
+    check("steps: members aligned again", all(bench.aligned_from(n, model.next_index - 2000) for n in range(3)))
+    bench.check_streams("steps", range(3))
+    bench.check_invariants("steps")
+
+
+def delay_limited():
+    bench = Bench([Source(), Source(skew=300)], seed=9)
+    bench.run(2 * 7100 + 2000)
+    model = bench.model
+    lead = bench.lead(0)
+    commit({0: (200, 64), 1: (200, 64)})(bench)
+    bench.run(6 * 7100)
+    early, late = model.members[:2]
+    check("delay limited: the early member stops at 128 with the flag set",
+          early.delay == 128 and early.flags == DELAY_LIMITED, f"lead {lead}, delay {early.delay}")
+    check("delay limited: steps to 64 and 128 only", [d for _, d in bench.delays[0]] == [64, 128],
+          str(bench.delays[0]))
+    check("delay limited: the late member reaches 200 without a flag", late.delay == 200 and not late.flags)
+    check("delay limited: both stay active", early.active and late.active)
+    bench.check_streams("delay limited", range(2))
+    bench.check_invariants("delay limited")
+
+
+for section in (zero_skew, fixed_skews, member_stops, timeout_and_lock_loss, late_joiner, late_beyond_limit,
+                too_early, commit_far_apart, steps_up_and_down, delay_limited):
+    run(section.__name__, section)
+
+passed = sum(results)
+failed = len(results) - passed
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed or not results else 0)
