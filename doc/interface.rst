@@ -203,7 +203,8 @@ address                     name    access  content
                                             any flag set, per member
 0x0002                      COMMIT  WO      any write commits every member's
                                             DELAY_PENDING and DELAY_STEP (reads 0)
-0x0003                      CSTAT   RO      [0] a commit waits for its frame,
+0x0003                      CSTAT   RO      [0] an active member has not yet
+                                            applied the last commit,
                                             [2:1] group frame number (mod 4)
 0x0100 + 16N                DPEND   RW      [8:0] pending delay of member N in words
 0x0101 + 16N                DSTEP   RW      [5:0] pending step: largest change per
@@ -211,7 +212,9 @@ address                     name    access  content
 0x0102 + 16N                DAPPL   RO      [8:0] delay in force, [24:16] target
 0x0103 + 16N                FLAGS   RW1C    [0] late, [1] skew, [2] slow,
                                             [3] delay limited, [4] timeout;
-                                            RO [8] active, [9] locked
+                                            RO [8] active, [9] locked;
+                                            clearing late or skew restores
+                                            the member's right to a hold
 ==========================  ======  ======  ===========================================
 
 Partition registers of member N lie at ``0x1000 * (N + 1) + local`` for a local address of 12
@@ -238,16 +241,20 @@ Delay, commit and order of requests
 -----------------------------------
 
 Delays are in words. ``DPEND`` and ``DSTEP`` are pending values and do nothing on their own. A
-write to ``COMMIT`` takes every member's pending pair at once and tags it with the next group
-frame, the first whose first word no member has yet sent. Each member then applies its new target
-at the start of that output frame, so delays written together move together. From that frame on,
-each output frame start moves the delay in force toward the target by at most the step. A second
-commit before the first has taken effect replaces it. A commit during a ramp changes the target
-from its own frame on.
+write to ``COMMIT`` takes every member's pending pair at once and tags it with the group frame after
+the current one, the first whose first word has not been strobed, so no member has sent it. Each
+active member then applies its new target at the start of that output frame, so delays written
+together move together. A member that is not active takes its target at once. From that frame on,
+each output frame start moves the delay in force toward the target by at most the step. A commit
+while an earlier one still waits for its frame (``CSTAT[0]`` high) replaces the targets of the
+members that have not yet applied the earlier one, so a host that needs every member to take every
+commit waits for ``CSTAT[0]`` to fall first. A commit during a ramp changes the target from its own
+frame on.
 
-A step is not taken if the member's buffer could not hold the new delay, that is if the delay plus
-the member's lead over the slowest member would pass 464 words. The delay in force then stays, and
-flag ``delay limited`` is set.
+An increase is refused as a whole if the member's buffer could not hold the new delay, that is if
+the delay plus the member's lead over the slowest active member would pass 464 words. The delay in
+force then stays, flag ``delay limited`` is set, and the step is tried again at the next output
+frame start.
 
 A write to a pattern entry takes effect in the next frame that selects the entry and whose first
 word reaches egress after the write. A write that lands while a frame that selects the entry is

@@ -89,9 +89,17 @@ Pacing and the active set
 
 ``group_pace`` keeps for each member its lead, the number of words the member has delivered
 beyond the last strobe, counted from ``ing_count``. It issues the strobe for the next group word in
-any cycle in which every active member's lead is at least one, and then lowers every lead by one.
-No member is therefore read before it is written, whatever the phases of the receive clocks. The
-strobe and the group word index reach all eight delay units through one register stage each.
+any cycle in which every active member's lead is at least one, and then lowers every active lead by
+one. No member is therefore read before it is written, whatever the phases of the receive clocks.
+The strobe can run at one per cycle, faster than any member delivers, so leads drain back to a word
+or two after a hold. The strobe and the group word index reach all eight delay units through one
+register stage each. Within a cycle, arrivals are counted first, then members leave, then the
+strobe is decided.
+
+The occupancy of a member's buffer is the number of its words written and not yet sent. That is
+its lead plus its delay in force, except just after it joins, when it sends nothing for as many
+strobes as its delay, so its occupancy is its lead plus the strobes since it joined while these are
+fewer than its delay.
 
 A member is active while it is locked and delivers words. It leaves the active set when:
 
@@ -105,39 +113,47 @@ A member is active while it is locked and delivers words. It leaves the active s
 A member that is locked but not active is a candidate. Lock is declared on a frame start word, so a
 candidate's first delivered word is a frame start. Each time a candidate delivers a frame start
 word, its write index is set to the index of the next group frame start that has not been strobed,
-and its lead counts the words it has delivered since. With no member active, the next strobe is
-always a group frame start. Candidates join only at a group frame start, the strobe of the first
-word of a group frame. When it is due:
+and its lead counts the words it has delivered since. Strobes lower only active members' leads.
+Candidates join only at a group frame start, the strobe of the first word of a group frame. With no
+member active, the next strobe is always a group frame start, and it becomes due 64 cycles after
+the first candidate's frame start word, so that members locking on the same frame join together.
+When a group frame start is due:
 
-- A candidate whose lead plus delay is at most the join limit joins at this strobe.
+- A candidate whose lead over the slowest member active after the join, plus its delay, is at most
+  the join limit joins at this strobe.
 - A candidate whose lead is more than half a frame (2,176 words) is later than the group. Unless it
-  is flagged, it holds the strobe until its next frame start word arrives, and then joins. The hold
-  ends early when the occupancy of any active member reaches the join limit (with none active, of
-  any candidate about to join), and the candidate is then flagged ``late``.
+  is flagged ``late`` or ``skew``, it holds the strobe until its next frame start word arrives, and
+  then joins. The hold ends early when the occupancy of any active member reaches the join limit
+  (with none active, of any candidate about to join), and the candidate is then flagged ``late``.
 - Any other candidate is early by more than its buffer holds at its delay, and is flagged ``skew``.
 
-A flagged candidate never holds the strobe, but it can still join at a later group frame start
-without a hold. Its right to a hold returns when it loses lock or when the host clears its flags.
-With no member active, the first candidate frame start makes the group frame start due, and the
-hold then waits for the later candidates. A joining member sends nothing before its first frame
-start word, so its transmit port starts on a frame boundary.
+A candidate flagged ``late`` or ``skew`` never holds the strobe, but it can still join at a later
+group frame start without a hold. Its right to a hold returns when it loses lock or when the host
+clears that flag. A joining member sends nothing before its first frame start word, so its transmit
+port starts on a frame boundary.
 
 Delay steps and ramps
 ---------------------
 
-A commit tags the pending targets with the next group frame number (modulo 4). A delay unit applies
-its target at its first output frame start of that frame, where the word it is about to send is a
-frame start. At every output frame start from then on, the delay in force moves toward the target
-by at most the step (1 to 64 words):
+A commit tags the pending targets with the number (modulo 4) of the group frame after the current
+one, the first whose first word has not been strobed, so no member has sent it. An active delay
+unit applies its target at its output frame start of that frame, where the word it is about to send
+is that frame's start. A member that is not active takes the target as its delay in force at once,
+since it sends nothing until it joins. At every output frame start from the tagged one on, the
+delay in force moves toward the target by at most the step (1 to 64 words):
 
 - An increase of ``n`` holds the read index for ``n`` strobes with ``tx_valid`` low, so the frame
-  start word leaves ``n`` strobes later.
+  start word leaves ``n`` strobes later. The whole step is refused, and flag ``delay limited`` set,
+  if the member's lead over the slowest active member plus the new delay would pass the join
+  limit. It is tried again at each later output frame start.
 - A decrease of ``n`` sends ``n`` extra words in cycles with no strobe, one per cycle, so the frame
   is sent without a gap and the transmit port runs in bursts above the member rate. At most 64
   extra words are needed in a frame that offers about 2,650 cycles without a strobe.
 
-No word is dropped or repeated, and every output frame stays whole. The bench leaves out the words
-sent while a delay changes from its latency check.
+A commit while another still waits for its frame replaces the targets of the members that have not
+yet applied the first. A host that needs every member to take every commit waits for ``CSTAT[0]``
+to clear between commits. No word is dropped or repeated, and every output frame stays whole. The
+bench leaves out the words sent while a delay changes from its latency check.
 
 Egress
 ------
