@@ -267,7 +267,10 @@ Resets
 ``core_rst_n`` is asserted asynchronously and released through a synchronizer at the top. The
 internal core reset then reaches the top's logic and every partition through pipelines of equal
 depth, so all core logic leaves reset in the same cycle, four ``core_clk`` cycles after the first
-rising edge that samples ``core_rst_n`` high. In reset every register returns to its reset value,
+rising edge that samples ``core_rst_n`` high. The one exception is each partition's ingress on the
+core side, which also waits for its receive side to leave reset (about two receive and two core
+cycles more), so that its FIFO write pointer is clear before it is read. That only delays lock. In
+reset every register returns to its reset value,
 the pattern tables clear, every FIFO flushes on both sides, every member loses lock and leaves the
 active set, ``host_in_ready``, ``host_out_valid`` and all ``tx_validN`` are low, and no port
 accepts a transfer. ``host_in_ready`` rises in the first cycle after the internal reset ends. A
