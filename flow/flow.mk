@@ -5,8 +5,8 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
 
 RTL_DIR ?= $(FLOW_ROOT)/rtl
-MEMBER_SDC ?= $(FLOW_ROOT)/sdc/siu_member_func.sdc
-TOP_SDC ?= $(FLOW_ROOT)/sdc/siu_top_func.sdc
+MEMBER_SDC ?= $(FLOW_ROOT)/sdc/siu_member_flow.sdc
+TOP_SDC ?= $(firstword $(wildcard $(FLOW_ROOT)/sdc/siu_top_flow.sdc) $(FLOW_ROOT)/sdc/siu_top_func.sdc)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -35,8 +35,9 @@ define input_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: member-synth member-floorplan member-gpl member-place member-abstract member-gpl-check
+.PHONY: member-synth member-floorplan member-gpl member-place member-abstract member-gpl-check member-gpl-check-bad
 .PHONY: top-synth top-floorplan top-place flow-check flow-check-member flow-check-top flow-check-bad
+.PHONY: member-image top-image member-slack top-slack
 .PHONY: FORCE
 FORCE:
 
@@ -47,31 +48,40 @@ member-gpl: $(MEMBER_WORK)/stamps/gpl.done
 member-place: $(MEMBER_WORK)/stamps/place.done
 member-abstract: $(MEMBER_WORK)/stamps/abstract.done
 
-$(MEMBER_WORK)/stamps/synth.hash: FORCE
-	$(call input_hash,$(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk \
-	  $(FLOW_DIR)/scripts/synth.tcl $(MEMBER_SDC),$(MEMBER_SDC))
+# Elaboration is cheap and its output holds only the RTL that the level uses, so synthesis
+# is keyed on that and not on every file in the RTL folder.
+$(MEMBER_WORK)/stamps/elaborate.hash: FORCE
+	$(call input_hash,$(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk,$(MEMBER_SDC))
+
+$(MEMBER_WORK)/stamps/elaborate.done: $(MEMBER_WORK)/stamps/elaborate.hash
+	$(call orfs,siu_member,$(MEMBER_SDC),do-yosys-canonicalize)
+	cp $< $@
+
+$(MEMBER_WORK)/stamps/synth.hash: $(MEMBER_WORK)/stamps/elaborate.done FORCE
+	$(call input_hash,$(MEMBER_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_COMMON) \
+	  $(FLOW_DIR)/siu_member/config.mk $(FLOW_DIR)/scripts/synth.tcl $(MEMBER_SDC),$(MEMBER_SDC))
 
 $(MEMBER_WORK)/stamps/synth.done: $(MEMBER_WORK)/stamps/synth.hash
-	$(call orfs,siu_member,$(MEMBER_SDC),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call orfs,siu_member,$(MEMBER_SDC),do-yosys do-1_synth)
 	cp $< $@
 
 $(MEMBER_WORK)/stamps/floorplan.hash: $(MEMBER_WORK)/stamps/synth.done FORCE
 	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk \
-	  $(addprefix $(FLOW_DIR)/scripts/,siu_member_floorplan.tcl siu_member_pins.tcl siu_member_pdn.tcl scan_swap.tcl))
+	  $(addprefix $(FLOW_DIR)/scripts/,siu_member_floorplan.tcl siu_member_pins.tcl pin_util.tcl siu_member_pdn.tcl scan_swap.tcl))
 
 $(MEMBER_WORK)/stamps/floorplan.done: $(MEMBER_WORK)/stamps/floorplan.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),do-floorplan)
 	cp $< $@
 
 $(MEMBER_WORK)/stamps/gpl.hash: $(MEMBER_WORK)/stamps/floorplan.done FORCE
-	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk $(FLOW_DIR)/scripts/scan_stitch.tcl)
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk $(addprefix $(FLOW_DIR)/scripts/,post_global_place.tcl scan_stitch.tcl scan_util.tcl))
 
 $(MEMBER_WORK)/stamps/gpl.done: $(MEMBER_WORK)/stamps/gpl.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $< $@
 
 $(MEMBER_WORK)/stamps/place.hash: $(MEMBER_WORK)/stamps/gpl.done FORCE
-	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk)
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk $(FLOW_DIR)/scripts/post_detail_place.tcl)
 
 $(MEMBER_WORK)/stamps/place.done: $(MEMBER_WORK)/stamps/place.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -82,45 +92,85 @@ $(MEMBER_WORK)/stamps/abstract.hash: $(MEMBER_WORK)/stamps/place.done FORCE
 
 # One corner a session, so that each view keeps its own clock-to-output.
 $(MEMBER_WORK)/stamps/abstract.done: $(MEMBER_WORK)/stamps/abstract.hash
-	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow)
-	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast)
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_place CORNERS=slow)
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_place CORNERS=fast)
 	cp $< $@
+
+# SLACK AT THE SLOW CORNER
+member-slack:
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_slack.tcl \
+	  RUN_LOG_NAME_STEM=slack REPORT_STAGE=3_place CORNERS=slow)
+
+top-slack:
+	$(call orfs,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_slack.tcl \
+	  RUN_LOG_NAME_STEM=slack REPORT_STAGE=3_place CORNERS=slow)
+
+# PICTURES
+member-image:
+	QT_QPA_PLATFORM=offscreen $(call orfs,siu_member,$(MEMBER_SDC),run OPENROAD_CMD="openroad -gui -no_init -no_settings" \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place)
+
+top-image:
+	QT_QPA_PLATFORM=offscreen $(call orfs,siu_top,$(TOP_SDC),run OPENROAD_CMD="openroad -gui -no_init -no_settings" \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place)
 
 # CI GATES
 member-gpl-check: member-gpl
 	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/gate_placement.tcl \
 	  RUN_LOG_NAME_STEM=gate_3_3 GATE_STAGE=3_3_place_gp)
 
+# Each bad case must fail the gate that its name gives, floorplan_bad_gate_GATE.
+GATE_BAD_CASES = $(sort $(wildcard $(FLOW_ROOT)/tests/cases/floorplan_bad_gate_*))
+
+member-gpl-check-bad: member-gpl
+	@for bad in $(GATE_BAD_CASES); do \
+	  gate=$$(basename $$bad | sed 's/floorplan_bad_gate_//; s/[.].*//'); \
+	  if $(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/gate_placement.tcl \
+	      RUN_LOG_NAME_STEM=gate_bad_$$gate GATE_STAGE=3_3_place_gp GATE_EXTRA=$$bad) 2>&1 \
+	      | grep -q "Placement gates failed: .*$$gate"; then \
+	    echo "PASS  gate $$gate failed on $$(basename $$bad)"; \
+	  else \
+	    echo "FAIL  gate $$gate did not fail on $$(basename $$bad)"; exit 1; \
+	  fi; \
+	done
+
 # TOP
 top-synth: $(TOP_WORK)/stamps/synth.done
 top-floorplan: $(TOP_WORK)/stamps/floorplan.done
 top-place: $(TOP_WORK)/stamps/place.done
 
-$(TOP_WORK)/stamps/synth.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
-	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \
-	  $(FLOW_DIR)/scripts/synth.tcl $(TOP_SDC),$(TOP_SDC))
+$(TOP_WORK)/stamps/elaborate.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
+	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk,$(TOP_SDC))
+
+$(TOP_WORK)/stamps/elaborate.done: $(TOP_WORK)/stamps/elaborate.hash
+	$(call orfs,siu_top,$(TOP_SDC),do-yosys-canonicalize)
+	cp $< $@
+
+$(TOP_WORK)/stamps/synth.hash: $(TOP_WORK)/stamps/elaborate.done FORCE
+	$(call input_hash,$< $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_COMMON) \
+	  $(FLOW_DIR)/siu_top/config.mk $(FLOW_DIR)/scripts/synth.tcl $(TOP_SDC),$(TOP_SDC))
 
 $(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
-	$(call orfs,siu_top,$(TOP_SDC),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call orfs,siu_top,$(TOP_SDC),do-yosys do-1_synth)
 	cp $< $@
 
 $(TOP_WORK)/stamps/floorplan.hash: $(TOP_WORK)/stamps/synth.done FORCE
 	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \
-	  $(addprefix $(FLOW_DIR)/scripts/,siu_top_floorplan.tcl siu_top_pins.tcl siu_top_pdn.tcl scan_swap.tcl))
+	  $(addprefix $(FLOW_DIR)/scripts/,siu_top_floorplan.tcl siu_top_pins.tcl pin_util.tcl siu_top_macros.tcl siu_top_pdn.tcl scan_swap.tcl))
 
 $(TOP_WORK)/stamps/floorplan.done: $(TOP_WORK)/stamps/floorplan.hash
 	$(call orfs,siu_top,$(TOP_SDC),do-floorplan)
 	cp $< $@
 
 $(TOP_WORK)/stamps/gpl.hash: $(TOP_WORK)/stamps/floorplan.done FORCE
-	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk $(FLOW_DIR)/scripts/scan_stitch.tcl)
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk $(addprefix $(FLOW_DIR)/scripts/,post_global_place.tcl scan_stitch.tcl scan_util.tcl))
 
 $(TOP_WORK)/stamps/gpl.done: $(TOP_WORK)/stamps/gpl.hash
 	$(call orfs,siu_top,$(TOP_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $< $@
 
 $(TOP_WORK)/stamps/place.hash: $(TOP_WORK)/stamps/gpl.done FORCE
-	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk)
+	$(call input_hash,$< $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk $(FLOW_DIR)/scripts/post_detail_place.tcl)
 
 $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 	$(call orfs,siu_top,$(TOP_SDC),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -136,3 +186,16 @@ flow-check-member:
 flow-check-top:
 	$(call orfs,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_place)
+
+# The check must fail on wrong targets and on a spoilt layout.
+flow-check-bad:
+	@for bad in CHECK_TARGETS=$(FLOW_ROOT)/tests/cases/floorplan_bad_targets.tcl \
+	    CHECK_EXTRA=$(FLOW_ROOT)/tests/cases/floorplan_bad_layout.tcl; do \
+	  if $(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	      RUN_LOG_NAME_STEM=check_floorplan_bad CHECK_STAGE=3_place $$bad) 2>&1 \
+	      | tee /dev/stderr | grep -q "floorplan and scan checks missed their targets"; then \
+	    echo "PASS  check_floorplan failed with $$bad"; \
+	  else \
+	    echo "FAIL  check_floorplan did not fail with $$bad"; exit 1; \
+	  fi; \
+	done

@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATE TEST ENABLE
-# Synthesis ties SE low. In shift mode every gate must pass the clock, so SE follows scan_en.
+# Synthesis ties the SE of inferred gates low. In shift mode every gate must pass the clock,
+# so SE follows scan_en. Gates that the RTL instantiates keep their own test enable.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -46,11 +47,17 @@ foreach inst [$block getInsts] {
   }
   set test_enable [$inst findITerm SE]
   set tie_net [$test_enable getNet]
+  if {$tie_net == "NULL" || [$tie_net getFirstOutput] == "NULL"} {
+    continue
+  }
+  set tie [[$tie_net getFirstOutput] getInst]
+  if {![string match TIELO* [[$tie getMaster] getName]]} {
+    continue
+  }
   $test_enable disconnect
   $test_enable connect $scan_enable
   incr gates
-  if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
+  if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }

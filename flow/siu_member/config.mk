@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = siu_member
 
 include $(FLOW_DIR)/common.mk
 
-export SDC_FILE ?= $(PROJECT_ROOT)/sdc/siu_member_func.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/sdc/siu_member_flow.sdc
 
 # FLOORPLAN
 export CORE_ASPECT_RATIO = 0.5

@@ -1,0 +1,3 @@
+# SUPPLY PINS
+# Repair buffers get their supply connections here, as in global placement.
+global_connect

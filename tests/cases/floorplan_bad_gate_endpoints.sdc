@@ -1,0 +1,1 @@
+unset_output_delay [get_ports tx_valid]

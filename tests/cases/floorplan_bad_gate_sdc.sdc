@@ -1,0 +1,1 @@
+set_load 4 [get_ports tx_ready]
