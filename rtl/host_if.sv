@@ -1,5 +1,7 @@
 // Host packet parser, top register file and partition access sequencer.
-module host_if (
+module host_if #(
+  parameter int PATTERN_DEPTH = 8  // pattern entries per partition, as in siu_member
+) (
   input  logic        clk,
   input  logic        rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -89,6 +91,9 @@ module host_if (
   logic       top_hit;
   logic       member_hit;
   logic       part_hit;
+  logic       local_hit;
+  logic [5:0] entry_row;
+  logic [5:0] entry_offset;
   logic [2:0] member;
   logic [1:0] register_select;
   logic       decode_respond;
@@ -99,11 +104,23 @@ module host_if (
   assign read_request    = request_opcode == OPCODE_READ && beat_count == 2'd1;
   assign top_hit         = request_address[15:2] == 14'h0000;
   assign member_hit      = request_address[15:7] == 9'h002 && request_address[3:2] == 2'b00;
-  assign part_hit        = request_address[15:12] != 4'h0 && request_address[15:12] <= 4'h8;
+  assign part_hit        = request_address[15:12] != 4'h0 && request_address[15:12] <= 4'h8 && local_hit;
   assign member          = request_address[6:4];
   assign register_select = request_address[1:0];
   assign decode_part     = state == DECODE && (write_request || read_request) && part_hit;
   assign decode_respond  = state == DECODE && !decode_part;
+
+  // PARTITION MAP
+
+  // The cfg bus returns no status, so the partition map is decoded here. Unmapped partition
+  // addresses then get status 2 and are never forwarded. Entry e sits in rows 4 + e of 64.
+  localparam logic [5:0] ENTRY_ROW_END = 6'(4 + PATTERN_DEPTH);
+
+  assign entry_row    = request_address[11:6];
+  assign entry_offset = request_address[5:0];
+  assign local_hit    = request_address[11:2] == 10'd0
+                        || (entry_row >= 6'd4 && entry_row < ENTRY_ROW_END
+                            && (entry_offset <= 6'h01 || (entry_offset >= 6'h08 && entry_offset <= 6'h2d)));
 
   // TOP REGISTERS
 
