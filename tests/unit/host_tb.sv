@@ -11,6 +11,7 @@ module host_tb;
   localparam logic [7:0]  STATUS_UNMAPPED   = 8'd2;
   localparam logic [31:0] SIU_ID            = 32'h5349_5501;
   localparam int          PART_TIMEOUT      = 16;
+  localparam int          PATTERN_DEPTH     = 8;
   localparam int          STUCK_LIMIT       = 5000;
 
   typedef logic [63:0] beats_t [$];
@@ -90,9 +91,13 @@ module host_tb;
   // PARTITION STAND-IN
 
   // Each partition registers its inputs, writes or reads in the next cycle and answers a
-  // read two cycles after its cfg_valid. It holds its last read data otherwise, which is
-  // seeded with junk to catch a missing valid mask.
+  // read two cycles after its cfg_valid, or answer_delay cycles later to test the timeout.
+  // It holds its last read data otherwise, which is seeded with junk to catch a missing
+  // valid mask.
   logic [31:0] part_memory [8][4096];
+  logic [31:0] answer_line [8];
+  logic [31:0] answer_due;
+  int          answer_delay = 0;
   logic [7:0]  read_stage = '0;
   logic [7:0]  write_stage = '0;
   logic [11:0] stage_address [8];
@@ -105,11 +110,13 @@ module host_tb;
   logic [11:0] last_address;
   logic [31:0] last_wdata;
 
+  // A run with +fault flips bit 0 of every answer and must fail.
   initial begin
     corrupt = $test$plusargs("fault");
     for (int n = 0; n < 8; n++) begin
       for (int a = 0; a < 4096; a++)
         part_memory[n][a] = '0;
+      answer_line[n] = '0;
       cfg_rdata[32*n +: 32] = 32'hdead_0000 | n;
     end
     cfg_rvalid = '0;
@@ -130,10 +137,12 @@ module host_tb;
       end
       read_stage[n]  <= rst_n && cfg_valid[n] && !cfg_write && !mute[n];
       write_stage[n] <= rst_n && cfg_valid[n] && cfg_write;
-      cfg_rvalid[n]  <= rst_n && read_stage[n];
+      answer_due = answer_line[n] | ((read_stage[n] ? 32'd1 : 32'd0) << answer_delay);
+      answer_line[n] <= rst_n ? answer_due >> 1 : '0;
+      cfg_rvalid[n]  <= rst_n && answer_due[0];
       if (write_stage[n])
         part_memory[n][stage_address[n]] <= stage_data[n];
-      if (read_stage[n])
+      if (answer_due[0])
         cfg_rdata[32*n +: 32] <= part_memory[n][stage_address[n]] ^ {31'd0, corrupt};
     end
 
@@ -164,6 +173,20 @@ module host_tb;
     for (int n = 0; n < 8; n++)
       if (flag_clear[n])
         clear_pulses[n]++;
+  end
+
+  // PARTITION LATENCY
+
+  int   part_cycle = 0;
+  int   part_latency = 0;
+  logic out_valid_before = 1'b0;
+
+  always @(posedge clk) begin
+    out_valid_before <= host_out_valid;
+    if (part_valid)
+      part_cycle = cycle;
+    if (host_out_valid && !out_valid_before)
+      part_latency = cycle - part_cycle;
   end
 
   // HOST PROTOCOL MONITOR
@@ -316,6 +339,9 @@ module host_tb;
   logic [5:0]  dstep_model [8];
   logic [39:0] flags_model = '0;
   logic [31:0] part_memory_model [8][16];
+  logic [11:0] model_locals [16] = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h100, 12'h101, 12'h108,
+                                     12'h10f, 12'h110, 12'h12d, 12'h148, 12'h181, 12'h1d9, 12'h240,
+                                     12'h2c1, 12'h2ed};
 
   task automatic reset_model();
     for (int n = 0; n < 8; n++) begin
@@ -382,6 +408,28 @@ module host_tb;
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
   endtask
+
+  // PARTITION MAP
+
+  function automatic logic local_mapped(logic [11:0] address);
+    int entry;
+    int offset;
+    if (address < 12'h004)
+      return 1'b1;
+    if (address < 12'h100)
+      return 1'b0;
+    entry  = (int'(address) - 'h100) / 64;
+    offset = (int'(address) - 'h100) % 64;
+    return entry < PATTERN_DEPTH && (offset < 2 || (offset >= 8 && offset < 16) || (offset >= 16 && offset < 46));
+  endfunction
+
+  function automatic logic [11:0] mapped_local();
+    logic [11:0] address;
+    do
+      address = $urandom_range(3) == 0 ? 12'($urandom_range(3)) : 12'($urandom_range('h100 + 64 * PATTERN_DEPTH - 1));
+    while (!local_mapped(address));
+    return address;
+  endfunction
 
   // TESTS
 
@@ -522,7 +570,7 @@ module host_tb;
     int          earlier;
 
     for (int n = 0; n < 8; n++) begin
-      addresses[n] = 12'($urandom);
+      addresses[n] = mapped_local();
       values[n]    = $urandom;
       earlier = cfg_accesses;
       write_register(16'h1000 * 16'(n + 1) + 16'(addresses[n]), values[n]);
@@ -538,30 +586,39 @@ module host_tb;
 
     // Range ends
     write_register(16'h1000, 32'h0123_4567);
-    write_register(16'h8fff, 32'h89ab_cdef);
+    write_register(16'h82ed, 32'h89ab_cdef);
     read_register(16'h1000, 32'h0123_4567);
-    read_register(16'h8fff, 32'h89ab_cdef);
-    check_last_access("partition range end", 7, 1'b0, 12'hfff, '0);
+    read_register(16'h82ed, 32'h89ab_cdef);
+    check_last_access("partition range end", 7, 1'b0, 12'h2ed, '0);
 
     // A silent partition times out on reads, and writes still complete
     mute = 8'b0000_1000;
-    begin
-      int start;
-      start = cycle;
-      read_register(16'h4000 + 16'(addresses[3]), 32'd0, STATUS_UNMAPPED);
-      if (cycle - start < PART_TIMEOUT)
-        fail("partition read timed out too early");
-    end
+    read_register(16'h4000 + 16'(addresses[3]), 32'd0, STATUS_UNMAPPED);
+    check_value("cycles from part_valid to a timeout response", 64'(part_latency), 64'(PART_TIMEOUT));
     write_register(16'h4000 + 16'(addresses[3]), 32'h5555_aaaa);
     mute = '0;
     read_register(16'h4000 + 16'(addresses[3]), 32'h5555_aaaa);
     read_register(16'h2000 + 16'(addresses[1]), values[1]);
+
+    // An answer in the last of the 16 wait cycles is taken, one a cycle later is not and
+    // must not disturb the next read
+    answer_delay = PART_TIMEOUT - 5;
+    read_register(16'h5000 + 16'(addresses[4]), values[4]);
+    check_value("cycles from part_valid to the latest answer", 64'(part_latency), 64'(PART_TIMEOUT));
+    answer_delay = PART_TIMEOUT - 4;
+    read_register(16'h5000 + 16'(addresses[4]), 32'd0, STATUS_UNMAPPED);
+    answer_delay = 0;
+    read_register(16'h6000 + 16'(addresses[5]), values[5]);
+    check_value("cycles from part_valid to a normal answer", 64'(part_latency), 64'd5);
   endtask
 
   task automatic test_unmapped();
     logic [15:0] addresses [$];
+    logic [11:0] partition_locals [$];
     int          before_cfg;
     int          before_commit;
+    partition_locals = '{12'h004, 12'h0ff, 12'h102, 12'h107, 12'h12e, 12'h13f, 12'h142, 12'h2ee,
+                         12'h2ff, 12'h300, 12'h301, 12'h308, 12'h310, 12'h4ff, 12'h500, 12'hfff};
     addresses = '{16'h0004, 16'h0080, 16'h00ff, 16'h0104, 16'h0108, 16'h010c, 16'h0174,
                   16'h017f, 16'h0180, 16'h01ff, 16'h0200, 16'h0fff, 16'h9000, 16'ha123,
                   16'hffff};
@@ -570,6 +627,22 @@ module host_tb;
     foreach (addresses[i]) begin
       read_register(addresses[i], 32'd0, STATUS_UNMAPPED);
       write_register(addresses[i], 32'hffff_ffff, STATUS_UNMAPPED);
+    end
+    foreach (partition_locals[i]) begin
+      logic [15:0] address;
+      address = 16'h1000 * 16'($urandom_range(1, 8)) + 16'(partition_locals[i]);
+      read_register(address, 32'd0, STATUS_UNMAPPED);
+      write_register(address, 32'hffff_ffff, STATUS_UNMAPPED);
+    end
+    for (int i = 0; i < 200; i++) begin
+      logic [11:0] local_address;
+      logic [15:0] address;
+      local_address = 12'($urandom);
+      if (!local_mapped(local_address)) begin
+        address = 16'h1000 * 16'($urandom_range(1, 8)) + 16'(local_address);
+        read_register(address, 32'd0, STATUS_UNMAPPED);
+        write_register(address, $urandom, STATUS_UNMAPPED);
+      end
     end
     check_value("cfg accesses for unmapped addresses", 64'(cfg_accesses - before_cfg), 64'd0);
     check_value("commits for unmapped addresses", 64'(commit_pulses - before_commit), 64'd0);
@@ -596,13 +669,13 @@ module host_tb;
     tag++;
     send_malformed("COMMIT write cut short", {header(OPCODE_WRITE, tag, 16'h0002)}, tag);
     tag++;
-    send_malformed("partition write cut short", {header(OPCODE_WRITE, tag, 16'h3010)}, tag);
+    send_malformed("partition write cut short", {header(OPCODE_WRITE, tag, 16'h3110)}, tag);
 
     // Read with a second beat
     tag++;
     send_malformed("read with a second beat", {header(OPCODE_READ, tag, 16'h0000), 64'd0}, tag);
     tag++;
-    send_malformed("partition read with a second beat", {header(OPCODE_READ, tag, 16'h3010), 64'd0}, tag);
+    send_malformed("partition read with a second beat", {header(OPCODE_READ, tag, 16'h3110), 64'd0}, tag);
 
     // Longer packets
     for (int extra = 1; extra <= 4; extra++) begin
@@ -622,7 +695,7 @@ module host_tb;
         request.push_back({$urandom, $urandom});
       send_malformed($sformatf("FLAGS write with %0d extra beats", extra), request, tag);
       tag++;
-      request = write_packet(tag, 16'h5004, 32'h1);
+      request = write_packet(tag, 16'h5101, 32'h1);
       repeat (extra)
         request.push_back({$urandom, $urandom});
       send_malformed($sformatf("partition write with %0d extra beats", extra), request, tag);
@@ -730,12 +803,12 @@ module host_tb;
   endtask
 
   task automatic test_back_pressure();
-    write_register(16'h7abc, 32'hcafe_f00d);
-    stalled_read(16'h7abc, 32'hcafe_f00d, 300, 0);
+    write_register(16'h7109, 32'hcafe_f00d);
+    stalled_read(16'h7109, 32'hcafe_f00d, 300, 0);
     stalled_read(16'h0000, SIU_ID, 150, 0);
     stalled_read(16'h0161, 32'(dstep_model[6]), 40, 200);
-    stalled_read(16'h7abc, 32'hcafe_f00d, 0, 120);
-    stalled_read(16'h7abc, 32'hcafe_f00d, 1, 1);
+    stalled_read(16'h7109, 32'hcafe_f00d, 0, 120);
+    stalled_read(16'h7109, 32'hcafe_f00d, 1, 1);
 
     // Stalled write responses
     out_stall_percent = 95;
@@ -780,14 +853,14 @@ module host_tb;
     read_register(16'h0150, 32'd0);
 
     // Reset while a partition read is in flight
-    write_register(16'h2010, 32'h1234);
+    write_register(16'h2110, 32'h1234);
     tag++;
-    request = {header(OPCODE_READ, tag, 16'h2010)};
+    request = {header(OPCODE_READ, tag, 16'h2110)};
     send_packet(request);
     repeat (2) @(negedge clk);
     assert_reset(1);
     test_first_request();
-    read_register(16'h2010, 32'h1234);
+    read_register(16'h2110, 32'h1234);
     read_all_top("after reset in a partition read");
   endtask
 
@@ -796,10 +869,10 @@ module host_tb;
       int          member;
       int          kind;
       logic [31:0] value;
-      logic [3:0]  local_address;
+      int          slot;
       member        = $urandom_range(7);
       value         = $urandom;
-      local_address = 4'($urandom);
+      slot          = $urandom_range(15);
       in_gap_percent    = $urandom_range(60);
       out_stall_percent = $urandom_range(80);
       kind = $urandom_range(11);
@@ -819,11 +892,11 @@ module host_tb;
           flags_model[5*member +: 5] = flags_model[5*member +: 5] & ~value[4:0];
         end
         5: begin
-          write_register(16'h1000 * 16'(member + 1) + 16'(local_address), value);
-          part_memory_model[member][local_address] = value;
+          write_register(16'h1000 * 16'(member + 1) + 16'(model_locals[slot]), value);
+          part_memory_model[member][slot] = value;
         end
-        6: read_register(16'h1000 * 16'(member + 1) + 16'(local_address),
-                         part_memory_model[member][local_address]);
+        6: read_register(16'h1000 * 16'(member + 1) + 16'(model_locals[slot]),
+                         part_memory_model[member][slot]);
         7: read_register(16'h0001, group_value());
         8: read_register(16'h0102 + 16'(16 * member), dappl_value(member));
         9: begin
@@ -873,7 +946,7 @@ module host_tb;
     // Partition contents survive a host reset in the stand-in, so start the model afresh
     for (int n = 0; n < 8; n++)
       for (int a = 0; a < 16; a++)
-        part_memory_model[n][a] = part_memory[n][a];
+        part_memory_model[n][a] = part_memory[n][model_locals[a]];
     test_random(600);
 
     repeat (4) @(negedge clk);
