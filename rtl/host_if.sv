@@ -112,8 +112,9 @@ module host_if #(
 
   // PARTITION MAP
 
-  // The cfg bus returns no status, so the partition map is decoded here. Unmapped partition
-  // addresses then get status 2 and are never forwarded. Entry e sits in rows 4 + e of 64.
+  // The cfg bus returns no status, so the partition map is decoded here and an unmapped
+  // partition address gets status 2 without being forwarded. PATTERN_DEPTH must match the
+  // partitions. Entry e takes the 64 addresses from 0x100 + 64e.
   localparam logic [5:0] ENTRY_ROW_END = 6'(4 + PATTERN_DEPTH);
 
   assign entry_row    = request_address[11:6];
