@@ -13,6 +13,7 @@ module host_tb;
   localparam int          PART_TIMEOUT      = 16;
   localparam int          PATTERN_DEPTH     = 8;
   localparam int          STUCK_LIMIT       = 5000;
+  localparam int          WATCHDOG_CYCLES   = 1_000_000;
 
   typedef logic [63:0] beats_t [$];
 
@@ -54,7 +55,12 @@ module host_tb;
   host_if u_host_if (.*);
   cfg_fanout u_cfg_fanout (.*);
 
-  always #5 clk = ~clk;
+  // The clock stops at the end, so the run drains without $finish and the verdict is the last line.
+  logic running = 1'b1;
+
+  initial
+    while (running)
+      #5 clk = ~clk;
 
   // RESULT
 
@@ -68,8 +74,8 @@ module host_tb;
 
   task automatic abort(input string message);
     fail(message);
+    running = 1'b0;
     $display("BENCH FAIL");
-    $finish(0);
   endtask
 
   task automatic check_value(input string what, input logic [63:0] got, input logic [63:0] want);
@@ -80,12 +86,10 @@ module host_tb;
 
   int cycle = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle++;
-
-  initial begin
-    #10_000_000;
-    abort("watchdog expired");
+    if (cycle == WATCHDOG_CYCLES)
+      abort("watchdog expired");
   end
 
   // PARTITION STAND-IN
@@ -951,11 +955,11 @@ module host_tb;
 
     repeat (4) @(negedge clk);
     $display("%0d checks, %0d errors", checks, errors);
+    running = 1'b0;
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
-    $finish(0);
   end
 
 endmodule

@@ -17,8 +17,7 @@ fi
 timeout 600 "$build/obj/Vhost_tb" +verilator+quiet "$@" > "$build/sim.log" 2>&1
 status=$?
 cat "$build/sim.log"
-# Verilator reports its own $finish after the bench verdict.
-verdict=$(grep -v -E '^- .*: Verilog \$finish$' "$build/sim.log" | tail -n 1)
+verdict=$(tail -n 1 "$build/sim.log")
 if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
   echo "host bench: FAIL (exit $status)"
   exit 1
