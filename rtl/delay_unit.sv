@@ -108,6 +108,8 @@ module delay_unit (
   logic                   row_valid;    // row register holds a row of the current numbering
   logic                   row_pending;  // row register not yet written
   logic [7:0]             row_index;
+  logic [7:0]             row_after;    // row_index + 1
+  logic [7:0]             row_beyond;   // row_index + 2
   logic [2*WORD_BITS-1:0] row_data;
 
   assign row_load = in_valid & in_index[0] & pair_valid & (pair_row == in_index[8:1]);
@@ -140,8 +142,10 @@ module delay_unit (
       pair_row  <= in_index[8:1];
     end
     if (row_load) begin
-      row_data  <= {in_word, pair_word};
-      row_index <= in_index[8:1];
+      row_data   <= {in_word, pair_word};
+      row_index  <= in_index[8:1];
+      row_after  <= in_index[8:1] + 8'd1;
+      row_beyond <= in_index[8:1] + 8'd2;
     end
   end
 
@@ -162,8 +166,8 @@ module delay_unit (
   logic        step_down;
   logic        send;
 
-  // Step plan, recomputed every cycle. A frame start uses it at least a
-  // dozen strobes after the last change of target or delay.
+  // Step plan, recomputed every cycle. A frame start or a join uses it at
+  // least a dozen strobes after the last change of target or delay.
   logic [9:0]  plan_difference;
   logic [10:0] plan_occupancy;
   logic [10:0] plan_room;
@@ -172,6 +176,8 @@ module delay_unit (
   logic        plan_rise;
   logic        plan_fall;
   logic [6:0]  plan_size;
+  logic [8:0]  plan_hold;      // plan_size - 1
+  logic [8:0]  delay_hold;     // delay_now - 1
   logic        plan_up;
   logic        plan_down;
   logic        plan_limited;
@@ -188,6 +194,8 @@ module delay_unit (
       plan_rise       <= 1'b0;
       plan_fall       <= 1'b0;
       plan_size       <= '0;
+      plan_hold       <= '0;
+      delay_hold      <= '0;
       plan_up         <= 1'b0;
       plan_down       <= 1'b0;
       plan_limited    <= 1'b0;
@@ -202,6 +210,8 @@ module delay_unit (
       plan_room       <= plan_occupancy;
 
       plan_size       <= ({2'b00, plan_magnitude} < {4'd0, plan_step}) ? plan_magnitude[6:0] : plan_step;
+      plan_hold       <= {2'b00, plan_size} - 9'd1;
+      delay_hold      <= delay_now - 9'd1;
       plan_up         <= plan_rise;
       plan_down       <= plan_fall;
       plan_limited    <= ({2'b00, plan_magnitude} + plan_room > 11'(JOIN_LIMIT)) &
@@ -256,9 +266,9 @@ module delay_unit (
         delay_now    <= delay_target;
       end else begin
         if (strobe_q & joining_q)
-          hold_count <= hold_clear ? 9'd0 : delay_now - 9'd1;
+          hold_count <= hold_clear ? 9'd0 : delay_hold;
         else if (step_up)
-          hold_count <= {2'b00, plan_size} - 9'd1;
+          hold_count <= plan_hold;
         else if (strobe_q & ~hold_clear)
           hold_count <= hold_count - 9'd1;
 
@@ -304,9 +314,7 @@ module delay_unit (
   // pass the input, pair and row registers, or read from the SRAM when it
   // was written before it entered the window.
   logic [8:0]             window_index;
-  logic [7:0]             window_row;
-  logic [7:0]             next_row;
-  logic [7:0]             target_row [2];
+  logic [7:0]             target_row [2];  // window rows by parity
   logic [WORD_BITS-1:0]   window_word [4];
   logic [1:0]             retire;
   logic [1:0]             stored;
@@ -319,22 +327,25 @@ module delay_unit (
   logic [383:0]           ram_rdata;  // [383:340] spare
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign window_row    = window_index[8:1];
-  assign next_row      = window_row + 8'd1;
-  assign target_row[0] = window_row[0] ? next_row : window_row;
-  assign target_row[1] = window_row[0] ? window_row : next_row;
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      window_index <= '0;
-    else if (resync)
-      window_index <= {start_half_q, 8'd0};
-    else if (consume)
+    if (!rst_n) begin
+      window_index  <= '0;
+      target_row[0] <= 8'd0;
+      target_row[1] <= 8'd1;
+    end else if (resync) begin
+      window_index  <= {start_half_q, 8'd0};
+      target_row[0] <= {start_half_q, 7'd0};
+      target_row[1] <= {start_half_q, 7'd1};
+    end else if (consume) begin
       window_index <= window_index + 9'd1;
+      if (retire[0])
+        target_row[0] <= target_row[0] + 8'd2;
+      if (retire[1])
+        target_row[1] <= target_row[1] + 8'd2;
+    end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_window
-    logic [7:0] age;
     logic       hit_pair;
     logic       hit_row;
     logic       hit_read;
@@ -344,11 +355,12 @@ module delay_unit (
     assign hit_pair  = pair_valid & (pair_row == target_row[p]);
     assign hit_row   = row_valid & (row_index == target_row[p]);
     assign hit_read  = read_valid & (read_row_q == target_row[p]);
-    assign retire[p] = consume & window_index[0] & (window_row[0] == 1'(p));
+    assign retire[p] = consume & window_index[0] & (window_index[1] == 1'(p));
 
-    // Rows up to two ahead of the row register are not written yet.
-    assign age       = row_index - target_row[p];
-    assign stored[p] = row_valid & (age != 8'd0) & (age < 8'd254);
+    // Every row behind the row register has been written. The window
+    // runs at most two rows ahead of it.
+    assign stored[p] = row_valid & (target_row[p] != row_index) & (target_row[p] != row_after) &
+                       (target_row[p] != row_beyond);
     assign need[p]   = (ready != 2'b11) & stored[p];
 
     for (genvar h = 0; h < 2; h++) begin : g_word
@@ -383,7 +395,7 @@ module delay_unit (
   end
 
   assign read_request = ~write_slot & (need[0] | need[1]);
-  assign read_row     = need[window_row[0]] ? target_row[window_row[0]] : target_row[~window_row[0]];
+  assign read_row     = need[window_index[1]] ? target_row[window_index[1]] : target_row[~window_index[1]];
 
   always_ff @(posedge clk) begin
     if (!rst_n)

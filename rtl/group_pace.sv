@@ -70,19 +70,27 @@ module group_pace (
   // MEMBER STATE
   logic [12:0] position;
   logic [1:0]  frame;
+  logic        at_start;   // position 0
+  logic        at_last;    // position 4351
+  logic        near_end;   // position 4340 or later
   logic [12:0] lead      [8];
   logic [13:0] occupancy [8];
   logic [7:0]  idle      [8];
+  logic [7:0]  lead_nonzero;
   logic [7:0]  synced;
   logic [7:0]  syncing;
+  logic [7:0]  settling;
   logic [7:0]  barred;   // lost the right to hold the strobe
+
+  // Compare results one cycle behind the leads and occupancies
+  logic [7:0]  fits_q;
+  logic [7:0]  at_limit_q;
+  logic [7:0]  full_q;
+  logic [7:0]  behind_q;
 
   logic [7:0]  present;
   logic [7:0]  has_word;
   logic [7:0]  candidate;
-  logic [7:0]  fits;
-  logic [7:0]  at_limit;
-  logic [7:0]  full;
   logic [7:0]  joiner;
   logic [7:0]  late;
   logic [7:0]  holder;
@@ -92,15 +100,12 @@ module group_pace (
 
   for (genvar m = 0; m < 8; m++) begin : g_state
     assign present[m]   = active[m] & locked[m];
-    assign has_word[m]  = (lead[m] != 13'd0) | count_q[m];
+    assign has_word[m]  = lead_nonzero[m] | count_q[m];
     assign candidate[m] = ~active[m] & locked[m] & synced[m];
-    assign fits[m]      = occupancy[m] <= 14'(JOIN_LIMIT);
-    assign at_limit[m]  = occupancy[m] >= 14'(JOIN_LIMIT);
-    assign full[m]      = occupancy[m] >= 14'(FILL_LIMIT);
-    assign joiner[m]    = candidate[m] & fits[m];
-    assign late[m]      = candidate[m] & ~fits[m] & (lead[m] > 13'(HALF_FRAME));
+    assign joiner[m]    = candidate[m] & fits_q[m];
+    assign late[m]      = candidate[m] & ~fits_q[m] & behind_q[m];
     assign holder[m]    = late[m] & ~barred[m];
-    assign skewed[m]    = candidate[m] & ~fits[m] & ~(lead[m] > 13'(HALF_FRAME));
+    assign skewed[m]    = candidate[m] & ~fits_q[m] & ~behind_q[m];
     assign idle_out[m]  = (idle[m] == 8'd255) & ~count_q[m];
 
     // The delay unit renumbered its stream two cycles ago if it then saw
@@ -109,7 +114,6 @@ module group_pace (
   end
 
   // STROBE DECISION
-  logic       at_start;
   logic       limit_hit;
   logic       hold;
   logic       paced;
@@ -125,16 +129,15 @@ module group_pace (
   logic [7:0] late_flag;
   logic [7:0] skew_flag;
 
-  assign at_start     = position == 13'd0;
-  assign limit_hit    = |((present | joiner) & at_limit);
-  assign hold         = |(holder | (syncing & ~barred)) & ~limit_hit;
+  assign limit_hit    = |((present | joiner) & at_limit_q);
+  assign hold         = |(holder | ((syncing | settling) & ~barred)) & ~limit_hit;
   assign paced        = &(~present | has_word);
   assign strobe_now   = paced & (at_start ? ((|present | |joiner) & ~hold) : |present);
   assign start_strobe = strobe_now & at_start;
   assign jump         = ~at_start & ~|present;
   assign entering     = joiner & {8{start_strobe}};
 
-  assign fill_hit      = |(present & full);
+  assign fill_hit      = |(present & full_q);
   assign leave_lock    = active & ~locked;
   assign leave_slow    = present & ~has_word & {8{fill_hit}};
   assign leave_timeout = present & idle_out;
@@ -148,19 +151,23 @@ module group_pace (
     if (!rst_n) begin
       position   <= '0;
       frame      <= '0;
+      at_start   <= 1'b1;
+      at_last    <= 1'b0;
+      near_end   <= 1'b0;
       start_half <= 1'b0;
     end else begin
-      if (strobe_now) begin
-        if (position == 13'(FRAME_WORDS - 1)) begin
-          position <= '0;
-          frame    <= frame + 2'd1;
-        end else begin
-          position <= position + 13'd1;
-        end
-      end else if (jump) begin
+      if ((strobe_now & at_last) | jump) begin
         // With no member left, the group skips to its next frame start.
         position <= '0;
         frame    <= frame + 2'd1;
+        at_start <= 1'b1;
+        at_last  <= 1'b0;
+        near_end <= 1'b0;
+      end else if (strobe_now) begin
+        position <= position + 13'd1;
+        at_start <= 1'b0;
+        at_last  <= position == 13'(FRAME_WORDS - 2);
+        near_end <= near_end | (position == 13'(ARM_POSITION - 1));
       end
       start_half <= start_half ^ start_strobe;
     end
@@ -172,43 +179,57 @@ module group_pace (
   for (genvar m = 0; m < 8; m++) begin : g_member
     logic        taken;
     logic [12:0] lead_plus;
+    logic        lead_many;
+    logic        lead_one;
 
     assign taken     = strobe_now & (present[m] | entering[m]);
     assign lead_plus = lead[m] + {12'd0, count_q[m]};
+    assign lead_many = lead[m][12:1] != 12'd0;
+    assign lead_one  = lead[m] == 13'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lead[m]    <= '0;
-        active[m]  <= 1'b0;
-        synced[m]  <= 1'b0;
-        syncing[m] <= 1'b0;
+        lead[m]         <= '0;
+        lead_nonzero[m] <= 1'b0;
+        active[m]       <= 1'b0;
+        synced[m]       <= 1'b0;
+        syncing[m]      <= 1'b0;
+        settling[m]     <= 1'b0;
         barred[m]  <= 1'b0;
         idle[m]    <= '0;
       end else begin
         active[m] <= (active[m] & ~leaving[m]) | entering[m];
 
-        if (~locked[m] | leaving[m])
-          lead[m] <= '0;
-        else if (resync_seen[m])
-          lead[m] <= 13'd1 + {12'd0, count_d2[m]} + {12'd0, count_d1[m]} + {12'd0, count_q[m]};
-        else if (taken)
-          lead[m] <= lead_plus - 13'd1;
-        else
-          lead[m] <= lead_plus;
+        if (~locked[m] | leaving[m]) begin
+          lead[m]         <= '0;
+          lead_nonzero[m] <= 1'b0;
+        end else if (resync_seen[m]) begin
+          lead[m]         <= 13'd1 + {12'd0, count_d2[m]} + {12'd0, count_d1[m]} + {12'd0, count_q[m]};
+          lead_nonzero[m] <= 1'b1;
+        end else if (taken) begin
+          lead[m]         <= lead_plus - 13'd1;
+          lead_nonzero[m] <= lead_many | (lead_one & count_q[m]);
+        end else begin
+          lead[m]         <= lead_plus;
+          lead_nonzero[m] <= lead_nonzero[m] | count_q[m];
+        end
 
         // A resync counts only if the group frame start it was given is
-        // still unstrobed. The candidate takes part one cycle later, once
-        // its occupancy has been recomputed, and holds a frame start strobe
-        // in between.
+        // still unstrobed. The candidate takes part two cycles later, once
+        // its compare results follow the new lead, and holds a frame start
+        // strobe in between.
         if (~locked[m] | leaving[m] | entering[m]) begin
-          synced[m]  <= 1'b0;
-          syncing[m] <= 1'b0;
+          synced[m]   <= 1'b0;
+          syncing[m]  <= 1'b0;
+          settling[m] <= 1'b0;
         end else if (resync_seen[m]) begin
-          synced[m]  <= 1'b0;
-          syncing[m] <= (half_d2 == start_half) & ~start_strobe;
+          synced[m]   <= 1'b0;
+          syncing[m]  <= (half_d2 == start_half) & ~start_strobe;
+          settling[m] <= 1'b0;
         end else begin
-          synced[m]  <= synced[m] | syncing[m];
-          syncing[m] <= 1'b0;
+          synced[m]   <= synced[m] | settling[m];
+          settling[m] <= syncing[m];
+          syncing[m]  <= 1'b0;
         end
 
         if (late_flag[m] | skew_flag[m])
@@ -224,7 +245,11 @@ module group_pace (
     end
 
     always_ff @(posedge clk) begin
-      occupancy[m] <= {1'b0, lead[m]} + {5'd0, delay_now[9*m +: 9]};
+      occupancy[m]  <= {1'b0, lead[m]} + {5'd0, delay_now[9*m +: 9]};
+      fits_q[m]     <= occupancy[m] <= 14'(JOIN_LIMIT);
+      at_limit_q[m] <= occupancy[m] >= 14'(JOIN_LIMIT);
+      full_q[m]     <= occupancy[m] >= 14'(FILL_LIMIT);
+      behind_q[m]   <= lead[m] > 13'(HALF_FRAME);
     end
   end
 
@@ -232,13 +257,11 @@ module group_pace (
   logic       commit_valid;
   logic       commit_armed;
   logic [1:0] commit_tag;
-  logic       near_end;
   logic       arm_now;
 
   // The arm goes out twelve words before the tagged frame so that every
   // delay unit has its step plan ready at its first output frame start.
   // A commit closer than that to the next frame start takes the frame after.
-  assign near_end = position >= 13'(ARM_POSITION);
   assign arm_now  = commit_valid & ~commit & (commit_tag == frame + 2'd1) & (near_end | jump);
 
   always_ff @(posedge clk) begin
