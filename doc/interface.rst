@@ -203,8 +203,8 @@ address                     name    access  content
                                             any flag set, per member
 0x0002                      COMMIT  WO      any write commits every member's
                                             DELAY_PENDING and DELAY_STEP (reads 0)
-0x0003                      CSTAT   RO      [0] an active member has not yet
-                                            applied the last commit,
+0x0003                      CSTAT   RO      [0] a commit waits for its group
+                                            frame to start,
                                             [2:1] group frame number (mod 4)
 0x0100 + 16N                DPEND   RW      [8:0] pending delay of member N in words
 0x0101 + 16N                DSTEP   RW      [5:0] pending step: largest change per
@@ -241,20 +241,18 @@ Delay, commit and order of requests
 -----------------------------------
 
 Delays are in words. ``DPEND`` and ``DSTEP`` are pending values and do nothing on their own. A
-write to ``COMMIT`` takes every member's pending pair at once and tags it with the group frame after
-the current one, the first whose first word has not been strobed, so no member has sent it. Each
-active member then applies its new target at the start of that output frame, so delays written
-together move together. A member that is not active takes its target at once. From that frame on,
-each output frame start moves the delay in force toward the target by at most the step. A commit
-while an earlier one still waits for its frame (``CSTAT[0]`` high) replaces the targets of the
-members that have not yet applied the earlier one, so a host that needs every member to take every
-commit waits for ``CSTAT[0]`` to fall first. A commit during a ramp changes the target from its own
-frame on.
+write to ``COMMIT`` takes every member's pending pair at once and tags it with the first group frame
+whose first word is more than 12 strobes ahead, so no member has sent it. Each active member then
+applies its new target at the start of that output frame, so delays written together move
+together. A member that is not active takes its target at once. From that frame on, each output
+frame start moves the delay in force toward the target by at most the step. ``CSTAT[0]`` is high
+from a commit until the tagged group frame has started, and a commit while it is high replaces the
+earlier one, which no member has applied yet. A commit during a ramp changes the target from its
+own frame on.
 
 An increase is refused as a whole if the member's buffer could not hold the new delay, that is if
-the delay plus the member's lead over the slowest active member would pass 464 words. The delay in
-force then stays, flag ``delay limited`` is set, and the step is tried again at the next output
-frame start.
+the delay plus the member's lead would pass 464 words. The delay in force then stays, flag
+``delay limited`` is set, and the step is tried again at the next output frame start.
 
 A write to a pattern entry takes effect in the next frame that selects the entry and whose first
 word reaches egress after the write. A write that lands while a frame that selects the entry is
@@ -278,7 +276,7 @@ request offered from the first cycle after ``core_rst_n`` rises is accepted then
 reset values.
 
 ``rx_rst_nN`` resets only member N's receive side. It flushes the member's FIFO on both sides,
-drops lock, and takes the member out of the active set in that cycle, so ``tx_validN`` goes low
+drops lock, and takes the member out of the active set, so ``tx_validN`` goes low
 and the other seven members go on without a gap. Writing into the FIFO resumes only when both
 sides have left reset. Words offered on ``rx_dataN`` during the reset and in the cycles after it
 until the FIFO's write side is out of reset are dropped. The member then locks again and rejoins

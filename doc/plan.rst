@@ -66,9 +66,9 @@ phase bit. A write pair register collects words 2j and 2j+1 of the member's stre
 row in the next write slot. The read side reads the row of the word it needs in its read slot into
 a read pair register.
 
-Buffer indices are group word indices modulo 512. ``group_pace`` numbers the group's words from the
-first group frame start after reset, and a member's word carries the index of the group word it
-belongs to. At the strobe for group word ``k`` the delay unit of member ``m`` sends word
+Buffer indices are group word indices modulo 512. Group frame ``f`` starts at buffer index
+``256 (f mod 2)``, so ``group_pace`` sends the frame position and frame number rather than a full
+index, and each delay unit numbers its member's words from the frame start it was given. At the strobe for group word ``k`` the delay unit of member ``m`` sends word
 ``k - d_m``, a fixed number of cycles after the strobe. A word whose row has not yet been written
 at that time (at delay 0 or 1, or after a receive gap) is taken from the write pair register or
 the row being written, so the slot wait never shows at the port.
@@ -103,7 +103,8 @@ fewer than its delay.
 
 A member is active while it is locked and delivers words. It leaves the active set when:
 
-- its lock drops (``ing_mark[9]`` low), in that cycle;
+- its lock drops (``ing_mark[9]`` low), in the next cycle, while its delay unit stops sending in
+  the cycle its input register shows the drop;
 - it delivers no word for 256 core cycles (flag ``timeout``); or
 - the occupancy of any active member reaches the fill limit while this member's lead is zero, so
   it is one of the members holding the strobe back (flag ``slow``). This catches a member that
@@ -123,8 +124,8 @@ When a group frame start is due:
   the join limit joins at this strobe.
 - A candidate whose lead is more than half a frame (2,176 words) is later than the group. Unless it
   is flagged ``late`` or ``skew``, it holds the strobe until its next frame start word arrives, and
-  then joins. The hold ends early when the occupancy of any active member reaches the join limit
-  (with none active, of any candidate about to join), and the candidate is then flagged ``late``.
+  then joins. The hold ends early when the occupancy of any active member, or of any candidate
+  about to join, reaches the join limit, and the candidate is then flagged ``late``.
 - Any other candidate is early by more than its buffer holds at its delay, and is flagged ``skew``.
 
 A candidate flagged ``late`` or ``skew`` never holds the strobe, but it can still join at a later
@@ -135,24 +136,25 @@ port starts on a frame boundary.
 Delay steps and ramps
 ---------------------
 
-A commit tags the pending targets with the number (modulo 4) of the group frame after the current
-one, the first whose first word has not been strobed, so no member has sent it. An active delay
+A commit tags the pending targets with the number (modulo 4) of the first group frame whose first
+word is more than 12 strobes ahead, so no member has sent it and every delay unit has its targets
+in time. The targets reach the delay units at position 4,340 of the frame before. An active delay
 unit applies its target at its output frame start of that frame, where the word it is about to send
-is that frame's start. A member that is not active takes the target as its delay in force at once,
+is that frame's start. Every member applies it within 464 strobes of the group frame start, long
+before the next commit can reach the units. A member that is not active takes the target as its delay in force at once,
 since it sends nothing until it joins. At every output frame start from the tagged one on, the
 delay in force moves toward the target by at most the step (1 to 64 words):
 
 - An increase of ``n`` holds the read index for ``n`` strobes with ``tx_valid`` low, so the frame
   start word leaves ``n`` strobes later. The whole step is refused, and flag ``delay limited`` set,
-  if the member's lead over the slowest active member plus the new delay would pass the join
-  limit. It is tried again at each later output frame start.
+  if the member's lead plus the new delay would pass the join limit. It is tried again at each
+  later output frame start.
 - A decrease of ``n`` sends ``n`` extra words in cycles with no strobe, one per cycle, so the frame
   is sent without a gap and the transmit port runs in bursts above the member rate. At most 64
   extra words are needed in a frame that offers about 2,650 cycles without a strobe.
 
-A commit while another still waits for its frame replaces the targets of the members that have not
-yet applied the first. A host that needs every member to take every commit waits for ``CSTAT[0]``
-to clear between commits. No word is dropped or repeated, and every output frame stays whole. The
+``CSTAT[0]`` is high from a commit until its tagged group frame start is strobed. A commit while it
+is high replaces the earlier one, which no member has applied yet. No word is dropped or repeated, and every output frame stays whole. The
 bench leaves out the words sent while a delay changes from its latency check.
 
 Egress
