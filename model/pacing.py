@@ -9,6 +9,7 @@ BUFFER_WORDS = 512
 FILL_LIMIT = 496
 JOIN_LIMIT = 464
 TIMEOUT_CYCLES = 256
+START_WAIT = 64
 MAX_DELAY = 511
 MAX_STEP = 64
 MEMBERS = 8
@@ -19,6 +20,7 @@ SKEW = 1 << 1
 SLOW = 1 << 2
 DELAY_LIMITED = 1 << 3
 TIMEOUT = 1 << 4
+FLAG_BITS = LATE | SKEW | SLOW | DELAY_LIMITED | TIMEOUT
 BARRING = LATE | SKEW  # flags that take away the right to hold the strobe
 
 # Timing is counted in strobes and in cycles without a strobe. The fixed
@@ -32,9 +34,10 @@ class Member:
     active: bool = False
     written: int = 0              # next write index, group numbering
     tag: int | None = None        # index given to the last frame start as a candidate
+    tagged_at: int = 0            # cycle of that frame start word
     idle: int = 0
     flags: int = 0
-    barred: bool = False
+    barring: int = 0              # late and skew raised since the last lock loss, not cleared
     delay: int = 0                # delay in force
     target: int = 0
     step: int = 1
@@ -62,7 +65,7 @@ class GroupPace:
     def __init__(self, members=MEMBERS):
         self.members = [Member() for _ in range(members)]
         self.next_index = 0
-        self.started = -1         # highest index any member has started to send
+        self.cycle = 0
 
     # HOST ACCESS
 
@@ -76,14 +79,19 @@ class GroupPace:
         frame = self.commit_frame() % FRAME_NUMBERS
         for member in self.members:
             member.commit = (member.pending_delay, member.pending_step, frame)
+            if not member.active:
+                self._settle(member)
 
     def commit_frame(self):
-        frame = self.next_index // FRAME_WORDS
-        return frame + 1 if self.started >= frame * FRAME_WORDS else frame
+        return self.next_frame_start() // FRAME_WORDS
 
-    def clear_flags(self, member):
-        self.members[member].flags = 0
-        self.members[member].barred = False
+    def clear_flags(self, member, mask):
+        self.members[member].flags &= ~(mask & FLAG_BITS)
+        self.members[member].barring &= ~mask
+
+    def cstat(self):
+        waiting = any(member.active and member.commit for member in self.members)
+        return int(waiting) | (self.next_index // FRAME_WORDS % FRAME_NUMBERS) << 1
 
     # MEMBER STATE
 
@@ -95,7 +103,12 @@ class GroupPace:
         return member.written - member.tag
 
     def occupancy(self, member):
-        return self.lead(member) + member.delay
+        if member.active:
+            return member.written - member.read
+        return self.lead(member)
+
+    def slowest(self):
+        return min((self.lead(member) for member in self.active()), default=None)
 
     def active(self):
         return [member for member in self.members if member.active]
@@ -109,13 +122,21 @@ class GroupPace:
 
     def _flag(self, member, flag):
         member.flags |= flag
-        if flag & BARRING:
-            member.barred = True
+        member.barring |= flag & BARRING
+
+    def _settle(self, member):
+        # Out of the active set the target is taken at once, since nothing
+        # is sent until the member joins.
+        if member.commit:
+            member.target, member.step, _ = member.commit
+            member.commit = None
+        member.delay = member.target
 
     def _leave(self, member, flag=0):
         member.active = False
         member.tag = None
         member.hold = member.extra = 0
+        self._settle(member)
         if flag:
             self._flag(member, flag)
 
@@ -124,17 +145,9 @@ class GroupPace:
     def step(self, inputs):
         """inputs: per member (ing_count, frame start, lock level)."""
         for member, (count, frame_start, locked) in zip(self.members, inputs):
-            self._receive(member, count, frame_start, locked)
+            self._arrive(member, count, frame_start, locked)
 
-        for member in self.active():
-            if member.idle >= TIMEOUT_CYCLES:
-                self._leave(member, TIMEOUT)
-
-        if any(self.occupancy(member) >= FILL_LIMIT for member in self.active()):
-            for member in self.active():
-                if self.lead(member) == 0:
-                    self._leave(member, SLOW)
-
+        self._remove()
         if not self.active():
             self.next_index = self.next_frame_start()
 
@@ -149,20 +162,19 @@ class GroupPace:
             member.stepped_at = None
 
         sends = [self._send(member, strobe) for member in self.members]
+        self.cycle += 1
         if strobe:
             self.next_index += 1
             return Cycle(True, index, index % FRAME_WORDS, index // FRAME_WORDS % FRAME_NUMBERS, False, sends)
         return Cycle(False, None, None, None, holding, sends)
 
-    def _receive(self, member, count, frame_start, locked):
+    def _arrive(self, member, count, frame_start, locked):
         if not locked:
             if count:
                 raise ValueError("ing_count without lock")
-            if member.active:
-                self._leave(member)
             member.locked = False
             member.tag = None
-            member.barred = False
+            member.barring = 0
             member.idle = 0
             return
 
@@ -174,11 +186,25 @@ class GroupPace:
         member.idle = 0
         if frame_start and not member.active:
             member.tag = self.next_frame_start()
+            member.tagged_at = self.cycle
             member.written = member.tag
         member.buffer[member.written % BUFFER_WORDS] = (member.written, frame_start)
         member.written += 1
 
     # STROBE AND ACTIVE SET
+
+    def _remove(self):
+        for member in self.active():
+            if not member.locked:
+                self._leave(member)
+            elif member.idle >= TIMEOUT_CYCLES:
+                self._leave(member, TIMEOUT)
+
+        active = self.active()
+        if any(self.occupancy(member) >= FILL_LIMIT for member in active):
+            for member in active:
+                if self.lead(member) == 0:
+                    self._leave(member, SLOW)
 
     def _decide(self):
         """Returns (joiners or None when there is no strobe, group frame start held)."""
@@ -189,13 +215,14 @@ class GroupPace:
             return [], False
 
         candidates = self.candidates()
-        if not active and not any(member.tag == self.next_index for member in candidates):
-            return None, False
+        tagged = [member for member in candidates if member.tag == self.next_index]
+        if not active:
+            if not tagged or self.cycle < min(member.tagged_at for member in tagged) + START_WAIT:
+                return None, False
 
-        joiners = [member for member in candidates
-                   if member.tag == self.next_index and self.occupancy(member) <= JOIN_LIMIT]
+        joiners = self._joiners(tagged)
         holders = [member for member in candidates
-                   if self.lead(member) > HALF_FRAME and not member.barred]
+                   if member not in joiners and self.lead(member) > HALF_FRAME and not member.barring]
         if holders:
             if not any(self.occupancy(member) >= JOIN_LIMIT for member in active or joiners):
                 return None, True
@@ -206,6 +233,20 @@ class GroupPace:
             if member not in joiners and self.lead(member) <= HALF_FRAME:
                 self._flag(member, SKEW)
         return joiners, False
+
+    def _joiners(self, tagged):
+        # Candidates are taken slowest first, so that the slowest member after
+        # the join is known when each faster one is measured against it. A
+        # candidate refused for its own delay does not become the reference.
+        slowest = self.slowest()
+        joiners = []
+        for member in sorted(tagged, key=self.lead):
+            lead = self.lead(member)
+            reference = lead if slowest is None else min(slowest, lead)
+            if lead - reference + member.delay <= JOIN_LIMIT:
+                joiners.append(member)
+                slowest = reference
+        return joiners
 
     # READ SIDE
 
@@ -224,10 +265,7 @@ class GroupPace:
             member.hold -= 1
             return None
         if self._frame_start(member) and member.stepped_at != member.read:
-            # A frame start held by an increase counts as started, so that a
-            # commit arriving during the hold is not tagged to this frame.
             member.stepped_at = member.read
-            self.started = max(self.started, member.read)
             self._step_delay(member)
             if member.hold:
                 member.hold -= 1
@@ -241,7 +279,6 @@ class GroupPace:
     def _emit(self, member):
         index = member.read
         member.read += 1
-        self.started = max(self.started, index)
         return index
 
     def _step_delay(self, member):
@@ -252,7 +289,7 @@ class GroupPace:
 
         change = max(-member.step, min(member.step, member.target - member.delay))
         if change > 0:
-            if self.lead(member) + member.delay + change > JOIN_LIMIT:
+            if self.lead(member) - self.slowest() + member.delay + change > JOIN_LIMIT:
                 self._flag(member, DELAY_LIMITED)
                 return
             member.hold = change

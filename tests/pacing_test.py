@@ -14,7 +14,9 @@ BUFFER_WORDS = 512
 FILL_LIMIT = 496
 JOIN_LIMIT = 464
 TIMEOUT_CYCLES = 256
+START_WAIT = 64
 LATE, SKEW, SLOW, DELAY_LIMITED, TIMEOUT = 1, 2, 4, 8, 16
+ALL_FLAGS = LATE | SKEW | SLOW | DELAY_LIMITED | TIMEOUT
 
 RX_PERIOD = 14285    # 0.1 ps
 CORE_PERIOD = 8888   # 0.1 ps
@@ -103,6 +105,7 @@ class Bench:
         self.leaves = [[] for _ in self.sources]    # cycle of every removal
         self.last_word = [None for _ in self.sources]
         self.first_start = None
+        self.first_starts = [None for _ in self.sources]
         self.delivered = [0 for _ in self.sources]  # words counted so far
         self.start_words = [set() for _ in self.sources]
         self.base = [None for _ in self.sources]    # delivered word number of group index 0
@@ -113,6 +116,7 @@ class Bench:
         self.release_occupancy = []                 # deepest buffer at each strobe that ends a hold
         self.max_occupancy = 0
         self.strobes = []
+        self.waiting = []                           # CSTAT[0] after every cycle
 
     def error(self, text):
         if len(self.errors) < 10:
@@ -132,6 +136,8 @@ class Bench:
                     if frame_start:
                         self.start_words[number].add(self.delivered[number])
                         self.first_start = self.first_start or self.cycle
+                        if self.first_starts[number] is None:
+                            self.first_starts[number] = self.cycle
                     self.delivered[number] += 1
             out = self.model.step(inputs)
             self.observe(out, was_active, delays)
@@ -149,16 +155,23 @@ class Bench:
                 if member.written <= out.index:
                     self.error(f"strobe {out.index} before member {model.members.index(member)} delivered it")
         if out.strobe and self.holds and self.holds[-1] == self.cycle - 1:
-            deepest = max(model.occupancy(m) + 1 for m in active if was_active[model.members.index(m)])
+            deepest = max(model.occupancy(m) + (out.sends[model.members.index(m)] is not None) for m in active)
             self.release_occupancy.append((self.cycle, deepest))
         if out.holding:
             self.holds.append(self.cycle)
 
+        self.waiting.append(model.cstat() & 1)
+        slowest = min((model.lead(m) for m in active), default=None)
         for number, member in enumerate(model.members):
             if member.active and not was_active[number]:
                 self.joins[number].append(out.index)
                 self.base[number] = max(self.start_words[number]) - out.index
                 self.next_word[number] = max(self.start_words[number])
+                if out.index % FRAME_WORDS:
+                    self.error(f"member {number} joined at index {out.index}, off a group frame start")
+                if model.lead(member) - slowest + member.delay > JOIN_LIMIT:
+                    ahead = model.lead(member) - slowest
+                    self.error(f"member {number} joined {ahead} words ahead at delay {member.delay}")
             if was_active[number] and not member.active:
                 self.leaves[number].append(self.cycle)
             if member.delay != delays[number]:
@@ -185,8 +198,15 @@ class Bench:
                 self.max_occupancy = max(self.max_occupancy, occupancy, stored)
                 if occupancy > FILL_LIMIT or stored > FILL_LIMIT:
                     self.error(f"member {number} occupancy {occupancy}, {stored} stored")
-                if model.lead(member) < 0:
-                    self.error(f"member {number} lead {model.lead(member)}")
+                lead = model.lead(member)
+                if lead < 0:
+                    self.error(f"member {number} lead {lead}")
+                since_join = model.next_index - self.joins[number][-1]
+                if since_join < member.delay:
+                    if occupancy != lead + since_join:
+                        self.error(f"member {number} occupancy {occupancy} after {since_join} strobes at lead {lead}")
+                elif not member.hold and not member.extra and occupancy != lead + member.delay:
+                    self.error(f"member {number} occupancy {occupancy} at lead {lead} and delay {member.delay}")
                 if out.holding:
                     self.hold_occupancy = max(self.hold_occupancy, occupancy)
 
@@ -235,20 +255,49 @@ def commit(delays):
 # SCENARIOS
 
 def zero_skew():
-    bench = Bench([Source() for _ in range(8)], seed=1)
-    bench.run(4 * 7100)
+    # Phases spread the eight frame start words over about four core cycles.
+    bench = Bench([Source(phase=1 + 4444 * n) for n in range(8)], seed=1)
+    bench.run(2 * 7100, stop_when=lambda b: b.model.next_index >= FRAME_WORDS)
+    join_occupancy = bench.max_occupancy
+    bench.max_occupancy = 0
+    bench.run(3 * 7100)
     model = bench.model
+    spread = max(bench.first_starts) - min(bench.first_starts)
+    check("zero skew: the eight members lock within a few cycles", spread <= 5, str(bench.first_starts))
     check("zero skew: all eight members active", all(m.active for m in model.members))
-    check("zero skew: group index 0 is strobed with the first frame start word",
-          bench.strobes[0] == (bench.first_start, 0), f"{bench.strobes[0]}, first frame start {bench.first_start}")
-    check("zero skew: members join at group frame 0 or 1",
-          all(joins and joins[0] in (0, FRAME_WORDS) for joins in bench.joins), str(bench.joins))
-    check("zero skew: every member sends the strobed word from group frame 2",
-          all(bench.aligned_from(n, 2 * FRAME_WORDS) for n in range(8)))
-    check("zero skew: occupancy stays within a few words", bench.max_occupancy <= 3, str(bench.max_occupancy))
+    check("zero skew: group index 0 is strobed 64 cycles after the first frame start word",
+          bench.strobes[0] == (bench.first_start + START_WAIT, 0),
+          f"{bench.strobes[0]}, first frame start {bench.first_start}")
+    check("zero skew: every member joins at group frame 0", bench.joins == [[0]] * 8, str(bench.joins))
+    check("zero skew: every member sends the strobed word from index 0",
+          all(bench.aligned_from(n, 0) for n in range(8)))
+    check("zero skew: occupancy at the join is the wait's words, later a few words",
+          join_occupancy <= START_WAIT * 2 // 3 and bench.max_occupancy <= 3,
+          f"{join_occupancy}, {bench.max_occupancy}")
     check("zero skew: no flag set", not any(m.flags for m in model.members))
     bench.check_streams("zero skew", range(8))
     bench.check_invariants("zero skew")
+
+
+def large_delay_start():
+    bench = Bench([Source() for _ in range(8)], seed=11)
+    model = bench.model
+    delays = {n: (460, 1) for n in range(7)}
+    delays[7] = (470, 1)
+    commit(delays)(bench)
+    check("large delay: idle members take 460 and 470 at once, whatever the step",
+          [m.delay for m in model.members] == [460] * 7 + [470] and not model.cstat() & 1)
+    bench.run(3 * 7100)
+    check("large delay: members at 460 join at group frame 0", bench.joins[:7] == [[0]] * 7, str(bench.joins))
+    check("large delay: each sends its first word at strobe 460 and then index - 460",
+          all(bench.sent[n][0][1] == 0 and (bench.sent[n][0][0], 460) in bench.strobes
+              and bench.aligned_from(n, 460) for n in range(7)))
+    check("large delay: buffers fill to the delay", 460 <= bench.max_occupancy <= JOIN_LIMIT, str(bench.max_occupancy))
+    check("large delay: the member at 470 never joins and is flagged skew",
+          not bench.joins[7] and model.members[7].flags == SKEW, f"flags {model.members[7].flags}")
+    check("large delay: no other flag set", not any(m.flags for m in model.members[:7]))
+    bench.check_streams("large delay", range(7))
+    bench.check_invariants("large delay")
 
 
 def fixed_skews():
@@ -291,6 +340,31 @@ def member_stops():
     check("member stops: strobes resumed", bench.strobes[-1][0] > stop + 2000)
     bench.check_streams("member stops", range(3))
     bench.check_invariants("member stops")
+
+
+def several_stop():
+    # Members 2 to 4 share skew and phase, so their leads reach zero at the same strobe.
+    stop = 2 * 7100
+    sources = [Source(), Source(skew=2)] + [Source(skew=1, phase=7777, stops=[(stop, 10 ** 9)]) for _ in range(3)]
+    bench = Bench(sources, seed=12)
+    commit({n: (400, 64) for n in range(5)})(bench)
+    bench.run(stop + 3000)
+    model = bench.model
+    removals = [bench.leaves[n] for n in (2, 3, 4)]
+    check("several stop: the three stopped members leave in the same cycle, flagged slow",
+          all(r == removals[0] and len(r) == 1 for r in removals)
+          and all(model.members[n].flags == SLOW for n in (2, 3, 4)),
+          f"{removals}, flags {[model.members[n].flags for n in (2, 3, 4)]}")
+    quiet = removals[0][0] - bench.last_word[2] if removals[0] else None
+    check("several stop: removed before the timeout", quiet is not None and quiet < TIMEOUT_CYCLES, str(quiet))
+    check("several stop: the others stay active without flags",
+          all(model.members[n].active and not model.members[n].flags for n in (0, 1)))
+    check("several stop: the deepest buffer reaches 496 only within the removal cycle (495 after its strobe)",
+          bench.max_occupancy == FILL_LIMIT - 1, str(bench.max_occupancy))
+    check("several stop: the others send the strobed word after the removal",
+          all(bench.aligned_from(n, model.next_index - 1500) for n in (0, 1)))
+    bench.check_streams("several stop", range(5))
+    bench.check_invariants("several stop")
 
 
 def timeout_and_lock_loss():
@@ -350,19 +424,22 @@ def late_beyond_limit():
           f"flags {late.flags}, {bench.release_occupancy}")
 
     mark = bench.cycle
+    bench.model.clear_flags(2, ALL_FLAGS & ~LATE)
     bench.run(4 * 7100 - mark)
-    check("late beyond limit: a flagged candidate does not hold again", holds_in(mark, bench.cycle) == 0)
+    check("late beyond limit: a candidate still flagged late does not hold again, whatever else is cleared",
+          holds_in(mark, bench.cycle) == 0 and late.flags == LATE)
 
     mark = bench.cycle
-    bench.model.clear_flags(2)
+    bench.model.clear_flags(2, LATE)
+    check("late beyond limit: clearing late clears only that bit", late.flags == 0)
     bench.run(6 * 7100 - mark)
-    check("late beyond limit: clearing the flags gives back the hold",
+    check("late beyond limit: clearing late gives back the hold",
           holds_in(mark, bench.cycle) > 200 and late.flags == LATE)
 
     mark = bench.cycle
     bench.run(10 * 7100 - mark)
-    check("late beyond limit: losing lock gives back the hold", holds_in(relock, bench.cycle) > 200
-          and holds_in(mark, unlock) == 0 and late.flags == LATE)
+    check("late beyond limit: losing lock gives back the hold with the flag still set",
+          holds_in(relock, bench.cycle) > 200 and holds_in(mark, unlock) == 0 and late.flags == LATE)
     check("late beyond limit: never joined", not bench.joins[2])
     bench.check_streams("late beyond limit", range(2))
     bench.check_invariants("late beyond limit")
@@ -407,11 +484,60 @@ def commit_far_apart():
     check("commit far apart: delays in force 40 and 260", [m.delay for m in model.members[:2]] == [40, 260])
 
     strobe_frame, applied = commit_at(4, {0: (0, 64), 1: (300, 64)})
-    check("commit far apart: at position 4, before any member sent the frame start, both apply in that frame",
-          applied == [strobe_frame] * 2, f"commit in frame {strobe_frame}, applied {applied}")
-    check("commit far apart: no commit left waiting", not any(m.commit for m in model.members[:2]))
+    check("commit far apart: at position 4, before any member sent the frame start, both apply at the next frame",
+          applied == [strobe_frame + 1] * 2, f"commit in frame {strobe_frame}, applied {applied}")
+
+    strobe_frame, applied = commit_at(0, {0: (8, 64), 1: (290, 64)})
+    check("commit far apart: before the frame's first word is strobed, both apply in that frame",
+          applied == [strobe_frame] * 2, f"commit before frame {strobe_frame}, applied {applied}")
+    check("commit far apart: no commit left waiting", not any(m.commit for m in model.members[:2])
+          and not model.cstat() & 1)
     bench.check_streams("commit far apart", range(2))
     bench.check_invariants("commit far apart")
+
+
+def commit_waiting():
+    lock = 7 * 7100
+    bench = Bench([Source(), Source(skew=1), Source(lock_at=(lock,))], seed=13)
+    model = bench.model
+    commit({1: (300, 64)})(bench)
+    bench.run(3 * 7100, stop_when=lambda b: model.next_index == 2 * FRAME_WORDS + 1000)
+    check("commit waiting: member 1 joined at delay 300, taken while it was idle",
+          bench.joins[1] == [0] and model.members[1].delay == 300)
+
+    first = bench.cycle
+    commit({0: (10, 64), 1: (250, 64), 2: (100, 64)})(bench)
+    check("commit waiting: the member not yet locked takes 100 at once, CSTAT[0] rises",
+          model.members[2].delay == 100 and model.cstat() & 1 and [m.delay for m in model.members[:2]] == [0, 300])
+    check("commit waiting: CSTAT[2:1] is the group frame of the next strobe, the commit is tagged the next",
+          model.cstat() >> 1 == 2 and model.commit_frame() == 3, str(model.cstat()))
+
+    bench.run(2 * 7100, stop_when=lambda b: model.next_index == 3 * FRAME_WORDS + 100)
+    check("commit waiting: member 0 applied at frame 3, member 1 at delay 300 not yet",
+          [m.delay for m in model.members[:2]] == [10, 300] and model.cstat() & 1)
+
+    commit({0: (20, 64), 1: (280, 64), 2: (50, 64)})(bench)
+    check("commit waiting: the second commit reaches the idle member at once", model.members[2].delay == 50)
+    bench.run(3 * 7100)
+    check("commit waiting: member 0 took the first at frame 3 and the second at frame 4",
+          bench.delays[0] == [(3 * FRAME_WORDS, 10), (4 * FRAME_WORDS, 20)], str(bench.delays[0]))
+    check("commit waiting: member 1 skipped the first and took the second at frame 4",
+          bench.delays[1] == [(4 * FRAME_WORDS, 280)], str(bench.delays[1]))
+
+    strobe_cycles = dict((index, cycle) for cycle, index in bench.strobes)
+    fall = bench.waiting.index(0, first)
+    check("commit waiting: CSTAT[0] stays high until member 1 applies at strobe 4 * 4352 + 300",
+          all(bench.waiting[first:fall]) and fall == strobe_cycles[4 * FRAME_WORDS + 300],
+          f"fell at cycle {fall}, strobe at {strobe_cycles.get(4 * FRAME_WORDS + 300)}")
+
+    bench.run(lock + 3 * 7100 - bench.cycle)
+    check("commit waiting: member 2 joins later at delay 50 and sends index - 50",
+          bench.joins[2] and bench.aligned_from(2, bench.joins[2][0] + FRAME_WORDS) and model.members[2].delay == 50,
+          str(bench.joins[2]))
+    check("commit waiting: CSTAT[0] stays low after the last commit is applied", not any(bench.waiting[fall:]))
+    check("commit waiting: no flag set", not any(m.flags for m in model.members))
+    bench.check_streams("commit waiting", range(3))
+    bench.check_invariants("commit waiting")
 
 
 def steps_up_and_down():
@@ -448,12 +574,13 @@ def steps_up_and_down():
 
 
 def delay_limited():
-    bench = Bench([Source(), Source(skew=300)], seed=9)
+    unlock = 9 * 7100
+    bench = Bench([Source(), Source(skew=300, unlock_at=(unlock,))], seed=9)
     bench.run(2 * 7100 + 2000)
     model = bench.model
     lead = bench.lead(0)
     commit({0: (200, 64), 1: (200, 64)})(bench)
-    bench.run(6 * 7100)
+    bench.run(unlock - bench.cycle)
     early, late = model.members[:2]
     check("delay limited: the early member stops at 128 with the flag set",
           early.delay == 128 and early.flags == DELAY_LIMITED, f"lead {lead}, delay {early.delay}")
@@ -461,12 +588,90 @@ def delay_limited():
           str(bench.delays[0]))
     check("delay limited: the late member reaches 200 without a flag", late.delay == 200 and not late.flags)
     check("delay limited: both stay active", early.active and late.active)
-    bench.check_streams("delay limited", range(2))
+
+    bench.run(3 * 7100)
+    retry = min(index - 128 for cycle, index in bench.strobes if cycle >= unlock and index % FRAME_WORDS == 128)
+    check("delay limited: once the slower member leaves, the refused step is taken at the next output frame start",
+          bench.delays[0][2:] == [(retry, 192), (retry + FRAME_WORDS, 200)], f"{bench.delays[0]}, retry at {retry}")
+    bench.check_streams("delay limited", range(1))
     bench.check_invariants("delay limited")
 
 
-for section in (zero_skew, fixed_skews, member_stops, timeout_and_lock_loss, late_joiner, late_beyond_limit,
-                too_early, commit_far_apart, steps_up_and_down, delay_limited):
+def join_after_held_start():
+    # Member 3 locks while the group is held for member 2, so the members it is
+    # measured against are themselves far ahead of the strobe.
+    sources = [Source(), Source(), Source(skew=1500, lock_at=(5000,)), Source(lock_at=(13000,))]
+    bench = Bench(sources, seed=5)
+    commit({3: (400, 64)})(bench)
+    bench.run(3 * 7100)
+    model = bench.model
+    check("join after a held start: member 2 flagged late, member 3 joins at delay 400 as the join rule allows",
+          model.members[2].flags == LATE and bench.joins[3] == [2 * FRAME_WORDS], str(bench.joins))
+    check("join after a held start: no buffer passed 496", bench.max_occupancy <= FILL_LIMIT, str(bench.max_occupancy))
+    bench.check_streams("join after a held start", (0, 1, 3))
+    bench.check_invariants("join after a held start")
+
+
+def join_after_group_empties():
+    # Member 2, barred after a hold, becomes the only candidate in mid-frame
+    # and is alone when the group frame start comes due.
+    unlock = 2 * 7100 + 5000
+    sources = [Source(unlock_at=(unlock,)), Source(unlock_at=(unlock,)), Source(skew=1500, lock_at=(5000,))]
+    bench = Bench(sources, seed=5)
+    bench.run(3 * 7100)
+    model = bench.model
+    check("join after the group empties: member 2 joins alone at the next group frame start",
+          bench.joins[2] == [3 * FRAME_WORDS] and model.members[2].flags == LATE, str(bench.joins[2]))
+    check("join after the group empties: no buffer passed 496", bench.max_occupancy <= FILL_LIMIT,
+          str(bench.max_occupancy))
+    bench.check_streams("join after the group empties", range(3))
+    bench.check_invariants("join after the group empties")
+
+
+def hold_with_group_empty():
+    sources = [Source(), Source(), Source(skew=1500, lock_at=(5000,)), Source(lock_at=(13000,))]
+    bench = Bench(sources, seed=5)
+    model = bench.model
+    bench.run(3 * 7100, stop_when=lambda b: b.holds and b.holds[-1] > 13000)
+    start = bench.cycle
+    for number in (0, 1):
+        bench.sources[number].unlock_at.add(start + 150)
+    bench.run(3 * 7100, stop_when=lambda b: b.joins[3])
+    held = len([c for c in bench.holds if c >= start])
+    fresh = model.members[3]
+    check("hold with the group empty: the hold goes on after members 0 and 1 leave",
+          bench.leaves[0] == [start + 150] and held > 150 + 300, f"leaves {bench.leaves[0]}, {held} cycles held")
+    check("hold with the group empty: it ends when member 3, about to join, holds 464 words",
+          bench.joins[3] == [2 * FRAME_WORDS] and bench.release_occupancy[-1] == (bench.cycle - 1, JOIN_LIMIT)
+          and model.members[2].flags == LATE and not fresh.flags,
+          f"joins {bench.joins[3]}, release {bench.release_occupancy}, flags {model.members[2].flags}")
+    bench.run(2 * 7100)
+    check("hold with the group empty: member 3 runs on alone", fresh.active and bench.aligned_from(3, 3 * FRAME_WORDS))
+    bench.check_streams("hold with the group empty", (3,))
+    bench.check_invariants("hold with the group empty")
+
+
+def increase_at_held_start():
+    # The hold for member 2 ends at the join limit in the frame the commit is tagged to.
+    sources = [Source(), Source(), Source(skew=1500, lock_at=(5000,))]
+    bench = Bench(sources, seed=5)
+    model = bench.model
+    bench.run(2 * 7100, stop_when=lambda b: b.model.next_index == FRAME_WORDS + 3000)
+    commit({0: (64, 64), 1: (64, 64)})(bench)
+    bench.run(2 * 7100)
+    check("increase at a held start: member 2 flagged late, the hold ended at the limit",
+          model.members[2].flags == LATE and bench.release_occupancy, str(bench.release_occupancy))
+    check("increase at a held start: the step of 64 is taken at the releasing strobe, measured against the slowest",
+          bench.delays[:2] == [[(2 * FRAME_WORDS, 64)]] * 2 and not model.members[0].flags, str(bench.delays[:2]))
+    check("increase at a held start: no buffer passed 496", bench.max_occupancy <= FILL_LIMIT, str(bench.max_occupancy))
+    bench.check_streams("increase at a held start", range(2))
+    bench.check_invariants("increase at a held start")
+
+
+for section in (zero_skew, large_delay_start, fixed_skews, member_stops, several_stop, timeout_and_lock_loss,
+                late_joiner, late_beyond_limit, too_early, commit_far_apart, commit_waiting, steps_up_and_down,
+                delay_limited, hold_with_group_empty, join_after_held_start, join_after_group_empties,
+                increase_at_held_start):
     run(section.__name__, section)
 
 passed = sum(results)
