@@ -205,8 +205,10 @@ address                     name    access  content
                                             DELAY_PENDING and DELAY_STEP (reads 0)
 0x0003                      CSTAT   RO      [0] a commit waits for its group
                                             frame to start,
-                                            [2:1] group frame number (mod 4)
-0x0100 + 16N                DPEND   RW      [8:0] pending delay of member N in words
+                                            [2:1] number (mod 4) of the group
+                                            frame of the next strobe
+0x0100 + 16N                DPEND   RW      [8:0] pending delay of member N in words,
+                                            0 to 447 in use
 0x0101 + 16N                DSTEP   RW      [5:0] pending step: largest change per
                                             frame is this value + 1 words
 0x0102 + 16N                DAPPL   RO      [8:0] delay in force, [24:16] target

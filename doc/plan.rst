@@ -82,6 +82,8 @@ buffer          512    256 rows of two words
 fill            496    leaves 16 words for the pair registers and read pipeline
 join            464    leaves 32 words below fill for receive clock phase wander
                        and gaps after a member joins
+delay           447    the largest delay that joins at start-up, where a member's
+                       lead is up to 16 words after the start-up wait
 ==============  =====  ===========================================================
 
 Pacing and the active set
@@ -96,10 +98,9 @@ or two after a hold. The strobe and the group word index reach all eight delay u
 register stage each. Within a cycle, arrivals are counted first, then members leave, then the
 strobe is decided.
 
-The occupancy of a member's buffer is the number of its words written and not yet sent. That is
-its lead plus its delay in force, except just after it joins, when it sends nothing for as many
-strobes as its delay, so its occupancy is its lead plus the strobes since it joined while these are
-fewer than its delay.
+The occupancy of a member's buffer is its lead plus its delay in force. It is an upper bound of the
+words written and not yet sent, and equals it in steady state. Just after a join, and while a delay
+step is under way, the true count is lower.
 
 A member is active while it is locked and delivers words. It leaves the active set when:
 
@@ -116,12 +117,14 @@ candidate's first delivered word is a frame start. Each time a candidate deliver
 word, its write index is set to the index of the next group frame start that has not been strobed,
 and its lead counts the words it has delivered since. Strobes lower only active members' leads.
 Candidates join only at a group frame start, the strobe of the first word of a group frame. With no
-member active, the next strobe is always a group frame start, and it becomes due 64 cycles after
+member active, the next strobe is always a group frame start, and it becomes due 16 cycles after
 the first candidate's frame start word, so that members locking on the same frame join together.
 When a group frame start is due:
 
-- A candidate whose lead over the slowest member active after the join, plus its delay, is at most
-  the join limit joins at this strobe.
+- A candidate whose lead plus delay is at most the join limit joins at this strobe. The lead is
+  counted against the strobe, not against the slowest member, because a joining member's buffer
+  fills by its whole lead before the strobe catches up with it. A test against the slowest member
+  lets a member joining after a long hold overrun.
 - A candidate whose lead is more than half a frame (2,176 words) is later than the group. Unless it
   is flagged ``late`` or ``skew``, it holds the strobe until its next frame start word arrives, and
   then joins. The hold ends early when the occupancy of any active member, or of any candidate
