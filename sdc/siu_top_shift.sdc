@@ -1,0 +1,56 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 43 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Shift: u_core_clock_mux sends scan_clk to the top's flops, the SRAMs and every partition.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift: every scan flop takes SI and every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+# Each partition's receive logic shifts on its core_clk pin, so the receive clocks are idle.
+# The partitions' views time rx_data, rx_valid, rx_rst_n and the chain 3 scan pins against
+# rx_clk, so those are left untimed here and are timed in each partition's own shift run.
+set_case_analysis 0 [get_ports rx_clk*]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it carries 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {tx_data* tx_valid*}]
+set_load 10 [get_ports {host_in_ready host_out_* scan_out*}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# Scan chains
+set_input_delay {*}$scan -max 2000 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# Host and transmit PHYs
+set host_inputs [get_ports {host_in_data* host_in_valid host_in_last host_out_ready}]
+set functional_outputs [get_ports {host_in_ready host_out_data* host_out_valid host_out_last tx_data* tx_valid*}]
+set_input_delay {*}$scan -max 490 $host_inputs
+set_input_delay {*}$scan -min 0 $host_inputs
+set_output_delay {*}$scan -max 490 $functional_outputs
+set_output_delay {*}$scan -min 0 $functional_outputs
+# The host fabric and the PHYs exchange no data while scan_en holds every flop on SI, so these
+# ports are not timed against the scan clock.
+set_false_path -from $host_inputs
+set_false_path -to $functional_outputs
+
+# CORE RESET
+# core_rst_n is asynchronous and enters only u_core_reset_sync, as in functional mode.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports core_rst_n]
+# Removal is the synchronizer's own matter, since core_rst_n has no clock.
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,0 +1,84 @@
+include = "signoff/siu_top.limits.toml"
+design = "designs/siu_top.json"
+
+[vars]
+member_views = "build/flow/siu_member/results/asap7/siu_member/base"
+
+[files]
+synth = "build/flow/siu_top/results/asap7/siu_top/base/1_2_yosys.v"
+odb = "build/flow/siu_top/results/asap7/siu_top/base/6_final.odb"
+gds = "build/flow/siu_top/results/asap7/siu_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/siu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/siu_top_shift.sdc"]
+
+# PORTS
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["tx_*"]
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "siu_member"
+lef = "$member_views/siu_member.lef"
+gds = "build/flow/siu_member/results/asap7/siu_member/base/6_final.gds"
+lib = { slow = "$member_views/siu_member_slow.lib", typical = "$member_views/siu_member_typical.lib", fast = "$member_views/siu_member_fast.lib" }
+model = [
+  "rtl/clock_mux.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/reset_sync.sv",
+  "rtl/member_resets.sv",
+  "rtl/rx_port.sv",
+  "rtl/rx_fifo.sv",
+  "rtl/am_lock.sv",
+  "rtl/aligner.sv",
+  "rtl/oh_extract.sv",
+  "rtl/ing_port.sv",
+  "rtl/egr_port.sv",
+  "rtl/member_cfg.sv",
+  "rtl/pattern_table.sv",
+  "rtl/overwrite.sv",
+  "rtl/oh_crc.sv",
+  "rtl/rs_parity.sv",
+  "rtl/siu_member.sv",
+]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+modes = ["func"]
+reason = "each receive reset pin goes straight to its partition, whose own run checks the reset synchronizers behind it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are put in by the flow after the floorplan, where the inferred clock gates also get scan_en as test enable; the RTL leaves scan_in unused and scan_out low"
