@@ -1,0 +1,56 @@
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+MEMBER_PLACED = build/flow/siu_member/results/asap7/siu_member/base/3_3_place_gp.odb
+TOP_NETLIST = build/flow/siu_top/results/asap7/siu_top/base/1_2_yosys.v
+
+.PHONY: ci model-test unit bench signoff-fast early-member early-top
+
+# CHECKS
+model-test:
+	python3 tests/model_test.py
+
+unit:
+	@failed=0; \
+	for script in tests/unit/*.sh; do \
+	  echo "== $$script"; \
+	  bash $$script || failed=1; \
+	done; \
+	exit $$failed
+
+bench:
+	bash tests/bench/run.sh
+
+# Both levels run even when the first fails, each into its own folder.
+signoff-fast:
+	@failed=0; \
+	for level in siu_member siu_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out build/signoff-fast/$$level || failed=1; \
+	done; \
+	exit $$failed
+
+early-member: member-gpl
+	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_CORES) --early $(MEMBER_PLACED)
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the last line counts them.
+CI_STEPS = model-test unit signoff-fast member-gpl-check early-member early-top top-place flow-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+-include flow/flow.mk
