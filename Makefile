@@ -1,9 +1,6 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
-MEMBER_PLACED = build/flow/siu_member/results/asap7/siu_member/base/3_3_place_gp.odb
-TOP_NETLIST = build/flow/siu_top/results/asap7/siu_top/base/1_2_yosys.v
-
 .PHONY: ci model-test unit bench signoff-fast early-member early-top
 
 # CHECKS
@@ -30,11 +27,13 @@ signoff-fast:
 	done; \
 	exit $$failed
 
+# The flow's folders come from flow/flow.mk, and the top is judged with the partition's views.
 early-member: member-gpl
-	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_CORES) --early $(MEMBER_PLACED)
+	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_CORES) --early $(MEMBER_RESULTS)/3_3_place_gp.odb
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_RESULTS) \
+	  --early $(TOP_RESULTS)/1_2_yosys.v
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them.
