@@ -9,7 +9,6 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_KEEP_MODULES = clock_gate clock_mux sync_2ff reset_sync sram_256x128

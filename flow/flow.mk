@@ -13,8 +13,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 MEMBER_WORK = $(FLOW_BUILD)/siu_member
 MEMBER_RESULTS = $(MEMBER_WORK)/results/asap7/siu_member/base
+MEMBER_LOGS = $(MEMBER_WORK)/logs/asap7/siu_member/base
 TOP_WORK = $(FLOW_BUILD)/siu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/siu_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/siu_top/base
 
 FLOW_RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/common.mk
@@ -49,12 +51,16 @@ member-place: $(MEMBER_WORK)/stamps/place.done
 member-abstract: $(MEMBER_WORK)/stamps/abstract.done
 
 # Elaboration is cheap and its output holds only the RTL that the level uses, so synthesis
-# is keyed on that and not on every file in the RTL folder.
+# is keyed on that and not on every file in the RTL folder. The stock elaboration step is
+# replaced because the top must drop the hardened partition's parameters before its check.
 $(MEMBER_WORK)/stamps/elaborate.hash: FORCE
-	$(call input_hash,$(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk,$(MEMBER_SDC))
+	$(call input_hash,$(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_member/config.mk \
+	  $(FLOW_DIR)/scripts/elaborate.tcl,$(MEMBER_SDC))
 
 $(MEMBER_WORK)/stamps/elaborate.done: $(MEMBER_WORK)/stamps/elaborate.hash
-	$(call orfs,siu_member,$(MEMBER_SDC),do-yosys-canonicalize)
+	mkdir -p $(MEMBER_RESULTS) $(MEMBER_LOGS)
+	$(call orfs,siu_member,$(MEMBER_SDC),run-yosys \
+	  RUN_YOSYS_ARGS='-q -l $(MEMBER_LOGS)/1_1_elaborate.log -c $(FLOW_DIR)/scripts/elaborate.tcl')
 	cp $< $@
 
 $(MEMBER_WORK)/stamps/synth.hash: $(MEMBER_WORK)/stamps/elaborate.done FORCE
@@ -140,10 +146,13 @@ top-floorplan: $(TOP_WORK)/stamps/floorplan.done
 top-place: $(TOP_WORK)/stamps/place.done
 
 $(TOP_WORK)/stamps/elaborate.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
-	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk,$(TOP_SDC))
+	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \
+	  $(FLOW_DIR)/scripts/elaborate.tcl,$(TOP_SDC))
 
 $(TOP_WORK)/stamps/elaborate.done: $(TOP_WORK)/stamps/elaborate.hash
-	$(call orfs,siu_top,$(TOP_SDC),do-yosys-canonicalize)
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
+	$(call orfs,siu_top,$(TOP_SDC),run-yosys \
+	  RUN_YOSYS_ARGS='-q -l $(TOP_LOGS)/1_1_elaborate.log -c $(FLOW_DIR)/scripts/elaborate.tcl')
 	cp $< $@
 
 $(TOP_WORK)/stamps/synth.hash: $(TOP_WORK)/stamps/elaborate.done FORCE

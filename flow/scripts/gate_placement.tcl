@@ -49,7 +49,7 @@ set unconstrained 0
 regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $setup_messages -> unconstrained
 puts "Gate endpoints: $unconstrained unconstrained endpoints"
 if {$unconstrained > 0} {
-  puts $setup_messages
+  puts [join [lrange [split $setup_messages \n] 0 20] \n]
   lappend failed endpoints
 }
 
@@ -104,8 +104,9 @@ puts "Gate supply: [llength $open_supply] unconnected supply pins"
 foreach name [lrange $open_supply 0 19] {
   puts "  $name"
 }
+# Cells are not legalized yet, so the grid is checked down to its terminals only.
 foreach net_name {VDD VSS} {
-  if {[catch {check_power_grid -net $net_name} error]} {
+  if {[catch {check_power_grid -net $net_name -floorplanning} error]} {
     puts "  check_power_grid $net_name: $error"
     lappend open_supply $net_name
   }

@@ -29,7 +29,7 @@ set north_partition_y [snap_up [expr {$north_sram_y + $sram_height + $sram_gap}]
 set die_height [expr {$north_partition_y + $partition_height + $strip}]
 set die_width [expr {$west_end + 4 * $partition_width + 3 * $channel + $strip}]
 
-proc partition_x {column} {
-  global west_end partition_width channel
-  return [expr {$west_end + $column * ($partition_width + $channel)}]
+set partition_xs {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend partition_xs [expr {$west_end + $column * ($partition_width + $channel)}]
 }

@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 for {set member 0} {$member < 8} {incr member} {
   set column [expr {$member % 4}]
   if {$member < 4} {
-    place_macro -macro_name u_member$member -location [list [partition_x $column] $north_partition_y] -orientation R0
+    place_macro -macro_name u_member$member -location [list [lindex $partition_xs $column] $north_partition_y] -orientation R0
   } else {
-    place_macro -macro_name u_member$member -location [list [partition_x $column] $south_partition_y] -orientation MX
+    place_macro -macro_name u_member$member -location [list [lindex $partition_xs $column] $south_partition_y] -orientation MX
   }
 }
 
@@ -30,13 +30,13 @@ set group_width [expr {3 * $sram_width + 2 * $::env(SRAM_CHANNEL)}]
 for {set member 0} {$member < 8} {incr member} {
   set column [expr {$member % 4}]
   set y [expr {$member < 4 ? $north_sram_y : $south_sram_y}]
-  set first_x [expr {[partition_x $column] + ($partition_width - $group_width) / 2}]
+  set first_x [expr {[lindex $partition_xs $column] + ($partition_width - $group_width) / 2}]
   for {set index 0} {$index < 3} {incr index} {
     set name [lindex $srams [expr {3 * $member + $index}]]
     set x [snap_up [expr {$first_x + $index * $sram_pitch}] 0.432]
     set orientation [expr {$index == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    puts "SRAM $name: member $member, $orientation at ($x, $y)"
+    puts [format "SRAM %s: member %d, %s at (%.3f, %.3f)" $name $member $orientation $x $y]
   }
 }
 
@@ -45,7 +45,7 @@ for {set member 0} {$member < 8} {incr member} {
 # which carry the routes to the partitions' pins. Buffers may still land there.
 foreach y [list $south_partition_y $north_partition_y] {
   for {set column 0} {$column < 3} {incr column} {
-    set left [expr {[partition_x $column] + $partition_width}]
+    set left [expr {[lindex $partition_xs $column] + $partition_width}]
     set blockage [odb::dbBlockage_create $block \
       [ord::microns_to_dbu $left] [ord::microns_to_dbu $y] \
       [ord::microns_to_dbu [expr {$left + $channel}]] [ord::microns_to_dbu [expr {$y + $partition_height}]]]

@@ -35,8 +35,8 @@ foreach bterm [$block getBTerms] {
 # EDGES
 suppress_message PPL 70
 for {set member 0} {$member < 8} {incr member} {
-  set left [expr {[partition_x [expr {$member % 4}]] + 2.0}]
-  set right [expr {[partition_x [expr {$member % 4}]] + $partition_width - 2.0}]
+  set left [expr {[lindex $partition_xs [expr {$member % 4}]] + 2.0}]
+  set right [expr {[lindex $partition_xs [expr {$member % 4}]] + $partition_width - 2.0}]
   set middle [expr {($left + $right) / 2}]
   set side [expr {$member < 4 ? "north" : "south"}]
   place_edge [list $receive($member)] $side $left [expr {$middle - 2.0}]

@@ -13,10 +13,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MEMBER_VIEWS)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEMBER_VIEWS)/siu_member_slow.lib
 export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEMBER_VIEWS)/siu_member_slow.lib
 export MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEMBER_VIEWS)/siu_member_fast.lib
+export HARDENED_PARAMETERS = PATTERN_DEPTH
 
 # FLOORPLAN
 export CORE_MARGIN = 1.08
-export PORT_STRIP = 5.4
+export PORT_STRIP = 6.48
 export PARTITION_CHANNEL = 10.8
 export WEST_END = 43.2
 export SRAM_CHANNEL = 21.6

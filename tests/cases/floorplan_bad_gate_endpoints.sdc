@@ -1,1 +1,1 @@
-unset_output_delay [get_ports tx_valid]
+delete_clock [get_clocks rx_clk]

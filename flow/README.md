@@ -1,0 +1,134 @@
+# Physical design flow
+
+The flow takes `siu_member` and then `siu_top` from RTL through detailed placement with the
+OpenROAD flow scripts and the ASAP7 platform as installed. Our own settings and Tcl hooks sit in
+this folder. The partition is placed first, its placed database gives LEF and Liberty views,
+and the top reads the partition through those views as a hardened block.
+
+## Running it
+
+The root Makefile includes `flow/flow.mk`. Every target can also be run alone with
+`make -f flow/flow.mk TARGET`.
+
+| target | what it does |
+|---|---|
+| `member-synth` | elaboration and synthesis of `siu_member` at the slow corner |
+| `member-floorplan` | core size, pins, taps, grid and scan swap |
+| `member-gpl` | global placement and chain stitching |
+| `member-gpl-check` | the placement gates on the global placement (CI) |
+| `member-place` | repair and detailed placement |
+| `member-abstract` | LEF and slow and fast Liberty of the placed partition |
+| `top-synth`, `top-floorplan`, `top-place` | the same stages for `siu_top` |
+| `flow-check` | floorplan and scan targets on both placed levels |
+| `member-slack`, `top-slack` | setup and hold slack per clock at the slow corner |
+| `member-image`, `top-image` | a picture of the placed level |
+| `member-gpl-check-bad`, `flow-check-bad` | the gates and the check on their bad cases |
+
+Outputs go to `build/flow/<level>/` (ORFS `WORK_HOME`), with the stage databases under
+`results/asap7/<level>/base/`. A stage reruns when the content of its inputs changes. Each
+stage keeps a hash of its input files and settings in `stamps/`, rewritten only when it changes,
+and the stage's done stamp depends on that hash. Synthesis is keyed on the elaborated RTLIL, so an
+edit to a file that a level does not use leaves that level alone. The thread count is pinned by
+`FLOW_THREADS` (8), so runs repeat exactly.
+
+The SDC paths are variables: `MEMBER_SDC` (default `sdc/siu_member_flow.sdc`) and `TOP_SDC`
+(`sdc/siu_top_flow.sdc` when it exists, else `sdc/siu_top_func.sdc`).
+
+## Synthesis
+
+We synthesize at the slow corner (`CORNER = WC`) with hierarchy kept (`SYNTH_HIERARCHICAL = 1`,
+`SYNTH_MINIMUM_KEEP_SIZE = 0`), so per-unit cell counts can be read from `synth_stat.txt` and the
+wrappers `clock_gate`, `clock_mux`, `sync_2ff`, `reset_sync` and `sram_256x128` keep their
+instance names. Our synthesis script follows the stock one with two changes:
+
+- Yosys `clockgate` inserts an `ICGx1` of the first Vt ahead of flop mapping for every enable
+  shared by at least four flops. Its SE is tied low here.
+- Flops are mapped from the first Vt's sequential library with `DFFHQx4` in `DONT_USE_CELLS`,
+  which is given on make's command line because the platform overwrites it.
+
+The stock adder map is off, `SYNTH_ARGS = -noabc`, and `ASAP7_USE_VT = LVT RVT SLVT`. At the top,
+`siu_member` and `fakeram_256x128` are black boxes from their Liberty views. The stock elaboration
+step is replaced by `scripts/elaborate.tcl`, because elaboration puts the partition's default
+`PATTERN_DEPTH` on its instances and the abstract has no parameters.
+
+## Partition floorplan
+
+The core is sized from the synthesized cell area A, with 25% allowed for scan, the tree and
+repair, and 52% final utilization:
+
+    core area = 1.25 A / 0.52,  width = sqrt(2 core area),  height = width / 2
+
+The width is rounded up to 0.432 um (8 sites, 9 M5 tracks) and the height to 2.16 um (8 rows,
+45 M4 tracks). The die adds 1.08 um on each side. `siu_member_floorplan.tcl` prints the numbers.
+
+Pins are on M5 and spread evenly, bits in order from west to east:
+
+| edge | west half | middle | east half |
+|---|---|---|---|
+| north (outer, PHY) | `rx_*` | | `tx_*` |
+| south (inner) | `ing_*` | `core_clk`, `core_rst_n`, `cfg_*`, `scan_*` | `egr_*` |
+
+The grid has M1 and M2 rails, M5 straps at 5.4 um and M6 straps at 5.4 um, and the M6 straps are
+the partition's VDD and VSS pins. Signals route on M2 to M6.
+
+## Top floorplan
+
+The die follows from the partition's size W x H (all in um):
+
+    die width  = 43.2 (west end) + 4 W + 3 x 10.8 (channels) + 6.48 (east strip)
+    die height = 6.48 + H + 8.64 + 84 + 21.6 + 84 + 8.64 + H + 6.48, each step rounded up to 2.16
+
+Partitions 0 to 3 sit on the north row (R0) and 4 to 7 on the south row (MX), 6.48 um from the
+die edge, so the strip holds the top's port buffers. Partition origins lie on 0.432 um in x and
+2.16 um in y, so their pins and rows line up with the top's tracks and rows. Each member's three
+SRAMs sit in the middle band inside their partition, as SRAM0 MY, channel, SRAM1 R0, channel,
+SRAM2 R0, with 21.6 um channels, so the pins of each SRAM face a channel of the member's delay
+unit. `group_pace` has the 21.6 um strip between the SRAM rows. Soft blockages cover the six
+channels between neighbouring partitions.
+
+PHY pins of member N are on M5 at the die edge above (N = 0 to 3) or below (N = 4 to 7) their
+partition, receive on the west half and transmit on the east half. Clock, reset, host and scan
+pins are on M4 on the west edge.
+
+The top grid adds M7 straps (0.544 um at 10.8 um) as its supply pins. The M5 and M6 straps stop
+at the partitions, the M7 straps land on the partitions' M6 pins with `-cut_pitch {0.34 0.08}`,
+and the M5 straps cross the SRAMs to reach their M4 pins. Signals route on M2 to M7.
+
+## Scan
+
+After the floorplan, `scan_swap.tcl` replaces every `DFFHQNx1` to `x3` by the `SDFH` of the same
+drive and Vt (same `D`, `CLK` and `QN`, plus `SE` and `SI`), with SE on `scan_en`. The inferred
+clock gates get their SE on `scan_en` too, so every gate passes the clock in shift. Flops with an
+asynchronous reset (the reset synchronizers) have no scan twin and stay as they are.
+
+After global placement, `scan_stitch.tcl` finds each scan flop's domain by tracing its CLK pin back
+through buffers, muxes and clock gates to the clock ports. A flop that reaches an `rx_clk` port is
+on the receive domain, one that reaches only `core_clk` on the core domain. The flops of a domain
+are ordered as a serpentine over bands of rows (band height sqrt(3 A / N)) and cut into equal
+chains. A chain that would end on a synchronizer flop takes those flops at its head instead. The
+tie on each `scan_out` port is removed and the port joins the chain's last QN.
+
+| level | chains | domain | ports |
+|---|---|---|---|
+| `siu_member` | 0, 1, 2 | `core_clk` | `scan_in[i]` to `scan_out[i]` |
+| `siu_member` | 3 | `rx_clk` | `scan_in[3]` to `scan_out[3]` |
+| `siu_top` | 0, 1 | `core_clk` | `scan_in[i]` to `scan_out[i]` |
+
+The chain lengths are written to `reports/asap7/<level>/base/scan_chains.txt`.
+
+## Gates and checks
+
+`member-gpl-check` reads the partition after global placement and fails on any of:
+
+- a constraint in the SDC that matches nothing (the SDC is read afresh and every `not found`
+  warning counts);
+- an unconstrained endpoint (`check_setup -unconstrained_endpoints`);
+- a macro that is not fixed, lies outside the core or overlaps another;
+- a supply pin on no net, or a grid that fails `check_power_grid` down to its terminals.
+
+`scripts/check_floorplan.tcl` holds a placed level to its targets: placed utilization within a
+band (38% to 52% for the partition), soft blockages and macro keep-outs, pin edges and halves
+and bit order, partition and SRAM orientations and grids at the top, chain count per domain with
+no mixing and no synchronizer at a chain's end, and routing and supply layers (M6 for the
+partition, M7 for the top). Each bad case in `tests/cases/floorplan_bad_*` must make its gate or
+the check fail, and `member-gpl-check-bad` and `flow-check-bad` run them.
