@@ -9,8 +9,9 @@ BUFFER_WORDS = 512
 FILL_LIMIT = 496
 JOIN_LIMIT = 464
 TIMEOUT_CYCLES = 256
-START_WAIT = 64
-MAX_DELAY = 511
+START_WAIT = 16
+COMMIT_AHEAD = 12             # a commit needs more strobes than this before its frame
+MAX_DELAY = 511               # DPEND field, 0 to 447 in use
 MAX_STEP = 64
 MEMBERS = 8
 
@@ -21,7 +22,7 @@ SLOW = 1 << 2
 DELAY_LIMITED = 1 << 3
 TIMEOUT = 1 << 4
 FLAG_BITS = LATE | SKEW | SLOW | DELAY_LIMITED | TIMEOUT
-BARRING = LATE | SKEW  # flags that take away the right to hold the strobe
+BARRING = LATE | SKEW         # flags that take away the right to hold the strobe
 
 # Timing is counted in strobes and in cycles without a strobe. The fixed
 # pipeline latency from ing_count to the strobe and from the strobe to the
@@ -43,7 +44,7 @@ class Member:
     step: int = 1
     pending_delay: int = 0
     pending_step: int = 1
-    commit: tuple | None = None   # (target, step, frame number) waiting for its frame
+    commit: tuple | None = None   # (target, step, group frame) at the delay unit, not yet applied
     read: int = 0                 # next index to send
     hold: int = 0                 # strobes still to hold the read index
     extra: int = 0                # words still to send in cycles without a strobe
@@ -66,6 +67,7 @@ class GroupPace:
         self.members = [Member() for _ in range(members)]
         self.next_index = 0
         self.cycle = 0
+        self.waiting = None       # (group frame, [(target, step)] per member) until that frame starts
 
     # HOST ACCESS
 
@@ -76,22 +78,33 @@ class GroupPace:
         self.members[member].pending_step = step
 
     def commit(self):
-        frame = self.commit_frame() % FRAME_NUMBERS
+        # A commit while CSTAT[0] is high replaces the one waiting. Its group
+        # frame has not started, so no delay unit has applied it and the copies
+        # already handed out are taken back.
+        if self.waiting:
+            for member in self.members:
+                member.commit = None
+
+        values = [(member.pending_delay, member.pending_step) for member in self.members]
+        self.waiting = (self.commit_frame(), values)
         for member in self.members:
-            member.commit = (member.pending_delay, member.pending_step, frame)
             if not member.active:
                 self._settle(member)
 
     def commit_frame(self):
-        return self.next_frame_start() // FRAME_WORDS
+        return (self.next_strobe() + COMMIT_AHEAD) // FRAME_WORDS + 1
 
     def clear_flags(self, member, mask):
         self.members[member].flags &= ~(mask & FLAG_BITS)
         self.members[member].barring &= ~mask
 
     def cstat(self):
-        waiting = any(member.active and member.commit for member in self.members)
-        return int(waiting) | (self.next_index // FRAME_WORDS % FRAME_NUMBERS) << 1
+        frame = self.next_strobe() // FRAME_WORDS % FRAME_NUMBERS
+        return int(self.waiting is not None) | frame << 1
+
+    def dappl(self, member):
+        member = self.members[member]
+        return member.delay | member.target << 16
 
     # MEMBER STATE
 
@@ -103,12 +116,8 @@ class GroupPace:
         return member.written - member.tag
 
     def occupancy(self, member):
-        if member.active:
-            return member.written - member.read
-        return self.lead(member)
-
-    def slowest(self):
-        return min((self.lead(member) for member in self.active()), default=None)
+        lead = self.lead(member)
+        return None if lead is None else lead + member.delay
 
     def active(self):
         return [member for member in self.members if member.active]
@@ -120,16 +129,21 @@ class GroupPace:
     def next_frame_start(self):
         return -(-self.next_index // FRAME_WORDS) * FRAME_WORDS
 
+    def next_strobe(self):
+        return self.next_index if self.active() else self.next_frame_start()
+
     def _flag(self, member, flag):
         member.flags |= flag
         member.barring |= flag & BARRING
 
     def _settle(self, member):
-        # Out of the active set the target is taken at once, since nothing
-        # is sent until the member joins.
-        if member.commit:
+        # Out of the active set the latest commit is taken at once, since
+        # nothing is sent until the member joins.
+        if self.waiting:
+            member.target, member.step = self.waiting[1][self.members.index(member)]
+        elif member.commit:
             member.target, member.step, _ = member.commit
-            member.commit = None
+        member.commit = None
         member.delay = member.target
 
     def _leave(self, member, flag=0):
@@ -154,6 +168,8 @@ class GroupPace:
         joiners, holding = self._decide()
         strobe = joiners is not None
         index = self.next_index if strobe else None
+        if strobe:
+            self._pass_commit(index)
         for member in joiners or ():
             member.active = True
             member.read = index
@@ -194,6 +210,9 @@ class GroupPace:
     # STROBE AND ACTIVE SET
 
     def _remove(self):
+        # The RTL takes a member out one cycle after its lock drops, but its
+        # delay unit stops sending in the cycle of the drop, so the ports see
+        # the same as this.
         for member in self.active():
             if not member.locked:
                 self._leave(member)
@@ -220,11 +239,11 @@ class GroupPace:
             if not tagged or self.cycle < min(member.tagged_at for member in tagged) + START_WAIT:
                 return None, False
 
-        joiners = self._joiners(tagged)
+        joiners = [member for member in tagged if self.occupancy(member) <= JOIN_LIMIT]
         holders = [member for member in candidates
                    if member not in joiners and self.lead(member) > HALF_FRAME and not member.barring]
         if holders:
-            if not any(self.occupancy(member) >= JOIN_LIMIT for member in active or joiners):
+            if not any(self.occupancy(member) >= JOIN_LIMIT for member in active + joiners):
                 return None, True
             for member in holders:
                 self._flag(member, LATE)
@@ -232,21 +251,24 @@ class GroupPace:
         for member in candidates:
             if member not in joiners and self.lead(member) <= HALF_FRAME:
                 self._flag(member, SKEW)
+        if not active and not joiners:
+            return None, False
         return joiners, False
 
-    def _joiners(self, tagged):
-        # Candidates are taken slowest first, so that the slowest member after
-        # the join is known when each faster one is measured against it. A
-        # candidate refused for its own delay does not become the reference.
-        slowest = self.slowest()
-        joiners = []
-        for member in sorted(tagged, key=self.lead):
-            lead = self.lead(member)
-            reference = lead if slowest is None else min(slowest, lead)
-            if lead - reference + member.delay <= JOIN_LIMIT:
-                joiners.append(member)
-                slowest = reference
-        return joiners
+    def _pass_commit(self, index):
+        if not self.waiting:
+            return
+        frame, values = self.waiting
+
+        # Targets reach the delay units with the strobe of position 4340
+        if index == frame * FRAME_WORDS - COMMIT_AHEAD:
+            for member, (target, step) in zip(self.members, values):
+                if member.active:
+                    if member.commit:
+                        raise RuntimeError("a commit reached a delay unit before the last one was applied")
+                    member.commit = (target, step, frame)
+        if index == frame * FRAME_WORDS:
+            self.waiting = None
 
     # READ SIDE
 
@@ -282,14 +304,13 @@ class GroupPace:
         return index
 
     def _step_delay(self, member):
-        frame = member.read // FRAME_WORDS % FRAME_NUMBERS
-        if member.commit and member.commit[2] == frame:
+        if member.commit and member.commit[2] == member.read // FRAME_WORDS:
             member.target, member.step, _ = member.commit
             member.commit = None
 
         change = max(-member.step, min(member.step, member.target - member.delay))
         if change > 0:
-            if self.lead(member) - self.slowest() + member.delay + change > JOIN_LIMIT:
+            if self.lead(member) + member.delay + change > JOIN_LIMIT:
                 self._flag(member, DELAY_LIMITED)
                 return
             member.hold = change
