@@ -6,7 +6,9 @@ module top_datapath_tb;
   localparam int RATE        = 600;   // words per 1000 core cycles
   localparam int BASE        = FRAME_WORDS - 200;
   localparam int LATENCY     = 8;     // ingress output register (cycle 5) to egress output register (cycle 13)
-  localparam int MAX_CYCLES  = 260000;
+  localparam int MAX_CYCLES  = 340000;
+  localparam int START_WAIT  = 64;    // core cycles from the first frame start word to the first strobe
+  localparam int JOIN_LIMIT  = 464;
   localparam int MAX_ERRORS  = 12;
 
   // CLOCK AND DUT
@@ -132,6 +134,9 @@ module top_datapath_tb;
   bit  src_lock  [8];
   bit  stopped   [8];
   bit  skip_word [8];
+  int  lag       [8];   // cycles before the member's words start to come
+  bit  smooth    = 0;   // no backlog jitter, so members at zero skew stay exactly apart
+  longint lock_cycle [8];
   int  in_stamp  [8][4096];
   longint cycle = 0;
 
@@ -150,6 +155,7 @@ module top_datapath_tb;
       src_lock[m]  = 0;
       stopped[m]   = 0;
       skip_word[m] = 0;
+      lag[m]       = 0;
     end
     src_pos[0] = BASE + 60;
     src_pos[1] = BASE + 40;
@@ -174,7 +180,10 @@ module top_datapath_tb;
       bit produce;
       bit deliver;
       deliver = 1'b0;
-      credit[m] += RATE;
+      if (lag[m] > 0)
+        lag[m]--;
+      else
+        credit[m] += RATE;
       if (credit[m] >= 1000) begin
         credit[m] -= 1000;
         backlog[m]++;
@@ -182,13 +191,15 @@ module top_datapath_tb;
       // A stopped member loses its words, so it falls behind the group.
       if (stopped[m])
         backlog[m] = 0;
-      produce = !stopped[m] && backlog[m] > 0 && (backlog[m] >= 3 || $urandom_range(1) == 1);
+      produce = !stopped[m] && backlog[m] > 0 && (smooth || backlog[m] >= 3 || $urandom_range(1) == 1);
       if (!lock_want[m])
         src_lock[m] = 1'b0;
       if (produce) begin
         backlog[m]--;
-        if (!src_lock[m] && lock_want[m] && src_pos[m] == 0)
-          src_lock[m] = 1'b1;
+        if (!src_lock[m] && lock_want[m] && src_pos[m] == 0) begin
+          src_lock[m]   = 1'b1;
+          lock_cycle[m] = cycle;
+        end
         deliver = src_lock[m];
         if (skip_word[m] && deliver) begin
           deliver = 1'b0;
@@ -240,6 +251,10 @@ module top_datapath_tb;
   int     latency_min [8];
   int     flag_count [8][5];
   bit     ever_active [8];
+  longint first_strobe = -1;
+  int     join_ahead_max = 0;
+  logic [7:0] first_joining;
+  int     first_lead [8];
 
   task automatic fail(string text);
     errors++;
@@ -285,6 +300,34 @@ module top_datapath_tb;
     active_seen = rst_n ? active : '0;
     if (rst_n && strobe && strobed == 0)
       group_frames++;
+    if (rst_n && strobe && first_strobe < 0) begin
+      first_strobe  = cycle;
+      first_joining = joining;
+      for (int m = 0; m < 8; m++)
+        first_lead[m] = int'(lead[10*m +: 10]);
+    end
+
+    // A joiner's lead over the slowest member after the join, plus its
+    // delay, is within the join limit. The decision uses leads two cycles
+    // old, in which a candidate can gain two words and the slowest member
+    // lose two.
+    if (rst_n && strobe && joining != '0) begin
+      int slowest;
+      slowest = 1 << 30;
+      for (int m = 0; m < 8; m++)
+        if (active[m] && int'(lead[10*m +: 10]) < slowest)
+          slowest = int'(lead[10*m +: 10]);
+      for (int m = 0; m < 8; m++)
+        if (joining[m]) begin
+          int ahead;
+          ahead = int'(lead[10*m +: 10]) - slowest + int'(delay_now[9*m +: 9]);
+          if (ahead > join_ahead_max)
+            join_ahead_max = ahead;
+          if (ahead > JOIN_LIMIT + 4)
+            fail($sformatf("member %0d joined %0d words ahead of the slowest at delay %0d",
+                           m, int'(lead[10*m +: 10]) - slowest, delay_now[9*m +: 9]));
+        end
+    end
 
     for (int m = 0; m < 8; m++) begin
       if (rst_n && egr_valid[m]) begin
@@ -405,8 +448,60 @@ module top_datapath_tb;
     return flag_count[m][f] != 0;
   endfunction
 
+  // Starts every member at the same frame position, member m lagging by
+  // lags[m] cycles, and checks that the expected members join the first
+  // group frame START_WAIT cycles after the first frame start word.
+  task automatic start_together(string name, int lags [8], logic [7:0] joiners);
+    longint first_lock;
+    longint last_lock;
+    int     spread;
+    int     waited;
+    @(negedge clk);
+    spread = 0;
+    for (int m = 0; m < 8; m++) begin
+      if (lags[m] > spread)
+        spread = lags[m];
+      src_pos[m]    = FRAME_WORDS - 40;
+      credit[m]     = 0;
+      backlog[m]    = 0;
+      lag[m]        = lags[m];
+      lock_cycle[m] = -1;
+      lock_want[m]  = 1;
+    end
+    smooth       = 1;
+    first_strobe = -1;
+    while (first_strobe < 0)
+      @(posedge clk);
+    @(negedge clk);
+    smooth = 0;
+
+    first_lock = cycle;
+    last_lock  = 0;
+    for (int m = 0; m < 8; m++) begin
+      if (lock_cycle[m] < 0)
+        fail($sformatf("%s: member %0d had not locked at the first strobe", name, m));
+      else if (lock_cycle[m] < first_lock)
+        first_lock = lock_cycle[m];
+      if (lock_cycle[m] > last_lock)
+        last_lock = lock_cycle[m];
+    end
+    $display("%s: locks over %0d cycles, first strobe %0d cycles after the first lock, joining %b, leads %0d %0d %0d %0d %0d %0d %0d %0d",
+             name, last_lock - first_lock, first_strobe - first_lock, first_joining, first_lead[0], first_lead[1],
+             first_lead[2], first_lead[3], first_lead[4], first_lead[5], first_lead[6], first_lead[7]);
+    if (last_lock - first_lock != longint'(spread))
+      fail($sformatf("%s: members locked over %0d cycles, not %0d", name, last_lock - first_lock, spread));
+    // ing_count, the strobe register and this check's sampling add three cycles
+    waited = int'(first_strobe - first_lock);
+    if (waited < START_WAIT + 3 || waited > START_WAIT + 6)
+      fail($sformatf("%s: first strobe %0d cycles after the first frame start word", name, waited));
+    if (first_joining != joiners)
+      fail($sformatf("%s: members %b joined the first group frame, not %b", name, first_joining, joiners));
+  endtask
+
   initial begin
     bit fault;
+    int flags_before [8][5];
+    int words_before;
     fault = $test$plusargs("fault");
     trace = $test$plusargs("trace");
     target = '{250, 1, 2, 1, 20, 0, 5, 0};
@@ -484,7 +579,7 @@ module top_datapath_tb;
     stopped[2] = 1;
     wait_frames(2);
 
-    // VERDICT
+    // CHECKS OF THE MAIN SCENARIO
     for (int m = 0; m < 8; m++)
       $display("member %0d: %0d words, %0d extra, delay %0d target %0d, min latency %0d, flags late %0d skew %0d slow %0d limited %0d timeout %0d",
                m, words_out[m], extra_words[m], delay_now[9*m +: 9], delay_target[9*m +: 9],
@@ -522,6 +617,69 @@ module top_datapath_tb;
                                  (m == 7 && (f == 0 || f == 1))))
           fail($sformatf("member %0d raised flag %0d", m, f));
 
+    // Zero-skew start after reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      lock_want[m] = 0;
+      stopped[m]   = 0;
+      skip_word[m] = 0;
+      target[m]    = 0;
+    end
+    flags_before = flag_count;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    start_together("start after reset", '{1, 3, 0, 2, 1, 3, 2, 0}, 8'hFF);
+    wait_frames(2);
+    if (active != 8'hFF)
+      fail($sformatf("active set %b after the start at zero skew", active));
+
+    // Member 7 takes delay 460 out of the group, then all restart with it
+    lock_want[7] = 0;
+    wait_cycles(100);
+    target[7] = 460;
+    commit_delays();
+    wait_frames(2);
+    if (int'(delay_now[63 +: 9]) != 460)
+      fail($sformatf("member 7 holds delay %0d out of the group, not 460", delay_now[63 +: 9]));
+    for (int m = 0; m < 8; m++)
+      lock_want[m] = 0;
+    wait_cycles(300);
+    if (active != 8'h00)
+      fail($sformatf("active set %b after every member lost lock", active));
+    words_before = words_out[7];
+    // Member 7 locks first, so its lead over the slowest is largest
+    start_together("start with delay 460", '{2, 3, 1, 2, 3, 1, 3, 0}, 8'hFF);
+    wait_frames(2);
+    $display("member 7 at delay %0d: %0d words after the restart", delay_now[63 +: 9], words_out[7] - words_before);
+    if (active != 8'hFF)
+      fail($sformatf("active set %b after the start with delay 460", active));
+    if (words_out[7] - words_before < FRAME_WORDS)
+      fail($sformatf("member 7 sent %0d words at delay 460", words_out[7] - words_before));
+    for (int m = 0; m < 8; m++)
+      for (int f = 0; f < 5; f++)
+        if (flag_count[m][f] != flags_before[m][f])
+          fail($sformatf("member %0d raised flag %0d in a zero-skew start", m, f));
+
+    // Member 7 locks ten to thirteen cycles ahead of the others, about eight
+    // words, which its delay of 460 cannot take. The others join without it.
+    for (int m = 0; m < 8; m++)
+      lock_want[m] = 0;
+    wait_cycles(300);
+    start_together("start with member 7 ahead", '{10, 11, 12, 13, 11, 12, 13, 0}, 8'h7F);
+    wait_frames(2);
+    if (active != 8'h7F)
+      fail($sformatf("active set %b with member 7 ahead at delay 460", active));
+    if (flag_count[7][1] == flags_before[7][1])
+      fail("member 7 ahead at delay 460 never flagged skew");
+    for (int m = 0; m < 8; m++)
+      for (int f = 0; f < 5; f++)
+        if (flag_count[m][f] != flags_before[m][f] && !(m == 7 && f == 1))
+          fail($sformatf("member %0d raised flag %0d with member 7 ahead", m, f));
+
+    // VERDICT
+    $display("largest lead over the slowest plus delay at a join: %0d", join_ahead_max);
     $display("%0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");
