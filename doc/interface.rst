@@ -212,6 +212,7 @@ address                     name    access  content
 0x0101 + 16N                DSTEP   RW      [5:0] pending step: largest change per
                                             frame is this value + 1 words
 0x0102 + 16N                DAPPL   RO      [8:0] delay in force, [24:16] target
+                                            held by the delay unit
 0x0103 + 16N                FLAGS   RW1C    [0] late, [1] skew, [2] slow,
                                             [3] delay limited, [4] timeout;
                                             RO [8] active, [9] locked;
@@ -246,11 +247,12 @@ Delays are in words. ``DPEND`` and ``DSTEP`` are pending values and do nothing o
 write to ``COMMIT`` takes every member's pending pair at once and tags it with the first group frame
 whose first word is more than 12 strobes ahead, so no member has sent it. Each active member then
 applies its new target at the start of that output frame, so delays written together move
-together. A member that is not active takes its target at once. From that frame on, each output
-frame start moves the delay in force toward the target by at most the step. ``CSTAT[0]`` is high
-from a commit until the tagged group frame has started, and a commit while it is high replaces the
-earlier one, which no member has applied yet. A commit during a ramp changes the target from its
-own frame on.
+together. The targets are handed to the delay units 12 strobes before that frame starts, and a
+member that is not active takes its target then as its delay in force. From that frame on, each
+output frame start moves the delay in force toward the target by at most the step. ``CSTAT[0]`` is
+high from a commit until the tagged group frame has started. A commit while it is high replaces the
+earlier one if the earlier targets have not yet been handed out, and is otherwise tagged to the
+following frame. A commit during a ramp changes the target from its own frame on.
 
 An increase is refused as a whole if the member's buffer could not hold the new delay, that is if
 the delay plus the member's lead would pass 464 words. The delay in force then stays, flag

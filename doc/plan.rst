@@ -83,7 +83,7 @@ fill            496    leaves 16 words for the pair registers and read pipeline
 join            464    leaves 32 words below fill for receive clock phase wander
                        and gaps after a member joins
 delay           447    the largest delay that joins at start-up, where a member's
-                       lead is up to 16 words after the start-up wait
+                       lead is up to 17 words after the 16-cycle start-up wait
 ==============  =====  ===========================================================
 
 Pacing and the active set
@@ -98,9 +98,9 @@ or two after a hold. The strobe and the group word index reach all eight delay u
 register stage each. Within a cycle, arrivals are counted first, then members leave, then the
 strobe is decided.
 
-The occupancy of a member's buffer is its lead plus its delay in force. It is an upper bound of the
-words written and not yet sent, and equals it in steady state. Just after a join, and while a delay
-step is under way, the true count is lower.
+The occupancy of a member's buffer is its lead plus its delay in force. It equals the words written
+and not yet sent in steady state. Just after a join and during an increase the true count is lower,
+and during a decrease it is higher by the extra words still to send, at most 64, while falling.
 
 A member is active while it is locked and delivers words. It leaves the active set when:
 
@@ -119,6 +119,7 @@ and its lead counts the words it has delivered since. Strobes lower only active 
 Candidates join only at a group frame start, the strobe of the first word of a group frame. With no
 member active, the next strobe is always a group frame start, and it becomes due 16 cycles after
 the first candidate's frame start word, so that members locking on the same frame join together.
+If no candidate can join then, no strobe is issued.
 When a group frame start is due:
 
 - A candidate whose lead plus delay is at most the join limit joins at this strobe. The lead is
@@ -140,13 +141,13 @@ Delay steps and ramps
 ---------------------
 
 A commit tags the pending targets with the number (modulo 4) of the first group frame whose first
-word is more than 12 strobes ahead, so no member has sent it and every delay unit has its targets
-in time. The targets reach the delay units at position 4,340 of the frame before. An active delay
-unit applies its target at its output frame start of that frame, where the word it is about to send
-is that frame's start. Every member applies it within 464 strobes of the group frame start, long
-before the next commit can reach the units. A member that is not active takes the target as its delay in force at once,
-since it sends nothing until it joins. At every output frame start from the tagged one on, the
-delay in force moves toward the target by at most the step (1 to 64 words):
+word is more than 12 strobes ahead, so no member has sent it. The targets are handed to the delay
+units with the strobe of position 4,340 of the frame before, and a member that is not active takes
+its target then as its delay in force, since it sends nothing until it joins. An active delay unit
+applies its target at its output frame start of the tagged frame, where the word it is about to
+send is that frame's start. Every member applies it within 464 strobes of the group frame start,
+long before the next targets can be handed out. At every output frame start from the tagged one
+on, the delay in force moves toward the target by at most the step (1 to 64 words):
 
 - An increase of ``n`` holds the read index for ``n`` strobes with ``tx_valid`` low, so the frame
   start word leaves ``n`` strobes later. The whole step is refused, and flag ``delay limited`` set,
@@ -157,8 +158,11 @@ delay in force moves toward the target by at most the step (1 to 64 words):
   extra words are needed in a frame that offers about 2,650 cycles without a strobe.
 
 ``CSTAT[0]`` is high from a commit until its tagged group frame start is strobed. A commit while it
-is high replaces the earlier one, which no member has applied yet. No word is dropped or repeated, and every output frame stays whole. The
-bench leaves out the words sent while a delay changes from its latency check.
+is high replaces the earlier one if the earlier targets have not yet been handed out. Otherwise the
+new commit is tagged to the following frame, so both take effect one frame apart.
+
+No word is dropped or repeated, and every output frame stays whole. The bench leaves out the words
+sent while a delay changes from its latency check.
 
 Egress
 ------
