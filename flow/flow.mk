@@ -19,7 +19,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/siu_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/siu_top/base
 
 FLOW_RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
-FLOW_COMMON = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/common.mk
+FLOW_COMMON = $(FLOW_DIR)/common.mk
 FLOW_SETTINGS = FLOW_THREADS=$(FLOW_THREADS) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS=$(FLOW_DONT_USE)
 
 # $(call orfs,LEVEL,SDC,TARGETS)
@@ -112,13 +112,21 @@ top-slack:
 	  RUN_LOG_NAME_STEM=slack REPORT_STAGE=3_place CORNERS=slow)
 
 # PICTURES
+# The GUI cannot write images without a display here, so KLayout draws the placed DEF.
+# $(call picture,LEVEL,SDC,LEFS)
+picture = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place) && \
+  klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd def_file=$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/3_place.def \
+    -rd lefs="$(3)" -rd out=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place.png -rd width=2400 -rd height=1200
+
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
 member-image:
-	QT_QPA_PLATFORM=offscreen $(call orfs,siu_member,$(MEMBER_SDC),run OPENROAD_CMD="openroad -gui -no_init -no_settings" \
-	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place)
+	$(call picture,siu_member,$(MEMBER_SDC),$(PLATFORM_LEFS))
 
 top-image:
-	QT_QPA_PLATFORM=offscreen $(call orfs,siu_top,$(TOP_SDC),run OPENROAD_CMD="openroad -gui -no_init -no_settings" \
-	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place)
+	$(call picture,siu_top,$(TOP_SDC),$(PLATFORM_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MEMBER_RESULTS)/siu_member.lef)
 
 # CI GATES
 member-gpl-check: member-gpl

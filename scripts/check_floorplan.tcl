@@ -248,8 +248,37 @@ if {$level == "siu_top"} {
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in port through SI and QN, across any buffers, to its
-# scan_out port.
+# Each chain is traced from its scan_in port through SI and QN to its scan_out port. Repair can
+# put buffer trees on a QN net, so every branch of buffers is searched for the next SI.
+proc next_links {net} {
+  set shift_ins {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] == "SI"} {
+        lappend shift_ins $inst
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list $shift_ins $ports]
+}
+
 set synchronizers [netlist_paths $::env(RESULTS_DIR)/1_2_yosys.v $level {^(sync_2ff|reset_sync)($|\$)}]
 set chain_errors {}
 set chained 0
@@ -259,28 +288,19 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] != "NULL"} {incr index
   set flops {}
   set reached_out 0
   while {$net != "NULL" && [llength $flops] <= 100000} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] == "SI"} {
-        lappend flops $inst
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $master_name] && [$iterm isInputSignal]} {
-        set next [[$inst findITerm Y] getNet]
-      }
+    lassign [next_links $net] shift_ins ports
+    if {[lsearch -exact $ports "scan_out\[$index\]"] >= 0} {
+      set reached_out 1
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] == "scan_out\[$index\]"} {
-        set reached_out 1
+    if {[llength $shift_ins] != 1} {
+      if {[llength $shift_ins] > 1} {
+        lappend chain_errors "chain $index forks after [llength $flops] flops"
       }
-    }
-    if {$reached_out} {
       break
     }
-    set net $next
+    set flop [lindex $shift_ins 0]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
   }
   if {[llength $flops] == 0} {
     continue
