@@ -29,7 +29,7 @@ module group_pace (
   localparam int JOIN_LIMIT   = 464;
   localparam int FILL_LIMIT   = 496;
   localparam int ARM_POSITION = 4340;
-  localparam int START_WAIT   = 64;
+  localparam int START_WAIT   = 16;
 
   // INPUT REGISTERS
   logic [7:0] count_q;
@@ -84,18 +84,12 @@ module group_pace (
   logic [7:0]  barred;   // lost the right to hold the strobe
 
   // Compare results one cycle behind the leads and occupancies
-  logic [7:0]  reference_q;
-  logic [12:0] slowest [2];       // smallest reference lead of members 0-3 and 4-7
-  logic        slowest_valid [2];
-  logic [13:0] slowest_limit [2];
   logic [7:0]  fits_q;
   logic [7:0]  at_limit_q;
   logic [7:0]  full_q;
   logic [7:0]  behind_q;
 
   logic [7:0]  present;
-  logic [7:0]  pending;
-  logic [7:0]  reference;   // would be active after a join at this group frame start
   logic [7:0]  has_word;
   logic [7:0]  candidate;
   logic [7:0]  joiner;
@@ -107,13 +101,6 @@ module group_pace (
 
   for (genvar m = 0; m < 8; m++) begin : g_state
     assign present[m]   = active[m] & locked[m];
-    assign pending[m]   = ~active[m] & locked[m] & (synced[m] | syncing[m] | settling[m]);
-
-    // A candidate whose delay alone passes the join limit never joins, and
-    // any other one joins when it is the slowest, so the smallest lead of
-    // this set is the slowest member after the join.
-    assign reference[m] = present[m] | (pending[m] & (delay_now[9*m +: 9] <= 9'(JOIN_LIMIT)));
-
     assign has_word[m]  = lead_nonzero[m] | count_q[m];
     assign candidate[m] = ~active[m] & locked[m] & synced[m];
     assign joiner[m]    = candidate[m] & fits_q[m];
@@ -132,7 +119,7 @@ module group_pace (
   // after its frame start word was counted, and its end is registered, so
   // it stops five short of START_WAIT.
   logic       waiting;
-  logic [5:0] wait_count;
+  logic [3:0] wait_count;
   logic       wait_over;
 
   assign waiting = |(synced | syncing | settling);
@@ -142,8 +129,8 @@ module group_pace (
       wait_count <= '0;
       wait_over  <= 1'b0;
     end else if (!wait_over) begin
-      wait_count <= wait_count + 6'd1;
-      wait_over  <= wait_count == 6'(START_WAIT - 5);
+      wait_count <= wait_count + 4'd1;
+      wait_over  <= wait_count == 4'(START_WAIT - 5);
     end
   end
 
@@ -279,53 +266,12 @@ module group_pace (
     end
 
     always_ff @(posedge clk) begin
-      occupancy[m]   <= {1'b0, lead[m]} + {5'd0, delay_now[9*m +: 9]};
-      reference_q[m] <= reference[m];
-      fits_q[m]      <= reference_q[m] &
-                        (~slowest_valid[0] | (occupancy[m] <= slowest_limit[0])) &
-                        (~slowest_valid[1] | (occupancy[m] <= slowest_limit[1]));
-      at_limit_q[m]  <= occupancy[m] >= 14'(JOIN_LIMIT);
-      full_q[m]      <= occupancy[m] >= 14'(FILL_LIMIT);
-      behind_q[m]    <= lead[m] > 13'(HALF_FRAME);
+      occupancy[m]  <= {1'b0, lead[m]} + {5'd0, delay_now[9*m +: 9]};
+      fits_q[m]     <= occupancy[m] <= 14'(JOIN_LIMIT);
+      at_limit_q[m] <= occupancy[m] >= 14'(JOIN_LIMIT);
+      full_q[m]     <= occupancy[m] >= 14'(FILL_LIMIT);
+      behind_q[m]   <= lead[m] > 13'(HALF_FRAME);
     end
-  end
-
-  // SLOWEST LEAD AFTER A JOIN
-  // Two minimums over four members each, and a join compares a candidate's
-  // occupancy against both, which keeps each stage to one compare level.
-  // They come from the same leads as the occupancies, and a candidate counts
-  // from the cycle it starts to sync, so it is in both by the time it takes
-  // part.
-  for (genvar h = 0; h < 2; h++) begin : g_slowest
-    logic [3:0]  counted;
-    logic [3:0]  pick;
-    logic [12:0] lead_min;
-
-    assign counted = reference[4*h +: 4];
-
-    // Each pair knocks out its faster member, the upper one on a tie
-    always_comb begin
-      pick = counted;
-      for (int i = 0; i < 4; i++)
-        for (int j = i + 1; j < 4; j++)
-          if (lead[4*h+i] <= lead[4*h+j])
-            pick[j] = pick[j] & ~counted[i];
-          else
-            pick[i] = pick[i] & ~counted[j];
-    end
-
-    always_comb begin
-      lead_min = '0;
-      for (int i = 0; i < 4; i++)
-        lead_min = lead_min | ({13{pick[i]}} & lead[4*h+i]);
-    end
-
-    always_ff @(posedge clk) begin
-      slowest[h]       <= lead_min;
-      slowest_valid[h] <= |counted;
-    end
-
-    assign slowest_limit[h] = {1'b0, slowest[h]} + 14'(JOIN_LIMIT);
   end
 
   // COMMIT
