@@ -7,7 +7,7 @@ module top_datapath_tb;
   localparam int BASE        = FRAME_WORDS - 200;
   localparam int LATENCY     = 8;     // ingress output register (cycle 5) to egress output register (cycle 13)
   localparam int MAX_CYCLES  = 340000;
-  localparam int START_WAIT  = 64;    // core cycles from the first frame start word to the first strobe
+  localparam int START_WAIT  = 16;    // core cycles from the first frame start word to the first strobe
   localparam int JOIN_LIMIT  = 464;
   localparam int MAX_ERRORS  = 12;
 
@@ -252,7 +252,7 @@ module top_datapath_tb;
   int     flag_count [8][5];
   bit     ever_active [8];
   longint first_strobe = -1;
-  int     join_ahead_max = 0;
+  int     join_occupancy_max = 0;
   logic [7:0] first_joining;
   int     first_lead [8];
 
@@ -307,27 +307,19 @@ module top_datapath_tb;
         first_lead[m] = int'(lead[10*m +: 10]);
     end
 
-    // A joiner's lead over the slowest member after the join, plus its
-    // delay, is within the join limit. The decision uses leads two cycles
-    // old, in which a candidate can gain two words and the slowest member
-    // lose two.
-    if (rst_n && strobe && joining != '0) begin
-      int slowest;
-      slowest = 1 << 30;
-      for (int m = 0; m < 8; m++)
-        if (active[m] && int'(lead[10*m +: 10]) < slowest)
-          slowest = int'(lead[10*m +: 10]);
+    // A joiner's lead plus its delay is within the join limit. The decision
+    // uses the lead of two cycles before, and a candidate gains at most a
+    // word a cycle.
+    if (rst_n && strobe && joining != '0)
       for (int m = 0; m < 8; m++)
         if (joining[m]) begin
-          int ahead;
-          ahead = int'(lead[10*m +: 10]) - slowest + int'(delay_now[9*m +: 9]);
-          if (ahead > join_ahead_max)
-            join_ahead_max = ahead;
-          if (ahead > JOIN_LIMIT + 4)
-            fail($sformatf("member %0d joined %0d words ahead of the slowest at delay %0d",
-                           m, int'(lead[10*m +: 10]) - slowest, delay_now[9*m +: 9]));
+          int occupancy;
+          occupancy = int'(lead[10*m +: 10]) + int'(delay_now[9*m +: 9]);
+          if (occupancy > join_occupancy_max)
+            join_occupancy_max = occupancy;
+          if (occupancy > JOIN_LIMIT + 2)
+            fail($sformatf("member %0d joined at lead %0d and delay %0d", m, lead[10*m +: 10], delay_now[9*m +: 9]));
         end
-    end
 
     for (int m = 0; m < 8; m++) begin
       if (rst_n && egr_valid[m]) begin
@@ -447,6 +439,25 @@ module top_datapath_tb;
   function automatic bit flag_seen(int m, int f);
     return flag_count[m][f] != 0;
   endfunction
+
+  // Takes member m out of the group and gives it a new delay
+  task automatic delay_out_of_group(int m, int delay);
+    lock_want[m] = 0;
+    wait_cycles(100);
+    target[m] = delay;
+    commit_delays();
+    wait_frames(2);
+    if (int'(delay_now[9*m +: 9]) != delay)
+      fail($sformatf("member %0d holds delay %0d out of the group, not %0d", m, delay_now[9*m +: 9], delay));
+  endtask
+
+  task automatic empty_group();
+    for (int m = 0; m < 8; m++)
+      lock_want[m] = 0;
+    wait_cycles(300);
+    if (active != 8'h00)
+      fail($sformatf("active set %b after every member lost lock", active));
+  endtask
 
   // Starts every member at the same frame position, member m lagging by
   // lags[m] cycles, and checks that the expected members join the first
@@ -635,51 +646,40 @@ module top_datapath_tb;
     if (active != 8'hFF)
       fail($sformatf("active set %b after the start at zero skew", active));
 
-    // Member 7 takes delay 460 out of the group, then all restart with it
-    lock_want[7] = 0;
-    wait_cycles(100);
-    target[7] = 460;
-    commit_delays();
-    wait_frames(2);
-    if (int'(delay_now[63 +: 9]) != 460)
-      fail($sformatf("member 7 holds delay %0d out of the group, not 460", delay_now[63 +: 9]));
-    for (int m = 0; m < 8; m++)
-      lock_want[m] = 0;
-    wait_cycles(300);
-    if (active != 8'h00)
-      fail($sformatf("active set %b after every member lost lock", active));
+    // Member 7 takes delay 447 out of the group, then all restart with it.
+    // It locks first, so its lead is the largest.
+    delay_out_of_group(7, 447);
+    empty_group();
     words_before = words_out[7];
-    // Member 7 locks first, so its lead over the slowest is largest
-    start_together("start with delay 460", '{2, 3, 1, 2, 3, 1, 3, 0}, 8'hFF);
+    start_together("start with delay 447", '{2, 3, 1, 2, 3, 1, 3, 0}, 8'hFF);
     wait_frames(2);
     $display("member 7 at delay %0d: %0d words after the restart", delay_now[63 +: 9], words_out[7] - words_before);
     if (active != 8'hFF)
-      fail($sformatf("active set %b after the start with delay 460", active));
+      fail($sformatf("active set %b after the start with delay 447", active));
     if (words_out[7] - words_before < FRAME_WORDS)
-      fail($sformatf("member 7 sent %0d words at delay 460", words_out[7] - words_before));
+      fail($sformatf("member 7 sent %0d words at delay 447", words_out[7] - words_before));
     for (int m = 0; m < 8; m++)
       for (int f = 0; f < 5; f++)
         if (flag_count[m][f] != flags_before[m][f])
           fail($sformatf("member %0d raised flag %0d in a zero-skew start", m, f));
 
-    // Member 7 locks ten to thirteen cycles ahead of the others, about eight
-    // words, which its delay of 460 cannot take. The others join without it.
-    for (int m = 0; m < 8; m++)
-      lock_want[m] = 0;
-    wait_cycles(300);
-    start_together("start with member 7 ahead", '{10, 11, 12, 13, 11, 12, 13, 0}, 8'h7F);
+    // At delay 460 member 7 cannot join at start-up, because its lead after
+    // the wait is more than four words. The others join without it, and it
+    // may join a later group frame once the strobe runs close behind it.
+    delay_out_of_group(7, 460);
+    empty_group();
+    start_together("start with delay 460", '{2, 3, 1, 2, 3, 1, 3, 0}, 8'h7F);
     wait_frames(2);
-    if (active != 8'h7F)
-      fail($sformatf("active set %b with member 7 ahead at delay 460", active));
+    $display("active set %b two group frames after the start with delay 460", active);
     if (flag_count[7][1] == flags_before[7][1])
-      fail("member 7 ahead at delay 460 never flagged skew");
+      fail("member 7 at delay 460 never flagged skew at start-up");
     for (int m = 0; m < 8; m++)
       for (int f = 0; f < 5; f++)
         if (flag_count[m][f] != flags_before[m][f] && !(m == 7 && f == 1))
-          fail($sformatf("member %0d raised flag %0d with member 7 ahead", m, f));
+          fail($sformatf("member %0d raised flag %0d in the start with delay 460", m, f));
 
     // VERDICT
-    $display("largest lead over the slowest plus delay at a join: %0d", join_ahead_max);
+    $display("largest lead plus delay at a join: %0d", join_occupancy_max);
     $display("%0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");
