@@ -58,8 +58,8 @@ $(MEMBER_WORK)/stamps/elaborate.hash: FORCE
 	  $(FLOW_DIR)/scripts/elaborate.tcl,$(MEMBER_SDC))
 
 $(MEMBER_WORK)/stamps/elaborate.done: $(MEMBER_WORK)/stamps/elaborate.hash
-	mkdir -p $(MEMBER_RESULTS) $(MEMBER_LOGS)
-	$(call orfs,siu_member,$(MEMBER_SDC),run-yosys \
+	mkdir -p $(MEMBER_RESULTS) $(MEMBER_LOGS) $(MEMBER_WORK)/objects/asap7/siu_member/base
+	$(call orfs,siu_member,$(MEMBER_SDC),$(MEMBER_RESULTS)/clock_period.txt run-yosys \
 	  RUN_YOSYS_ARGS='-q -l $(MEMBER_LOGS)/1_1_elaborate.log -c $(FLOW_DIR)/scripts/elaborate.tcl')
 	cp $< $@
 
@@ -158,8 +158,8 @@ $(TOP_WORK)/stamps/elaborate.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
 	  $(FLOW_DIR)/scripts/elaborate.tcl,$(TOP_SDC))
 
 $(TOP_WORK)/stamps/elaborate.done: $(TOP_WORK)/stamps/elaborate.hash
-	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
-	$(call orfs,siu_top,$(TOP_SDC),run-yosys \
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_WORK)/objects/asap7/siu_top/base
+	$(call orfs,siu_top,$(TOP_SDC),$(TOP_RESULTS)/clock_period.txt run-yosys \
 	  RUN_YOSYS_ARGS='-q -l $(TOP_LOGS)/1_1_elaborate.log -c $(FLOW_DIR)/scripts/elaborate.tcl')
 	cp $< $@
 
