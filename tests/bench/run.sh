@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+set -u
+
+RUNS=(
+  "+test=workload +seed=1"
+  "+test=bypass +seed=2"
+  "+test=phase +seed=3"
+  "+test=ramp +seed=4"
+  "+test=stop +seed=5"
+  "+test=pattern +seed=6"
+  "+test=core_reset +seed=7"
+  "+test=rx_reset +seed=8"
+  "+test=lock +seed=9"
+  "+test=host +seed=10"
+)
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/bench
+mkdir -p "$out"
+
+period_ns=${PERIOD_NS:-0.8888}
+jobs=${JOBS:-1}
+run_limit=${RUN_LIMIT_S:-900}
+
+if ! command -v verilator >/dev/null; then
+  echo "verilator not found"
+  echo "0 passed, ${#RUNS[@]} failed"
+  exit 1
+fi
+
+if ! verilator --binary --timing -j 4 -Wno-fatal --top-module siu_tb \
+    -Mdir "$out/obj" -o siu_tb \
+    rtl/*.sv tb/models/*.v tb/siu_tb_pkg.sv tb/siu_tb.sv >"$out/build.log" 2>&1; then
+  tail -n 40 "$out/build.log"
+  echo "build failed"
+  echo "0 passed, ${#RUNS[@]} failed"
+  exit 1
+fi
+
+run_one() {
+  local args=$1 name log start status
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  log="$out/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout "$run_limit" "$out/obj/siu_tb" $args +period_ns="$period_ns" >"$log" 2>&1
+  status=$?
+  echo "$status $(echo "$(date +%s.%N) - $start" | bc)" >"$log.status"
+}
+
+running=0
+for args in "${RUNS[@]}"; do
+  run_one "$args" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+
+passed=0
+failed=0
+for args in "${RUNS[@]}"; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  log="$out/$name.log"
+  read -r status seconds <"$log.status"
+  last=$(tail -n 1 "$log")
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS  %-28s %7.1f s\n" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-28s %7.1f s  %s\n" "$name" "$seconds" "$(grep -m 1 -e "^ERROR" -e "BENCH FAIL" "$log")"
+  fi
+  grep -h "^FIGURE" "$log" || true
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
