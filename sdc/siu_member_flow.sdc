@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 43 [get_clocks rx_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk rx_clk}]
 
 # MODE
-# Functional mode: u_rx_clock_mux passes rx_clk to the receive logic.
+# u_rx_clock_mux passes rx_clk to the receive logic in functional mode.
 set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
@@ -55,8 +55,8 @@ set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan chains
-# Chain 3 holds the receive flops, which run on rx_clk in this mode, so its ports are timed
-# against rx_clk and the core chains' against core_clk.
+# Chain 3 holds the receive flops, which run on rx_clk in this mode. Its ports are timed
+# against rx_clk, and those of the core chains against core_clk.
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core -max 400 $core_chain_inputs
@@ -70,11 +70,12 @@ set_output_delay {*}$receive -min 0 [get_ports {scan_out[3]}]
 
 # CLOCK CROSSINGS
 # Both directions are bounded to one core period. That keeps the bits of a Gray pointer within
-# one sampling edge of each other, and a FIFO word is written two synchronizer cycles before its
-# read, so the storage read has more room than this. Reset synchronizer inputs need no more.
+# one sampling edge of each other. A FIFO word is written at least two synchronizer cycles
+# before it is read, which gives the storage read more room than this, and reset synchronizer
+# inputs need no more.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
-# The two clocks have no phase relation, so a hold check between them means nothing.
+# Hold is not checked between clocks that have no phase relation.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 

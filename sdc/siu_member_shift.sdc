@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 43 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # MODE
-# Shift: u_rx_clock_mux passes core_clk to the receive logic, so rx_clk is idle.
+# u_rx_clock_mux passes core_clk to the receive logic, and rx_clk is idle.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: every scan flop takes SI and every clock gate passes the clock.
+# Scan flops take SI, and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
@@ -32,7 +32,7 @@ set_output_delay {*}$scan -max 400 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # Partition ports
-# The top's registers on the far side shift on the same scan clock, so the inner edge keeps
+# The top's registers across the inner edge shift on the same scan clock, and the edge keeps
 # its functional budgets.
 set inner_inputs [get_ports {core_rst_n egr_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set inner_outputs [get_ports {ing_* cfg_rdata* cfg_rvalid}]
@@ -48,14 +48,14 @@ set_input_delay {*}$scan -max 570 $phy_inputs
 set_input_delay {*}$scan -min 60 $phy_inputs
 set_output_delay {*}$scan -max 400 $phy_outputs
 set_output_delay {*}$scan -min 0 $phy_outputs
-# The PHYs run on their own clocks and exchange no data while scan_en holds every flop on SI,
-# so the receive and transmit ports are not timed against the scan clock.
+# The PHYs exchange no data while scan_en holds every flop on SI. Their ports are therefore
+# not timed against the scan clock.
 set_false_path -from $phy_inputs
 set_false_path -to $phy_outputs
 
 # RECEIVE RESET
-# rx_rst_n is asynchronous and reaches only reset synchronizers. It is held to one core period,
-# as in functional mode.
+# rx_rst_n is asynchronous and reaches only reset synchronizers. It keeps the functional
+# bound of one core period.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rx_rst_n]
 # Removal is the synchronizers' own matter, since rx_rst_n has no clock.
 set_false_path -hold -from [get_ports rx_rst_n]

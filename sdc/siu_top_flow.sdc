@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 43 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Functional mode: u_core_clock_mux passes core_clk, and each partition's receive mux rx_clk.
+# u_core_clock_mux passes core_clk, and each partition's receive mux passes its rx_clk.
 set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
@@ -16,7 +16,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so it carries 10% each way.
+# The SRAM has only a typical view and carries 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
@@ -69,11 +69,11 @@ for {set member 0} {$member < 8} {incr member} {
 }
 
 # CLOCK CROSSINGS
-# Inside each partition the core reset also enters the receive side's reset synchronizers, so
+# Inside each partition the core reset also enters the receive side's reset synchronizers, and
 # the partition's view checks its core_rst_n pin against rx_clk as well. One core period gets
 # the reset there within a cycle of its arrival on the core side.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
-# The clocks have no phase relation, so a hold check between them means nothing.
+# Hold is not checked between clocks that have no phase relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]
 
 # CORE RESET

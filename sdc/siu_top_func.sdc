@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 43 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Functional mode: u_core_clock_mux passes core_clk, and each partition's receive mux rx_clk.
+# u_core_clock_mux passes core_clk, and each partition's receive mux passes its rx_clk.
 set_case_analysis 0 [get_ports scan_mode]
-# Functional mode: every scan flop and clock gate takes its functional input.
+# Scan flops take D, and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
@@ -18,7 +18,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so it carries 10% each way.
+# The SRAM has only a typical view and carries 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
@@ -63,17 +63,17 @@ for {set member 0} {$member < 8} {incr member} {
     set_output_delay {*}$clock 0 [get_ports "scan_out\[$bit\]"]
   }
 }
-# Scan data is neither launched nor captured while scan_en is low, so no path through the
-# scan ports is timed in this mode. The shift mode times them against scan_clk.
+# No scan data is launched or captured while scan_en is low. Paths through the scan ports are
+# cut here and timed against scan_clk in shift.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # CLOCK CROSSINGS
-# Inside each partition the core reset also enters the receive side's reset synchronizers, so
+# Inside each partition the core reset also enters the receive side's reset synchronizers, and
 # the partition's view checks its core_rst_n pin against rx_clk as well. One core period gets
 # the reset there within a cycle of its arrival on the core side.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
-# The clocks have no phase relation, so a hold check between them means nothing.
+# Hold is not checked between clocks that have no phase relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]
 
 # CORE RESET

@@ -4,13 +4,13 @@ set_clock_uncertainty -setup 43 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # MODE
-# Shift: u_core_clock_mux sends scan_clk to the top's flops, the SRAMs and every partition.
+# u_core_clock_mux sends scan_clk to the top's flops, the SRAMs and every partition.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: every scan flop takes SI and every clock gate passes the clock.
+# Scan flops take SI, and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
-# Each partition's receive logic shifts on its core_clk pin, so the receive clocks are idle.
-# The partitions' views time rx_data, rx_valid, rx_rst_n and the chain 3 scan pins against
-# rx_clk, so those are left untimed here and are timed in each partition's own shift run.
+# The receive clocks are idle, because each partition's receive logic shifts on its core_clk
+# pin. The partitions' views time rx_data, rx_valid, rx_rst_n and the chain 3 scan pins against
+# rx_clk, which leaves them untimed here. Each partition's own shift run times them.
 set_case_analysis 0 [get_ports rx_clk*]
 
 # DERATES
@@ -18,7 +18,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so it carries 10% each way.
+# The SRAM has only a typical view and carries 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
@@ -44,8 +44,8 @@ set_input_delay {*}$scan -max 490 $host_inputs
 set_input_delay {*}$scan -min 0 $host_inputs
 set_output_delay {*}$scan -max 490 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs
-# The host fabric and the PHYs exchange no data while scan_en holds every flop on SI, so these
-# ports are not timed against the scan clock.
+# The host fabric and the PHYs exchange no data while scan_en holds every flop on SI. Their
+# ports are therefore not timed against the scan clock.
 set_false_path -from $host_inputs
 set_false_path -to $functional_outputs
 
