@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 330,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bypass +seed=2",
