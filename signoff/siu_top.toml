@@ -76,6 +76,20 @@ from = ["rx_rst_n*"]
 modes = ["func"]
 reason = "each receive reset pin goes straight to its partition, whose own run checks the reset synchronizers behind it"
 
+[[crossing]]
+scheme = "other"
+from = ["*rst_n"]
+to = ["u_member*.core_rst_n"]
+modes = ["func"]
+reason = "the distributed core reset, registered on core_clk, enters each partition's receive side only through reset synchronizers, which the partition's own run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_member*.scan_in"]
+modes = ["func"]
+reason = "scan data into the partitions' chains, which is neither launched nor captured while scan_en is low"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
