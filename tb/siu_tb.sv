@@ -28,6 +28,7 @@ module siu_tb;
   int          mfas_offset [8];
   int          valid_percent [8];   // receive words per 100 cycles
   int          long_gaps [8];       // 1 adds occasional gaps of 8 to 40 cycles
+  int          trickle [8];         // one word every this many cycles, 0 for off
   int          bad_lo [8], bad_hi [8];
   int          depth;
   bit          cfg_done = 1'b0;
@@ -166,6 +167,7 @@ module siu_tb;
     logic [159:0] next_data = '0;
     logic         next_valid = 1'b0;
     int           gap_left = 0;
+    int           trickle_count = 0;
     logic [63:0]  gap_rng = 64'd0;
 
     assign rx_clk_w[M] = clk;
@@ -203,6 +205,10 @@ module siu_tb;
         send = 1'b0;
       end else if (int'(gap_rng[20:10]) % 100 >= valid_percent[M]) begin
         send = 1'b0;
+      end
+      if (trickle[M] > 0) begin
+        trickle_count++;
+        send = trickle_count % trickle[M] == 0;
       end
 
       case (src_mode[M])
@@ -387,7 +393,15 @@ module siu_tb;
     ck_serial[m] = serial;
     ck_last_serial[m] = serial;
     if (first_serial < 0) first_serial = serial;
-    delay_frame_start(m, serial);
+    if (rejoin && pend_valid[m] && serial >= pend_tag[m]) begin
+      dly[m] = pend_tgt[m];
+      dly_tgt[m] = pend_tgt[m];
+      dly_step[m] = pend_step[m];
+      pend_valid[m] = 1'b0;
+      dly_chg[m] = 1'b0;
+    end else begin
+      delay_frame_start(m, serial);
+    end
 
     mf = mfas_of(m, serial) == 8'd0;
     if (cnt_fresh[m]) begin
@@ -984,9 +998,10 @@ module siu_tb;
                $sformatf("LOCK of member %0d", m));
   endtask
 
-  task automatic check_group_steady(input logic [7:0] active, input logic [7:0] flagged, input string what);
+  task automatic check_group_steady(input logic [7:0] active, input logic [7:0] flagged, input string what,
+                                    input logic [7:0] locked = 8'hFF);
     int serial;
-    reg_expect(16'h0001, 32'h00FF_FFFF, {8'd0, flagged, active, active}, $sformatf("%s, GROUP", what));
+    reg_expect(16'h0001, 32'h00FF_FFFF, {8'd0, flagged, locked, active}, $sformatf("%s, GROUP", what));
     wait_mid_frame();
     serial = max_sent_serial();
     reg_expect(16'h0003, 32'h7, {29'd0, 2'(serial - first_serial), 1'b0}, $sformatf("%s, CSTAT", what));
@@ -1001,6 +1016,7 @@ module siu_tb;
     core_rst_n = 1'b0;
     for (int m = 0; m < 8; m++) begin
       ck_disturbed[m] = 1'b1;
+      ck_has_last[m] = 1'b0;
       quiet_from[m] = cycle + 5;
       quiet_to[m] = cycle + 5000;
     end
@@ -1073,14 +1089,21 @@ module siu_tb;
   endtask
 
   // Every stream reaches its first alignment marker at least 40 words after it starts
-  task automatic start_sources();
+  task automatic start_sources(input logic [7:0] mask = 8'hFF);
     int latest;
     latest = 0;
     for (int m = 0; m < 8; m++) if (skew[m] > latest) latest = skew[m];
-    for (int m = 0; m < 8; m++) begin
-      src_idx[m] = 3 * FRAME_WORDS - 40 - (latest - skew[m]);
-      src_mode[m] = SRC_RUN;
-    end
+    for (int m = 0; m < 8; m++)
+      if (mask[m]) begin
+        src_idx[m] = 3 * FRAME_WORDS - 40 - (latest - skew[m]);
+        src_mode[m] = SRC_RUN;
+      end
+  endtask
+
+  // Start a stream this many words ahead of member 0, which must be running without gaps
+  task automatic start_member_at(input int m, input int ahead);
+    src_idx[m] = src_idx[0] + ahead;
+    src_mode[m] = SRC_RUN;
   endtask
 
   task automatic start_traffic();
@@ -1182,40 +1205,48 @@ module siu_tb;
     for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "phase");
   endtask
 
+  // Members 3 and 7 stay in receive reset until the targets are handed out, so they join at
+  // their large delays; member 3 leads by 40 words, so its step to 440 is refused
   task automatic test_ramp();
     logic [31:0] data;
-    skew = '{0, 2, 4, 1, 3, 5, 2, 0};
-    start_traffic();
-    wait_first_joins(8'hFF);
+    skew = '{0, 2, 4, 40, 3, 5, 2, 0};
+    start_dut();
+    rx_rst_n[3] = 1'b0;
+    rx_rst_n[7] = 1'b0;
+    start_sources();
+    wait_first_joins(8'h77);
     lat_enable = 1'b1;
-    set_delay(7, 448, 64);
+    set_delay(7, 444, 64);
+    set_delay(3, 410, 64);
     set_delay(2, 64, 64);
     set_delay(4, 200, 50);
     set_delay(6, 130, 64);
     set_delay(1, 10, 64);
     commit();
+    rx_rst_n[3] = 1'b1;
+    rx_rst_n[7] = 1'b1;
     wait_serial(commit_serial);
     set_delay(2, 0, 64);
     commit();
-    wait_serial(commit_serial + 5);
+    wait_joined(8'h88, 4, "members at large delays");
+    wait_serial(max_sent_serial() + 1);
     for (int m = 0; m < 8; m++) check_delay_registers(m);
-    set_delay(7, 456, 4);
+
+    set_delay(7, 447, 2);
+    set_delay(3, 440, 64);
     commit();
     wait_serial(commit_serial + 1);
-    check_delay_registers(7);
-    set_delay(7, 448, 8);
-    commit();
-    wait_serial(commit_serial);
-    check_delay_registers(7);
-    for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after the ramps");
+    if (!dly_limited[3]) fail("test setup: the step of member 3 to 440 was expected to be refused");
+    for (int m = 0; m < 8; m++) check_delay_registers(m);
+    check_member_registers(3, 32'h308, "step past the join limit");
 
-    set_delay(7, 500, 64);
+    set_delay(7, 439, 4);
     commit();
-    wait_serial(commit_serial);
-    if (!dly_limited[7]) fail("test setup: the step to 500 was expected to be limited");
-    check_delay_registers(7);
-    check_member_registers(7, 32'h308, "step past the join limit");
+    wait_serial(commit_serial + 1);
+    for (int m = 0; m < 8; m++) check_delay_registers(m);
+    for (int m = 0; m < 8; m++) if (m != 3) check_member_registers(m, 32'h300, "after the ramps");
 
+    // Fill rule: member 5 stops while 3 and 7 sit near the join limit
     lat_enable = 1'b0;
     ck_disturbed[5] = 1'b1;
     src_mode[5] = SRC_STALL;
@@ -1226,8 +1257,7 @@ module siu_tb;
     $display("INFO at %s: FLAGS of the stopped member %h", now_ns(), data);
     if (data[2] != 1'b1 || data[8] != 1'b0) fail($sformatf("stopped member 5 not removed as slow, FLAGS %h", data));
     reg_expect(16'h0001, 32'h0000_00FF, 32'h0000_00DF, "fill rule, active set");
-    for (int m = 0; m < 8; m++) if (m != 5 && m != 7) check_member_registers(m, 32'h300, "fill rule");
-    check_member_registers(7, 32'h308, "fill rule");
+    for (int m = 0; m < 8; m++) if (m != 5 && m != 3) check_member_registers(m, 32'h300, "fill rule");
     wait_cycles(3000);
     for (int m = 0; m < 8; m++)
       if (m != 5 && (ck_state[m] != ST_RUN || cycle - last_tx_cycle[m] > 10))
@@ -1236,6 +1266,7 @@ module siu_tb;
 
   // Stalls stay short: the late member's hold raises every other occupancy by its lateness
   task automatic test_stop();
+    logic [31:0] data;
     int d [8] = '{0, 10, 20, 30, 40, 0, 5, 15};
     skew = '{0, 20, 40, 60, 80, 100, 10, 30};
     start_traffic();
@@ -1269,10 +1300,24 @@ module siu_tb;
     reg_write(member_reg(5, 3), 32'h1F);
     wait_serial(max_sent_serial() + 1);
     check_group_steady(8'hFF, 8'h00, "after both returns");
+
+    // A trickle never times out, so the fill rule has to remove it
+    lat_enable = 1'b0;
+    ck_disturbed[1] = 1'b1;
+    trickle[1] = 50;
+    wait_cycles(1500);
+    reg_read(member_reg(1, 3), data);
+    $display("INFO at %s: FLAGS of the trickling member %h", now_ns(), data);
+    if (data[2] != 1'b1 || data[4] != 1'b0 || data[8] != 1'b0)
+      fail($sformatf("trickling member 1 not removed as slow, FLAGS %h", data));
+    reg_expect(16'h0001, 32'h0000_00FF, 32'h0000_00FD, "fill rule, active set");
+    for (int m = 0; m < 8; m++) if (m != 1) check_member_registers(m, 32'h300, "after the trickle");
+    wait_cycles(2000);
+    for (int m = 0; m < 8; m++)
+      if (m != 1 && (ck_state[m] != ST_RUN || cycle - last_tx_cycle[m] > 10))
+        fail($sformatf("member %0d stopped after the trickling member left", m));
   endtask
 
-  // Member 1 and 4 reach their multiframe start after every entry has been used once;
-  // the others restart early, where a missed restart changes the entry
   task automatic test_pattern();
     int first;
     logic [2:0] en;
@@ -1299,9 +1344,104 @@ module siu_tb;
     check_group_steady(8'hFF, 8'h00, "pattern");
   endtask
 
+  task automatic wait_flag(input int m, input int bit_index, input int frames, input string what);
+    logic [31:0] data;
+    longint limit;
+    limit = cycle + longint'(frames) * 7600;
+    forever begin
+      reg_read(member_reg(m, 3), data);
+      if (data[bit_index]) break;
+      if (cycle > limit) begin
+        fail($sformatf("%s: FLAGS of member %0d reads %h", what, m, data));
+        break;
+      end
+      wait_cycles(400);
+    end
+  endtask
+
+  // Member 7 starts 300 words behind the group and joins with a hold; member 6 is too late to be
+  // held for and member 5 too early to fit its buffer
+  task automatic test_join();
+    skew = '{0, 2, 4, 1, 3, 0, 0, 0};
+    start_dut();
+    start_sources(8'h1F);
+    start_member_at(7, -300);
+    wait_first_joins(8'h1F);
+    wait_joined(8'h80, 3, "member 7 later than the group");
+    if (first_join[7] != first_serial + 1)
+      fail($sformatf("member 7 joined with frame %0d, expected the hold at frame %0d", first_join[7], first_serial + 1));
+    check_member_registers(7, 32'h300, "member 7 after its hold");
+
+    start_member_at(5, 600);
+    start_member_at(6, -1000);
+    wait_flag(5, 1, 4, "member 5 early beyond its buffer");
+    wait_flag(6, 0, 4, "member 6 late beyond the join limit");
+    check_member_registers(5, 32'h202, "member 5 flagged skew");
+    check_member_registers(6, 32'h201, "member 6 flagged late");
+    check_group_steady(8'h9F, 8'h60, "join");
+
+    // A flagged member is not held for again
+    wait_mid_frame();
+    for (int m = 0; m < 8; m++)
+      if (m != 5 && m != 6) begin
+        gap_from[m] = cycle;
+        gap_to[m] = cycle + 7600;
+        gap_limit[m] = 8;
+      end
+    wait_serial(max_sent_serial() + 1);
+    check_member_registers(6, 32'h201, "member 6 still flagged late");
+
+    // Clearing the flag gives the right to a hold back, and the hold fails the same way
+    reg_write(member_reg(6, 3), 32'h1);
+    check_member_registers(6, 32'h200, "member 6 late flag cleared");
+    wait_flag(6, 0, 2, "member 6 held for again");
+    check_group_steady(8'h9F, 8'h60, "join after a second hold");
+  endtask
+
+  // Delays written together move on one output frame; a second commit before the hand-out
+  // replaces the first; an inactive member takes its target at the hand-out
+  task automatic test_commit();
+    int a [8] = '{40, 0, 64, 10, 25, 5, 0, 50};
+    int b [8] = '{30, 5, 50, 0, 60, 5, 0, 10};
+    skew = '{0, 3, 6, 2, 5, 1, 4, 7};
+    start_traffic();
+    wait_first_joins(8'hFF);
+    lat_enable = 1'b1;
+    for (int m = 0; m < 8; m++) set_delay(m, a[m], 64);
+    commit();
+    wait_serial(commit_serial);
+    reg_expect(16'h0003, 32'h1, 32'h0, "CSTAT after the tagged frame started");
+    for (int m = 0; m < 8; m++) check_delay_registers(m);
+
+    for (int m = 0; m < 8; m++) set_delay(m, 100, 64);
+    commit();
+    for (int m = 0; m < 8; m++) set_delay(m, b[m], 64);
+    set_delay(6, 200, 16);
+    commit();
+    wait_serial(commit_serial);
+    for (int m = 0; m < 8; m++) check_delay_registers(m);
+
+    ck_disturbed[3] = 1'b1;
+    src_mode[3] = SRC_STALL;
+    quiet_from[3] = cycle + 300;
+    quiet_to[3] = cycle + 420;
+    wait_cycles(420);
+    src_mode[3] = SRC_RUN;
+    set_delay(3, 30, 64);
+    set_delay(6, 60, 16);
+    commit();
+    wait_joined(8'h08, 3, "member 3 after its stop");
+    wait_serial(max_sent_serial() + 1);
+    for (int m = 0; m < 8; m++) check_delay_registers(m);
+    check_group_steady(8'hFF, 8'h08, "commit");
+  endtask
+
+  // Host packets under back-pressure while the members lock, then a core reset in mid-traffic
   task automatic test_core_reset();
     int d [8] = '{0, 20, 5, 40, 10, 0, 30, 3};
     skew = '{0, 50, 10, 80, 30, 5, 60, 20};
+    bp_enable = 1'b1;
+    bp_percent = 35;
     start_dut();
     for (int e = 0; e < depth; e++) begin
       write_entry(2, e, 3'b010, 1'b0);
@@ -1310,7 +1450,10 @@ module siu_tb;
     set_pctrl(2, 1'b1);
     set_pctrl(5, 1'b1);
     start_sources();
+    host_checks();
     wait_first_joins(8'hFF);
+    bp_percent = 70;
+    for (int i = 0; i < 16; i++) reg_expect(part_reg(i % 8, 2), 32'h1, 32'h1, "LOCK under back-pressure");
     for (int m = 0; m < 8; m++) set_delay(m, d[m], 64);
     commit();
     set_delay(3, 77, 9);
@@ -1343,19 +1486,25 @@ module siu_tb;
     check_group_steady(8'hFF, 8'h00, "after core reset");
   endtask
 
-  // Member 6 is the latest member, so its return is a late join with a hold
+  // Member 6 is the latest member, so its return is a late join with a hold. Member 4 misses
+  // three markers in a row later on and relocks; member 1 misses one and stays.
   task automatic test_rx_reset();
     longint reset_cycle;
     logic [31:0] data;
     logic [7:0] status;
-    int d [8] = '{0, 10, 20, 0, 30, 5, 0, 15};
+    int d [8] = '{0, 10, 20, 0, 0, 5, 0, 15};
     skew = '{150, 160, 170, 155, 180, 165, 0, 175};
+    bad_lo[4] = 8;
+    bad_hi[4] = 10;
+    bad_lo[1] = 9;
+    bad_hi[1] = 9;
     bp_enable = 1'b1;
     start_traffic();
     wait_first_joins(8'hFF);
     for (int m = 0; m < 8; m++) set_delay(m, d[m], 64);
     commit();
-    wait_serial(commit_serial + 1);
+    lat_mask = 8'hEF;
+    wait_serial(commit_serial);
     lat_enable = 1'b1;
 
     #(0.3);
@@ -1380,33 +1529,14 @@ module siu_tb;
     rx_rst_n[6] = 1'b1;
     host_access(OP_READ, part_reg(6, 2), 32'd0, data, status);
     if (status != 8'd0 || data[0] != 1'b0) fail($sformatf("LOCK right after receive reset: status %0d data %h", status, data));
+    ck_disturbed[4] = 1'b1;
     wait_joined(8'h40, 4, "member 6 after its receive reset");
     for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after member 6 rejoined");
     reg_read(part_reg(6, 3), data);
     $display("INFO: LOSSES of member 6 after its receive reset reads %h", data);
-    wait_serial(max_sent_serial() + 1);
-    check_group_steady(8'hFF, 8'h00, "after receive reset");
     check_lock_register(6);
-  endtask
 
-  // Member 4 misses three markers in a row and relocks; member 1 misses one and stays
-  task automatic test_lock();
-    logic [31:0] data;
-    int d [8] = '{0, 5, 10, 0, 0, 3, 40, 0};
-    skew = '{0, 30, 60, 90, 45, 15, 75, 105};
-    bad_lo[4] = 5;
-    bad_hi[4] = 7;
-    bad_lo[1] = 6;
-    bad_hi[1] = 6;
-    bp_enable = 1'b1;
-    start_traffic();
-    wait_first_joins(8'hFF);
-    ck_disturbed[4] = 1'b1;
-    for (int m = 0; m < 8; m++) set_delay(m, d[m], 64);
-    commit();
-    lat_mask = 8'hEF;
-    lat_enable = 1'b1;
-    wait_serial(8);
+    wait_serial(bad_hi[4] + 1);
     check_member_registers(4, 32'h0, "member 4 after three missed markers");
     reg_expect(part_reg(4, 2), 32'h1, 32'h0, "LOCK after three missed markers");
     reg_expect(16'h0001, 32'h0000_1010, 32'h0, "GROUP after three missed markers");
@@ -1420,7 +1550,6 @@ module siu_tb;
     reg_write(part_reg(4, 3), 32'h0);
     reg_expect(part_reg(4, 3), 32'hFFFF, 32'h0, "LOSSES after a write");
     reg_expect(part_reg(1, 3), 32'hFFFF, 32'h0, "LOSSES of member 1 after one missed marker");
-    lat_mask = 8'hFF;
     wait_serial(max_sent_serial() + 1);
     check_group_steady(8'hFF, 8'h00, "after relock");
     for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after relock");
@@ -1442,14 +1571,10 @@ module siu_tb;
     $display("INFO: malformed %0d-beat packet %h answered with %h", beats, req_beat[0], rsp_beat[0]);
   endtask
 
-  // Register traffic under back-pressure while the members lock; no commit, tables off
-  task automatic test_host();
+  // Registers, unmapped addresses and malformed packets; pending values only, no commit
+  task automatic host_checks();
     logic [31:0] v, data;
     logic [7:0] status;
-    skew = '{10, 0, 20, 30, 5, 15, 25, 35};
-    bp_enable = 1'b1;
-    bp_percent = 35;
-    start_traffic();
 
     reg_expect(16'h0002, 32'hFFFF_FFFF, 32'h0, "COMMIT read");
     for (int m = 0; m < 8; m++) begin
@@ -1458,12 +1583,12 @@ module siu_tb;
       dpend_sh[m] = int'(v[8:0]);
       reg_write(member_reg(m, 1), ~v);
       dstep_sh[m] = int'(~v & 32'h3F);
-      reg_write(part_reg(m, 1), 32'hFFFF_FFFE);
+      reg_write(part_reg(m, 1), {31'h7FFF_FFFF, pctrl_sh[m]});
     end
     for (int m = 0; m < 8; m++) begin
       reg_expect(member_reg(m, 0), 32'hFFFF_FFFF, 32'(dpend_sh[m]), "DPEND");
       reg_expect(member_reg(m, 1), 32'hFFFF_FFFF, 32'(dstep_sh[m]), "DSTEP");
-      reg_expect(part_reg(m, 1), 32'hFFFF_FFFF, 32'h0, "PCTRL");
+      reg_expect(part_reg(m, 1), 32'hFFFF_FFFF, {31'd0, pctrl_sh[m]}, "PCTRL");
     end
 
     for (int m = 0; m < 8; m += 3)
@@ -1514,14 +1639,6 @@ module siu_tb;
     host_access(OP_WRITE, 16'h0000, 32'h1234_5678, data, status);
     $display("INFO: write to SIU_ID answered with status %0d", status);
     reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h5349_5501, "SIU_ID after a write");
-
-    wait_first_joins(8'hFF);
-    lat_enable = 1'b1;
-    bp_percent = 10;
-    for (int i = 0; i < 40; i++) reg_expect(part_reg(i % 8, 2), 32'h1, 32'h1, "LOCK under back-pressure");
-    wait_serial(max_sent_serial() + 1);
-    check_group_steady(8'hFF, 8'h00, "host");
-    for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "host");
   endtask
 
   // START
@@ -1592,6 +1709,7 @@ module siu_tb;
       mfas_offset[m] = 100 + 17 * m;
       valid_percent[m] = 100;
       long_gaps[m] = 0;
+      trickle[m] = 0;
       bad_lo[m] = -1;
       bad_hi[m] = -2;
       rx_rst_n[m] = 1'b0;
@@ -1634,8 +1752,8 @@ module siu_tb;
       "pattern":    test_pattern();
       "core_reset": test_core_reset();
       "rx_reset":   test_rx_reset();
-      "lock":       test_lock();
-      "host":       test_host();
+      "join":       test_join();
+      "commit":     test_commit();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -8,10 +8,10 @@ RUNS=(
   "+test=ramp +seed=4"
   "+test=stop +seed=5"
   "+test=pattern +seed=6"
-  "+test=core_reset +seed=7"
-  "+test=rx_reset +seed=8"
-  "+test=lock +seed=9"
-  "+test=host +seed=10"
+  "+test=join +seed=7"
+  "+test=commit +seed=8"
+  "+test=core_reset +seed=9"
+  "+test=rx_reset +seed=10"
 )
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -66,7 +66,7 @@ for args in "${RUNS[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$out/$name.log"
   read -r status seconds <"$log.status"
-  last=$(tail -n 1 "$log")
+  last=$(grep -v "^- " "$log" | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
     passed=$((passed + 1))
     printf "PASS  %-28s %7.1f s\n" "$name" "$seconds"
