@@ -58,13 +58,22 @@ module pattern_table #(
 
   // WRITE LANES
 
-  // Every register of a lane loads the same data, and the reset clears the whole table
-  // through the clock gates, so no flop carries a feedback or reset mux.
+  // Every register of a lane loads the same data, and the reset clears the whole table, so no
+  // flop carries a reset mux. The table's clock runs only while it is written or cleared, and
+  // synthesis gates each register's enable below it.
   logic        clear;
   logic [31:0] lane_data;
+  logic        table_clk;
 
   assign clear     = !rst_n;
   assign lane_data = access_wdata & {32{rst_n}};
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (clear | access_write),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
 
   // ENTRIES
 
@@ -74,8 +83,6 @@ module pattern_table #(
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_write;
-    logic         enable_clk;
-    logic         pid_clk;
     logic [2:0]   enables;
     logic [7:0]   pid;
     logic [255:0] map_bits;  // MAP bit m at [255-m]
@@ -85,56 +92,30 @@ module pattern_table #(
 
     assign entry_write = access_write & access_entry_select[e];
 
-    clock_gate u_enable_gate (
-      .clk         (clk),
-      .enable      (clear | entry_write & enable_select),
-      .test_enable (scan_en),
-      .gated_clk   (enable_clk)
-    );
+    always_ff @(posedge table_clk)
+      if (clear | entry_write & enable_select)
+        enables <= lane_data[2:0];
 
-    always_ff @(posedge enable_clk)
-      enables <= lane_data[2:0];
-
-    clock_gate u_pid_gate (
-      .clk         (clk),
-      .enable      (clear | entry_write & pid_select),
-      .test_enable (scan_en),
-      .gated_clk   (pid_clk)
-    );
-
-    always_ff @(posedge pid_clk)
-      pid <= lane_data[7:0];
+    always_ff @(posedge table_clk)
+      if (clear | entry_write & pid_select)
+        pid <= lane_data[7:0];
 
     for (genvar r = 0; r < MAP_REGISTERS; r++) begin : g_map
-      logic        gated_clk;
       logic [31:0] value;
 
-      clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (clear | entry_write & map_select[r]),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk)
-        value <= lane_data;
+      always_ff @(posedge table_clk)
+        if (clear | entry_write & map_select[r])
+          value <= lane_data;
 
       assign map_bits[255-32*r -: 32] = value;
     end
 
     for (genvar r = 0; r < AM_REGISTERS; r++) begin : g_am
-      logic        gated_clk;
       logic [31:0] value;
 
-      clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (clear | entry_write & am_select[r]),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk)
-        value <= lane_data;
+      always_ff @(posedge table_clk)
+        if (clear | entry_write & am_select[r])
+          value <= lane_data;
 
       assign am_bits[959-32*r -: 32] = value;
     end
