@@ -1,6 +1,6 @@
 // Host packet parser, top register file and partition access sequencer.
 module host_if #(
-  parameter int PATTERN_DEPTH = 8  // pattern entries per partition, as in siu_member
+  parameter int PATTERN_DEPTH = 4  // pattern entries per partition, as in siu_member
 ) (
   input  logic        clk,
   input  logic        rst_n,

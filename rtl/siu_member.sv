@@ -1,6 +1,6 @@
 // One member partition of the FlexO group, ingress and egress.
 module siu_member #(
-  parameter int PATTERN_DEPTH = 8
+  parameter int PATTERN_DEPTH = 4  // as in host_if
 ) (
   input  logic         rx_clk,
   input  logic         rx_rst_n,
