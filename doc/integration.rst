@@ -44,8 +44,10 @@ at the top and 1% inside each partition, out of the 3% for the rail.
 Hand-off views
 --------------
 
-``make`` builds, for each level, the netlist, the SDC of each mode, the LEF and the Liberty views
-of the partition, the routed database's SPEF and the GDS. The skew schedule goes with them.
+The hand-off is, for each level, the netlist, the SDC of each mode, the LEF and Liberty views of
+the partition, the routed database's SPEF, the GDS and the skew schedule. The Makefile builds both
+levels through placement and the partition's placed views so far. Routing, SPEF, GDS and the skew
+schedule are still open, as the README lists.
 
 Test
 ----
