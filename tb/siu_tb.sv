@@ -168,6 +168,7 @@ module siu_tb;
     logic         next_valid = 1'b0;
     int           gap_left = 0;
     int           trickle_count = 0;
+    int           credit = 0;
     logic [63:0]  gap_rng = 64'd0;
 
     assign rx_clk_w[M] = clk;
@@ -195,17 +196,19 @@ module siu_tb;
         t_rx_tag[M][on_pins & RING_MASK] = on_pins;
       end
 
+      // Every member keeps the same average rate, so gaps move members against each other by
+      // tens of words at most; a long gap is made up afterwards at one word per cycle
       gap_rng = mix64(gap_rng + 64'h632BE59BD9B4E019);
-      send = 1'b1;
+      credit = credit + valid_percent[M];
+      send = 1'b0;
       if (gap_left > 0) begin
         gap_left--;
-        send = 1'b0;
       end else if (long_gaps[M] != 0 && gap_rng[63:55] == 9'd0) begin
         gap_left = 8 + int'(gap_rng[37:32]) % 33;
-        send = 1'b0;
-      end else if (int'(gap_rng[20:10]) % 100 >= valid_percent[M]) begin
-        send = 1'b0;
+      end else if (credit >= 100) begin
+        send = valid_percent[M] >= 100 || credit >= 300 || int'(gap_rng[20:10]) % 100 < 80;
       end
+      if (send) credit = credit - 100;
       if (trickle[M] > 0) begin
         trickle_count++;
         send = trickle_count % trickle[M] == 0;
@@ -621,8 +624,10 @@ module siu_tb;
     endcase
   endfunction
 
+  // A core reset clears the transmit register, so the hold rule pauses while it is asserted
   function automatic void tx_idle(input int m, input logic [159:0] w);
     /*verilator no_inline_task*/
+    if (core_rst_n !== 1'b1) ck_has_last[m] = 1'b0;
     if (ck_has_last[m] && w != ck_last_word[m] && !hold_reported[m]) begin
       hold_reported[m] = 1'b1;
       fail($sformatf("member %0d: tx_data changed while tx_valid is low", m));
