@@ -8,11 +8,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_slack_$::env(CORNERS).txt w]
-puts $report [format "%-12s %-6s %10s %12s %8s" clock check wns_ps tns_ps failing]
+puts $report [format "%-12s %-6s %10s %12s %8s" clock check worst_ps tns_ps failing]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach check {max min} {
-    set worst 0.0
+    set worst 1e9
     set total 0.0
     set failing 0
     foreach path [find_timing_paths -path_group $name -path_delay $check -group_path_count 1000000 -endpoint_path_count 1] {

@@ -132,3 +132,38 @@ and bit order, partition and SRAM orientations and grids at the top, chain count
 no mixing and no synchronizer at a chain's end, and routing and supply layers (M6 for the
 partition, M7 for the top). Each bad case in `tests/cases/floorplan_bad_*` must make its gate or
 the check fail, and `member-gpl-check-bad` and `flow-check-bad` run them.
+
+## First run on the RTL
+
+Both levels were taken through detailed placement with 8 threads. The partition needs about 13
+minutes from RTL to its views and the gates need about one more, so CI stays well under 20
+minutes. Global placement is most of it.
+
+| stage | `siu_member` | `siu_top` |
+|---|---|---|
+| elaboration and synthesis | 3 min | 2.5 min |
+| floorplan, taps, grid and scan swap | 1.5 min | 1.5 min |
+| global placement and stitching | 6.6 min | 17.6 min |
+| repair and detailed placement | 1.5 min | 2 min |
+
+Cells after synthesis, by unit:
+
+| unit | cells | area (um2) |
+|---|---|---|
+| `pattern_table` | 28,247 | 5,060 |
+| `rs_parity` | 13,367 | 2,140 |
+| `rx_fifo` | 4,197 | 661 |
+| `aligner` | 4,156 | 482 |
+| `am_lock` | 2,714 | 322 |
+| `oh_crc` | 1,656 | 270 |
+| other partition units | 3,024 | 492 |
+| `siu_member` | 57,361 | 9,428 |
+| `delay_unit` (each of eight) | 8,150 to 8,305 | 1,080 |
+| `group_pace` | 3,079 | 417 |
+| `host_if` | 2,125 | 259 |
+| `cfg_fanout` | 376 | 53 |
+| `siu_top` own cells | 71,809 | 9,379 |
+
+The partition's core came out at 212.976 x 105.840 um and the top's die at 942.624 x 436.320
+um, well above the first guesses of 150 x 75 and 680 x 360, because the partition has more than
+twice the expected cells. Both levels are over their locked cell counts (52,000 and 34,000).
