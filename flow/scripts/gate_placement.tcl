@@ -45,10 +45,14 @@ if {[llength $unmatched] > 0 || $sdc_error != ""} {
 # UNCONSTRAINED ENDPOINTS
 estimate_parasitics -placement
 tee -variable setup_messages -quiet {check_setup -verbose -unconstrained_endpoints}
+# A report that mentions unconstrained endpoints without a count that can be read fails too.
 set unconstrained 0
-regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $setup_messages -> unconstrained
+if {![regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $setup_messages -> unconstrained] &&
+    [string match -nocase "*unconstrained*" $setup_messages]} {
+  set unconstrained unreadable
+}
 puts "Gate endpoints: $unconstrained unconstrained endpoints"
-if {$unconstrained > 0} {
+if {$unconstrained != 0} {
   puts [join [lrange [split $setup_messages \n] 0 20] \n]
   lappend failed endpoints
 }
