@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+// The checker's functions stay out of line to keep the build small, and they share module state.
 // verilator lint_off IMPURE
 
 module siu_tb;
@@ -21,7 +22,6 @@ module siu_tb;
   real         core_period;
   real         rx_period [8];
   real         rx_phase [8];
-  real         phase_spread;
   bit          trace_group;
   int          skew [8];            // words ahead of the latest member
   int          bit_offset [8];
@@ -659,6 +659,15 @@ module siu_tb;
       end
     end
     group_key[cycle % 256] = k;
+    if (k < 0) return;
+    for (int m = 0; m < 8; m++)
+      if (ck_state[m] == ST_RUN && !ck_disturbed[m] && tx_valid[m] !== 1'b1 && !(dly_chg[m] && ck_pos[m] < 256)) begin
+        align_errors++;
+        if (align_errors <= 8)
+          fail($sformatf("alignment: member %0d (frame %0d word %0d, delay %0d) sent nothing while member %0d sent group word %0d",
+                         m, ck_serial[m], ck_pos[m], dly[m], first, k - dly[first]));
+        else errors++;
+      end
   endfunction
 
   // CORE CLOCK MONITOR
@@ -667,7 +676,7 @@ module siu_tb;
     cycle = cycle + 1;
     t_launch = $realtime - core_period;
 
-    if (host_out_valid === 1'b1 && host_out_ready) begin
+    if (mon_on && host_out_valid === 1'b1 && host_out_ready) begin
       if (!req_pending && !reset_quiet) fail("response beat with no request outstanding");
       rsp_q.push_back(host_out_data);
       rsp_last_q.push_back(host_out_last);
@@ -1699,7 +1708,6 @@ module siu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed_arg)) seed_arg = 1;
     if (!$value$plusargs("period_ns=%f", period_arg)) period_arg = 0.8888;
-    if (!$value$plusargs("phase_spread=%f", phase_spread)) phase_spread = 1.0;
     trace_group = $test$plusargs("trace_group");
     core_period = period_arg;
     seed = mix64(64'(seed_arg) ^ 64'h51D5_1D00);
@@ -1708,7 +1716,7 @@ module siu_tb;
 
     for (int m = 0; m < 8; m++) begin
       rx_period[m] = 1.4285;
-      rx_phase[m] = phase_spread * real'(random_below(1428)) * 0.001;
+      rx_phase[m] = real'(random_below(1428)) * 0.001;
       skew[m] = 0;
       bit_offset[m] = random_below(160);
       mfas_offset[m] = 100 + 17 * m;
@@ -1734,6 +1742,9 @@ module siu_tb;
       hold_reported[m] = 1'b0;
       x_reported[m] = 1'b0;
       words_sent[m] = 0;
+      last_tx_cycle[m] = 0;
+      gap_from[m] = 0;
+      gap_to[m] = 0;
       frames_done[m] = 0;
       joins[m] = 0;
       first_join[m] = -1;
