@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 330,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bypass +seed=2",
@@ -66,10 +66,10 @@
       "+test=ramp +seed=4",
       "+test=stop +seed=5",
       "+test=pattern +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=rx_reset +seed=8",
-      "+test=lock +seed=9",
-      "+test=host +seed=10"
+      "+test=join +seed=7",
+      "+test=commit +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=rx_reset +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
