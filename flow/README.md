@@ -135,35 +135,56 @@ the check fail, and `member-gpl-check-bad` and `flow-check-bad` run them.
 
 ## First run on the RTL
 
-Both levels were taken through detailed placement with 8 threads. The partition needs about 13
-minutes from RTL to its views and the gates need about one more, so CI stays well under 20
+Both levels were taken through detailed placement with 8 threads. From RTL, the partition reaches
+global placement in about 9 minutes and the gates take about one more, so CI stays well under 20
 minutes. Global placement is most of it.
 
 | stage | `siu_member` | `siu_top` |
 |---|---|---|
-| elaboration and synthesis | 3 min | 2.5 min |
-| floorplan, taps, grid and scan swap | 1.5 min | 1.5 min |
-| global placement and stitching | 6.6 min | 17.6 min |
-| repair and detailed placement | 1.5 min | 2 min |
+| elaboration and synthesis | 2.5 min | 2.1 min |
+| floorplan, taps, grid and scan swap | 2.2 min | 1.2 min |
+| global placement and stitching | 3.8 min | 10.6 min |
+| repair and detailed placement | 1.2 min | 2.4 min |
 
 Cells after synthesis, by unit:
 
 | unit | cells | area (um2) |
 |---|---|---|
-| `pattern_table` | 28,247 | 5,060 |
-| `rs_parity` | 13,367 | 2,140 |
-| `rx_fifo` | 4,197 | 661 |
-| `aligner` | 4,156 | 482 |
-| `am_lock` | 2,714 | 322 |
+| `pattern_table` | 14,723 | 2,610 |
+| `rs_parity` | 13,080 | 2,090 |
+| `rx_fifo` | 4,192 | 655 |
+| `aligner` | 3,940 | 462 |
+| `am_lock` | 2,504 | 297 |
 | `oh_crc` | 1,656 | 270 |
-| other partition units | 3,024 | 492 |
-| `siu_member` | 57,361 | 9,428 |
+| other partition units | 2,692 | 414 |
+| `siu_member` | 42,787 | 6,798 |
 | `delay_unit` (each of eight) | 8,150 to 8,305 | 1,080 |
 | `group_pace` | 3,079 | 417 |
-| `host_if` | 2,125 | 259 |
+| `host_if` | 2,109 | 259 |
 | `cfg_fanout` | 376 | 53 |
-| `siu_top` own cells | 71,809 | 9,379 |
+| `siu_top` own cells | 71,793 | 9,379 |
 
-The partition's core came out at 212.976 x 105.840 um and the top's die at 942.624 x 436.320
-um, well above the first guesses of 150 x 75 and 680 x 360, because the partition has more than
-twice the expected cells. Both levels are over their locked cell counts (52,000 and 34,000).
+The partition's core came out at 181.008 x 90.720 um (die 183.168 x 92.880 um) and the top's die
+at 814.752 x 406.080 um, above the first guesses of 150 x 75 and 680 x 360 because the partition
+has about 1.8 times the expected cells. The top is over its locked cell count (34,000), mostly in
+the eight delay units.
+
+After detailed placement, at the slow corner with the flow SDC and ideal clocks:
+
+| level | clock | worst setup (ps) | TNS (ps) | worst hold (ps) | utilization |
+|---|---|---|---|---|---|
+| `siu_member` | `core_clk` | 7.0 | 0 | 6.1 | 46.5% |
+| `siu_member` | `rx_clk` | 710.4 | 0 | 37.7 | |
+| `siu_top` | `core_clk` | -389.8 | -1,144,516 | 9.9 | 7.4% |
+| `siu_top` | `rx_clk0` to `rx_clk7` | 276.4 | 0 | 223.4 | |
+
+Of the 7,148 failing top endpoints, 6,940 are `scan_en` paths: the flow SDC times `scan_en` as
+a single-cycle input at 0 ps, and its tree crosses the 815 um die to the delay units' SE pins
+(1,185 ps). The worst other path (-191.6 ps) is the top's reset register `member_rst_n[0]` to
+`u_member3/core_rst_n`, whose buffered net runs to the east end of the north row. Both need a
+decision in the constraints or the RTL (a pipelined or multicycle `scan_en`, and a reset register
+near each partition) before the tree is built.
+
+The top's utilization of 7.4% shows that its die is set by the partitions and the SRAM rows, not
+by its own logic. The views of the partition are written from the placed database with ideal
+clocks, so the top does not yet see the partition's clock latency.
