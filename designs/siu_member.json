@@ -33,6 +33,7 @@
     "top": "siu_tb",
     "instance": "dut.u_member0",
     "files": [
+      "rtl/reset_pipe.sv",
       "rtl/sram_256x128.sv",
       "rtl/delay_unit.sv",
       "rtl/group_pace.sv",

@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_pipe.sv",
     "rtl/member_resets.sv",
     "rtl/rx_port.sv",
     "rtl/rx_fifo.sv",

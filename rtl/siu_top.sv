@@ -88,8 +88,10 @@ module siu_top (
   );
 
   // RESET
-  // One synchronizer, then two stages to every destination, so that the
-  // top logic and all partitions leave reset in the same cycle.
+  // One synchronizer, then two stages to every destination, so that the top logic and all
+  // partitions leave reset in the same cycle. The second stage is one instance per member,
+  // serving its partition and its delay unit, so that it is placed beside them and the
+  // first stage alone crosses the die.
   logic       reset_synced_n;
   logic       reset_spread_n;
   logic       rst_n;
@@ -101,10 +103,21 @@ module siu_top (
     .rst_out_n (reset_synced_n)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     reset_spread_n <= reset_synced_n;
-    rst_n          <= reset_spread_n;
-    member_rst_n   <= {8{reset_spread_n}};
+
+  reset_pipe u_top_reset (
+    .clk       (clk),
+    .rst_in_n  (reset_spread_n),
+    .rst_out_n (rst_n)
+  );
+
+  for (genvar member = 0; member < 8; member++) begin : g_member_reset
+    reset_pipe u_member_reset (
+      .clk       (clk),
+      .rst_in_n  (reset_spread_n),
+      .rst_out_n (member_rst_n[member])
+    );
   end
 
   // MEMBER SIGNALS
@@ -187,7 +200,7 @@ module siu_top (
 
   delay_unit u_delay_unit0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[0]),
     .ing_data         (ing_data[0]),
     .ing_mark         (ing_mark[0]),
     .ing_valid        (ing_valid[0]),
@@ -241,7 +254,7 @@ module siu_top (
 
   delay_unit u_delay_unit1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[1]),
     .ing_data         (ing_data[1]),
     .ing_mark         (ing_mark[1]),
     .ing_valid        (ing_valid[1]),
@@ -295,7 +308,7 @@ module siu_top (
 
   delay_unit u_delay_unit2 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[2]),
     .ing_data         (ing_data[2]),
     .ing_mark         (ing_mark[2]),
     .ing_valid        (ing_valid[2]),
@@ -349,7 +362,7 @@ module siu_top (
 
   delay_unit u_delay_unit3 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[3]),
     .ing_data         (ing_data[3]),
     .ing_mark         (ing_mark[3]),
     .ing_valid        (ing_valid[3]),
@@ -403,7 +416,7 @@ module siu_top (
 
   delay_unit u_delay_unit4 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[4]),
     .ing_data         (ing_data[4]),
     .ing_mark         (ing_mark[4]),
     .ing_valid        (ing_valid[4]),
@@ -457,7 +470,7 @@ module siu_top (
 
   delay_unit u_delay_unit5 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[5]),
     .ing_data         (ing_data[5]),
     .ing_mark         (ing_mark[5]),
     .ing_valid        (ing_valid[5]),
@@ -511,7 +524,7 @@ module siu_top (
 
   delay_unit u_delay_unit6 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[6]),
     .ing_data         (ing_data[6]),
     .ing_mark         (ing_mark[6]),
     .ing_valid        (ing_valid[6]),
@@ -565,7 +578,7 @@ module siu_top (
 
   delay_unit u_delay_unit7 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (member_rst_n[7]),
     .ing_data         (ing_data[7]),
     .ing_mark         (ing_mark[7]),
     .ing_valid        (ing_valid[7]),
