@@ -82,6 +82,7 @@ module group_pace (
   logic [7:0]  syncing;
   logic [7:0]  settling;
   logic [7:0]  barred;   // lost the right to hold the strobe
+  logic [7:0]  stale;    // numbered from a group frame start already strobed
 
   // Compare results one cycle behind the leads and occupancies
   logic [7:0]  fits_q;
@@ -103,7 +104,7 @@ module group_pace (
     assign present[m]   = active[m] & locked[m];
     assign has_word[m]  = lead_nonzero[m] | count_q[m];
     assign candidate[m] = ~active[m] & locked[m] & synced[m];
-    assign joiner[m]    = candidate[m] & fits_q[m];
+    assign joiner[m]    = candidate[m] & fits_q[m] & ~stale[m];
     assign late[m]      = candidate[m] & ~fits_q[m] & behind_q[m];
     assign holder[m]    = late[m] & ~barred[m];
     assign skewed[m]    = candidate[m] & ~fits_q[m] & ~behind_q[m];
@@ -216,8 +217,9 @@ module group_pace (
         synced[m]       <= 1'b0;
         syncing[m]      <= 1'b0;
         settling[m]     <= 1'b0;
-        barred[m]  <= 1'b0;
-        idle[m]    <= '0;
+        stale[m]        <= 1'b0;
+        barred[m]       <= 1'b0;
+        idle[m]         <= '0;
       end else begin
         active[m] <= (active[m] & ~leaving[m]) | entering[m];
 
@@ -235,18 +237,23 @@ module group_pace (
           lead_nonzero[m] <= lead_nonzero[m] | count_q[m];
         end
 
-        // A resync counts only if the group frame start it was given is
-        // still unstrobed. The candidate takes part two cycles later, once
-        // its compare results follow the new lead, and holds a frame start
-        // strobe in between.
+        // The candidate takes part two cycles after a resync, once its
+        // compare results follow the new lead, and holds a frame start strobe
+        // in between. A frame start word that reaches the delay unit within a
+        // cycle of a group frame start strobe is numbered from that start,
+        // which is then already strobed. Such a candidate keeps its lead from
+        // that word, so it still holds the next group frame start as a late
+        // member, but it can join only after its next resync.
         if (~locked[m] | leaving[m] | entering[m]) begin
           synced[m]   <= 1'b0;
           syncing[m]  <= 1'b0;
           settling[m] <= 1'b0;
+          stale[m]    <= 1'b0;
         end else if (resync_seen[m]) begin
           synced[m]   <= 1'b0;
-          syncing[m]  <= (half_d2 == start_half) & ~start_strobe;
+          syncing[m]  <= 1'b1;
           settling[m] <= 1'b0;
+          stale[m]    <= (half_d2 != start_half) | start_strobe;
         end else begin
           synced[m]   <= synced[m] | settling[m];
           settling[m] <= syncing[m];

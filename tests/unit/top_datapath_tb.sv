@@ -6,7 +6,7 @@ module top_datapath_tb;
   localparam int RATE        = 600;   // words per 1000 core cycles
   localparam int BASE        = FRAME_WORDS - 200;
   localparam int LATENCY     = 8;     // ingress output register (cycle 5) to egress output register (cycle 13)
-  localparam int MAX_CYCLES  = 340000;
+  localparam int MAX_CYCLES  = 600000;
   localparam int START_WAIT  = 16;    // core cycles from the first frame start word to the first strobe
   localparam int JOIN_LIMIT  = 464;
   localparam int MAX_ERRORS  = 12;
@@ -255,6 +255,7 @@ module top_datapath_tb;
   int     join_occupancy_max = 0;
   logic [7:0] first_joining;
   int     first_lead [8];
+  int     join_frame [8];
 
   task automatic fail(string text);
     errors++;
@@ -315,6 +316,7 @@ module top_datapath_tb;
         if (joining[m]) begin
           int occupancy;
           occupancy = int'(lead[10*m +: 10]) + int'(delay_now[9*m +: 9]);
+          join_frame[m] = group_frames;
           if (occupancy > join_occupancy_max)
             join_occupancy_max = occupancy;
           if (occupancy > JOIN_LIMIT + 2)
@@ -461,8 +463,9 @@ module top_datapath_tb;
 
   // Starts every member at the same frame position, member m lagging by
   // lags[m] cycles, and checks that the expected members join the first
-  // group frame START_WAIT cycles after the first frame start word.
-  task automatic start_together(string name, int lags [8], logic [7:0] joiners);
+  // group frame START_WAIT cycles after the first frame start word. Members
+  // in either may or may not join it.
+  task automatic start_together(string name, int lags [8], logic [7:0] joiners, logic [7:0] either = '0);
     longint first_lock;
     longint last_lock;
     int     spread;
@@ -505,7 +508,7 @@ module top_datapath_tb;
     waited = int'(first_strobe - first_lock);
     if (waited < START_WAIT + 3 || waited > START_WAIT + 6)
       fail($sformatf("%s: first strobe %0d cycles after the first frame start word", name, waited));
-    if (first_joining != joiners)
+    if ((first_joining & ~either) != (joiners & ~either))
       fail($sformatf("%s: members %b joined the first group frame, not %b", name, first_joining, joiners));
   endtask
 
@@ -677,6 +680,30 @@ module top_datapath_tb;
       for (int f = 0; f < 5; f++)
         if (flag_count[m][f] != flags_before[m][f] && !(m == 7 && f == 1))
           fail($sformatf("member %0d raised flag %0d in the start with delay 460", m, f));
+
+    // Member 7 locks at the end of the start wait, with its frame start word
+    // in flight while the first group frame starts. If it misses that frame,
+    // it must hold the next group frame start and join there.
+    delay_out_of_group(7, 0);
+    for (int late_cycles = 10; late_cycles <= 20; late_cycles++) begin
+      int first_frame;
+      string name;
+      empty_group();
+      flags_before = flag_count;
+      join_frame[7] = -1;
+      name = $sformatf("start with member 7 %0d cycles late", late_cycles);
+      start_together(name, '{0, 1, 0, 1, 0, 1, 0, late_cycles}, 8'h7F, 8'h80);
+      first_frame = group_frames;
+      wait_frames(1);
+      wait_cycles(20);
+      $display("%s: member 7 joined group frame %0d", name, join_frame[7] < 0 ? -1 : join_frame[7] - first_frame);
+      if (join_frame[7] < first_frame || join_frame[7] > first_frame + 1)
+        fail($sformatf("%s: member 7 missed group frames 0 and 1", name));
+      for (int m = 0; m < 8; m++)
+        for (int f = 0; f < 5; f++)
+          if (flag_count[m][f] != flags_before[m][f])
+            fail($sformatf("%s: member %0d raised flag %0d", name, m, f));
+    end
 
     // VERDICT
     $display("largest lead plus delay at a join: %0d", join_occupancy_max);
