@@ -264,6 +264,40 @@ against outside clocks with those latencies at SS and the matching latencies at 
 inputs need 50 ps of hold at every corner, met by a scheduled early SRAM clock of at least 45 ps
 at FF, each SRAM within 15 ps of its target.
 
+Size
+----
+
+The first synthesis (runs 01 to 03 of the run table) counted cells per unit at the slow corner,
+before scan and repair. The pattern table is the one unit whose size is free, at 1,227 stored bits
+and about 3,700 cells an entry, so ``PATTERN_DEPTH`` is set to 4, the smallest accepted depth and
+the one nearest the estimate of 26,000 cells.
+
+=====================  =============  ====================================================
+unit                   cells          reason
+=====================  =============  ====================================================
+``pattern_table``      14,723         four entries of 1,227 bits, gated per register,
+                                      and two read muxes (register and overwrite)
+``rs_parity``          13,080         23,868-one matrix, 300 state and 300 parity bits
+``rx_fifo``            4,192          eight words of 160 bits and the read mux
+``aligner``            3,940          two stages of a 160-bit rotate
+``am_lock``            2,504          160 constant compares and the two-word window
+``oh_crc``             1,656          160-bit CRC step
+other units            2,692          ports, overwrite, marker bits, registers
+``siu_member``         42,787         at depth 4 (57,361 at depth 8)
+``delay_unit``         8,150 to 8,305 1,776 flops: input, output, write pair, read rows
+                                      and window, each with its selects
+``group_pace``         3,079          leads, occupancies, join and hold rules
+``host_if``            2,109          packet parser and top registers
+``siu_top`` own cells  about 71,800   eight delay units make up 66,000
+=====================  =============  ====================================================
+
+Even with no table the partition would hold about 28,000 cells, so its planned size is corrected
+to 43,000 cells. The top's estimate of 17,000 did not count the delay units' registers, which alone
+take about 14,000 flops and 9,000 output inverters (the only mapped flop, DFFHQN, has an inverting
+output), so the top's planned size is corrected to 72,000 cells. That is more than the locked limit
+allows (1.5 times 34,000 synthesized cells), so the size check of the top stays open until the
+delay unit's read window is made smaller.
+
 Floorplan
 ---------
 
