@@ -46,7 +46,7 @@ run_one() {
   # shellcheck disable=SC2086
   timeout "$run_limit" "$out/obj/siu_tb" $args +period_ns="$period_ns" >"$log" 2>&1
   status=$?
-  echo "$status $(echo "$(date +%s.%N) - $start" | bc)" >"$log.status"
+  echo "$status $(awk -v now="$(date +%s.%N)" -v start="$start" 'BEGIN { printf "%.1f", now - start }')" >"$log.status"
 }
 
 running=0
