@@ -78,7 +78,7 @@ reason = "each receive reset pin goes straight to its partition, whose own run c
 
 [[crossing]]
 scheme = "other"
-from = ["*rst_n"]
+from = ["g_member_reset*"]
 to = ["u_member*.core_rst_n"]
 modes = ["func"]
 reason = "the distributed core reset, registered on core_clk, enters each partition's receive side only through reset synchronizers, which the partition's own run checks"
