@@ -38,7 +38,7 @@
     {"port": "rx_clk5", "period_ns": 1.4285, "target_ns": 1.4285},
     {"port": "rx_clk6", "period_ns": 1.4285, "target_ns": 1.4285},
     {"port": "rx_clk7", "period_ns": 1.4285, "target_ns": 1.4285},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -70,7 +70,8 @@
       "+test=join +seed=7",
       "+test=commit +seed=8",
       "+test=core_reset +seed=9",
-      "+test=rx_reset +seed=10"
+      "+test=rx_reset +seed=10",
+      "+test=scan +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
