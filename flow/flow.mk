@@ -20,6 +20,7 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/siu_top/base
 
 FLOW_RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = $(FLOW_DIR)/common.mk
+FLOW_SYNTH_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,synth.tcl clock_gate_always_on.v)
 FLOW_SETTINGS = FLOW_THREADS=$(FLOW_THREADS) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS=$(FLOW_DONT_USE)
 
 # $(call orfs,LEVEL,SDC,TARGETS)
@@ -65,7 +66,7 @@ $(MEMBER_WORK)/stamps/elaborate.done: $(MEMBER_WORK)/stamps/elaborate.hash
 
 $(MEMBER_WORK)/stamps/synth.hash: $(MEMBER_WORK)/stamps/elaborate.done FORCE
 	$(call input_hash,$(MEMBER_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_COMMON) \
-	  $(FLOW_DIR)/siu_member/config.mk $(FLOW_DIR)/scripts/synth.tcl $(MEMBER_SDC),$(MEMBER_SDC))
+	  $(FLOW_DIR)/siu_member/config.mk $(FLOW_SYNTH_SCRIPTS) $(MEMBER_SDC),$(MEMBER_SDC))
 
 $(MEMBER_WORK)/stamps/synth.done: $(MEMBER_WORK)/stamps/synth.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),do-yosys do-1_synth)
@@ -165,7 +166,7 @@ $(TOP_WORK)/stamps/elaborate.done: $(TOP_WORK)/stamps/elaborate.hash
 
 $(TOP_WORK)/stamps/synth.hash: $(TOP_WORK)/stamps/elaborate.done FORCE
 	$(call input_hash,$< $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_COMMON) \
-	  $(FLOW_DIR)/siu_top/config.mk $(FLOW_DIR)/scripts/synth.tcl $(TOP_SDC),$(TOP_SDC))
+	  $(FLOW_DIR)/siu_top/config.mk $(FLOW_SYNTH_SCRIPTS) $(TOP_SDC),$(TOP_SDC))
 
 $(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
 	$(call orfs,siu_top,$(TOP_SDC),do-yosys do-1_synth)

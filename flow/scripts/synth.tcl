@@ -36,6 +36,16 @@ setundef -zero
 
 # LOGIC
 log_cmd abc {*}$abc_args
+
+# ALWAYS-ON CLOCK GATES
+# An enable can reduce to a constant 1 only in abc, for example where every branch of a process
+# writes one element of an unpacked array. OpenSTA passes no edge through a gate held on and
+# would leave its flops untimed, so such a gate is replaced by a wire.
+set gates_before [lindex [tee -q -s result.string select -count t:ICG*] 0]
+techmap -map $::env(FLOW_SCRIPTS)/clock_gate_always_on.v
+opt_clean
+set gates_after [lindex [tee -q -s result.string select -count t:ICG*] 0]
+puts "Clock gates: $gates_before before and $gates_after after the always-on bypass"
 splitnets
 opt_clean -purge
 hilomap -singleton \
