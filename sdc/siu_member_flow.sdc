@@ -53,6 +53,10 @@ set_output_delay {*}$core -min 0 $inner_outputs
 # hold repair on the functional clocks as well.
 set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+# scan_en is held at 0 in functional mode and changes only between shift and capture, which run
+# on the 10 ns scan_clk. Its tree reaches every SE pin of the partition, so it is given ten core
+# periods (8.9 ns) to any clock, and its hold check is left as it is.
+set_max_delay 8888 -from [get_ports scan_en]
 
 # Scan chains
 # Chain 3 holds the receive flops, which run on rx_clk in this mode. Its ports are timed
