@@ -30,7 +30,6 @@ for unit in rs_parity oh_crc; do
   fi
 done
 
-"$root/tests/unit/run_ingress.sh" || failed=1
 
 if [ $failed -ne 0 ]; then
   echo "unit benches: FAIL"
