@@ -1,5 +1,5 @@
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 12
 
 .PHONY: ci model-test unit bench signoff-fast early-member early-top
 
@@ -18,11 +18,12 @@ unit:
 bench:
 	bash tests/bench/run.sh
 
-# Both levels run even when the first fails, each into its own folder.
+# Both levels run even when the first fails, each into its own folder. Coverage and mutants
+# rerun the bench many times, so they take most of the cores.
 signoff-fast:
 	@failed=0; \
 	for level in siu_member siu_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff-fast/$$level || failed=1; \
 	done; \
 	exit $$failed
