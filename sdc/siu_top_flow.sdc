@@ -52,6 +52,10 @@ set_output_delay {*}$core -min 0 $tx_outputs
 # The flow leaves scan_en free, so that the shift paths from each flop to the next SI get
 # hold repair on the functional clocks as well.
 set_input_delay {*}$core 0 [get_ports scan_en]
+# scan_en is held at 0 in functional mode and changes only between shift and capture, which run
+# on the 10 ns scan_clk. Its tree crosses the die to every SE pin, so it is given ten core periods
+# (8.9 ns) to any clock, and its hold check is left as it is.
+set_max_delay 8888 -from [get_ports scan_en]
 
 # Scan chains
 # The chain ports are timed here, so that the paths into and out of each chain get hold
@@ -87,5 +91,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Each rx_rst_n goes straight to its partition, which synchronizes it to both of its clocks.
 # One core period gets the assertion there within a cycle.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rx_rst_n*]
+# The partition's view turns the recovery check of its receive reset synchronizer into a setup
+# check against rx_clk at the rx_rst_n pin, and check_setup counts a setup check that only an
+# unclocked input reaches as unconstrained. Each port is therefore given its member's clock,
+# and the bound above still applies.
+for {set member 0} {$member < 8} {incr member} {
+  set_input_delay {*}$receive($member) 0 [get_ports rx_rst_n$member]
+}
 # Removal is the partitions' own matter, since rx_rst_n has no clock.
 set_false_path -hold -from [get_ports rx_rst_n*]

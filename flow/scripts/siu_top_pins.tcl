@@ -42,7 +42,13 @@ for {set member 0} {$member < 8} {incr member} {
   place_edge [list $receive($member)] $side $left [expr {$middle - 2.0}]
   place_edge [list $transmit($member)] $side [expr {$middle + 2.0}] $right
 }
-place_edge [dict values $west_groups] west 2.0 [expr {$die_height - 2.0}]
+
+# The west pins take a span around the die's middle at 0.48 um (ten M4 tracks). Spread over the
+# whole edge, they pulled host_if across the west end, and its port paths missed by up to 121 ps.
+set west_pitch 0.48
+set west_span [expr {[llength [concat {*}[dict values $west_groups]]] * $west_pitch}]
+set west_first [expr {($die_height - $west_span) / 2}]
+place_edge [dict values $west_groups] west $west_first [expr {$west_first + $west_span}]
 unsuppress_message PPL 70
 
 puts "Pins: [llength [concat {*}[dict values $west_groups]]] on the west edge,\
