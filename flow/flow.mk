@@ -114,20 +114,21 @@ top-slack:
 
 # PICTURES
 # The GUI cannot write images without a display here, so KLayout draws the placed DEF.
-# $(call picture,LEVEL,SDC,LEFS)
+# Cell density is drawn in square bins, BINS of them along the long side.
+# $(call picture,LEVEL,SDC,LEFS,BINS)
 picture = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/save_layout.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place) && \
   klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd def_file=$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/3_place.def \
-    -rd lefs="$(3)" -rd out=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place.png -rd width=2400 -rd height=1200
+    -rd lefs="$(3)" -rd bins=$(4) -rd out=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place.png -rd width=1600 -rd height=800
 
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
 member-image:
-	$(call picture,siu_member,$(MEMBER_SDC),$(PLATFORM_LEFS))
+	$(call picture,siu_member,$(MEMBER_SDC),$(PLATFORM_LEFS),60)
 
 top-image:
 	$(call picture,siu_top,$(TOP_SDC),$(PLATFORM_LEFS) \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MEMBER_RESULTS)/siu_member.lef)
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MEMBER_RESULTS)/siu_member.lef,120)
 
 # CI GATES
 member-gpl-check: member-gpl
