@@ -56,7 +56,8 @@
       "+test=join +seed=7",
       "+test=commit +seed=8",
       "+test=core_reset +seed=9",
-      "+test=rx_reset +seed=10"
+      "+test=rx_reset +seed=10",
+      "+test=scan +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,7 +19,8 @@ module siu_tb;
   string       test_name;
   int          seed_arg;
   logic [63:0] seed;
-  real         core_period;
+  real         bench_period;       // core_clk in func, scan_clk in shift
+  bit          shift_mode = 1'b0;  // scan_mode and scan_en high, every clock from scan_clk
   real         rx_period [8];
   real         rx_phase [8];
   bit          trace_group;
@@ -40,7 +41,9 @@ module siu_tb;
 
   // DUT PORTS
 
-  logic         core_clk;
+  logic         bench_clk;
+  wire          core_clk = shift_mode ? 1'b0 : bench_clk;
+  wire          scan_clk = shift_mode ? bench_clk : 1'b0;
   logic         core_rst_n;
   logic [63:0]  host_in_data;
   logic         host_in_valid;
@@ -64,7 +67,7 @@ module siu_tb;
     .host_in_ready(host_in_ready),
     .host_out_data(host_out_data), .host_out_valid(host_out_valid), .host_out_last(host_out_last),
     .host_out_ready(host_out_ready),
-    .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_in(34'd0), .scan_out(scan_out),
+    .scan_clk(scan_clk), .scan_mode(shift_mode), .scan_en(shift_mode), .scan_in(34'd0), .scan_out(scan_out),
     .rx_clk0(rx_clk_w[0]), .rx_rst_n0(rx_rst_n[0]), .rx_data0(rx_data_w[0]), .rx_valid0(rx_valid_w[0]),
     .tx_data0(tx_data[0]), .tx_valid0(tx_valid[0]),
     .rx_clk1(rx_clk_w[1]), .rx_rst_n1(rx_rst_n[1]), .rx_data1(rx_data_w[1]), .rx_valid1(rx_valid_w[1]),
@@ -108,6 +111,7 @@ module siu_tb;
   int          src_mode [8];
   int          src_idx [8];          // stream index of the next word to present
   bit          rx_clk_run [8];
+  logic [7:0]  rx_out = 8'h00;       // members reset on the receive side and not yet back
   real         t_rx [8][RING];       // time of the edge that sampled each stream word
   int          t_rx_tag [8][RING];
   logic [1919:0] src_hdr [8];
@@ -146,15 +150,15 @@ module siu_tb;
 
   // CLOCKS AND SOURCES
 
-  initial begin : core_clock
+  initial begin : bench_clock
     real next;
-    core_clk = 1'b0;
+    bench_clk = 1'b0;
     wait (cfg_done);
     next = 0.0;
     forever begin
-      next = next + core_period / 2.0;
+      next = next + bench_period / 2.0;
       #(next - $realtime);
-      core_clk = ~core_clk;
+      bench_clk = ~bench_clk;
     end
   end
 
@@ -170,6 +174,7 @@ module siu_tb;
     int           trickle_count = 0;
     int           credit = 0;
     logic [63:0]  gap_rng = 64'd0;
+    wire          word_clk = shift_mode ? bench_clk : clk;
 
     assign rx_clk_w[M] = clk;
     assign rx_data_w[M] = data;
@@ -180,7 +185,7 @@ module siu_tb;
       wait (cfg_done);
       gap_rng = seed ^ (64'(M) << 40);
       next = rx_phase[M];
-      forever begin
+      while (!shift_mode) begin
         #(next - $realtime);
         clk = rx_clk_run[M] ? ~clk : 1'b0;
         next = next + rx_period[M] / 2.0;
@@ -188,8 +193,9 @@ module siu_tb;
     end
 
     // Inputs change on the falling edge, so a design clocked through its clock mux samples
-    // them at the next rising edge like a flop with real clock insertion would
-    always @(posedge clk) begin : source
+    // them at the next rising edge like a flop with real clock insertion would. In shift the
+    // receive clocks stay low and the words follow scan_clk.
+    always @(posedge word_clk) begin : source
       bit send;
       if (valid) begin
         t_rx[M][on_pins & RING_MASK] = $realtime;
@@ -232,7 +238,7 @@ module siu_tb;
       next_valid = send;
     end
 
-    always @(negedge clk) begin : drive
+    always @(negedge word_clk) begin : drive
       data = next_data;
       valid = next_valid;
     end
@@ -323,6 +329,7 @@ module siu_tb;
   longint      rst_release_cycle;
   longint      accept_cycle;
   logic [63:0] bp_rng;
+  longint      ready_low_until = 0;  // host_out_ready held low before this cycle
 
   // PATTERN AND ROW MODEL
 
@@ -490,17 +497,17 @@ module siu_tb;
                        m, k, dly[m], o, index - 1));
         return;
       end
-      if (t_launch - t_rx[o][slot] < 3.0 * core_period)
+      if (t_launch - t_rx[o][slot] < 3.0 * bench_period)
         fail($sformatf("member %0d sent word %0d only %0.3f ns after member %0d delivered word %0d",
                        m, k, t_launch - t_rx[o][slot], o, index - 1));
       if (t_rx[o][slot] > last) last = t_rx[o][slot];
     end
     if (dly[m] != 0) return;
     lat_words++;
-    if ((t_launch - last) / core_period > lat_max) lat_max = (t_launch - last) / core_period;
-    if (t_launch - last > LATENCY_CYCLES * core_period + 0.002)
+    if ((t_launch - last) / bench_period > lat_max) lat_max = (t_launch - last) / bench_period;
+    if (t_launch - last > LATENCY_CYCLES * bench_period + 0.002)
       fail($sformatf("member %0d word %0d at delay 0: %0.2f core cycles port to port, limit %0d",
-                     m, k, (t_launch - last) / core_period, LATENCY_CYCLES));
+                     m, k, (t_launch - last) / bench_period, LATENCY_CYCLES));
   endfunction
 
   function automatic void frame_sync(input int m);
@@ -672,9 +679,9 @@ module siu_tb;
 
   // CORE CLOCK MONITOR
 
-  always @(posedge core_clk) begin : monitor
+  always @(posedge bench_clk) begin : monitor
     cycle = cycle + 1;
-    t_launch = $realtime - core_period;
+    t_launch = $realtime - bench_period;
 
     if (mon_on && host_out_valid === 1'b1 && host_out_ready) begin
       if (!req_pending && !reset_quiet) fail("response beat with no request outstanding");
@@ -712,9 +719,9 @@ module siu_tb;
     end
   end
 
-  always @(negedge core_clk) begin : back_pressure
+  always @(negedge bench_clk) begin : back_pressure
     bp_rng = mix64(bp_rng + 64'h2545F4914F6CDD1D);
-    host_out_ready = !bp_enable || int'(bp_rng[15:0]) % 100 < bp_percent;
+    host_out_ready = cycle >= ready_low_until && (!bp_enable || int'(bp_rng[15:0]) % 100 < bp_percent);
   end
 
   // HOST DRIVER
@@ -726,17 +733,17 @@ module siu_tb;
     host_in_valid = 1'b0;
     host_in_last = 1'b0;
     forever begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
       if (!host_go) continue;
       host_go = 1'b0;
-      @(negedge core_clk);
+      @(negedge bench_clk);
       for (int i = 0; i < host_beats; i++) begin
         host_in_data = req_beat[i];
         host_in_valid = 1'b1;
         host_in_last = i == host_beats - 1;
         waited = 0;
         forever begin
-          @(posedge core_clk);
+          @(posedge bench_clk);
           if (host_in_ready === 1'b1) break;
           waited++;
           if (waited > 3000) begin
@@ -744,7 +751,7 @@ module siu_tb;
             break;
           end
         end
-        @(negedge core_clk);
+        @(negedge bench_clk);
       end
       host_in_valid = 1'b0;
       host_in_last = 1'b0;
@@ -761,7 +768,7 @@ module siu_tb;
             break;
           end
         end else begin
-          @(posedge core_clk);
+          @(posedge bench_clk);
           waited++;
           if (waited > 3000) begin
             fail("no response");
@@ -777,7 +784,7 @@ module siu_tb;
     host_beats = beats;
     host_done = 1'b0;
     host_go = 1'b1;
-    while (!host_done) @(posedge core_clk);
+    while (!host_done) @(posedge bench_clk);
   endtask
 
   function automatic void check_response(input logic [7:0] op, input logic [7:0] tag, input logic [15:0] addr,
@@ -873,25 +880,40 @@ module siu_tb;
     pctrl_sh[m] = enable;
   endtask
 
+  // Contents go first, so an entry already in use changes only with its enables
   task automatic write_entry(input int m, input int e, input logic [2:0] enables, input bit contents);
     logic [31:0] v;
-    reg_write(part_reg(m, 16'h100 + 64 * e), {29'd0, enables});
-    pt_en[m][e] = enables;
-    pt_pid[m][e] = 8'(8'h40 + 8 * m + e);
-    reg_write(part_reg(m, 16'h101 + 64 * e), {24'd0, pt_pid[m][e]});
-    if (!contents) return;
-    if (enables[2])
+    if (contents) begin
       for (int r = 0; r < 8; r++) begin
         v = mix64(seed ^ 64'(m * 4096 + e * 64 + r))[31:0];
         reg_write(part_reg(m, 16'h108 + 64 * e + r), v);
         pt_map[m][e][r] = v;
       end
-    if (enables[0])
       for (int r = 0; r < 30; r++) begin
         v = mix64(seed ^ 64'(m * 4096 + e * 64 + 32 + r))[31:0];
         reg_write(part_reg(m, 16'h110 + 64 * e + r), v);
         pt_am[m][e][r] = v;
       end
+    end
+    pt_pid[m][e] = 8'(8'h40 + 8 * m + e);
+    reg_write(part_reg(m, 16'h101 + 64 * e), {24'd0, pt_pid[m][e]});
+    reg_write(part_reg(m, 16'h100 + 64 * e), {29'd0, enables});
+    pt_en[m][e] = enables;
+  endtask
+
+  task automatic check_entries(input int m);
+    for (int e = 0; e < depth; e++) begin
+      reg_expect(part_reg(m, 16'h100 + 64 * e), 32'hFFFF_FFFF, {29'd0, pt_en[m][e]},
+                 $sformatf("ENABLE of entry %0d, member %0d", e, m));
+      reg_expect(part_reg(m, 16'h101 + 64 * e), 32'hFFFF_FFFF, {24'd0, pt_pid[m][e]},
+                 $sformatf("PID of entry %0d, member %0d", e, m));
+      for (int r = 0; r < 8; r++)
+        reg_expect(part_reg(m, 16'h108 + 64 * e + r), 32'hFFFF_FFFF, pt_map[m][e][r],
+                   $sformatf("MAP %0d of entry %0d, member %0d", r, e, m));
+      for (int r = 0; r < 30; r++)
+        reg_expect(part_reg(m, 16'h110 + 64 * e + r), 32'hFFFF_FFFF, pt_am[m][e][r],
+                   $sformatf("AM %0d of entry %0d, member %0d", r, e, m));
+    end
   endtask
 
   // SCENARIO HELPERS
@@ -909,7 +931,7 @@ module siu_tb;
   endfunction
 
   task automatic wait_cycles(input int n);
-    repeat (n) @(posedge core_clk);
+    repeat (n) @(posedge bench_clk);
   endtask
 
   task automatic wait_joined(input logic [7:0] mask, input int frames, input string what);
@@ -933,7 +955,7 @@ module siu_tb;
         if (data != traced) $display("INFO at %s: GROUP %h", now_ns(), data);
         traced = data;
       end else begin
-        @(posedge core_clk);
+        @(posedge bench_clk);
       end
     end
   endtask
@@ -963,7 +985,7 @@ module siu_tb;
         fail("no mid-frame window found");
         break;
       end
-      @(posedge core_clk);
+      @(posedge bench_clk);
     end
   endtask
 
@@ -975,7 +997,7 @@ module siu_tb;
         fail($sformatf("frame %0d never reached", serial));
         break;
       end
-      @(posedge core_clk);
+      @(posedge bench_clk);
     end
     wait_mid_frame();
   endtask
@@ -1023,10 +1045,16 @@ module siu_tb;
 
   // Core reset from mid-traffic to the first request after it
   task automatic core_reset_pulse(input int hold_cycles);
+    @(negedge bench_clk);
+    core_reset_from_here(hold_cycles);
+  endtask
+
+  // Entered at a falling edge. With no hold cycles the pulse ends before the next rising edge,
+  // which only the synchronizer's asynchronous clear sees.
+  task automatic core_reset_from_here(input int hold_cycles);
     logic [31:0] rdata;
     logic [7:0] status;
     logic [7:0] tag;
-    @(negedge core_clk);
     core_rst_n = 1'b0;
     for (int m = 0; m < 8; m++) begin
       ck_disturbed[m] = 1'b1;
@@ -1034,9 +1062,11 @@ module siu_tb;
       quiet_from[m] = cycle + 5;
       quiet_to[m] = cycle + 5000;
     end
-    wait_cycles(5);
-    reset_quiet = 1'b1;
-    wait_cycles(hold_cycles);
+    if (hold_cycles > 0) begin
+      wait_cycles(5);
+      reset_quiet = 1'b1;
+      wait_cycles(hold_cycles);
+    end
     req_pending = 1'b0;
     rsp_q.delete();
     rsp_last_q.delete();
@@ -1044,7 +1074,13 @@ module siu_tb;
     tag = 8'(host_tag);
     host_tag++;
     req_beat[0] = {OP_READ, tag, 32'h0, member_reg(3, 0)};
-    @(negedge core_clk);
+    if (hold_cycles > 0) begin
+      @(negedge bench_clk);
+    end else begin
+      rst_low_seen = 1'b1;
+      ready_low_until = cycle + 4;
+      #(0.3 * bench_period);
+    end
     core_rst_n = 1'b1;
     host_exchange(1);
     check_response(OP_READ, tag, member_reg(3, 0), rdata, status);
@@ -1055,6 +1091,35 @@ module siu_tb;
     if (accept_cycle - rst_release_cycle != 5)
       fail($sformatf("request after core reset accepted %0d edges after the first edge that samples core_rst_n high, expected 5",
                      accept_cycle - rst_release_cycle));
+  endtask
+
+  // A write accepted by host_if and still on its way when core_rst_n falls must leave the
+  // register at its reset value. The beats are driven here because no response will come.
+  // Ahead of a pulse shorter than a cycle the host holds host_out_ready low, so that no
+  // transfer completes in the cycles the reset takes to reach the logic.
+  task automatic reset_during_write(input logic [15:0] addr, input logic [31:0] value, input int lag,
+                                    input int hold_cycles);
+    logic [7:0] tag;
+    tag = 8'(host_tag);
+    host_tag++;
+    if (hold_cycles == 0) ready_low_until = cycle + 1000;
+    @(negedge bench_clk);
+    host_in_data = {OP_WRITE, tag, 32'h0, addr};
+    host_in_valid = 1'b1;
+    host_in_last = 1'b0;
+    do @(posedge bench_clk); while (host_in_ready !== 1'b1);
+    @(negedge bench_clk);
+    host_in_data = {32'h0, value};
+    host_in_last = 1'b1;
+    do @(posedge bench_clk); while (host_in_ready !== 1'b1);
+    @(negedge bench_clk);
+    host_in_valid = 1'b0;
+    host_in_last = 1'b0;
+    repeat (lag) @(negedge bench_clk);
+    core_reset_from_here(hold_cycles);
+    reg_expect(addr, 32'hFFFF_FFFF, 32'h0,
+               $sformatf("write of %h cut by a core reset of %0d cycles, %0d cycles after its last beat",
+                         value, hold_cycles, lag));
   endtask
 
   function automatic void model_reset();
@@ -1091,7 +1156,7 @@ module siu_tb;
     end
     wait_cycles(8);
     for (int m = 0; m < 8; m++) rx_rst_n[m] = 1'b1;
-    @(negedge core_clk);
+    @(negedge bench_clk);
     core_rst_n = 1'b1;
     wait_cycles(12);
     mon_on = 1'b1;
@@ -1332,28 +1397,48 @@ module siu_tb;
         fail($sformatf("member %0d stopped after the trickling member left", m));
   endtask
 
+  function automatic logic [2:0] entry_enables(input int e);
+    if (e == depth - 1) return 3'b111;
+    return 3'b010 | (e % 3 == 1 ? 3'b001 : 3'b000) | (e % 3 == 2 ? 3'b100 : 3'b000);
+  endfunction
+
+  // Every entry of every member holds its own random AM and MAP words, disabled fields included,
+  // and every register is read back while the members send. Entry 0 is the first one selected
+  // after lock, and the others are written while the members lock, about a frame before use.
   task automatic test_pattern();
     int first;
-    logic [2:0] en;
+    int seen [3];
     skew = '{0, 3, 6, 2, 5, 1, 4, 7};
     start_dut();
     for (int m = 0; m < 8; m++) begin
       first = (m == 1) ? depth + 1 : (m == 4 ? depth + 2 : 1 + m % 3);
       mfas_offset[m] = 256 - (4 + first);
-      for (int e = 0; e < depth; e++) begin
-        en = 3'b010 | (e % 3 == 1 ? 3'b001 : 3'b000) | (e % 3 == 2 ? 3'b100 : 3'b000);
-        if (e == depth - 1) en = 3'b111;
-        write_entry(m, e, en, m == 1 || m == 4);
-      end
+      write_entry(m, 0, entry_enables(0), 1'b0);
       set_pctrl(m, 1'b1);
     end
     start_sources();
+    for (int e = 1; e < depth; e++)
+      for (int m = 0; m < 8; m++) write_entry(m, e, entry_enables(e), 1'b1);
+    for (int m = 0; m < 8; m++)
+      if (frames_done[m] != 0) fail($sformatf("test timing: member %0d reached its second frame before entry %0d was written",
+                                              m, depth - 1));
+    for (int m = 0; m < 8; m++) write_entry(m, 0, entry_enables(0), 1'b1);
     wait_first_joins(8'hFF);
     lat_enable = 1'b1;
-    wait_serial(max_sent_serial() + depth + 2);
+    first = max_sent_serial();
+    for (int m = 0; m < 8; m++) check_entries(m);
+    wait_serial(first + depth + 2);
     for (int e = 0; e < depth; e++) begin
       if (entry_seen[1][e] == 0) fail($sformatf("entry %0d of member 1 never selected", e));
       if (entry_seen[4][e] == 0) fail($sformatf("entry %0d of member 4 never selected", e));
+    end
+    for (int m = 0; m < 8; m++) begin
+      seen = '{0, 0, 0};
+      for (int e = 0; e < depth; e++)
+        for (int f = 0; f < 3; f++) if (pt_en[m][e][f]) seen[f] += entry_seen[m][e];
+      if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0)
+        fail($sformatf("member %0d sent %0d frames with AM, %0d with PID and %0d with MAP replaced",
+                       m, seen[0], seen[1], seen[2]));
     end
     check_group_steady(8'hFF, 8'h00, "pattern");
   endtask
@@ -1450,13 +1535,23 @@ module siu_tb;
     check_group_steady(8'hFF, 8'h08, "commit");
   endtask
 
-  // Host packets under back-pressure while the members lock, then a core reset in mid-traffic
+  // Writes cut by core resets, host packets under back-pressure while the members lock, then a
+  // core reset in mid-traffic
   task automatic test_core_reset();
     int d [8] = '{0, 20, 5, 40, 10, 0, 30, 3};
+    int cut [5] = '{16'h001, 16'h100, 16'h101 + 64, 16'h10B + 128, 16'h12D + 192};
     skew = '{0, 50, 10, 80, 30, 5, 60, 20};
     bp_enable = 1'b1;
     bp_percent = 35;
     start_dut();
+
+    // Writes in flight to member 2 and to the top, cut by short and long core resets at every stage
+    for (int hold = 0; hold <= 4; hold += 4)
+      for (int lag = 0; lag < 12; lag++)
+        reset_during_write(part_reg(2, cut[lag % 5]), lag % 5 < 3 ? 32'h0000_00A7 : mix64(seed ^ 64'(lag))[31:0] | 32'h1,
+                           lag, hold);
+    for (int lag = 0; lag < 6; lag++) reset_during_write(member_reg(2, 0), 32'h0000_01A5, lag, 4);
+
     for (int e = 0; e < depth; e++) begin
       write_entry(2, e, 3'b010, 1'b0);
       write_entry(5, e, 3'b111, 1'b1);
@@ -1500,12 +1595,62 @@ module siu_tb;
     check_group_steady(8'hFF, 8'h00, "after core reset");
   endtask
 
-  // Member 6 is the latest member, so its return is a late join with a hold. Member 4 misses
-  // three markers in a row later on and relocks; member 1 misses one and stays.
-  task automatic test_rx_reset();
+  // Receive reset of one member in mid-traffic: the host reads it unlocked during and right
+  // after the reset, while every member still sending goes on without a gap
+  task automatic receive_reset(input int m);
     longint reset_cycle;
     logic [31:0] data;
     logic [7:0] status;
+    #(0.1 + 0.09 * real'(m));
+    rx_rst_n[m] = 1'b0;
+    reset_cycle = cycle;
+    rx_out[m] = 1'b1;
+    ck_disturbed[m] = 1'b1;
+    quiet_from[m] = cycle + 20;
+    quiet_to[m] = cycle + 5000;
+    gap_limit[m] = 0;
+    for (int o = 0; o < 8; o++)
+      if (!rx_out[o]) begin
+        gap_from[o] = cycle;
+        gap_to[o] = cycle + 4000;
+        gap_limit[o] = 4;
+      end
+    reg_expect(part_reg(m, 2), 32'h1, 32'h0, $sformatf("LOCK of member %0d in receive reset", m));
+    reg_expect(16'h0001, 32'h0000_0101 << m, 32'h0, $sformatf("GROUP with member %0d in receive reset", m));
+    check_member_registers(m, 32'h0, $sformatf("member %0d in receive reset", m));
+    wait_cycles(30);
+    $display("INFO at %s: member %0d sent its last word %0d cycles after rx_rst_n%0d fell",
+             now_ns(), m, last_tx_cycle[m] - reset_cycle, m);
+    wait (rx_clk_w[m] === 1'b1);
+    wait (rx_clk_w[m] === 1'b0);
+    rx_rst_n[m] = 1'b1;
+    host_access(OP_READ, part_reg(m, 2), 32'd0, data, status);
+    if (status != 8'd0 || data[0] != 1'b0)
+      fail($sformatf("LOCK of member %0d right after its receive reset: status %0d data %h", m, status, data));
+  endtask
+
+  // Whether a receive reset counts as a loss of lock is left open, so the count is only shown,
+  // and cleared so that later marker losses count from zero
+  task automatic receive_rejoined(input logic [7:0] mask, input string what);
+    logic [31:0] data;
+    wait_joined(mask, 4, what);
+    for (int m = 0; m < 8; m++)
+      if (mask[m]) begin
+        rx_out[m] = 1'b0;
+        check_member_registers(m, 32'h300, $sformatf("member %0d after its receive reset", m));
+        check_lock_register(m);
+        reg_read(part_reg(m, 3), data);
+        $display("INFO: LOSSES of member %0d after its receive reset reads %h", m, data);
+        reg_write(part_reg(m, 3), 32'h0);
+      end
+  endtask
+
+  // Every member is reset on its receive side, one at a time and in three waves, so the active
+  // set never empties: 4, 7 and 2 in the commit frame, 6, 1 and 5 in the next, 0 and 3 once the
+  // first wave is back. Member 6 is the latest member, so its return is a late join with a hold.
+  // Member 4 misses three markers in a row later on and relocks; member 1 misses one and stays.
+  task automatic test_rx_reset();
+    logic [31:0] data;
     int d [8] = '{0, 10, 20, 0, 0, 5, 0, 15};
     skew = '{150, 160, 170, 155, 180, 165, 0, 175};
     bad_lo[4] = 8;
@@ -1518,37 +1663,23 @@ module siu_tb;
     for (int m = 0; m < 8; m++) set_delay(m, d[m], 64);
     commit();
     lat_mask = 8'hEF;
+    receive_reset(4);
+    receive_reset(7);
+    receive_reset(2);
+
     wait_serial(commit_serial);
     lat_enable = 1'b1;
+    receive_reset(6);
+    receive_reset(1);
+    receive_reset(5);
 
-    #(0.3);
-    rx_rst_n[6] = 1'b0;
-    reset_cycle = cycle;
-    ck_disturbed[6] = 1'b1;
-    quiet_from[6] = cycle + 20;
-    quiet_to[6] = cycle + 5000;
-    for (int m = 0; m < 8; m++)
-      if (m != 6) begin
-        gap_from[m] = cycle;
-        gap_to[m] = cycle + 4000;
-        gap_limit[m] = 4;
-      end
-    reg_expect(part_reg(6, 2), 32'h1, 32'h0, "LOCK in receive reset");
-    reg_expect(16'h0001, 32'h0000_4040, 32'h0, "GROUP in receive reset");
-    check_member_registers(6, 32'h0, "member 6 in receive reset");
-    wait_cycles(30);
-    $display("INFO at %s: member 6 sent its last word %0d cycles after rx_rst_n6 fell",
-             now_ns(), last_tx_cycle[6] - reset_cycle);
-    @(negedge g_member[6].clk);
-    rx_rst_n[6] = 1'b1;
-    host_access(OP_READ, part_reg(6, 2), 32'd0, data, status);
-    if (status != 8'd0 || data[0] != 1'b0) fail($sformatf("LOCK right after receive reset: status %0d data %h", status, data));
+    receive_rejoined(8'h94, "first wave after its receive resets");
     ck_disturbed[4] = 1'b1;
-    wait_joined(8'h40, 4, "member 6 after its receive reset");
-    for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after member 6 rejoined");
-    reg_read(part_reg(6, 3), data);
-    $display("INFO: LOSSES of member 6 after its receive reset reads %h", data);
-    check_lock_register(6);
+    wait_mid_frame();
+    receive_reset(0);
+    receive_reset(3);
+    receive_rejoined(8'h6B, "members 6, 1, 5, 0 and 3 after their receive resets");
+    for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after every receive reset");
 
     wait_serial(bad_hi[4] + 1);
     check_member_registers(4, 32'h0, "member 4 after three missed markers");
@@ -1567,6 +1698,33 @@ module siu_tb;
     wait_serial(max_sent_serial() + 1);
     check_group_steady(8'hFF, 8'h00, "after relock");
     for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after relock");
+  endtask
+
+  // Shift mode with core_clk and every rx_clk stopped: scan_clk clocks every flop, the receive
+  // logic included. The RTL has no chains, so with scan_en high only the clock gates are held
+  // open, and the members lock, join, take their delays and send aligned as in func. Words
+  // arrive in every scan cycle, which leaves no cycle without a strobe for the extra words of a
+  // decrease, so the delays only increase.
+  task automatic test_scan();
+    real scan_period;
+    int d [8] = '{0, 5, 12, 3, 30, 1, 20, 7};
+    if (!$value$plusargs("scan_period_ns=%f", scan_period)) scan_period = 10.0;
+    shift_mode = 1'b1;
+    bench_period = scan_period;
+    skew = '{0, 3, 6, 2, 5, 1, 4, 7};
+    for (int m = 0; m < 8; m++) rx_clk_run[m] = 1'b0;
+    $display("INFO: shift mode, scan_clk period %0.3f ns", scan_period);
+    start_traffic();
+    wait_first_joins(8'hFF);
+    for (int m = 0; m < 8; m++) set_delay(m, d[m], 64);
+    commit();
+    wait_serial(commit_serial + 1);
+    check_group_steady(8'hFF, 8'h00, "shift");
+    for (int m = 0; m < 8; m++) begin
+      check_member_registers(m, 32'h300, "shift");
+      check_delay_registers(m);
+      check_lock_register(m);
+    end
   endtask
 
   task automatic malformed(input int beats, input logic [7:0] op, input logic [15:0] addr, input bit known);
@@ -1709,7 +1867,7 @@ module siu_tb;
     if (!$value$plusargs("seed=%d", seed_arg)) seed_arg = 1;
     if (!$value$plusargs("period_ns=%f", period_arg)) period_arg = 0.8888;
     trace_group = $test$plusargs("trace_group");
-    core_period = period_arg;
+    bench_period = period_arg;
     seed = mix64(64'(seed_arg) ^ 64'h51D5_1D00);
     rng_state = seed;
     bp_rng = seed ^ 64'h0F0F;
@@ -1757,7 +1915,7 @@ module siu_tb;
     model_reset();
     rs_init();
     self_test();
-    $display("INFO: test %s seed %0d core period %0.4f ns", test_name, seed_arg, core_period);
+    $display("INFO: test %s seed %0d core period %0.4f ns", test_name, seed_arg, bench_period);
 
     case (test_name)
       "workload":   test_workload();
@@ -1770,6 +1928,7 @@ module siu_tb;
       "rx_reset":   test_rx_reset();
       "join":       test_join();
       "commit":     test_commit();
+      "scan":       test_scan();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1777,8 +1936,8 @@ module siu_tb;
 
   initial begin : watchdog
     real limit;
-    if (!$value$plusargs("watchdog_us=%f", limit)) limit = 160.0;
     wait (cfg_done);
+    if (!$value$plusargs("watchdog_us=%f", limit)) limit = shift_mode ? 400.0 : 160.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit));
     $display("BENCH FAIL: watchdog");

@@ -12,6 +12,7 @@ RUNS=(
   "+test=commit +seed=8"
   "+test=core_reset +seed=9"
   "+test=rx_reset +seed=10"
+  "+test=scan +seed=11"
 )
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
