@@ -112,7 +112,9 @@ module delay_unit (
   logic [7:0]             row_beyond;   // row_index + 2
   logic [2*WORD_BITS-1:0] row_data;
 
-  assign row_load = in_valid & in_index[0] & pair_valid & (pair_row == in_index[8:1]);
+  // Compares use write_index and leave resync to the last gate, because active_q arrives late
+  // from its input register. A renumbered word has an even index and never completes a row.
+  assign row_load = in_valid & ~resync & write_index[0] & pair_valid & (pair_row == write_index[8:1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,11 +366,15 @@ module delay_unit (
     assign need[p]   = (ready != 2'b11) & stored[p];
 
     for (genvar h = 0; h < 2; h++) begin : g_word
+      logic                 hit_written;
+      logic                 hit_start;
       logic                 hit_input;
       logic [WORD_BITS-1:0] data;
 
-      assign hit_input = in_valid & (in_index[8:1] == target_row[p]) & (in_index[0] == 1'(h));
-      assign fill[h]   = ~ready[h] & (hit_input | hit_row | hit_read | ((h == 0) & hit_pair));
+      assign hit_written = (write_index[8:1] == target_row[p]) & (write_index[0] == 1'(h));
+      assign hit_start   = (target_row[p] == {start_half_q, 7'd0}) & (h == 0);
+      assign hit_input   = in_valid & (resync ? hit_start : hit_written);
+      assign fill[h]      = ~ready[h] & (hit_input | hit_row | hit_read | ((h == 0) & hit_pair));
 
       always_ff @(posedge clk) begin
         if (fill[h]) begin
