@@ -39,7 +39,7 @@ define input_hash
 endef
 
 .PHONY: member-synth member-floorplan member-gpl member-place member-abstract member-gpl-check member-gpl-check-bad
-.PHONY: top-synth top-floorplan top-place flow-check flow-check-member flow-check-top flow-check-bad
+.PHONY: top-synth top-floorplan top-gpl top-place top-gpl-check flow-check flow-check-member flow-check-top flow-check-bad
 .PHONY: member-image top-image member-slack top-slack
 .PHONY: FORCE
 FORCE:
@@ -153,7 +153,12 @@ member-gpl-check-bad: member-gpl
 # TOP
 top-synth: $(TOP_WORK)/stamps/synth.done
 top-floorplan: $(TOP_WORK)/stamps/floorplan.done
+top-gpl: $(TOP_WORK)/stamps/gpl.done
 top-place: $(TOP_WORK)/stamps/place.done
+
+top-gpl-check: top-gpl
+	$(call orfs,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/gate_placement.tcl \
+	  RUN_LOG_NAME_STEM=gate_3_3 GATE_STAGE=3_3_place_gp)
 
 $(TOP_WORK)/stamps/elaborate.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
 	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \

@@ -103,13 +103,21 @@ for name, master, x, y, size_x, size_y in cells:
         total[0] += 1
         total[1] += x + size_x / 2
         total[2] += y + size_y / 2
+# A label that would overlap one already placed moves down by its height.
+placed = []
+text_size = die_height / 30
 for unit, (count, sum_x, sum_y) in sorted(units.items()):
     if count < 1000:
         continue
-    label = pya.DText(unit, pya.DTrans(sum_x / count, sum_y / count))
+    x = sum_x / count
+    y = sum_y / count
+    while any(abs(x - other_x) < text_size * 8 and abs(y - other_y) < text_size * 1.2 for other_x, other_y in placed):
+        y -= text_size * 1.2
+    placed.append((x, y))
+    label = pya.DText(unit, pya.DTrans(x, y))
     label.halign = pya.HAlign.HAlignCenter
     label.valign = pya.VAlign.VAlignCenter
-    label.size = die_height / 30
+    label.size = text_size
     top.shapes(layer_label).insert(label)
 
 for row in range(rows):

@@ -80,6 +80,7 @@ proc report_worst {} {
     }
   }
   puts [format "Standard cells: %d, %.1f um2, taps and macros aside" $cells $area]
+  check_setup -unconstrained_endpoints
   foreach clock [all_clocks] {
     report_checks -path_group [get_name $clock] -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
   }
