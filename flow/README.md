@@ -18,10 +18,11 @@ The root Makefile includes `flow/flow.mk`. Every target can also be run alone wi
 | `member-gpl-check` | the placement gates on the global placement (CI) |
 | `member-place` | repair and detailed placement |
 | `member-abstract` | LEF and slow and fast Liberty of the placed partition |
-| `top-synth`, `top-floorplan`, `top-place` | the same stages for `siu_top` |
+| `top-synth`, `top-floorplan`, `top-gpl`, `top-place` | the same stages for `siu_top` |
+| `top-gpl-check` | the placement gates on the top's global placement |
 | `flow-check` | floorplan and scan targets on both placed levels |
-| `member-slack`, `top-slack` | setup and hold slack per clock at the slow corner |
-| `member-image`, `top-image` | a picture of the placed level |
+| `member-slack`, `top-slack` | setup and hold slack per clock at the slow corner, path families and worst paths |
+| `member-image`, `top-image` | a picture of the placed level: partitions, SRAMs, units and cell density |
 | `member-gpl-check-bad`, `flow-check-bad` | the gates and the check on their bad cases |
 
 Outputs go to `build/flow/<level>/` (ORFS `WORK_HOME`), with the stage databases under
@@ -45,6 +46,10 @@ instance names. Our synthesis script follows the stock one with two changes:
   shared by at least four flops. Its SE is tied low here.
 - Flops are mapped from the first Vt's sequential library with `DFFHQx4` in `DONT_USE_CELLS`,
   which is given on make's command line because the platform overwrites it.
+- After abc, a gate whose enable reduced to a constant 1 is replaced by a wire
+  (`clock_gate_always_on.v`). OpenSTA passes no edge through a gate held on, so its flops would
+  be unclocked. `group_pace` had eight such gates, one on each member's `lead` register, because
+  every branch of the process writes that element of the unpacked array.
 
 The stock adder map is off, `SYNTH_ARGS = -noabc`, and `ASAP7_USE_VT = LVT RVT SLVT`. At the top,
 `siu_member` and `fakeram_256x128` are black boxes from their Liberty views. The stock elaboration
@@ -88,7 +93,9 @@ channels between neighbouring partitions.
 
 PHY pins of member N are on M5 at the die edge above (N = 0 to 3) or below (N = 4 to 7) their
 partition, receive on the west half and transmit on the east half. Clock, reset, host and scan
-pins are on M4 on the west edge.
+pins are on M4 on the west edge, at 0.48 um in a span around the die's middle (99 um for 207
+pins). Spread over the whole edge, they stretched `host_if` over 300 um of the west end and its
+port paths missed by up to 121 ps.
 
 The top grid adds M7 straps (0.544 um at 10.8 um) as its supply pins. The M5 and M6 straps stop
 at the partitions, the M7 straps land on the partitions' M6 pins with `-cut_pitch {0.34 0.08}`,
@@ -116,6 +123,30 @@ tie on each `scan_out` port is removed and the port joins the chain's last QN.
 
 The chain lengths are written to `reports/asap7/<level>/base/scan_chains.txt`.
 
+## Flow constraints
+
+Each level has a flow SDC beside its sign-off SDCs. It keeps the functional clocks, derates,
+uncertainty and port budgets, and leaves `scan_en` free instead of holding it at 0, so that the
+shift paths get hold repair. Two exceptions differ from the sign-off SDCs:
+
+- `scan_en` is bounded by `set_max_delay 8888` from its port, ten core periods, to any clock. It
+  is held at 0 in functional mode and changes only between shift and capture on the 10 ns
+  `scan_clk`. Timed as a single-cycle input it decided both levels (6,940 failing SE pins at the
+  top, -45.9 ps at the partition) although no sign-off mode times its transitions. Hold from
+  `scan_en` is still checked at the launch edge.
+- At the top, each `rx_rst_nN` has an input delay on `rx_clkN`. The partition's view turns the
+  recovery check of its receive reset synchronizer into a setup check at its `rx_rst_n` pin, and
+  `check_setup` counts a setup check that only an unclocked input reaches as unconstrained. The
+  888.8 ps bound from the port still applies.
+
+## Placement
+
+Global placement is timing and routability driven at a density of 0.60, followed by the flow's
+`repair_design` and detailed placement. The flow repairs timing only after the clock tree, which
+left placed paths on weak drivers (an x1 scan flop driving 114 um of wire towards a port at the
+top), so `post_detail_place.tcl` runs one setup pass of `repair_timing`, legalizes again and
+prints the worst slack before and after it. The run records keep both numbers.
+
 ## Gates and checks
 
 `member-gpl-check` reads the partition after global placement and fails on any of:
@@ -133,20 +164,20 @@ no mixing and no synchronizer at a chain's end, and routing and supply layers (M
 partition, M7 for the top). Each bad case in `tests/cases/floorplan_bad_*` must make its gate or
 the check fail, and `member-gpl-check-bad` and `flow-check-bad` run them.
 
-## First run on the RTL
+## Placed results
 
-Both levels were taken through detailed placement with 8 threads. From RTL, the partition reaches
-global placement in about 9 minutes and the gates take about one more, so CI stays well under 20
-minutes. Global placement is most of it.
+Both levels are taken through detailed placement with 8 threads. From RTL, the partition takes
+about 12 minutes to its views and the top about 18 more, most of it in global placement.
 
 | stage | `siu_member` | `siu_top` |
 |---|---|---|
-| elaboration and synthesis | 2.5 min | 2.1 min |
-| floorplan, taps, grid and scan swap | 2.2 min | 1.2 min |
-| global placement and stitching | 3.8 min | 10.6 min |
-| repair and detailed placement | 1.2 min | 2.4 min |
+| elaboration and synthesis | 2.1 min | 2.1 min |
+| floorplan, taps, grid and scan swap | 2.5 min | 1.5 min |
+| global placement and stitching | 4.5 min | 10.1 min |
+| repair, detailed placement and setup pass | 1.7 min | 2.5 min |
+| views | 1 min | |
 
-Cells after synthesis, by unit:
+Cells after the first synthesis, by unit:
 
 | unit | cells | area (um2) |
 |---|---|---|
@@ -167,23 +198,26 @@ Cells after synthesis, by unit:
 The partition's core came out at 181.008 x 90.720 um (die 183.168 x 92.880 um) and the top's die
 at 814.752 x 406.080 um, above the first guesses of 150 x 75 and 680 x 360 because the partition
 has about 1.8 times the expected cells. The top is over its locked cell count (34,000), mostly in
-the eight delay units.
+the eight delay units. With one `reset_pipe` per member, the revised `group_pace` and the
+`delay_unit` compare change, the top now synthesizes to 72,169 cells with its 32 macros (each
+`delay_unit` 8,290 to 8,420 cells, `group_pace` 3,099, `host_if` 2,156).
 
-After detailed placement, at the slow corner with the flow SDC and ideal clocks:
+After detailed placement and the setup pass, at the slow corner with the flow SDC and ideal
+clocks:
 
-| level | clock | worst setup (ps) | TNS (ps) | worst hold (ps) | utilization |
-|---|---|---|---|---|---|
-| `siu_member` | `core_clk` | 7.0 | 0 | 6.1 | 46.5% |
-| `siu_member` | `rx_clk` | 710.4 | 0 | 37.7 | |
-| `siu_top` | `core_clk` | -389.8 | -1,144,516 | 9.9 | 7.4% |
-| `siu_top` | `rx_clk0` to `rx_clk7` | 276.4 | 0 | 223.4 | |
+| level | clock | worst setup (ps) | TNS (ps) | worst hold (ps) | cells | cell area (um2) | utilization |
+|---|---|---|---|---|---|---|---|
+| `siu_member` | `core_clk` | 5.0 | 0 | 9.8 | 43,853 | 7,573.5 | 46.5% |
+| `siu_member` | `rx_clk` | 708.1 | 0 | 37.8 | | | |
+| `siu_top` | `core_clk` | 7.4 | 0 | 10.1 | 75,363 | 10,840.7 | 7.4% |
+| `siu_top` | `rx_clk0` to `rx_clk7` | 285.3 | 0 | 197.7 | | | |
 
-Of the 7,148 failing top endpoints, 6,940 are `scan_en` paths: the flow SDC times `scan_en` as
-a single-cycle input at 0 ps, and its tree crosses the 815 um die to the delay units' SE pins
-(1,185 ps). The worst other path (-191.6 ps) is the top's reset register `member_rst_n[0]` to
-`u_member3/core_rst_n`, whose buffered net runs to the east end of the north row. Both need a
-decision in the constraints or the RTL (a pipelined or multicycle `scan_en`, and a reset register
-near each partition) before the tree is built.
+Placement alone left -13.6 ps at the partition (the pattern entry selection into `overwrite`)
+and -43.6 ps at the top (the `host_out_data` registers, drawn into `host_if` by their read
+multiplexer, driving their ports with x1 cells). The pass resized a handful of cells at each
+level. The top's remaining families all cross the die or a port budget: the host handshake
+from `host_out_ready` (+7.4 ps), `cfg_fanout` to the pins of member 7 (+17.1 ps) and the host
+output registers (+23.1 ps).
 
 The top's utilization of 7.4% shows that its die is set by the partitions and the SRAM rows, not
 by its own logic. The views of the partition are written from the placed database with ideal
