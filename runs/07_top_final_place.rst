@@ -29,16 +29,16 @@ Worst paths
 Placement alone, read before detailed placement (-48.4 ps, TNS -112.9 ps, 6 endpoints), and
 after the setup pass:
 
-=========================================================  ==========  ===========
-family                                                     placed      after pass
-=========================================================  ==========  ===========
-``u_host_if/host_out_data`` to ``host_out_data`` ports     -48.4       +23.1
-``u_cfg_fanout/cfg_wdata`` to ``u_member7``                -20.7       +17.1
-``host_out_ready`` port to ``u_host_if``                   -17.9       +7.4
-``u_cfg_fanout/cfg_wdata`` to ``u_member3``                -3.0        +30.1
-``u_delay_unit3/active_q`` inside its delay unit           +39.9       +38.2
-``u_member_reset`` of member 3 to ``u_member3/core_rst_n`` +49.7       +45.0
-=========================================================  ==========  ===========
+==========================================================  ======  ==========
+family (slack in ps)                                        placed  after pass
+==========================================================  ======  ==========
+``u_host_if/host_out_data`` to ``host_out_data`` ports      -48.4   +23.1
+``u_cfg_fanout/cfg_wdata`` to ``u_member7``                 -20.7   +17.1
+``host_out_ready`` port to ``u_host_if``                    -17.9   +7.4
+``u_cfg_fanout/cfg_wdata`` to ``u_member3``                 -3.0    +30.1
+``u_delay_unit3/active_q`` inside its delay unit            +39.9   +38.2
+``u_member_reset`` of member 3 to ``u_member3/core_rst_n``  +49.7   +45.0
+==========================================================  ======  ==========
 
 Every remaining family crosses the die or a port budget. The worst path after the pass is
 ``host_out_ready`` into ``u_host_if/beat_count[1]``: 490 ps of outside budget, a port buffer and
