@@ -94,12 +94,16 @@ $(MEMBER_WORK)/stamps/place.done: $(MEMBER_WORK)/stamps/place.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	cp $< $@
 
+# Sign-off times the top at the typical corner too, so the partition gets a typical view.
+ABSTRACT_CORNERS = slow typical fast
+
 $(MEMBER_WORK)/stamps/abstract.hash: $(MEMBER_WORK)/stamps/place.done FORCE
-	$(call input_hash,$< $(FLOW_DIR)/scripts/write_abstract.tcl)
+	$(call input_hash,$< $(FLOW_DIR)/scripts/write_abstract.tcl,$(ABSTRACT_CORNERS))
 
 # One corner a session, so that each view keeps its own clock-to-output.
 $(MEMBER_WORK)/stamps/abstract.done: $(MEMBER_WORK)/stamps/abstract.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_place CORNERS=slow)
+	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=3_place CORNERS=typical)
 	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_place CORNERS=fast)
 	cp $< $@
 
