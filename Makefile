@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 12
 # CHECKS
 model-test:
 	python3 tests/model_test.py
+	python3 tests/pacing_test.py
 
 unit:
 	@failed=0; \
