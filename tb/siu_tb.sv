@@ -42,8 +42,8 @@ module siu_tb;
   // DUT PORTS
 
   logic         bench_clk;
-  wire          core_clk = shift_mode ? 1'b0 : bench_clk;
-  wire          scan_clk = shift_mode ? bench_clk : 1'b0;
+  logic         core_clk = 1'b0;
+  logic         scan_clk = 1'b0;
   logic         core_rst_n;
   logic [63:0]  host_in_data;
   logic         host_in_valid;
@@ -159,6 +159,8 @@ module siu_tb;
       next = next + bench_period / 2.0;
       #(next - $realtime);
       bench_clk = ~bench_clk;
+      if (shift_mode) scan_clk = bench_clk;
+      else core_clk = bench_clk;
     end
   end
 
@@ -174,7 +176,6 @@ module siu_tb;
     int           trickle_count = 0;
     int           credit = 0;
     logic [63:0]  gap_rng = 64'd0;
-    wire          word_clk = shift_mode ? bench_clk : clk;
 
     assign rx_clk_w[M] = clk;
     assign rx_data_w[M] = data;
@@ -194,8 +195,8 @@ module siu_tb;
 
     // Inputs change on the falling edge, so a design clocked through its clock mux samples
     // them at the next rising edge like a flop with real clock insertion would. In shift the
-    // receive clocks stay low and the words follow scan_clk.
-    always @(posedge word_clk) begin : source
+    // receive clock stays low and the words follow scan_clk.
+    always @(posedge clk or posedge scan_clk) begin : source
       bit send;
       if (valid) begin
         t_rx[M][on_pins & RING_MASK] = $realtime;
@@ -238,7 +239,7 @@ module siu_tb;
       next_valid = send;
     end
 
-    always @(negedge word_clk) begin : drive
+    always @(negedge clk or negedge scan_clk) begin : drive
       data = next_data;
       valid = next_valid;
     end
@@ -1595,6 +1596,16 @@ module siu_tb;
     check_group_steady(8'hFF, 8'h00, "after core reset");
   endtask
 
+  // Release half a period after a rising receive edge, away from the edges that sample. The time
+  // is worked out rather than waited for, because an event control on each member's clock costs
+  // a trigger check at every receive edge of every run.
+  task automatic rx_release(input int m);
+    real rise;
+    rise = rx_phase[m] + rx_period[m] * $floor(($realtime - rx_phase[m]) / rx_period[m] + 1.0);
+    #(rise + rx_period[m] / 2.0 - $realtime);
+    rx_rst_n[m] = 1'b1;
+  endtask
+
   // Receive reset of one member in mid-traffic: the host reads it unlocked during and right
   // after the reset, while every member still sending goes on without a gap
   task automatic receive_reset(input int m);
@@ -1621,9 +1632,7 @@ module siu_tb;
     wait_cycles(30);
     $display("INFO at %s: member %0d sent its last word %0d cycles after rx_rst_n%0d fell",
              now_ns(), m, last_tx_cycle[m] - reset_cycle, m);
-    wait (rx_clk_w[m] === 1'b1);
-    wait (rx_clk_w[m] === 1'b0);
-    rx_rst_n[m] = 1'b1;
+    rx_release(m);
     host_access(OP_READ, part_reg(m, 2), 32'd0, data, status);
     if (status != 8'd0 || data[0] != 1'b0)
       fail($sformatf("LOCK of member %0d right after its receive reset: status %0d data %h", m, status, data));
