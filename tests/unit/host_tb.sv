@@ -11,7 +11,8 @@ module host_tb;
   localparam logic [7:0]  STATUS_UNMAPPED   = 8'd2;
   localparam logic [31:0] SIU_ID            = 32'h5349_5501;
   localparam int          PART_TIMEOUT      = 16;
-  localparam int          PATTERN_DEPTH     = 8;
+  localparam int          PATTERN_DEPTH     = 4;   // as in host_if
+  localparam logic [11:0] LAST_LOCAL        = 12'('h100 + 64 * (PATTERN_DEPTH - 1) + 45);  // last AM register
   localparam int          STUCK_LIMIT       = 5000;
   localparam int          WATCHDOG_CYCLES   = 1_000_000;
 
@@ -344,8 +345,8 @@ module host_tb;
   logic [39:0] flags_model = '0;
   logic [31:0] part_memory_model [8][16];
   logic [11:0] model_locals [16] = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h100, 12'h101, 12'h108,
-                                     12'h10f, 12'h110, 12'h12d, 12'h148, 12'h181, 12'h1d9, 12'h240,
-                                     12'h2c1, 12'h2ed};
+                                     12'h10f, 12'h110, 12'h12d, 12'h148, 12'h181, 12'h1d9, 12'h1c0,
+                                     12'h1c9, LAST_LOCAL};
 
   task automatic reset_model();
     for (int n = 0; n < 8; n++) begin
@@ -590,10 +591,10 @@ module host_tb;
 
     // Range ends
     write_register(16'h1000, 32'h0123_4567);
-    write_register(16'h82ed, 32'h89ab_cdef);
+    write_register({4'h8, LAST_LOCAL}, 32'h89ab_cdef);
     read_register(16'h1000, 32'h0123_4567);
-    read_register(16'h82ed, 32'h89ab_cdef);
-    check_last_access("partition range end", 7, 1'b0, 12'h2ed, '0);
+    read_register({4'h8, LAST_LOCAL}, 32'h89ab_cdef);
+    check_last_access("partition range end", 7, 1'b0, LAST_LOCAL, '0);
 
     // A silent partition times out on reads, and writes still complete
     mute = 8'b0000_1000;
