@@ -53,7 +53,8 @@ First review
      - The receive domain has no scan clock, since the receive clock cannot be driven by the tester.
      - A clock mux in each partition gives the receive logic the partition's core clock pin in
        shift.
-     - shift-mode constraints with no unconstrained endpoint; scan shift simulation (not run yet)
+     - ``scan`` (every clock but the scan clock stopped); shift-mode constraints with no
+       unconstrained endpoint in the early run; scan shift simulation (not run yet)
    * - R6
      - serious
      - A separate scan clock tree at the top clocks the top's flops far behind the partitions' in
