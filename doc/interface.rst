@@ -230,7 +230,8 @@ local address                     name       access  content
 0x001                             PCTRL      RW      [0] pattern table enable
 0x002                             LOCK       RO      [0] locked, [15:8] bit offset of lock
 0x003                             LOSSES     RC      [15:0] losses of lock, saturating;
-                                                     any write clears
+                                                     any write clears; a receive reset
+                                                     is not counted
 0x100 + 64e                       ENABLE     RW      entry e: [0] AM, [1] PID, [2] MAP
 0x101 + 64e                       PID        RW      entry e: [7:0] PID
 0x108 + 64e + r, r = 0 to 7       MAP        RW      entry e: MAP bits 32r to 32r+31
@@ -277,7 +278,9 @@ the pattern tables clear, every FIFO flushes on both sides, every member loses l
 active set, ``host_in_ready``, ``host_out_valid`` and all ``tx_validN`` are low, and no port
 accepts a transfer. ``host_in_ready`` rises in the first cycle after the internal reset ends. A
 request offered from the first cycle after ``core_rst_n`` rises is accepted then, and a read sees
-reset values.
+reset values. A core reset must be held low for at least four ``core_clk`` cycles, the time it
+takes to reach the logic. A shorter pulse can drop a request that was accepted in the meantime,
+without a response.
 
 ``rx_rst_nN`` resets only member N's receive side. It flushes the member's FIFO on both sides,
 drops lock, and takes the member out of the active set, so ``tx_validN`` goes low
