@@ -28,13 +28,38 @@ Key lines::
 The workload run prints ``FIGURE member_mbps 111999``, against the goal of 111,810. The bench's
 RTL simulation took 32.9 s for all ten runs.
 
-The top's eight surviving mutants over all modules were: an unused bit of the PID read select,
+Better tests
+------------
+
+The bench then gained a run on the scan clock alone (``scan``), the receive reset of every member
+in turn, read-back of every pattern register of every member with random contents, replacement of
+every field on every member, and core resets that cut register writes at every lag. At commit
+24f3a03, in a clean clone run by ``.ci/run`` (``signoff run --only
+lock,design,bench,coverage,mutants``, 12 cores):
+
+===========  ======  ==============  ===============  ====================  =================
+level        bench   lines covered   branches         mutants, all          mutants, control
+===========  ======  ==============  ===============  ====================  =================
+siu_member   11/11   100%            99.3%            30 of 30 (100%)       19 of 20 (95%)
+siu_top      11/11   100%            99.7%            24 of 30 (80%)        16 of 20 (80%)
+===========  ======  ==============  ===============  ====================  =================
+
+The bench's RTL simulation took 45.8 s for all eleven runs at the top in that run, on a loaded
+machine, and 31.0 s alone.
+
+Survivors
+---------
+
+The top's eight surviving mutants over all modules in the first run were: an unused bit of the PID read select,
 the reset of one partition's register request, member 7's receive reset synchronizer, bit 28 of
 the partition read data, the egress marker bit 8 held while invalid, the receive clock mux select
 (no run used ``scan_mode``), one of the 160 lock pattern compares, and the select of AM word 0 in
-the overwrite field. The bench then gained runs and checks for those that a test can reach (the
-receive reset of every member, read-back of every pattern register, replacement of every field
-on every member, a run on the scan clock). Three look equivalent or out of reach of any short
-test: the unused select bit, the marker bit while invalid, and a single compare offset.
+the overwrite field. The better tests catch three of them: the receive reset synchronizer, the receive clock mux and the
+AM word select. Of the six survivors at commit 24f3a03, the unused PID select bit is equivalent by
+construction, and three showed at no port in any test tried: the partition request reset, the
+read-data hold path in ``cfg_fanout`` and the egress marker bit held while invalid. One lock
+pattern compare acts only at bit offset 99, which no run locks at. The sixth, a write-index compare
+in the delay unit's read window, came with a timing change to the window and has a redundant fill
+path behind it. The tool does not try to prove survivors equivalent at this size.
 
 Not run: gate-level simulation, which needs the routed netlist.
