@@ -14,8 +14,9 @@ each member's three SRAMs and delay unit in the middle band inside its partition
 
 ## Targets and results
 
-Figures come from commit `e94844a` and the runs named (records in `runs/`). Timing is placed
-timing at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and the locked
+Placed figures come from commit `e94844a` (runs 06 and 07), and bench, coverage and mutant
+figures from a clean-clone run of `.ci/run` at commit `24f3a03` (records in `runs/`). Timing is
+placed timing at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and the locked
 uncertainties. Nothing is routed yet, so no figure here is a sign-off figure.
 
 | target | limit | `siu_member` | `siu_top` | run |
@@ -30,9 +31,9 @@ uncertainties. Nothing is routed yet, so no figure here is a sign-off figure.
 | channels between partitions | at most 12 um | | 10.8 um | 07 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | | 111,999 Mb/s | bench `workload` |
 | latency, last member at delay 0 | 18 core cycles from the FIFO read (24 port to port) | | at most 22.6 core cycles port to port | bench `bypass` |
-| bench runs | all pass | 10 of 10 | 10 of 10 | function checks |
-| coverage, lines and branches | 90% | 100%, 98.5% | 100%, 99.4% | function checks |
-| mutants caught, all and control | 85%, 70% | 90%, 95% | see `runs/function_checks.rst` | function checks |
+| bench runs | all pass | 11 of 11 | 11 of 11 | function checks |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | function checks |
+| mutants caught, all and control | 85%, 70% | 100%, 95% | 80%, 80% (open) | function checks |
 | insertion delay, skew, hold buffers, SLVT share, IR drop | see the specification | not built | not built | |
 
 ## What is closed and what is open
@@ -46,7 +47,8 @@ Open, each with its row in `signoff/pending`: clock trees, routing, GDS, extract
 layout, deck and timing check of a whole sign-off run; the scan shift simulation and the
 four-state simulation; insertion delay, skew, hold-buffer, SLVT and IR drop figures; the top's
 size bar, since eight delay units of about 8,200 cells each exceed 1.5 times the locked 34,000
-cells. The design is not signed off.
+cells; and the top's mutant bar (24 of 30 caught, the survivors are listed in
+`runs/function_checks.rst`). The design is not signed off.
 
 ## Tools
 
@@ -65,7 +67,7 @@ lock,design,bench,coverage,mutants` at both levels, the partition flow through g
 with its gates, `signoff run --early` at both levels, the top through placement, and the
 floorplan and scan check.
 
-Other targets: `make bench` (the ten bench runs), `make member-place`, `make top-place` and the
+Other targets: `make bench` (the eleven bench runs), `make member-place`, `make top-place` and the
 rest of `flow/flow.mk` (see `flow/README.md`). Build output goes to `build/`.
 
 ## Layout of the repository
