@@ -122,7 +122,7 @@ the first candidate's frame start word, so that members locking on the same fram
 If no candidate can join then, no strobe is issued.
 When a group frame start is due:
 
-- A candidate whose lead plus delay is at most the join limit joins at this strobe. The lead is
+- A candidate whose lead plus delay is at most the join limit joins at this strobe. Leads are
   counted against the strobe, not against the slowest member, because a joining member's buffer
   fills by its whole lead before the strobe catches up with it. A test against the slowest member
   lets a member joining after a long hold overrun.

@@ -4,7 +4,7 @@ Partition with bounded scan enable and one setup pass
 The partition was placed again with the ``scan_en`` bound of run 04 in its flow SDC and with one
 setup repair pass after detailed placement. The flow had left all timing repair to the stage
 after the clock tree, so placed timing kept weak drivers that the tree stage would size anyway.
-The pass runs ``repair_timing -setup`` through the flow's helper, legalizes again and prints the
+The pass runs ``repair_timing -setup`` through the flow's repair procedure, legalizes again and prints the
 worst slack before and after it.
 
 Key lines::

@@ -917,7 +917,7 @@ module siu_tb;
     end
   endtask
 
-  // SCENARIO HELPERS
+  // SCENARIO TASKS
 
   // A member whose output stopped is left out until it joins again
   function automatic bit sending(input int m);

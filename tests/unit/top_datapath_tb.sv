@@ -309,7 +309,7 @@ module top_datapath_tb;
     end
 
     // A joiner's lead plus its delay is within the join limit. The decision
-    // uses the lead of two cycles before, and a candidate gains at most a
+    // uses each lead as it was two cycles before, and a candidate gains at most a
     // word a cycle.
     if (rst_n && strobe && joining != '0)
       for (int m = 0; m < 8; m++)
