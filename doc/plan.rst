@@ -60,20 +60,21 @@ Delay buffer
 Each member owns three ``fakeram_256x128`` behind the wrapper ``sram_256x128``, used as one
 single-port memory of 256 rows by 384 bits. A row holds a pair of words, each 160 data and 10
 marker bits (340 bits), and the 44 spare bits are written as zero. The buffer therefore holds 512
-words. Word ``2j`` takes row bits [169:0] (marker bits above data bits) and word ``2j+1`` bits [339:170].
-The port is shared by a write slot and a read slot in every two cycles, set by a free-running
-phase bit. A write pair register collects words 2j and 2j+1 of the member's stream and writes the
-row in the next write slot. The read side reads the row of the word it needs in its read slot into
+words. Word ``2j`` takes row bits [169:0] (marker bits above data bits) and word ``2j+1`` bits
+[339:170]. The port is shared by a write slot and a read slot in every two cycles, set by a
+free-running phase bit. A write pair register collects words 2j and 2j+1 of the member's stream
+and writes the row in the next write slot. The read side reads the row of the word it needs in its read slot into
 a read pair register.
 
 Buffer indices are group word indices modulo 512. Group frame ``f`` starts at buffer index
 ``256 (f mod 2)``, so ``group_pace`` sends the frame position and frame number rather than a full
-index, and each delay unit numbers its member's words from the frame start it was given. At the strobe for group word ``k`` the delay unit of member ``m`` sends word
-``k - d_m``, a fixed number of cycles after the strobe. A word whose row has not yet been written
+index, and each delay unit numbers its member's words from the frame start it was given. At the
+strobe for group word ``k`` the delay unit of member ``m`` sends word ``k - d_m``, a fixed number
+of cycles after the strobe. A word whose row has not yet been written
 at that time (at delay 0 or 1, or after a receive gap) is taken from the write pair register or
 the row being written, so the slot wait never shows at the port.
 
-The occupancy of a member's buffer is its lead over the strobe plus its delay. Limits in words:
+The buffer's limits, in words, bound its occupancy (defined under pacing below):
 
 ==============  =====  ===========================================================
 limit           words  reason
@@ -119,8 +120,7 @@ and its lead counts the words it has delivered since. Strobes lower only active 
 Candidates join only at a group frame start, the strobe of the first word of a group frame. With no
 member active, the next strobe is always a group frame start, and it becomes due 16 cycles after
 the first candidate's frame start word, so that members locking on the same frame join together.
-If no candidate can join then, no strobe is issued.
-When a group frame start is due:
+If no candidate can join then, no strobe is issued. When a group frame start is due:
 
 - A candidate whose lead plus delay is at most the join limit joins at this strobe. Leads are
   counted against the strobe, not against the slowest member, because a joining member's buffer
@@ -181,9 +181,10 @@ update matrix has 23,868 ones over 160 inputs and 300 outputs, about 80 inputs p
 the loop needs at least seven XOR2 levels. It is computed in the RTL by a constant function from
 the generator polynomial. The encoder stores the upper 14 remainder symbols already added to the
 incoming word's last 14 symbols, so the feedback addition leaves the loop, and it clears its state
-for a row start at the matrix output, where the word index decode has slack. Each state bit
-still loads about 150 XOR inputs, so its buffering is part of the loop. The data register runs one cycle behind the encoder, so the final remainder is stored
-in a parity register before it is muxed into words 32 and 33.
+for a row start at the matrix output, where the word index decode has slack. Each state bit still
+loads about 150 XOR inputs, so its buffering is part of the loop. The data register runs one cycle
+behind the encoder, so the final remainder is stored in a parity register before it is muxed into
+words 32 and 33.
 
 Latency
 -------
@@ -223,7 +224,9 @@ Resets
 
 ``core_rst_n`` is synchronized once at the top by ``reset_sync`` and distributed to the top's
 logic and to every partition through two register stages of equal depth, so all core logic
-leaves reset in the same cycle. Partitions take it as a synchronous input. ``rx_rst_nN`` goes to
+leaves reset in the same cycle. The second stage is one ``reset_pipe`` per member, placed beside
+its partition and delay unit, and one for the top's own units, so only the first stage crosses the
+die. Partitions take it as a synchronous input. ``rx_rst_nN`` goes to
 partition N, where one ``reset_sync`` serves the receive side and a second, on ``core_clk``, the
 core side. The core side's reset also enters the receive side through its own ``reset_sync``, and
 the receive reset reaches the core side likewise, so a reset of either side flushes both and
@@ -242,8 +245,10 @@ no scan clock pin, and its shift constraints create ``scan_clk`` on the ``core_c
 
 Flops are mapped to DFFHQN cells (DFFHQx4 is not used) and swapped to SDFH cells after the
 floorplan. Chains are stitched by location after global placement, never mix clock domains and
-never end on a synchronizer's first stage. Clock gates (``clock_gate``, ICGx1 with its test enable
-on ``scan_en``) are inferred in synthesis ahead of flop mapping.
+never end on a synchronizer's first stage. Clock gates (ICGx1 with the test enable on ``scan_en``)
+are inferred in synthesis ahead of flop mapping, and an enable that synthesis reduces to a constant
+1 gets a wire instead of a gate, which would otherwise leave its flops unclocked in timing. The RTL
+instantiates the ``clock_gate`` wrapper once, for each partition's whole pattern table.
 
 Clocking targets
 ----------------
