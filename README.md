@@ -14,8 +14,8 @@ each member's three SRAMs and delay unit in the middle band inside its partition
 
 ## Targets and results
 
-Placed figures come from commit `e94844a` (runs 06 and 07), and bench, coverage and mutant
-figures from a clean-clone run of `.ci/run` at commit `24f3a03` (records in `runs/`). Timing is
+All figures come from a clean-clone run of `.ci/run` at commit `24f3a03`, which placed both
+levels again and read the same slack as runs 06 and 07 (records in `runs/`). Timing is
 placed timing at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and the locked
 uncertainties. Nothing is routed yet, so no figure here is a sign-off figure.
 
