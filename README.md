@@ -24,8 +24,8 @@ uncertainties. Nothing is routed yet, so no figure here is a sign-off figure.
 | setup, core_clk (placed, within 5% of 888.8 ps) | at least -44 ps | +5.0 ps | +7.4 ps | 06, 07 |
 | setup, rx_clk (placed, within 5% of 1428.5 ps) | at least -71 ps | +708.1 ps | +285.3 ps | 06, 07 |
 | hold, ideal clocks | at least 0 | +9.8 ps | +10.1 ps | 06, 07 |
-| cells after synthesis (planned size, corrected) | 43,000 / 72,000 | 42,787 | 71,793 | 02, 03 |
-| locked size bar, 1.5 times `cells` | 78,000 / 51,000 | met | missed | 02, 03 |
+| cells after synthesis (planned size, corrected) | 43,000 / 72,000 | 42,787 | 72,169 | CI run |
+| locked size bar, 1.5 times `cells` | 78,000 / 51,000 | met | missed | CI run |
 | outline near 2:1 | | 183.168 x 92.880 um | 814.752 x 406.080 um | 06, 07 |
 | utilization, 52% final in partitions | 52% | 46.5% placed | 7.4% placed | 06, 07 |
 | channels between partitions | at most 12 um | | 10.8 um | 07 |
