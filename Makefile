@@ -37,6 +37,18 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_RESULTS) \
 	  --early $(TOP_RESULTS)/1_2_yosys.v
 
+# SCAN SHIFT
+# A PRBS through every chain of the placed partition. SCAN_BREAK=cut or enable spoils one stage
+# of a copy of the netlist, and the check must then fail.
+SCAN_MEMBER_ODB ?= $(MEMBER_RESULTS)/3_place.odb
+SCAN_MEMBER_CHAINS ?= $(MEMBER_WORK)/reports/asap7/siu_member/base/scan_chains.txt
+SCAN_BREAK ?=
+
+.PHONY: scan-sim-member
+scan-sim-member:
+	python3 scripts/scan_shift/scan_shift.py --odb $(SCAN_MEMBER_ODB) --chains $(SCAN_MEMBER_CHAINS) \
+	  --out build/scan_shift/siu_member$(if $(SCAN_BREAK),_$(SCAN_BREAK)) $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them.
 CI_STEPS = model-test unit signoff-fast member-gpl-check early-member early-top top-place flow-check
