@@ -44,7 +44,8 @@ modes, and both levels placed on the designed floorplan with timing inside the p
 The bench, design and lock checks of `signoff` pass at both levels.
 
 Open, each with its row in `signoff/pending`: clock trees, routing, GDS, extraction and every
-layout, deck and timing check of a whole sign-off run; the scan shift simulation and the
+layout, deck and timing check of a whole sign-off run; the scan shift simulation of the top and
+of routed netlists (the placed partition's four chains pass, `runs/scan_shift_member.rst`); the
 four-state simulation; insertion delay, skew, hold-buffer, SLVT and IR drop figures; the top's
 size bar, since eight delay units of about 8,200 cells each exceed 1.5 times the locked 34,000
 cells; and the top's mutant bar (24 of 30 caught, the survivors are listed in
