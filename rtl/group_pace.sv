@@ -74,9 +74,11 @@ module group_pace (
   logic        at_start;   // position 0
   logic        at_last;    // position 4351
   logic        near_end;   // position 4340 or later
-  logic [12:0] lead      [8];
-  logic [13:0] occupancy [8];
-  logic [7:0]  idle      [8];
+  // These stay packed. Unpacked arrays are read as memories, whose words
+  // synthesis merges into wider ones under the same register names.
+  logic [7:0][12:0] lead;
+  logic [7:0][13:0] occupancy;
+  logic [7:0][7:0]  idle;
   logic [7:0]  lead_nonzero;
   logic [7:0]  synced;
   logic [7:0]  syncing;
