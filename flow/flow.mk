@@ -328,12 +328,10 @@ endif
 	cp $< $@
 
 $(TOP_WORK)/stamps/final.hash: $(TOP_WORK)/stamps/eco.done FORCE
-	$(call input_hash,$< $(FLOW_DIR)/scripts/supply_connect.tcl)
+	$(call input_hash,$<)
 
-# The root clock mux's supply pins join their nets in the final database (supply_connect.tcl).
 $(TOP_WORK)/stamps/final.done: $(TOP_WORK)/stamps/final.hash
 	$(call orfs_be,siu_top,$(TOP_SDC),do-finish do-gds)
-	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/supply_connect.tcl RUN_LOG_NAME_STEM=6_supply_connect)
 	cp $< $@
 
 # FLOORPLAN AND SCAN TARGETS

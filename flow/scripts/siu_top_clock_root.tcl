@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 # It is placed after the macros, because the macro placer refuses fixed standard cells.
 set root_x [snap_up [expr {$::env(CORE_MARGIN) + 1.0}] 0.054]
 set root_y [expr {$::env(CORE_MARGIN) + round(($die_height / 2 - $::env(CORE_MARGIN)) / 0.27) * 0.27}]
+# The cells are kept from repair below, and the grid's global connection passes kept cells by, so
+# their supply pins join the supply nets here, before they are marked.
+add_global_connection -net VDD -inst_pattern {u_core_clock_mux/.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {u_core_clock_mux/.*} -pin_pattern {^VSS$} -ground
+global_connect
 foreach inst [$block getInsts] {
   if {[string match u_core_clock_mux/* [$inst getName]]} {
     $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
