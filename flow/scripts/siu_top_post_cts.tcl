@@ -4,6 +4,8 @@ if {$::env(TOP_CLOCK_TRUNK)} {
   source $::env(FLOW_SCRIPTS)/siu_top_trunk.tcl
 }
 
+source $::env(FLOW_SCRIPTS)/siu_top_balance_tree.tcl
+
 # SRAM CLOCK PINS
 # Each SRAM is hung on the tree net that arrives nearest its target at the slow corner, the mean
 # arrival at the top's registers less the scheduled early offset. A net's arrival is read at the
@@ -85,6 +87,33 @@ foreach {name net_name} $::sram_clock_nets {
   }
   $pin connect [$best getNet]
   puts [format "SRAM %s on %s (buffer input at %.1f ps)" $name [[$best getNet] getName] $best_arrival]
+}
+
+# SCAN MODE
+# Case analysis holds scan_mode at 0, and repair passes a constant net by, so the net that crosses
+# the die to the root mux and all eight partitions is repaired with the case lifted.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT BUFFERS
+# A chain's first flop can take its scan input straight from the port after stitching.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch] ||
+      [string match *_clk* [$port getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 ||
+      ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_[$port getName]
+  puts "Port buffer on [$port getName]"
 }
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl

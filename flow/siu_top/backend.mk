@@ -25,10 +25,11 @@ export TRUNK_COLUMN_SPREAD = 50
 # The partition's GDS is merged into the top's. The SRAMs have no layout in the platform.
 export ADDITIONAL_GDS = $(MEMBER_VIEWS)/6_final.gds
 
-# HOLD
-# With insertions near 900 ps at SS and delay chains on most branches, the top's hold misses
-# after the tree reach -420 ps at FF on some 11,700 endpoints, and hold repair stopped at the
-# resizer's buffer limit (RSZ-0060, 17,025 buffers) with -369 ps left. Hold is therefore not
-# repaired at the top until its tree is rebuilt, and the misses stand in the open items. The
-# margin below makes every hold check pass the resizer's test, so that it repairs setup only.
-export HOLD_SLACK_MARGIN = -1000
+# CLOCK BALANCE
+# The builder's delay chains are replaced by chains of BUFx4f (about 22 ps each at SS), with a
+# BUFx12f next to the loads where a chain drives several pins or a partition
+# (siu_top_balance_tree.tcl).
+export BALANCE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export BALANCE_DRIVE_BUFFER = BUFx12f_ASAP7_75t_L
+export BALANCE_FIRST_STEP = 25
+export PORT_BUFFER = BUFx4f_ASAP7_75t_R
