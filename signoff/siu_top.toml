@@ -3,11 +3,13 @@ design = "designs/siu_top.json"
 
 [vars]
 member_views = "build/flow/siu_member/results/asap7/siu_member/base"
+# The top's results; -D top_results=... judges a kept copy while the flow builds the next one.
+top_results = "build/flow/siu_top/results/asap7/siu_top/base"
 
 [files]
-synth = "build/flow/siu_top/results/asap7/siu_top/base/1_2_yosys.v"
-odb = "build/flow/siu_top/results/asap7/siu_top/base/6_final.odb"
-gds = "build/flow/siu_top/results/asap7/siu_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
