@@ -41,7 +41,8 @@ cp rtl/*.sv "$out/rtl/" || fail "cannot copy rtl/"
 # ICARUS COPIES
 # Icarus 13 rejects packed-array parameters and variable indices into a packed array in a
 # constant function, so oh_crc and rs_parity are compiled from copies with those arrays
-# flattened. Yosys then proves each copy equivalent to its source.
+# flattened, and group_pace from a copy given below. Yosys then proves each copy equivalent to
+# its source.
 sed -i -e 's/localparam logic \[15:0\]\[175:0\] \(FULL_WORD\|LAST_WORD\)/localparam logic [2815:0] \1/' \
        -e 's/\(FULL_WORD\|LAST_WORD\)\[k\]/\1[176*k +: 176]/g' "$out/rtl/oh_crc.sv"
 sed -i -e 's/function automatic logic \[9:0\]\[159:0\] symbol_taps/function automatic logic [1599:0] symbol_taps/' \
@@ -52,8 +53,14 @@ sed -i -e 's/function automatic logic \[9:0\]\[159:0\] symbol_taps/function auto
        -e 's/TAPS\[e\]\[19:0\]/TAPS[160*e +: 20]/' "$out/rtl/rs_parity.sv"
 remaining=$(grep -c 'localparam logic \[[0-9]*:0\]\[' "$out/rtl/oh_crc.sv" "$out/rtl/rs_parity.sv" | awk -F: '{ n += $2 } END { print n }')
 [ "$remaining" -eq 0 ] || fail "Icarus copies: $remaining packed-array parameters left, the RTL has changed"
+# Icarus 13 also rejects a part select of a packed array's element under a loop index
+# (group_pace's lead[m][9:0]); its copy takes the low bits by a size cast.
+sed -i -e "s/lead\[m\]\[9:0\]/10'(lead[m])/" "$out/rtl/group_pace.sv"
+remaining=$(grep -c 'lead\[m\]\[9:0\]' "$out/rtl/group_pace.sv")
+[ "$remaining" -eq 0 ] || fail "Icarus copies: $remaining part selects left in group_pace, the RTL has changed"
+grep -q "10'(lead\[m\])" "$out/rtl/group_pace.sv" || fail "Icarus copies: group_pace's part select not found, the RTL has changed"
 
-for module in oh_crc rs_parity; do
+for module in oh_crc rs_parity group_pace; do
   cat >"$out/$module.equiv.ys" <<EOF
 read_slang rtl/$module.sv
 rename $module gold
