@@ -4,8 +4,12 @@
 # registers spread over 326 ps at SS, with gated branches 250 ps ahead of ungated ones. Here every
 # builder chain is taken out, long nets are repaired, and each branch is delayed from the top down
 # until every sink's effective arrival meets the latest one. A partition's effective arrival is its
-# pin's arrival plus the clock tree path that its view states.
-set block [ord::get_db_block]
+# pin's arrival plus the clock tree path that its view states. An SRAM's effective arrival is its
+# pin's arrival plus its scheduled early offset, so that the balance leaves it that much before
+# the registers.
+#
+# The script defines procedures only: siu_top_post_cts.tcl takes the builder's chains out
+# (balance_builder_chains_out), hangs the SRAMs on the tree and then balances (balance_core_clock).
 
 proc balance_remove_buffer {inst} {
   set input_net [[$inst findITerm A] getNet]
@@ -54,11 +58,16 @@ proc balance_partition_latency {} {
 
 # SINKS
 # Each core_clk sink's clock pin, as a database pin, with its effective late arrival at the slow
-# corner.
+# corner. ::balance_offsets gives the scheduled early offset of an instance by its name.
+set ::balance_offsets [dict create]
 proc balance_sinks {partition_latency} {
   set sinks {}
   foreach pin [all_registers -clock_pins -rise_clock core_clk] {
     set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getInst] getName]
+    if {[dict exists $::balance_offsets $name]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {[[[$iterm getInst] getMaster] getName] == "siu_member"} {
       if {[[$iterm getMTerm] getName] != "core_clk"} {
@@ -67,6 +76,13 @@ proc balance_sinks {partition_latency} {
       set arrival [expr {$arrival + $partition_latency}]
     }
     dict set sinks $iterm $arrival
+  }
+  # Sinks with a scheduled offset (the SRAMs' clk pins), whether or not the timer counts them as
+  # registers.
+  dict for {name offset} $::balance_offsets {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    dict set sinks $iterm [expr {$arrival + $offset}]
   }
   return $sinks
 }
@@ -219,39 +235,45 @@ proc balance_report {label sinks} {
 }
 
 # BUILDER CHAINS OUT
-set_propagated_clock [all_clocks]
-set removed 0
-foreach inst [$block getInsts] {
-  if {[string match *delaybuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-    balance_remove_buffer $inst
-    incr removed
+proc balance_builder_chains_out {} {
+  set_propagated_clock [all_clocks]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *delaybuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      balance_remove_buffer $inst
+      incr removed
+    }
   }
+  puts "Tree builder's delay buffers removed: $removed"
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
 }
-puts "Tree builder's delay buffers removed: $removed"
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
 
 # BALANCE
-set partition_latency [balance_partition_latency]
-puts [format "Partition clock tree path: %.1f ps" $partition_latency]
-set sinks [balance_sinks $partition_latency]
-balance_report "Before the balance" $sinks
-set target [tcl::mathfunc::max {*}[dict values $sinks]]
-puts [format "Balance target: %.1f ps" $target]
-
-# A first round with a long step stays short of the target, and later rounds use the measured
-# delay of a buffer in place.
-set step $::env(BALANCE_FIRST_STEP)
-foreach round {1 2 3 4} {
-  balance_tree $sinks
-  set inserted [balance_round $target $step]
-  estimate_parasitics -placement
+# The latest effective arrival is the target, kept in ::balance_target.
+proc balance_core_clock {} {
+  set partition_latency [balance_partition_latency]
+  puts [format "Partition clock tree path: %.1f ps" $partition_latency]
   set sinks [balance_sinks $partition_latency]
-  set step [balance_step]
-  balance_report [format "Round %d, %d delay buffers of %.1f ps" $round $inserted $step] $sinks
-  if {$inserted == 0} {
-    break
+  balance_report "Before the balance" $sinks
+  set target [tcl::mathfunc::max {*}[dict values $sinks]]
+  set ::balance_target $target
+  puts [format "Balance target: %.1f ps" $target]
+
+  # A first round with a long step stays short of the target, and later rounds use the measured
+  # delay of a buffer in place.
+  set step $::env(BALANCE_FIRST_STEP)
+  foreach round {1 2 3 4} {
+    balance_tree $sinks
+    set inserted [balance_round $target $step]
+    estimate_parasitics -placement
+    set sinks [balance_sinks $partition_latency]
+    set step [balance_step]
+    balance_report [format "Round %d, %d delay buffers of %.1f ps" $round $inserted $step] $sinks
+    if {$inserted == 0} {
+      break
+    }
   }
+  puts "Balance buffers inserted: $::balance_count"
 }
-puts "Balance buffers inserted: $::balance_count"

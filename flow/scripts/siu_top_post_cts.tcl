@@ -1,16 +1,24 @@
 # PARTITION CLOCK TRUNK
-# Built first, so that the register tree's delay is settled before the SRAMs pick their taps.
+# Built first, so that the partitions' pins are on their own trunk before the balance.
 if {$::env(TOP_CLOCK_TRUNK)} {
   source $::env(FLOW_SCRIPTS)/siu_top_trunk.tcl
 }
 
 source $::env(FLOW_SCRIPTS)/siu_top_balance_tree.tcl
+balance_builder_chains_out
 
 # SRAM CLOCK PINS
-# Each SRAM is hung on the tree net that arrives nearest its target at the slow corner, the mean
-# arrival at the top's registers less the scheduled early offset. A net's arrival is read at the
-# input of one of its tree buffers within reach of the SRAM's clock pin, so that the wire added
-# to the net is short.
+# Each SRAM is hung on the ungated tree before the balance, and the balance then delays it to the
+# latest arrival less its scheduled early offset, with a strong buffer next to the pin. Hung on a
+# balanced net after the balance (run 16), the SRAMs' 25 fF pins slowed their nets and left them
+# 34 to 184 ps late. The net is the input of a tree buffer within reach of the pin whose arrival is
+# the latest that still lies SRAM_CLOCK_MARGIN below the SRAM's target (the latest sink before the
+# SRAMs join, less the offset), so that the balance has room to add delay. Each SRAM gets a BUFx12f
+# of its own at its pin, so that the tree net carries a buffer's input rather than a 25 fF pin.
+# Trials of this step: hung on the earliest buffer within reach, three SRAMs on the root mux's own
+# net slowed the whole tree and the balance reached 2,069 ps, so that net is never taken; hung
+# without buffers of their own, six SRAMs on one repeater's net took the latest sink from 968 to
+# 1,275 ps.
 set block [ord::get_db_block]
 set offset $::env(SRAM_CLOCK_OFFSET)
 set reach [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]
@@ -21,16 +29,6 @@ estimate_parasitics -placement
 proc late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
-
-set total 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set total [expr {$total + [late_arrival $pin]}]
-  incr count
-}
-set register_mean [expr {$total / $count}]
-set target [expr {$register_mean - $offset}]
-puts [format "Register mean arrival %.1f ps over %d clock pins, SRAM target %.1f ps" $register_mean $count $target]
 
 # Only buffers of the ungated tree qualify, found from the root mux through buffers alone, since
 # a gate's output carries its enable as well.
@@ -53,41 +51,60 @@ while {[llength $nets] > 0} {
         [string match trunk_r* [$inst getName]] || [string match trunk_tap* [$inst getName]]} {
       continue
     }
-    lappend taps [list $inst $iterm [late_arrival [get_pins [$inst getName]/A]]]
+    set driver [$net getFirstOutput]
+    if {$driver != "NULL" && ![string match u_core_clock_mux/* [[$driver getInst] getName]]} {
+      lappend taps [list $inst $iterm [late_arrival [get_pins [$inst getName]/A]]]
+    }
     lappend nets [[$inst findITerm Y] getNet]
   }
 }
 puts "Ungated tree buffers: [llength $taps]"
 
+set latest_before [tcl::mathfunc::max {*}[dict values [balance_sinks [balance_partition_latency]]]]
+set bound [expr {$latest_before - $offset - $::env(SRAM_CLOCK_MARGIN)}]
+puts [format "Latest sink before the SRAMs join: %.1f ps; SRAM taps at most %.1f ps" $latest_before $bound]
+
+set sram_count 0
 foreach {name net_name} $::sram_clock_nets {
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
-  set best_error 1e9
-  # The reach doubles until some ungated buffer lies within it.
+  # The reach doubles until some ungated buffer early enough lies within it.
   for {set limit $reach} {$best == "" && $limit < 16 * $reach} {set limit [expr {2 * $limit}]} {
     foreach tap $taps {
       lassign $tap inst input arrival
       set box [$inst getBBox]
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      if {$distance > $limit} {
+      if {$distance > $limit || $arrival > $bound} {
         continue
       }
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
+      if {$best == "" || $arrival > $best_arrival} {
         set best $input
-        set best_error $error
         set best_arrival $arrival
       }
     }
   }
   if {$best == ""} {
-    utl::error FLW 541 "No ungated clock tree buffer near $name."
+    utl::error FLW 541 "No ungated clock tree buffer near $name arrives by [format %.1f $bound] ps."
   }
   $pin connect [$best getNet]
+  dict set ::balance_offsets $name $offset
   puts [format "SRAM %s on %s (buffer input at %.1f ps)" $name [[$best getNet] getName] $best_arrival]
 }
+# The buffers go in once the parasitics know the new connections.
+estimate_parasitics -placement
+foreach {name net_name} $::sram_clock_nets {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(BALANCE_DRIVE_BUFFER) -load_pins [get_pins $name/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clksram_[incr sram_count] -net_name clksram_net_$sram_count
+}
+estimate_parasitics -placement
+
+balance_core_clock
+set target [expr {$::balance_target - $offset}]
+puts [format "SRAM target %.1f ps at the slow corner" $target]
 
 # SCAN MODE
 # Case analysis holds scan_mode at 0, and repair passes a constant net by, so the net that crosses

@@ -3,12 +3,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(FLOW_DIR)/backend.mk
 
 # CLOCK TREE
-# SRAM clock pins are hung on the register tree after it is built, 88 ps before the mean register
-# arrival at the slow corner (at least 45 ps at the fast corner), from a buffer within 60 um.
+# SRAM clock pins are hung on the ungated tree after it is built, at a buffer within 60 um, and
+# balanced to 88 ps before the registers at the slow corner (at least 45 ps at the fast corner).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/siu_top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/siu_top_post_cts.tcl
 export SRAM_CLOCK_OFFSET = 88
 export SRAM_CLOCK_REACH = 60
+export SRAM_CLOCK_MARGIN = 50
 # With TOP_CLOCK_TRUNK = 1 the partitions' core_clk pins leave the builder's tree and get an H-tree
 # of BUFx12f from the root mux, a repeater at most every 110 um and a leaf buffer 4 um from each
 # pin, and the register tree is delayed
