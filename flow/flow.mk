@@ -38,19 +38,21 @@ GRT_SCRIPTS = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # The routed database gets one timing ECO on extracted parasitics before fill. The 5 ps of hold
 # margin there covers the few picoseconds by which flat timing reads a partition's hold worse.
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl)
-# The partition's ECO is left out (MEMBER_ECO=0) until its routing is mended. In run 13 the whole
-# ECO (MEMBER_ECO=1) mended slew and hold and took setup from -145.2 to -12.1 ps, but its routing
-# stopped on a pin without access (DRT-1231 on u_overwrite/out_data[52]'s SE, a net it had not
-# touched), and routing every signal net again from the guides stalled at 5,006 shorts and spacing
-# violations on M2 to M4. Taking out the receive mux's delay chain alone (MEMBER_ECO=chain, one
-# net to route again, no cell moved) stopped on the same pin.
+# The partition's ECO (MEMBER_ECO=1) repairs slew, setup and hold on the extracted routed layout.
+# In run 13 it took setup from -145.2 to -12.1 ps and mended slew and hold, but its routing stopped
+# on a pin without access point (DRT-1231 on u_overwrite/out_data[52]'s SE, a net it had not
+# touched), and routing every signal net again stalled at 5,006 violations. Its routing now takes
+# the wires off the named cell's nets and starts again (eco_route.tcl). In run 17 the repair took
+# setup from -116.3 to -3.6 ps (290 cells resized, 21 slew and 31 hold buffers), the second
+# attempt passed the same pin, but the routing of 674 nets left 13,584 violations after the
+# first pass and 7,880 after the second, and was stopped after 45 minutes; the cause is not
+# known yet (the resized cells' new pin shapes under untouched wires are suspected). The ECO
+# stays out (MEMBER_ECO=0).
 MEMBER_ECO ?= 0
-ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_REPAIR=$(if $(filter 1,$(MEMBER_ECO)),1,0) MEMBER_ECO=$(MEMBER_ECO)
-# The top repairs setup only (see its backend.mk). Its ECO is left out (TOP_ECO=0) until its tree
-# is rebuilt: its setup misses come from clock skew that no data-path repair mends (an SRAM input
-# launched from a register clocked 480 ps after the SRAM, run 14), hold is not repaired there, and
-# the ECO's routing can fall back to routing every signal net again, an hour at the top. The
-# routed database then goes straight to fill.
+ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_REPAIR=1 MEMBER_ECO=$(MEMBER_ECO)
+# The top's ECO (TOP_ECO=1) repairs setup only. It is left out (TOP_ECO=0): its setup misses came
+# from clock skew that no data-path repair mends (an SRAM input launched from a register clocked
+# 480 ps after the SRAM, run 14), and the routed database goes straight to fill.
 TOP_ECO ?= 0
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=-1000 ECO_REPAIR=1 TOP_ECO=$(TOP_ECO)
 

@@ -45,47 +45,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# SHIFT PATH INTO THE RECEIVE CLOCK MUX
-# The tree builder took the receive logic behind u_rx_clock_mux for core_clk sinks and put about
-# 20 delay buffers on the mux's core_clk input. That input is used in shift only, where the delay
-# left the receive flops 280 ps after the core flops at the fast corner and broke hold at
-# scan_in[3] and removal at the receive reset synchronizers. The chain is taken out.
 global_route -start_incremental
-set block [ord::get_db_block]
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match u_rx_clock_mux/* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
-      continue
-    }
-    while {1} {
-      set net [$iterm getNet]
-      set driver ""
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
-        }
-      }
-      if {$driver == "" || ![string match *delaybuf* [$driver getName]] || [llength [$net getITerms]] != 2} {
-        break
-      }
-      set input_net [[$driver findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $input_net
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
-}
-puts "Delay buffers taken off the receive clock mux: $removed"
 
 # REPAIR
-# With ECO_REPAIR = 0 only the delay chain above comes out: no cell moves, and only the nets that
-# it joined are routed again.
 if {$::env(ECO_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
@@ -128,19 +90,43 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 # DETAILED ROUTING
-# Should a pin still lack access, every signal wire is taken off and the nets are routed again
-# from their guides.
+# A new or moved cell can take a pin's access point from a neighbour whose net kept its wires, and
+# the router then stops with DRT-1231 on that pin. The log of each attempt is read for such pins,
+# every net of their cells loses its wires (the guides stay), and routing starts again. After
+# ECO_ROUTE_TRIES attempts the stage fails.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1 -droute_end_iter 64]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "Detailed routing stopped ($message), so every signal net is routed again"
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 6}]
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set insts {}
+  foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $log] {
+    set inst [[ord::get_db_block] findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst != "NULL" && $inst ni $insts} {
+      lappend insts $inst
     }
   }
-  detailed_route {*}$route_args
+  if {[llength $insts] == 0 || $try >= $tries} {
+    utl::error FLW 580 "ECO detailed routing stopped on attempt $try ($message) with [llength $insts] cells named as lacking pin access."
+  }
+  set cleared 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "Attempt $try stopped ($message) on [llength $insts] cells without pin access: [join [lmap inst $insts {$inst getName}] {, }]; $cleared nets lose their wires"
 }
+puts "Detailed routing of the ECO ended after $try attempts"
 
 # RESULT
 write_db $::env(RESULTS_DIR)/5_2_route.odb

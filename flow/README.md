@@ -161,31 +161,36 @@ follows it.
   `post_cts.tcl` reads the committed SDC again with the tree taken as built, so that each port
   budget counts from the registers' mean arrival, propagates the clocks, takes delay buffers off
   the partition's ungated register tree while that brings it nearer the gated registers
-  (`balance_register_tree.tcl`), and repairs setup and hold at the slow and fast corners, with
-  10 ps of hold margin in the partition.
-- At the top, `siu_top_clock_root.tcl` fixes the root clock mux beside the `core_clk` pin. The
-  SRAMs' clock pins are taken off the net before the tree (`siu_top_pre_cts.tcl`) and hung after
-  it on the buffer of the ungated tree, within 60 um of the pin (doubling until one is found),
-  whose arrival lies nearest 88 ps before the registers' mean at the slow corner
-  (`siu_top_post_cts.tcl`). The top repairs setup only (`HOLD_SLACK_MARGIN = -1000`): with its
-  insertion near 900 ps, hold repair ran out of buffers (see the clock tree note). With
-  `TOP_CLOCK_TRUNK=1` the partitions' `core_clk` pins get an own trunk (`siu_top_trunk.tcl`),
-  which is off, as its trial gained only 36 ps (run 12).
+  (`balance_register_tree.tcl`), takes out the delay chain that the builder put on the receive
+  clock mux's `core_clk` input (used in shift only, where it left the receive flops 280 ps late),
+  and repairs setup and hold at the slow and fast corners, with 10 ps of hold margin.
+- At the top, `siu_top_clock_root.tcl` fixes the root clock mux beside the `core_clk` pin and
+  joins its supply pins before the cells are kept. The SRAMs' clock pins are taken off the net
+  before the tree (`siu_top_pre_cts.tcl`). After the tree, `siu_top_post_cts.tcl` takes out every
+  delay buffer of the builder and repairs the long clock nets (`siu_top_balance_tree.tcl`), hangs
+  each SRAM on the input of the earliest buffer of the ungated tree within 60 um of its pin
+  (doubling until one is found), and then balances every `core_clk` sink from the top down to the
+  latest effective arrival at the slow corner: a partition's pin counts with the clock tree path
+  of its view, an SRAM with its scheduled 88 ps early offset. Chains are of BUFx4f, with a BUFx12f
+  next to the loads where a chain drives several pins, a partition or an SRAM, in up to four
+  rounds with the measured delay of a buffer in place. `scan_mode` is then repaired with its case
+  analysis lifted, each unbuffered input port gets a BUFx4f at its pin, and setup and hold are
+  repaired at both corners. With `TOP_CLOCK_TRUNK=1` the partitions' `core_clk` pins get an own
+  trunk (`siu_top_trunk.tcl`), which is off, as its trial gained only 36 ps (run 12).
 - Global route: `pre_global_route.tcl` takes the builder's non-default rule off the clock nets,
   which let the partition's clock gates route without overflow.
 - Detailed route: the stock step, and `5_2_route.odb` is kept as `5_2_route_base.odb`.
 - Timing ECO: `eco_extract.tcl` extracts the routed database in a session of its own and writes
-  its SPEF. `eco_route.tcl` then reads that SPEF at each corner, as sign-off times it, takes out
-  the delay buffers that the builder put on the receive clock mux's `core_clk` input (used in
-  shift only), repairs slew, setup and hold (5 ps of hold margin; the top repairs setup only),
-  legalizes only new and resized cells, takes the wires off the nets whose pins changed, and
-  routes them again incrementally. Should a pin lose its access (DRT-1231), every signal wire
-  is taken off and routed again from its guides. Fill follows. Both levels leave the ECO out
-  for now, and their routed databases go straight to fill: at the partition (`MEMBER_ECO=0`)
-  its routing stopped on a pin without access point that it had not touched, and routing every
-  signal net again stalled (run 13); at the top (`TOP_ECO=0`) the setup misses come from clock
-  skew and no hold is repaired. `MEMBER_ECO=1` runs the whole ECO, `MEMBER_ECO=chain` takes out
-  the receive mux's delay chain alone, and `TOP_ECO=1` runs the top's.
+  its SPEF. `eco_route.tcl` then reads that SPEF at each corner, as sign-off times it, repairs
+  slew, setup and hold (5 ps of hold margin; the top repairs setup only), legalizes only new and
+  resized cells, takes the wires off the nets whose pins changed, and routes them again
+  incrementally. When the router stops on a pin without access point (DRT-1231), the log of that
+  attempt names the pin, every net of its cell loses its wires (the guides stay) and routing
+  starts again, up to `ECO_ROUTE_TRIES` (6) attempts, after which the stage fails. Fill follows.
+  `MEMBER_ECO=0` or `TOP_ECO=0` sends the routed database straight to fill, and both are the
+  defaults: at the partition the second attempt passed the pin that had stopped run 13, but the
+  routing of 674 nets left 13,584 violations after its first pass and 7,880 after its second,
+  and was stopped (run 17); at the top the setup misses come from the clock tree.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
 The partition's views (`write_abstract.tcl`) are written one corner a session, so that each
