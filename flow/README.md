@@ -168,8 +168,10 @@ follows it.
   joins its supply pins before the cells are kept. The SRAMs' clock pins are taken off the net
   before the tree (`siu_top_pre_cts.tcl`). After the tree, `siu_top_post_cts.tcl` takes out every
   delay buffer of the builder and repairs the long clock nets (`siu_top_balance_tree.tcl`), hangs
-  each SRAM on the input of the earliest buffer of the ungated tree within 60 um of its pin
-  (doubling until one is found), and then balances every `core_clk` sink from the top down to the
+  each SRAM, through a BUFx12f of its own at its pin, on the input of the latest buffer of the
+  ungated tree within 60 um of the pin (doubling until one is found) that arrives at least 50 ps
+  before the SRAM's target, never on the root mux's own net, and then balances every `core_clk`
+  sink from the top down to the
   latest effective arrival at the slow corner: a partition's pin counts with the clock tree path
   of its view, an SRAM with its scheduled 88 ps early offset. Chains are of BUFx4f, with a BUFx12f
   next to the loads where a chain drives several pins, a partition or an SRAM, in up to four
