@@ -49,18 +49,26 @@ the routed layouts unless the source says otherwise.
 ==========================================  ==========  ==========  ============================
 figure                                      SS          FF          source
 ==========================================  ==========  ==========  ============================
-partition core_clk, latest sink             379 ps      224 ps      run 13
-partition core_clk, mean register           340 ps      198 ps      run 13
-partition core_clk, register spread         83 ps       51 ps       run 13
-partition core_clk, spread with gates       205 ps      119 ps      run 13
-partition rx_clk, latest sink               237 ps      137 ps      run 13
-partition rx_clk, register spread           63 ps       35 ps       run 13
+partition core_clk, latest sink             382 ps      226 ps      run 17
+partition core_clk, mean register           341 ps      199 ps      run 17
+partition core_clk, register spread         84 ps       51 ps       run 17
+partition core_clk, spread with gates       206 ps      119 ps      run 17
+partition rx_clk, latest sink               237 ps      136 ps      run 17
+partition rx_clk, register spread           63 ps       35 ps       run 17
+partition scan_clk in shift, latest sink    464 ps      275 ps      run 17 (797 ps in run 13)
 partition view, ``max_clock_tree_path``     324 ps                  run 13's slow view
+partition view of the tree stage            319 ps                  run 18's slow view
 top, latest sink                            1,066 ps    736 ps      run 14
 top, mean register                          834 ps      539 ps      run 14
 top, register spread                        326 ps      251 ps      run 14
 top, SRAMs from their target                62 ps       59 ps       run 14 (limit 15)
 top, smallest SRAM early offset                         -51 ps      run 14 (at least 45)
+top, latest sink after the balance          998 ps      661 ps      run 18, tree stage, placement
+                                                                    estimate
+top, mean register after the balance        980 ps      608 ps      run 18, the same
+top, skew after the balance (registers)     231 (135)   172 (133)   run 18, the same
+top, SRAMs from their target                26 ps       53 ps       run 18, the same (limit 15)
+top, smallest SRAM early offset                         -11 ps      run 18, the same (at least 45)
 partition ``core_clk`` pins at the top      546 to 595 ps           trial tree on run 11's
                                                                     placement
 partition pins by an own M5 trunk           549 to 551 ps           run 12, estimated
@@ -92,3 +100,56 @@ builder. With the partition's 320 ps inside, the 595 ps limit needs the pins rea
 275 ps. The next tree therefore needs the trunk on M7 (12.5 ohm/um and less capacitance, about
 half the wire delay) with its routing held to that layer, and a register tree of fewer and
 stronger stages than the builder's, whose tree alone took 697 ps at the top.
+
+The partition's shift tree
+--------------------------
+
+The tree builder takes the receive logic behind ``u_rx_clock_mux`` for ``core_clk`` sinks and
+puts about 20 delay buffers on the mux's ``core_clk`` input, which only shift uses. Since run 17
+the tree step takes them out before repair: ``scan_clk`` reaches the partition's sinks by 464 ps
+at SS (797 ps before), its skew fell from 623 to 288 ps, and the partition's shift hold and
+removal misses from -367 and -352 ps to -53 and -37 ps. Functional timing after repair did not
+change.
+
+The top's balanced tree (run 18)
+--------------------------------
+
+The top's tree step now takes out the builder's own delay chains (337 buffers) and its
+long-wire repair, and balances every ``core_clk`` sink from the top down to the latest
+effective arrival at SS: a partition's pin counts with its view's clock tree path (319 ps in the
+tree-stage view), an SRAM with its scheduled 88 ps early offset. Chains are of BUFx4f (about
+22 ps each), with a BUFx12f next to loads that share a chain or are a partition or an SRAM.
+Before the SRAMs join, each gets a BUFx12f of its own at its pin, hung on the latest buffer of
+the ungated tree within 60 um that arrives at least 50 ps before its target, and never on the
+root mux's own net. Two trials of that step showed why: on the earliest buffer within reach,
+three SRAMs landed on the root mux's net and slowed the whole tree, and the balance target rose
+to 2,069 ps; without buffers of their own, six SRAMs on one repeater's net moved the latest sink
+from 968 to 1,275 ps.
+
+In run 18 the effective arrivals spread from 535 to 988 ps before the balance and from 960 to
+993 ps after four rounds (2,451 buffers), by the balance's own measure at SS. The SRAMs arrive
+at 863 to 904 ps against the balance's target of 899.5 ps (34 to 184 ps late in the trial that
+hung them after the balance). Our clock figures on the same database (``run_figures.sh siu_top
+--stage 4_cts --estimate``) read more: 231 ps of skew at SS, 135 ps among registers alone (the
+figure spans registers and gate inputs, counted from the level's pin), and the SRAMs 26 ps off
+their target at SS and 53 ps at FF, where they come 11 ps late rather than 45 ps early, since the
+balance sets the offset at SS only. Four things remain:
+
+- Insertion: the registers sit at 980 ps on average at SS, far over the 595 ps limit, because the
+  partitions' pins are reached at about 650 ps and their own trees add 319 ps. Only a faster
+  trunk to the partition pins (M7) brings that down.
+- Clock gates: the 71 gates take their clock 50 to 200 ps before the earliest of their
+  registers (placement estimate of run 18's tree stage), through the gate, the buffers of its own
+  subtree and the chains that the balance put below it wherever a sink under the gate was
+  already late. An enable path loses that much: ``host_out_ready`` into ``u_host_if``'s gate
+  misses setup by 107 ps after repair (117 ps in our own report of the tree stage, whose gate
+  takes its clock at 736 ps against a budget reference at 991 ps), and with it the top's setup.
+- SRAM offsets at FF: the balance works at SS alone; the chains of BUFx4f in front of the
+  SRAMs and the registers' own branches scale differently at FF.
+- Hold: with some 950 ps of insertion, the 5% derates on the branches' own chains weigh on
+  every short path between branches. Repair after the tree inserted 14,737 hold buffers (11.6% of
+  cell area, over the 10% share) and left
+  -87 ps (scan paths into the delay units), and global routing found 4,892 endpoints to repair
+  again. The top's receive inputs add to it: the top has no receive register of its own, so
+  their budget counts from the port's edge, while the partition's view wants the data after its
+  own receive tree.

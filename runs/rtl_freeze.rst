@@ -26,3 +26,20 @@ mutants caught, control       95%              80%
 Coverage and mutants run in CI at both levels (``make ci``, step ``signoff-fast``). From here on
 an RTL change needs a reason from a report, a review or a failing test, and this record names
 each such change with its reason.
+
+Changes after the freeze
+------------------------
+
+=========  ===================================================================================
+commit     change and reason
+=========  ===================================================================================
+90c75e1    ``group_pace`` keeps ``lead``, ``occupancy`` and ``idle`` as packed arrays. Reason: the
+           top's sign-off check ``rtl`` in run 14 paired 56 registers wrongly and left 35
+           without a partner, because synthesis stored the unpacked arrays as merged 32-bit
+           words under the RTL's register names. The old and new modules were proved equivalent
+           (860 points). On the new RTL the top's ``signoff run --only
+           lock,design,bench,coverage,mutants`` passes: bench 23 of 23 items, lines 100%,
+           branches 99.7%, mutants 90% of all and 85% of control mutants (80% before). The
+           top's ``rtl`` check on the synthesized netlist of run 18 passes every item but the
+           stale pending row.
+=========  ===================================================================================
