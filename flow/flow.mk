@@ -45,7 +45,7 @@ ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl)
 # the wires off the named cell's nets and starts again (eco_route.tcl). In run 17 the repair took
 # setup from -116.3 to -3.6 ps (290 cells resized, 21 slew and 31 hold buffers), the second
 # attempt passed the same pin, but the routing of 674 nets left 13,584 violations after the
-# first pass and 7,880 after the second, and was stopped after 45 minutes; the cause is not
+# first pass and 5,803 after the second, and was stopped after 45 minutes; the cause is not
 # known yet (the resized cells' new pin shapes under untouched wires are suspected). The ECO
 # stays out (MEMBER_ECO=0).
 MEMBER_ECO ?= 0

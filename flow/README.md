@@ -191,7 +191,7 @@ follows it.
   starts again, up to `ECO_ROUTE_TRIES` (6) attempts, after which the stage fails. Fill follows.
   `MEMBER_ECO=0` or `TOP_ECO=0` sends the routed database straight to fill, and both are the
   defaults: at the partition the second attempt passed the pin that had stopped run 13, but the
-  routing of 674 nets left 13,584 violations after its first pass and 7,880 after its second,
+  routing of 674 nets left 13,584 violations after its first pass and 5,803 after its second,
   and was stopped (run 17); at the top the setup misses come from the clock tree.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
