@@ -15,7 +15,7 @@ stage                                  result
 =====================================  ===================================================
 synthesis                              2.0 min
 global placement                       28.5 min
-tree: builder, balance and repair      22.4 min (third try; see below)
+tree: builder, balance and repair      22.4 min (fourth try; see below)
 tree, before the balance               effective arrivals 535 to 988 ps, mean 675 ps
 tree, after four balance rounds        960 to 993 ps, mean 975 ps, 2,451 BUFx4f/BUFx12f
 SRAM clocks after the tree             863 to 904 ps against a target of 899.5 ps
@@ -28,17 +28,19 @@ global route                           952,906 um, no overflow; setup -122.9 ps 
 Trials of the SRAM step
 -----------------------
 
-The first two tries of the tree step were stopped after their balance report:
+The first three tries of the tree step were stopped:
 
 - SRAMs hung on the earliest tree buffer within 60 um: three of them landed on the root mux's own
   net (at 78 ps), and the whole tree slowed; the balance target rose to 2,069 ps.
 - SRAMs hung on the latest buffer that arrives 50 ps before their target, but without buffers
   of their own: six SRAMs on one repeater's net (150 fF) took the latest sink from 968 to 1,275
   ps.
+- The third try stopped on EST-0104 (inconsistent parasitics): the buffers went in right after
+  each pin was joined to its net. They now go in once the parasitics are estimated again.
 
 The step that stands gives each SRAM a BUFx12f at its pin and never takes the root net. The
-SRAMs then land 34 ps early to 5 ps late of their target at SS (34 to 184 ps late in the
-previous session's trial, which hung them after the balance).
+SRAMs then land 34 ps early to 5 ps late of their target at SS (34 to 184 ps late in run 16,
+which hung them after the balance).
 
 Worst setup path
 ----------------
