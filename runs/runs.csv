@@ -13,5 +13,6 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 12,siu_top,4_cts trunk trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,2026-12-21 9525d01
 13,siu_member,6_final,-145.2,-7050,n/a,-2.6,0,0,8761.8,n/a,53.4,2026-12-21 07eff2c to GDS
 14,siu_top,6_final,-101.5,-648.5,n/a,-266.5,0,0,8986,n/a,n/a,2026-12-21 07eff2c to GDS
+16,siu_top,4_cts,-116.6,n/a,n/a,-151,n/a,n/a,n/a,n/a,n/a,2026-12-21 a16f73b flow estimate after the tree (cut off at global route)
 17,siu_member,6_final,-116.3,-7623,n/a,-0.1,0,0,8754.7,56183,53.3,2026-12-21 1efd612 to GDS
 18,siu_top,4_cts,-106.7,n/a,n/a,-87.3,0,n/a,n/a,n/a,n/a,2026-12-21 2b2ceec flow estimate after the tree
