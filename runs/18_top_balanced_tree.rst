@@ -6,8 +6,8 @@ partition's tree-stage views of run 17 (319 ps of clock tree path in the slow vi
 could start while the partition routed. It carries the RTL change of 90c75e1 (``group_pace``'s
 arrays kept packed) and the new tree step: the builder's delay chains out, every ``core_clk``
 sink balanced from the top down, and the SRAMs hung on the tree before the balance (2b2ceec).
-It reached global routing and its hold repair there when the work had to land; it was not
-routed in detail and has no sign-off run of its own. Figures are the flow's, at the slow corner,
+It reached global routing and was stopped during the hold repair there; it was not routed in
+detail and has no sign-off run of its own. Figures are the flow's, at the slow corner,
 on its placement or global-route estimates.
 
 =====================================  ===================================================
@@ -109,6 +109,8 @@ What it decided
   delayed with their branches, or cloned next to their registers.
 - Hold after the tree needs some 15,000 buffers at the top, over the 10% share: the insertion,
   the chains on each branch and the receive inputs' budget (see the clock tree note).
-- Repair at global routing started at about 15:28 and was still at work on hold, at -60 ps,
-  when the work landed; its setup part went through 1,149 iterations on a path that no data-path
-  repair can mend. Until the gates are mended, the top's repair there needs a bound.
+- Repair at global routing ran for over three hours and was still at work on hold when the
+  build was stopped: 8,340 more hold buffers on top of the tree's 14,737, worst hold still
+  -60.1 ps and its total down from -72.5 to -3.1 ns. Its setup part went through 1,149
+  iterations on a path that no data-path repair can mend. Until the gates and the insertion are
+  mended, the top's repair there needs a bound.
