@@ -110,7 +110,7 @@ What it decided
 - Hold after the tree needs some 15,000 buffers at the top, over the 10% share: the insertion,
   the chains on each branch and the receive inputs' budget (see the clock tree note).
 - Repair at global routing ran for over three hours and was still at work on hold when the
-  build was stopped: 8,340 more hold buffers on top of the tree's 14,737, worst hold still
-  -60.1 ps and its total down from -72.5 to -3.1 ns. Its setup part went through 1,149
-  iterations on a path that no data-path repair can mend. Until the gates and the insertion are
-  mended, the top's repair there needs a bound.
+  build was stopped: 8,340 more hold buffers on top of the tree's 14,737, worst hold -60.1 ps
+  (-90.6 ps when it began) and its total down from -73.4 to -3.1 ns. Its setup part went
+  through 1,149 iterations on a path that no data-path repair can mend. Until the gates and the
+  insertion are mended, the top's repair there needs a bound.
