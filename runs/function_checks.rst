@@ -62,4 +62,24 @@ pattern compare acts only at bit offset 99, which no run locks at. The sixth, a 
 in the delay unit's read window, came with a timing change to the window and has a redundant fill
 path behind it. The tool does not try to prove survivors equivalent at this size.
 
-Not run: gate-level simulation, which needs the routed netlist.
+Survivors after the RTL change of 90c75e1
+-----------------------------------------
+
+The top's ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of 90c75e1 caught
+90% of all and 85% of control mutants. Its survivors:
+
+- all: ``am_lock`` line 43, bit 31 of the lock pattern constant inverted in one compare of
+  member 7 (the same kind as the lock compare above);
+- all: ``group_pace`` line 297, ``commit_armed`` stuck at 0;
+- all: ``pattern_table`` line 108, member 4's entry 3, AM 23, value bit 27 stuck at 1;
+- control: ``am_lock`` line 84, ``misses_next`` held at 1 after its clear (member 5);
+- control: ``host_if`` line 158, ``state == DECODE`` inverted in the commit condition;
+- control: ``delay_unit`` line 377, ``take_write`` stuck at 0 in member 5's read pair row.
+
+The partition's whole run 17 listed no survivor among all mutants and one among control mutants:
+``pattern_table`` line 109, ``clear`` stuck at 0 in ``clear | entry_write & am_select[r]``.
+
+None of these has a better test yet; each stays listed here until one catches it.
+
+Gate-level simulation runs in the whole sign-off runs: it passed in run 15 (top) and run 17
+(partition, 22 of 22 items).
