@@ -49,12 +49,12 @@ ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl)
 # known yet (the resized cells' new pin shapes under untouched wires are suspected). The ECO
 # stays out (MEMBER_ECO=0).
 MEMBER_ECO ?= 0
-ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_REPAIR=1 MEMBER_ECO=$(MEMBER_ECO)
+ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # The top's ECO (TOP_ECO=1) repairs setup only. It is left out (TOP_ECO=0): its setup misses came
 # from clock skew that no data-path repair mends (an SRAM input launched from a register clocked
 # 480 ps after the SRAM, run 14), and the routed database goes straight to fill.
 TOP_ECO ?= 0
-TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=-1000 ECO_REPAIR=1 TOP_ECO=$(TOP_ECO)
+TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=-1000 TOP_ECO=$(TOP_ECO)
 
 # A stage's hash covers the content of its inputs and the settings, and is rewritten only when it
 # changes, so a stage reruns on new content and never on a new date alone.

@@ -48,29 +48,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 
 # REPAIR
-if {$::env(ECO_REPAIR)} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-  # LEGALIZATION
-  # Cells that the repair left alone are locked, so that only new and resized cells move. Moved
-  # neighbours had lost their pin access in the router (DRT-1231 on an SE pin).
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move. Moved
+# neighbours had lost their pin access in the router (DRT-1231 on an SE pin).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 
 # WIRES OF CHANGED NETS
 set after [net_pins]
@@ -90,8 +88,8 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 # DETAILED ROUTING
-# A new or moved cell can take a pin's access point from a neighbour whose net kept its wires, and
-# the router then stops with DRT-1231 on that pin. The log of each attempt is read for such pins,
+# The router can stop with DRT-1231 on a pin of a cell that the ECO did not touch (run 13, even
+# with no cell moved; run 17). The log of each attempt is read for such pins,
 # every net of their cells loses its wires (the guides stay), and routing starts again. After
 # ECO_ROUTE_TRIES attempts the stage fails.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \

@@ -36,8 +36,11 @@ proc balance_clock_input {inst} {
 }
 
 # PARTITION LATENCY
-# The view's max_clock_tree_path on core_clk, at the slow corner.
+# The view's max_clock_tree_path on core_clk, at the slow corner, read from the Liberty once.
 proc balance_partition_latency {} {
+  if {[info exists ::balance_partition_latency_ps]} {
+    return $::balance_partition_latency_ps
+  }
   foreach library $::env(MACRO_SLOW_LIBS) {
     set text [read [open $library]]
     if {![regexp {cell\s*\(\s*"?siu_member"?\s*\)} $text]} {
@@ -51,6 +54,7 @@ proc balance_partition_latency {} {
     if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $rest -> latency]} {
       utl::error FLW 571 "$library gives core_clk no max_clock_tree_path."
     }
+    set ::balance_partition_latency_ps $latency
     return $latency
   }
   utl::error FLW 572 "No slow view of siu_member among MACRO_SLOW_LIBS."
