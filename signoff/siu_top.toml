@@ -43,6 +43,8 @@ name = "fakeram_256x128"
 name = "siu_member"
 lef = "$member_views/siu_member.lef"
 gds = "build/flow/siu_member/results/asap7/siu_member/base/6_final.gds"
+# The partition's own whole run, as `make signoff` writes it (the levels check reads its verdict).
+report = "build/signoff-full/siu_member/report.json"
 lib = { slow = "$member_views/siu_member_slow.lib", typical = "$member_views/siu_member_typical.lib", fast = "$member_views/siu_member_fast.lib" }
 model = [
   "rtl/clock_mux.sv",
