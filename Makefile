@@ -87,9 +87,16 @@ xprop-bad:
 # SIGN-OFF
 # Both levels from the committed files to GDS, the partition's views from its finished layout,
 # then the whole sign-off run of each level and our own figures, scan shift and four-state runs.
+# The partition's steps run beside the top's build, with SIGNOFF_MEMBER_CORES, so that the whole
+# of it takes the partition's build, the top's build and the top's steps one after the other.
 # Every step runs, each into its own folder, and the last line counts them.
 SIGNOFF_OUT = build/signoff-full
-SIGNOFF_STEPS = signoff-member signoff-top figures-member figures-top figures-flat scan-sim-member scan-sim-top xprop
+SIGNOFF_MEMBER_CORES ?= 6
+SIGNOFF_MEMBER_STEPS = signoff-member figures-member scan-sim-member
+SIGNOFF_TOP_STEPS = signoff-top figures-top figures-flat scan-sim-top xprop
+SIGNOFF_STEPS = $(SIGNOFF_MEMBER_STEPS) $(SIGNOFF_TOP_STEPS)
+SIGNOFF_MEMBER_BUILD = member-final
+SIGNOFF_TOP_BUILD = top-final
 
 .PHONY: signoff signoff-build signoff-member signoff-top figures-member figures-top figures-flat
 
@@ -98,7 +105,7 @@ signoff-build:
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final top-final
 
 signoff-member:
-	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/siu_member
+	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_MEMBER_CORES) --out $(SIGNOFF_OUT)/siu_member
 
 signoff-top:
 	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_RESULTS) \
@@ -113,18 +120,34 @@ figures-top:
 figures-flat:
 	scripts/figures/run_figures.sh flat build/figures/flat
 
-signoff: signoff-build
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+# $(call signoff_steps,STEPS,FILE) runs each step and writes its PASS or FAIL line to FILE.
+signoff_steps = for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory ABSTRACT_STAGE=6_final SCAN_MEMBER_ODB=$(MEMBER_RESULTS)/6_final.odb $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
+	    echo "PASS  $$step" | tee -a $(2); \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
+	    echo "FAIL  $$step" | tee -a $(2); \
 	  fi; \
-	done; \
+	done
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/steps.txt
+	@if $(MAKE) --no-print-directory $(SIGNOFF_MEMBER_BUILD); then \
+	  echo "PASS  $(SIGNOFF_MEMBER_BUILD)" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+	  { $(call signoff_steps,$(SIGNOFF_MEMBER_STEPS),$(SIGNOFF_OUT)/steps.txt); } & \
+	  if $(MAKE) --no-print-directory ABSTRACT_STAGE=6_final $(SIGNOFF_TOP_BUILD); then \
+	    echo "PASS  $(SIGNOFF_TOP_BUILD)" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+	    $(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIGNOFF_OUT)/steps.txt); \
+	  else \
+	    echo "FAIL  $(SIGNOFF_TOP_BUILD)" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+	  fi; \
+	  wait; \
+	else \
+	  echo "FAIL  $(SIGNOFF_MEMBER_BUILD)" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+	fi
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_OUT)/steps.txt); failed=$$(grep -c '^FAIL' $(SIGNOFF_OUT)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $(words $(SIGNOFF_MEMBER_BUILD) $(SIGNOFF_TOP_BUILD) $(SIGNOFF_STEPS))
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them. The top is placed on the placed partition's
