@@ -33,8 +33,8 @@ orfs = mkdir -p $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -C $(FLOW_BUI
 # Stages from the clock tree on read the level's backend.mk, which adds flow/backend.mk.
 # $(call orfs_be,LEVEL,SDC,TARGETS)
 orfs_be = $(call orfs,$(1),$(2),$(3) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/backend.mk)
-BACKEND_COMMON = $(FLOW_DIR)/backend.mk $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl post_cts.tcl balance_register_tree.tcl)
-GRT_SCRIPTS = $(FLOW_DIR)/scripts/pre_global_route.tcl
+BACKEND_COMMON = $(FLOW_DIR)/backend.mk $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl post_cts.tcl balance_register_tree.tcl rc_scale.tcl)
+GRT_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,pre_global_route.tcl rc_scale.tcl)
 # The routed database gets one timing ECO on extracted parasitics before fill. The 5 ps of hold
 # margin there covers the few picoseconds by which flat timing reads a partition's hold worse.
 ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl eco_vt.tcl eco_vt_apply.py)
@@ -129,8 +129,11 @@ member-route: $(MEMBER_WORK)/stamps/route.done
 member-eco: $(MEMBER_WORK)/stamps/eco.done
 member-final: $(MEMBER_WORK)/stamps/final.done
 
+MEMBER_BACKEND = $(FLOW_DIR)/siu_member/backend.mk $(BACKEND_COMMON) $(FLOW_DIR)/scripts/siu_member_post_cts.tcl \
+  $(FLOW_ROOT)/sdc/siu_member_flow_post_cts.sdc
+
 $(MEMBER_WORK)/stamps/cts.hash: $(MEMBER_WORK)/stamps/place.done FORCE
-	$(call input_hash,$< $(FLOW_DIR)/siu_member/backend.mk $(BACKEND_COMMON),$(MEMBER_SDC))
+	$(call input_hash,$< $(MEMBER_BACKEND),$(MEMBER_SDC))
 
 $(MEMBER_WORK)/stamps/cts.done: $(MEMBER_WORK)/stamps/cts.hash
 	$(call orfs_be,siu_member,$(MEMBER_SDC),do-4_1_cts do-4_cts)

@@ -4,7 +4,12 @@
 # propagated before setup and hold are repaired at the slow and fast corners.
 set ::clock_tree_built 1
 read_sdc $::env(SIU_SDC)
+# A level's own additions to the constraints of the repair, which the later stages keep.
+if {[info exists ::env(POST_CTS_CONSTRAINTS)] && $::env(POST_CTS_CONSTRAINTS) != ""} {
+  source $::env(POST_CTS_CONSTRAINTS)
+}
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/rc_scale.tcl
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/balance_register_tree.tcl
 

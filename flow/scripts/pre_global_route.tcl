@@ -11,3 +11,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Non-default rules taken off $cleared nets"
+
+# The repair after global routing estimates signal wires as the level asks (rc_scale.tcl).
+source $::env(FLOW_SCRIPTS)/rc_scale.tcl

@@ -1,3 +1,22 @@
 # The siu_member stages from the clock tree on: the level's own settings and those of flow/backend.mk.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(FLOW_DIR)/backend.mk
+
+# CLOCK TREE
+# Output ports get buffers of their own before the repair (siu_member_post_cts.tcl), and the repair
+# keeps the shift budget at the receive chain's scan input (siu_member_flow_post_cts.sdc).
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/siu_member_post_cts.tcl
+export POST_CTS_CONSTRAINTS = $(PROJECT_ROOT)/sdc/siu_member_flow_post_cts.sdc
+export PORT_BUFFER = BUFx4f_ASAP7_75t_R
+
+# ROUTING
+# Slew is repaired to 20% under the limits: the routed partition of run 17 read up to 0.342 ns at
+# SS and 0.364 ns at FF on 76 pins against 0.32 ns, with repair to the limits themselves.
+export SLEW_MARGIN = 20
+# The repairs after the tree and after global routing estimate signal wires 15% heavier in
+# resistance and capacitance than the platform does (rc_scale.tcl): on run 17's routed partition
+# that factor brought the global routes' reading of the worst setup path from -36.0 to -109.4 ps,
+# against -116.3 ps extracted. In run 24 the repair then left -54.0 ps and 0.60 ns in all at
+# global routing by that reading, where the unscaled repair of the same placement left -73.4 ps
+# and 5.21 ns.
+export SIGNAL_RC_SCALE = 1.15

@@ -189,6 +189,19 @@ follows it.
   (`TOP_SCAN_RESTITCH`). The old shift paths' buffers, left without loads, are removed before
   global routing. `TOP_HOLD_CELLS` lets named delay cells (HB*xp67) into the hold repair after
   the tree; it is empty by default.
+- Partition after the tree (run 24): `siu_member_post_cts.tcl` gives every output port that is
+  not driven by a buffer alone a BUFx4f of its own at the port (run 20's `scan_out[1]` came
+  straight from a pattern table flop that also fed two cells), and then runs `post_cts.tcl`.
+  There, after the committed SDC, `POST_CTS_CONSTRAINTS` adds the level's own constraints for the
+  repair, which the later stages keep: `sdc/siu_member_flow_post_cts.sdc` keeps 100 ps more
+  hold at `scan_in[3]`, whose shift budget the functional flow SDC cannot see (run 20: -52.9 ps
+  at SS in shift). `SLEW_MARGIN` (20%) makes the repairs aim below the slew limit.
+- Signal wire estimates (`rc_scale.tcl`, run 24): with `SIGNAL_RC_SCALE` set, the repair after
+  the tree and the repair after global routing estimate signal wires with the platform's
+  resistance and capacitance times that factor. On run 17's routed partition, timed with the
+  functional SDC at SS, the global routes
+  read the worst setup path at -36.0 ps (0.74 ns in all) where the extracted parasitics read
+  -116.3 ps (7.46 ns); with a factor of 1.15 the same routes read -109.4 ps (10.1 ns).
 - Global route: `pre_global_route.tcl` takes the builder's non-default rule off the clock nets,
   which let the partition's clock gates route without overflow. At the top,
   `siu_top_pre_global_route.tcl` (given by flow.mk, so that it reruns global routing and not the
