@@ -19,3 +19,6 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 20,siu_member,6_final,-62.6,-1563,n/a,-0.1,0,0,8754.7,56183,53.3,2026-12-21 fef1595 swap ECO on run 17's routed partition
 21,siu_top,5_1_grt,-104.1,n/a,n/a,-9.9,0,n/a,n/a,n/a,n/a,2026-12-21 a62ed29 tree trials; unit taps clones restitch at global route (estimate)
 19,siu_top,6_final,-99.7,-598,n/a,-59.5,0,0,n/a,n/a,n/a,2026-12-21 b2c255d to GDS on run 18's tree (signoff --only runs)
+23,siu_top,4_cts,-133.3,-1758.4,n/a,-15.2,n/a,n/a,n/a,n/a,n/a,2026-12-22 889624e tree trial G1 (clock gates drive their registers; not kept; probe with placement estimate)
+23,siu_top,4_cts,-103.6,-1087.5,n/a,-18.1,n/a,n/a,n/a,n/a,n/a,2026-12-22 889624e tree trial G2 (leaf clusters of 12 and 25 um; not kept; probe with placement estimate)
+24,siu_member,5_1_grt,-54.0,-598.8,n/a,6.8,0,n/a,8814.3,56649,n/a,2026-12-22 4d527eb trial H2 at global route (routes read x1.15; kept in the flow; not routed)
