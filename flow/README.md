@@ -199,9 +199,9 @@ follows it.
 - Signal wire estimates (`rc_scale.tcl`, run 24): with `SIGNAL_RC_SCALE` set, the repair after
   the tree and the repair after global routing estimate signal wires with the platform's
   resistance and capacitance times that factor. On run 17's routed partition, timed with the
-  functional SDC at SS, the global routes
-  read the worst setup path at -36.0 ps (0.74 ns in all) where the extracted parasitics read
-  -116.3 ps (7.46 ns); with a factor of 1.15 the same routes read -109.4 ps (10.1 ns).
+  functional SDC at SS, the global routes read the worst setup path at -36.0 ps (0.74 ns in
+  all) where the extracted parasitics read -116.3 ps (7.46 ns); with a factor of 1.15 the same
+  routes read -109.4 ps (10.1 ns). The partition sets 1.15; the top sets none.
 - Global route: `pre_global_route.tcl` takes the builder's non-default rule off the clock nets,
   which let the partition's clock gates route without overflow. At the top,
   `siu_top_pre_global_route.tcl` (given by flow.mk, so that it reruns global routing and not the
