@@ -7,8 +7,9 @@ on removal at the receive-side reset synchronizers (-37.3 ps at SS), on slew (76
 0.342 ns) and on ``scan_out[1]``, which had no port buffer. Two trials rebuilt the partition from
 run 17's placement (the same placement as runs 17, 20 and 22) to global routing, in folders of
 their own with 3 and 4 threads while run 22 was built. Neither was routed in detail: H's detailed
-routing was stopped 35 minutes in (19.5 GB) so that the top's routing of run 22 kept its memory.
-They are judged at global routing.
+routing was stopped 35 minutes in (19.5 GB) so that the top's routing of run 22 kept its memory,
+and H2's, started once that had ended, was stopped 25 minutes in when run 22's flat timing and
+sign-off runs left 2 GB free. They are judged at global routing.
 
 The changes
 -----------
