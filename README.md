@@ -152,18 +152,18 @@ The whole sign-off is:
     make signoff
 
 It builds both levels from the committed files to GDS (the partition first, then its views from
-its finished layout, then the top), runs `signoff run` whole on each level into
-`build/signoff-full/`, and then our own checks: the cell shares and clock figures of each level
-and flat timing across the hierarchy (`scripts/figures/`), the scan shift of both routed levels
-(`scripts/scan_shift/`) and the four-state run (`tests/xprop/`). In the build of runs 13 and 14
-the partition took 1.5 hours to GDS and the top 2.3 hours (77 minutes of it in detailed
-routing), each whole sign-off run about an hour (the top's 2.6 hours in run 15, most of it DRC
-and the mutants), and the flat figures an hour, so `make signoff` from nothing needs about eight
-hours; it has not been run end to end in one go. In run 19 the top's detailed routing took 115
-minutes beside other runs, and the partition's whole run 79 minutes with 6 cores (run 20).
-Beside the top's flow, run 17's partition took
-about 2.5 hours to GDS by its stage times (99 minutes of detailed routing), and its whole
-sign-off run 66 minutes with 8 cores.
+its finished layout, then the top) and runs `signoff run` whole on each level into
+`build/signoff-full/`, with our own checks: the cell shares and clock figures of each level and
+flat timing across the hierarchy (`scripts/figures/`), the scan shift of both routed levels
+(`scripts/scan_shift/`) and the four-state run (`tests/xprop/`). The partition's sign-off run,
+figures and scan shift run beside the top's build with `SIGNOFF_MEMBER_CORES` (6); the top's
+steps follow its build. Run 22 was built by `make signoff-build` and its steps were run one by
+one with the same commands. From run 17's routed partition, its ECO, finishing and views took 18
+minutes, the top 4.0 hours to GDS (107 minutes of them in detailed routing) and the partition's whole
+sign-off run 84 minutes with 6 cores. A partition rebuilt from synthesis adds about 2.5 hours
+(run 17), so `make signoff` from nothing needs some nine hours;
+it has not been run end to end in one go. Since its stages are keyed on content, a stopped
+`make signoff` takes up again at the first stage whose inputs changed.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
