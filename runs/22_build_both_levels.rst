@@ -82,3 +82,42 @@ Hold buffers 8.11% of cell area (limit under 10%; 12.30% in run 19), SLVT 7.90% 
 of area). rx_clk insertion at the top's own sinks 17 to 18 ps at SS. ``make scan-sim-top``: 34 of
 34 chains through the routed top with every partition expanded (498 s). ``make xprop`` passed
 (the RTL is unchanged since run 19).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/siu_top.toml -j 10 -D member_views=... --record``, started after the top's
+own figures, ran to its end: it wrote the top's rows of ``runs/signoff.csv`` (setup -85.3 ps,
+hold -61.3 ps, 57,546 timed endpoints, 835,138 um of wire, 345.35 mW). The machine was then
+replaced, and its report, its verdict line and the flat figures that ran after it were lost with
+the build folder. What was read from its log while it ran:
+
+- passed: lock, size, design, structure, bench (23 of 23), equiv, crossings, coverage,
+  placement, grid, corners, gatesim, rtl, lvs, macros;
+- failed: parasitics and power, each only because its row in ``signoff/pending`` had nothing
+  left to excuse (the bracketed port-buffer name of run 19 is gone); both rows are removed, and
+  the ir row with them, whose only cause in run 19 was the same name (ir's own result in run 22
+  was not read; it last passed in run 15);
+- open: slack and electrical:
+
+  ===============  ==================================  ==================================
+  mode, corner     setup                               hold
+  ===============  ==================================  ==================================
+  func, SS         -85.3 ps, 40 endpoints              -61.3 ps, 38 endpoints
+                   (``u_cfg_fanout`` ``cfg_addr[11]``   (``host_in_data[6]`` into
+                   into ``u_member7``)                  ``u_host_if`` ``request_wdata[6]``)
+  func, TT                                             -30.0 ps
+  func, FF                                             -25.5 ps, 69 endpoints
+  shift, SS                                            -26.9 ps (``u_delay_unit2``
+                                                       ``word_locked`` into ``u_group_pace``)
+  shift, TT                                            -20.0 ps
+  shift, FF                                            -14.1 ps, 59 endpoints
+  ===============  ==================================  ==================================
+
+  Slew over 0.32 ns on 8 pins at SS (worst ``u_host_if/_2024_/A``, 0.352 ns); none at FF.
+- not read: drc, mutants, clocks, constrained, levels, exceptions, sdc, routing, ir, goals.
+
+Against run 19 the top's setup went from -99.7 to -85.3 ps, and the gate enable from
+``host_out_ready`` no longer leads; hold at FF from -47.7 to -25.5 ps in func and -14.1 ps in
+shift, and the hold buffers from 12.30% to 8.11% of cell area. The worst setup path now crosses
+into a partition's configuration pin, and the worst hold at SS is a host input.

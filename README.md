@@ -7,40 +7,40 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route19.png" alt="Routed siu_top of run 19: eight partitions on two rows, 24 SRAMs and the delay units in the middle band, cell density" width="640">
+<img src="runs/images/siu_top_route22.png" alt="Routed siu_top of run 22: eight partitions on two rows, 24 SRAMs and the delay units in the middle band, cell density" width="640">
 
-The routed top of run 19, cell density before fill: partitions 0 to 3 along the north edge and 4
+The routed top of run 22, cell density before fill: partitions 0 to 3 along the north edge and 4
 to 7 along the south edge, each member's three SRAMs and delay unit in the middle band,
 `u_group_pace` and `u_host_if` between them, the clock and host pins on the west edge.
 
 ## Status
 
-Neither level is signed off. Each level's latest layout was judged by `signoff`:
+Neither level is signed off. Run 22 (`runs/22_build_both_levels.rst`) built both levels with
+one `make signoff-build` at 90504b4 (with 3f6d165, which changes only where the top's sign-off
+reads the partition's run) and ran each level's whole `signoff run`:
 
-- `siu_member`: SIGNOFF OPEN in run 20, run 17's routed partition with the new threshold-voltage
-  ECO (`runs/20_member_vt_eco.rst`): 24 checks pass, among them DRC, LVS, routing, equivalence,
-  RTL match, crossings, IR drop, clocks, the mutants and the gate-level bench; open are slack
-  (setup -62.6 ps at SS on 73 endpoints, shift hold -52.9 ps and removal -37.3 ps at SS) and
-  slew (76 pins, and `scan_out[1]` without a port buffer).
-- `siu_top`: routed to GDS on run 18's balanced tree (run 19, `runs/19_top_routed.rst`) and
-  judged by two `signoff run --only` runs, not by a whole run: DRC, the bench, coverage, mutants
-  and the gate-level bench were not run on it. Passed: equivalence, RTL match (the `rtl` miss of
-  run 15 is gone), structure, crossings, size, corners, sdc, exceptions, placement, grid,
-  macros, routing and LVS. Open: slack (setup -99.7 ps at SS at `u_host_if`'s gate enable, hold
-  -59.5 ps at SS and -47.7 ps at FF, against -266.5 and -219.4 ps on run 14's layout), clocks
-  (clock pin slew at TT on 21 registers), electrical (slew on 7 pins at SS), constrained (the
-  partitions' chain-3 scan pins) and levels. Failed: parasitics, and power and ir could not run,
-  all on a port buffer with brackets in its name, renamed in the flow since. The last whole run
-  of the top is run 15 (run 14's layout): SIGNOFF OPEN, 23 passed.
+- `siu_member`: SIGNOFF OPEN, 24 checks pass, among them DRC, LVS, routing, equivalence, RTL
+  match, crossings, IR drop, clocks, the mutants and the gate-level bench; open are slack (setup
+  -62.6 ps at SS on 73 endpoints, shift hold -52.9 ps and removal -37.3 ps at SS) and slew (76
+  pins, and `scan_out[1]` without a port buffer). The layout is run 20's: the ECO made the same
+  820 threshold-voltage swaps on run 17's routes.
+- `siu_top`: routed to GDS with no violations on the current tree (unit taps, gate clones,
+  chains restitched in tree order). Its whole run ran to its end, but the machine was replaced
+  before its verdict and report were read; from its log, 15 checks passed (among them the bench,
+  coverage, equivalence, RTL match, crossings, LVS and the gate-level bench), parasitics and
+  power failed only on their rows in `signoff/pending`, which had nothing left to excuse (now
+  removed), and slack (setup -85.3 ps at SS, hold -61.3 ps at SS and -25.5 ps at FF, shift hold
+  -14.1 ps at FF) and slew (8 pins at SS) were open. DRC, the mutants, clocks, constrained,
+  levels and ir were not read. Its flat timing run was lost with it. The last whole top run
+  read to its verdict is run 15 (run 14's layout): SIGNOFF OPEN, 23 passed.
 
 The RTL was frozen at 28fd44d; one change since, with its reason, is in `runs/rtl_freeze.rst`.
-The partition's figures below come from runs 17 and 20 (flows of 1efd612 and fef1595), the top's
-from run 19 (flow of b2c255d, on run 17's partition) unless the row names runs 14 and 15 (flow of
-07eff2c) or run 21 (the tree of a62ed29, judged at the tree stage and at global routing only),
-and our own figures from the scripts of this commit. Since run 19 the top's tree step has
-changed (unit taps, gate clones, chains restitched in tree order; run 21) and its port buffers
-are named without brackets, so `make signoff` on this commit builds a top that has been judged
-only up to global routing.
+The figures below come from run 22 (commit 90504b4; the partition's layout is that of runs 17
+and 20) unless the row names another run: runs 17 and 20 (flows of 1efd612 and fef1595), run 19
+(flow of b2c255d) or runs 13 to 15 (flow of 07eff2c). Since run 22 the partition's flow has
+changed after the tree (output port buffers, 100 ps more hold at `scan_in[3]`, repairs 20% under
+the slew limit and on routes read 15% heavier; run 24, judged at global routing only), so
+`make signoff` on this commit builds a partition that has not been routed or signed off.
 
 ## Targets and results
 
@@ -49,55 +49,53 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | -62.6 ps at SS (73 endpoints; -116.3 ps on 215 before the swap ECO, run 17) | -99.7 ps at SS (17 endpoints, `host_out_ready` into `u_host_if`'s clock gate enable); run 21's tree at global routing: -104.1 ps (estimate) | 20, 19, 21 |
-| hold, worst (func) | at least 0 | -0.06 ps at FF (1 endpoint) | -59.5 ps at SS, -47.7 ps at FF (2,693 of 28,398 endpoints at FF); run 21's tree at global routing: -9.9 ps, 0.03 ns in all (estimate) | 20, 19, 21 |
-| setup, worst (shift) | at least 0 | met | met | 20, 19 |
-| hold and removal, worst (shift) | at least 0 | hold -52.9 ps at SS and -41.6 ps at FF, removal -37.3 ps at SS | hold -59.5 ps at SS, -47.7 ps at FF (1,576 endpoints at FF) | 20, 19 |
-| max slew | 0.32 ns | 76 pins over at SS (0.342 ns) | 7 pins over at SS (0.355 ns, `u_host_if`), 20 at FF | 20, 19 |
-| flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 | | run 19 at FF: func hold -48.1 ps (1,721 endpoints), setup met; shift hold -30.1 ps (152), 104,723 endpoints unchecked in shift (see below); runs 13 and 14 at SS: func setup -145.5 ps, hold -266.5 ps, shift hold -366.9 ps | `scripts/figures/run_figures.sh flat` on run 19 (FF) and on runs 13 and 14 |
-| core_clk insertion, top pin to any sink | 595 ps | 382 ps at SS from its own pin (464 ps for scan_clk in shift) | 940.3 ps at SS and 594.9 ps at FF (top alone, the partition's pins counted with its view); 1,066 ps at SS across the hierarchy in run 14 (flat) | 17, 19, flat on 14 |
+| setup, worst (func) | at least 0 | -62.6 ps at SS (73 endpoints; -116.3 ps on 215 before the swap ECO, run 17); run 24's flow at global routing: -54.0 ps (estimate) | -85.3 ps at SS (40 endpoints, `u_cfg_fanout` into `u_member7`'s `cfg_addr[11]`) | 22, 24 |
+| hold, worst (func) | at least 0 | -0.06 ps at FF (1 endpoint) | -61.3 ps at SS (38 endpoints, `host_in_data[6]`), -30.0 ps at TT, -25.5 ps at FF (69 endpoints) | 22 |
+| setup, worst (shift) | at least 0 | met | met (run 19; run 22's worst setup was in func) | 22, 19 |
+| hold and removal, worst (shift) | at least 0 | hold -52.9 ps at SS and -41.6 ps at FF, removal -37.3 ps at SS | hold -26.9 ps at SS, -20.0 ps at TT, -14.1 ps at FF (59 endpoints) | 22 |
+| max slew | 0.32 ns | 76 pins over at SS (0.342 ns) | 8 pins over at SS (0.352 ns, `u_host_if`), none at FF | 22 |
+| flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 | | run 19 at FF: func hold -48.1 ps (1,721 endpoints), setup met; shift hold -30.1 ps (152), 104,723 endpoints unchecked in shift (see below); runs 13 and 14 at SS: func setup -145.5 ps, hold -266.5 ps, shift hold -366.9 ps; run 22's flat run was lost unfinished | `scripts/figures/run_figures.sh flat` on run 19 (FF) and on runs 13 and 14 |
+| core_clk insertion, top pin to any sink | 595 ps | 382 ps at SS from its own pin (464 ps for scan_clk in shift) | 1,001.5 ps at SS and 602.8 ps at FF (top alone, the partition's pins counted with its view; scan_clk 1,016.5 ps); 1,066 ps at SS across the hierarchy in run 14 (flat) | 17, 22, flat on 14 |
 | rx_clk insertion | 350 ps | 237 ps at SS | 244 to 248 ps at SS across the hierarchy (flat) | 17, 14, flat |
-| skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206 (84) ps core, 131 (63) ps receive at SS | 277.2 (170.2) ps core at SS, 168.7 (104.2) ps at FF | 17, 19 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 17.0 ps early at FF; 24.9 ps (SS) and 29.5 ps (FF) off target | 19 |
-| hold buffers, share of cell area | under 8% / 10% | 8.22% | 12.30%; run 21's tree at the tree stage: 7.95% (placement estimate) | 20, 19, 21 |
-| SLVT share, cells (area) | at most 32% | 24.98% (21.82%) | 7.17% (6.24%) | 20, 19 |
-| cells after synthesis, limit 1.5 times the plan | 78,000 / 51,000 | 42,836 | 47,473 | 13, 14 |
+| skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206 (84) ps core, 131 (63) ps receive at SS | 232.0 (214.8) ps core at SS, 115.6 (113.7) ps at FF | 17, 22 |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 36.4 ps early at FF; 70.8 ps (SS) and 18.6 ps (FF) off target | 22 |
+| hold buffers, share of cell area | under 8% / 10% | 8.22% | 8.11% (12.30% in run 19) | 20, 22 |
+| SLVT share, cells (area) | at most 32% | 24.98% (21.82%) | 7.90% (6.51%) | 22 |
+| cells after synthesis, limit 1.5 times the plan | 78,000 / 51,000 | 42,836 | 46,608 | 13, 22 |
 | die outline | near 2:1 | 183.168 x 92.880 um | 814.752 x 406.080 um | 13, 14 |
 | core utilization, final | 52% | 53.3% (8,754.7 um2 of standard cells, without fill and taps, in the 181.008 x 90.720 um core) | | 17 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, flow's static analysis | | 17.2 mV worst on VDD (2.7%) | 2.89 mV (0.46%) | 17, 19 |
-| detailed routing violations | 0 | 0 | 0 | 17, 19 |
+| IR drop, flow's static analysis | | 17.2 mV worst on VDD (2.7%) | 5.47 mV (0.87%) | 17, 22 |
+| detailed routing violations | 0 | 0 | 0 | 17, 22 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s | 13, 14 |
 | latency, last member at delay 0 | 24 cycles port to port | | at most 22.6 core cycles | bench `bypass` |
-| bench runs, RTL and gates | all pass | pass | pass | 17, 14 (the top's RTL bench of 90c75e1 passes too) |
+| bench runs, RTL and gates | all pass | pass | pass (23 of 23 items) | 22 |
 | coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | CI at 32c47c6 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
 | mutants caught, all and control | 85%, 70% | 100%, 95% | 90%, 85% | CI at 32c47c6 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
-| scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on run 17's final database, 125 s) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 557 s); 34 of 34 on run 21's restitched chains at the tree stage | 17, 19, 21 |
-| four-state run, no unknown control output after reset | none | | pass (`make xprop`, 314 s) | `make xprop` on the RTL of 90c75e1 |
+| scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on the final database) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 498 s) | 22 |
+| four-state run, no unknown control output after reset | none | | pass (`make xprop`) | 22 (the RTL of 90c75e1) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13, 14, 17 and
-19), the partition's views written one corner a session, and the partition's setup ECO by
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13, 14, 17, 19
+and 22), the partition's views written one corner a session, and the partition's setup ECO by
 threshold-voltage swaps, which changes no wire (run 20).
 
 Open, each with its row and figure in `signoff/pending`:
 
-- The top's clock tree. Run 19 routed run 18's balanced tree: its registers sit at 892 ps on
-  average at SS (940 ps latest) against the 595 ps limit, because the partitions' pins are
-  reached at about 650 ps and their own trees add 327 ps; an M7 trunk is still needed
-  (`doc/clock_trees.rst`). Its gated and ungated branches part near the root, one of chained
-  cells and one of long wires, and differ at FF, which with chains stitched by place left hold
-  misses of about -60 ps on up to 2,693 endpoints and hold buffers at 12.3% of cell area. Run
-  21's unit taps, gate clones and chains in tree order (now the default) read -9.9 ps of hold
-  at global routing and 7.95% of hold buffers at the tree stage, but have not been routed or
-  signed off.
-- The enable of `u_host_if`'s clock gate from `host_out_ready`: the gate takes its clock about
-  220 ps before the budget's reference register, and setup misses by 99.7 ps (run 19), 90.3 ps
-  with the gate clones (run 21, estimate).
+- The top's clock tree. Run 22's registers are reached at up to 1,001.5 ps at SS against the
+  595 ps limit, because the partitions' pins are reached at about 680 ps and their own trees add
+  327 ps; an M7 trunk is still needed (`doc/clock_trees.rst`). Its skew is 232.0 ps at SS, and
+  the SRAM clocks sit 70.8 ps from their target at SS and 36.4 ps early at FF (at least 45).
+  Unit taps, gate clones and chains in tree order took hold at FF from -47.7 ps (run 19) to
+  -25.5 ps and the hold buffers from 12.30% to 8.11% of cell area. Two further tree trials
+  (clock gates driving their registers, smaller leaf clusters) were worse and not kept (run 23).
+- The top's setup at SS, -85.3 ps on 40 endpoints, led by `u_cfg_fanout`'s `cfg_addr[11]`
+  into `u_member7`; `u_host_if`'s clock gate enable from `host_out_ready`, which led in run 19
+  (-99.7 ps), read -128.5 ps at global routing in run 22 and is among the rest.
 - The top's receive inputs: the top has no receive register of its own, so `at_mean_arrival`
   counts their 60 ps hold budget from the port's edge, while the partition's view wants the data
   after its own receive tree; the top pays for that with about six hold buffers on every
@@ -107,23 +105,22 @@ Open, each with its row and figure in `signoff/pending`:
   into `u_overwrite`), its shift hold and removal (-52.9 and -37.3 ps), slew (76 pins) and
   `scan_out[1]`'s port buffer. The full timing ECO (sizing and buffers) took setup to -3.6 ps,
   but its routing of the changed nets left thousands of violations (run 17), so only the
-  threshold-voltage swaps, which need no routing, are used.
+  threshold-voltage swaps, which need no routing, are used. The flow now adds output port
+  buffers, 100 ps more hold at `scan_in[3]` and repairs 20% under the slew limit on routes read
+  15% heavier; at global routing that took setup from -73.4 to -54.0 ps (run 24), but the
+  partition has not been routed with it.
 - The partition's skew (206 ps with gates, 84 ps registers alone, at SS; 288 ps in shift) and
   its hold-buffer share (8.22%).
 - The timing of each partition's receive chain (chain 3) at the top in shift: its view times
   the chain against `rx_clk`, which is idle in shift, so the top's `scan_in` and `scan_out` pins
   of those chains are untimed there (each partition's own run times them).
-- Run 19's parasitics check failed on the two nets of the `scan_in[0]` port buffer, whose
-  bracketed name the SPEF reading does not match; the flow names port buffers without brackets
-  since 6e0b2f7.
 - Our flat timing in shift leaves 104,723 of 179,611 endpoints without a timing check (run 19;
   104,787 in runs 13 and 14), and it neither judges nor breaks down that count. The first ones it lists are host
   outputs, which the shift SDC does not time; the registers behind clock gates, which OpenSTA
   does not clock while SE is held at 1, are likely among the rest.
-- No whole `signoff` run of a top built by the current flow: run 19 was judged by `--only` runs
-  (no DRC, bench, coverage, mutants or gate-level bench on it), and `make signoff` has not been
-  run end to end in one go; runs 14, 18 and 19 were built on the partition's tree-stage views to
-  start early.
+- Run 22's whole top run ran to its end, but its verdict, DRC, mutants, clocks, constrained,
+  levels and ir results and its flat timing were lost with the machine before they were read.
+  `make signoff` (about nine hours from nothing) has not been run end to end in one go.
 
 The design is not signed off.
 
