@@ -69,6 +69,12 @@ top, mean register after the balance        980 ps      608 ps      run 18, the 
 top, skew after the balance (registers)     231 (135)   172 (133)   run 18, the same
 top, SRAMs from their target                26 ps       53 ps       run 18, the same (limit 15)
 top, smallest SRAM early offset                         -11 ps      run 18, the same (at least 45)
+top, latest sink, routed (run 21's tree)    1,002 ps    603 ps      run 22, the flow's SPEF
+top, skew, registers and gates (registers)  232 (215)   116 (114)   run 22, the same
+top, scan_clk in shift, latest sink         1,017 ps    612 ps      run 22, the same
+top, SRAMs from their target                71 ps       19 ps       run 22, the same (limit 15)
+top, smallest SRAM early offset                         36 ps       run 22, the same (at least 45)
+partition view of the routed partition      327 ps                  run 22's slow view
 partition ``core_clk`` pins at the top      546 to 595 ps           trial tree on run 11's
                                                                     placement
 partition pins by an own M5 trunk           549 to 551 ps           run 12, estimated
@@ -164,8 +170,7 @@ not, so inside one delay unit a gated launch and an ungated capture stood 131 ps
 (placement estimate with M5's resistance, run 21). That, and chains stitched by place before
 the tree existed, put 6,566 of run 18's 10,297 hold cells in front of the delay units' SI pins.
 
-Three changes in the tree step answer it, on by default since run 21 and not yet routed or
-signed off:
+Three changes in the tree step answer it, on by default since run 21 and routed in run 22:
 
 - Unit taps: before the tree, the root net's sinks are grouped by their unit, each group behind a
   BUFx12f tap at its centre, and the builder builds below the taps and the gate nets only. A
@@ -182,3 +187,7 @@ FF, and the hold buffers from 11.6% to 7.95% of cell area; at global routing hol
 platform's HB delay cells, let in for that repair, halve the hold area (4.41%) but left -42.1 ps
 at SS, and stay an option. The insertion (about 1,056 ps at SS), the enable of ``u_host_if``'s
 gate (-90.3 ps) and the SRAM offset at FF (5.7 ps early against 45) are unchanged.
+
+Routed in run 22 and judged by the whole sign-off run, hold at FF read -25.5 ps in func and
+-14.1 ps in shift (run 19: -47.7 ps in both), and the hold buffers 8.11% of cell area (run 19:
+12.30%). The insertion stayed at 1,002 ps at SS, and the SRAMs sat 36 ps early at FF.
