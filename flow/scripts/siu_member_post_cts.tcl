@@ -21,12 +21,17 @@ foreach port [$block getBTerms] {
   lassign [$port getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # A net that bears the port's name would be written as the port itself, which then had two
+  # drivers and a loop through the buffer (scan_out[0] in run 25): it takes the buffer's name.
+  if {[$net getName] eq [$port getName]} {
+    $net rename ${name}_in
+  }
   set out [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
   $port disconnect
   $port connect $out
   [$buffer findITerm Y] connect $out
-  puts "Port buffer on [$port getName], taken from [$net getName]"
+  puts "Port buffer on [$port getName], taken from [$net getName] ([[$driver getInst] getName])"
   incr count
 }
 puts "Output port buffers added: $count"
