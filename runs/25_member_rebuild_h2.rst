@@ -33,5 +33,46 @@ The partition took 2.7 hours from synthesis to GDS.
 
 The flow's picture of the routed partition (all layers).
 
-Its whole sign-off run (``make SIGNOFF_MEMBER_CORES=12 signoff-member``) was started on the
-final layout; its result is not in this record.
+Sign-off
+--------
+
+``make SIGNOFF_MEMBER_CORES=12 signoff-member`` (``signoff run signoff/siu_member.toml -j 12``) on
+the final layout. The checks read before this record was written:
+
+- passed: lock, placement, size, design, grid, crossings, parasitics, bench, corners, coverage,
+  lvs, constrained, exceptions, sdc;
+- failed: structure and equiv, on one fault of the new port-buffer step. ``scan_out[0]``'s net
+  bore the port's name, so when the port moved to the buffer's output the written netlist drove
+  ``scan_out[0]`` from both the chain and the buffer, a loop through the buffer (structure: one
+  loop, one net with drivers that can fight; equiv: ``u_overwrite.out_data[104]``'s next state,
+  and the loop only in the final netlist). The step now renames such a net first (d95b2b1); run
+  on this run's placed database, the old step writes the loop and the new one does not. The
+  partition has not been rebuilt with it;
+- failed: clocks, port register skew 46.3 ps at SS against 44.4 ps on 5 of 5,575 port
+  registers (it passed in runs 20 and 22);
+- open: slack and electrical, with much smaller misses than run 20's layout:
+
+  ==================  ============================  ============================
+  check               run 25                        runs 20 and 22
+  ==================  ============================  ============================
+  setup func SS       -27.9 ps, 22 endpoints,       -62.6 ps, 73 endpoints,
+                      0.163 ns in all               1.563 ns in all
+  hold func FF        -9.6 ps, 18 endpoints         -0.06 ps, 1 endpoint
+  hold shift          -9.6 ps at FF (the same       -52.9 ps at SS from
+                      pattern table SI pins)        ``scan_in[3]``
+  removal shift       -13.9 ps SS, -12.9 TT,        -37.3 ps SS, -26.7 TT,
+                      -9.6 FF                       -19.9 FF
+  slew over 0.32 ns   5 pins SS, 4 TT, 3 FF         76, 54 and 73 pins
+  ==================  ============================  ============================
+
+  The worst setup now runs from ``core_rst_n`` to a pattern table clock gate enable; the slew
+  misses are two placement buffers in the pattern table (0.364 ns).
+
+Our own figures (``make figures-member``): 21 of 27 checks pass, as in run 22. Missed: hold
+buffers 8.31% of cell area (under 8%), core_clk skew 218.6 ps at SS and 130.6 ps at FF, rx_clk
+skew 132.0 ps at SS, scan_clk skew 291.6 ps at SS and 170.0 ps at FF. Insertion 390.4 ps at SS
+(scan_clk 463.4 ps), rx_clk 238.9 ps; SLVT 23.90% of cells (21.05% of area). ``make
+scan-sim-member`` on the final database: 4 of 4 chains.
+
+DRC, routing, power, ir, rtl, the mutants and the gate-level bench had not reported when this
+record was written.
