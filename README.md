@@ -24,6 +24,12 @@ reads the partition's run) and ran each level's whole `signoff run`:
   -62.6 ps at SS on 73 endpoints, shift hold -52.9 ps and removal -37.3 ps at SS) and slew (76
   pins, and `scan_out[1]` without a port buffer). The layout is run 20's: the ECO made the same
   820 threshold-voltage swaps on run 17's routes.
+- `siu_member` again in run 25 (`runs/25_member_rebuild_h2.rst`), rebuilt from nothing with the
+  repairs of run 24 and judged by a whole run that had not ended when its record was written:
+  setup -27.9 ps at SS on 22 endpoints, hold -9.6 ps at FF, removal -13.9 ps, slew on 5 pins;
+  structure and equiv failed on a fault of the new port-buffer step (a loop through
+  `scan_out[0]`'s buffer), mended in the flow since and not yet rebuilt, and clocks on port
+  register skew (46.3 ps against 44.4 ps).
 - `siu_top`: routed to GDS with no violations on the current tree (unit taps, gate clones,
   chains restitched in tree order). Its whole run ran to its end, but the machine was replaced
   before its verdict and report were read; from its log, 15 checks passed (among them the bench,
@@ -39,8 +45,9 @@ The figures below come from run 22 (commit 90504b4; the partition's layout is th
 and 20) unless the row names another run: runs 17 and 20 (flows of 1efd612 and fef1595), run 19
 (flow of b2c255d) or runs 13 to 15 (flow of 07eff2c). Since run 22 the partition's flow has
 changed after the tree (output port buffers, 100 ps more hold at `scan_in[3]`, repairs 20% under
-the slew limit and on routes read 15% heavier; run 24, judged at global routing only), so
-`make signoff` on this commit builds a partition that has not been routed or signed off.
+the slew limit and on routes read 15% heavier; run 24), routed and judged in run 25, whose
+figures the Status gives; its port-buffer step has been mended since, so `make signoff` on this
+commit builds a partition that has not been routed.
 
 ## Targets and results
 
