@@ -74,5 +74,10 @@ skew 132.0 ps at SS, scan_clk skew 291.6 ps at SS and 170.0 ps at FF. Insertion 
 (scan_clk 463.4 ps), rx_clk 238.9 ps; SLVT 23.90% of cells (21.05% of area). ``make
 scan-sim-member`` on the final database: 4 of 4 chains.
 
-DRC, routing, power, ir, rtl, the mutants and the gate-level bench had not reported when this
-record was written.
+The run ended with ``SIGNOFF FAIL siu_member (not signed off): 19 passed; failed: gatesim, equiv,
+rtl, structure, clocks, record; open: slack, electrical`` after 49 minutes. DRC, routing,
+power, ir and the mutants passed. rtl failed on the same port-buffer loop as equiv
+(``u_overwrite.out_data[104]``), and the gate-level bench on it too: ``core_reset`` with seed 9
+got one bit wrong in member 5's frame 7 on the final netlist. ``record`` failed because the run
+was made without ``--record`` and its setup and hold moved from run 22's recorded figures by
+more than it allows.

@@ -25,11 +25,12 @@ reads the partition's run) and ran each level's whole `signoff run`:
   pins, and `scan_out[1]` without a port buffer). The layout is run 20's: the ECO made the same
   820 threshold-voltage swaps on run 17's routes.
 - `siu_member` again in run 25 (`runs/25_member_rebuild_h2.rst`), rebuilt from nothing with the
-  repairs of run 24 and judged by a whole run that had not ended when its record was written:
-  setup -27.9 ps at SS on 22 endpoints, hold -9.6 ps at FF, removal -13.9 ps, slew on 5 pins;
-  structure and equiv failed on a fault of the new port-buffer step (a loop through
-  `scan_out[0]`'s buffer), mended in the flow since and not yet rebuilt, and clocks on port
-  register skew (46.3 ps against 44.4 ps).
+  repairs of run 24: SIGNOFF FAIL, 19 passed (DRC, LVS, routing, IR drop and the mutants among
+  them); open slack (setup -27.9 ps at SS on 22 endpoints, hold -9.6 ps at FF, removal -13.9
+  ps) and slew (5 pins); structure, equiv, rtl and the gate-level bench failed on one fault of
+  the new port-buffer step (a loop through `scan_out[0]`'s buffer), mended in the flow since and
+  not yet rebuilt; clocks on port register skew (46.3 ps against 44.4 ps); record because the
+  run was made without `--record`.
 - `siu_top`: routed to GDS with no violations on the current tree (unit taps, gate clones,
   chains restitched in tree order). Its whole run ran to its end, but the machine was replaced
   before its verdict and report were read; from its log, 15 checks passed (among them the bench,
