@@ -23,18 +23,18 @@ Structure
 Schedule
 --------
 
-=====================================  ===================  ===================================
-endpoint group                         offset at SS          reason
-=====================================  ===================  ===================================
-top and partition registers            0 (reference)         common clock of all core paths
-partition ``core_clk`` pins            ahead by the          the view's clock tree path, so that
-                                       partition's insertion the registers behind them line up
-SRAM clock pins                        88 ps early           R7: 50 ps of input hold at every
-                                                             corner, at least 45 ps early at FF
-receive registers, functional mode     own tree              asynchronous to ``core_clk``
-receive registers, shift               0 (on core_clk)       shift paths of chain 3 and the
-                                                             reset synchronizers between sides
-=====================================  ===================  ===================================
+=====================================  =====================  ===================================
+endpoint group                         offset at SS           reason
+=====================================  =====================  ===================================
+top and partition registers            0 (reference)          common clock of all core paths
+partition ``core_clk`` pins            ahead by the           the view's clock tree path, so that
+                                       partition's insertion  the registers behind them line up
+SRAM clock pins                        88 ps early            R7: 50 ps of input hold at every
+                                                              corner, at least 45 ps early at FF
+receive registers, functional mode     own tree               asynchronous to ``core_clk``
+receive registers, shift               0 (on core_clk)        shift paths of chain 3 and the
+                                                              reset synchronizers between sides
+=====================================  =====================  ===================================
 
 The port registers of the partition are meant to sit at the neighbours' arrivals (595 ps core,
 350 ps receive at SS, see the integration notes). That offset is not built yet, and the port
@@ -75,9 +75,9 @@ top, scan_clk in shift, latest sink         1,017 ps    612 ps      run 22, the 
 top, SRAMs from their target                71 ps       19 ps       run 22, the same (limit 15)
 top, smallest SRAM early offset                         36 ps       run 22, the same (at least 45)
 partition view of the routed partition      327 ps                  run 22's slow view
-partition ``core_clk`` pins at the top      546 to 595 ps           trial tree on run 11's
+partition ``core_clk`` pins at the top      546-595 ps              trial tree on run 11's
                                                                     placement
-partition pins by an own M5 trunk           549 to 551 ps           run 12, estimated
+partition pins by an own M5 trunk           549-551 ps              run 12, estimated
 ==========================================  ==========  ==========  ============================
 
 The partition's tree is inside its insertion share, and misses its skew limits: its registers
