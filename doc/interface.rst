@@ -35,18 +35,18 @@ payload    12 to 31                   row 0 payload
 OH bit ``i`` is row bit ``1280 + i``, that is word ``8 + i div 160``, word bit
 ``159 - i mod 160``. Each field is sent most significant bit first.
 
-=========  ===========  =========================================================
-OH bits    field        use in Plinth-SIU
-=========  ===========  =========================================================
-0 to 7     MFAS         frame number in the multiframe, read by ingress
-8 to 15    STAT         passed through
-16 to 35   GID          passed through
-36 to 43   PID          can be replaced by the pattern table
-44 to 47   reserved     passed through
-48 to 303  MAP          can be replaced by the pattern table
-304 to 623 reserved     passed through
-624 to 639 CRC          recomputed by egress over OH bits 0 to 623
-=========  ===========  =========================================================
+==========  ===========  =========================================================
+OH bits     field        use in Plinth-SIU
+==========  ===========  =========================================================
+0 to 7      MFAS         frame number in the multiframe, read by ingress
+8 to 15     STAT         passed through
+16 to 35    GID          passed through
+36 to 43    PID          can be replaced by the pattern table
+44 to 47    reserved     passed through
+48 to 303   MAP          can be replaced by the pattern table
+304 to 623  reserved     passed through
+624 to 639  CRC          recomputed by egress over OH bits 0 to 623
+==========  ===========  =========================================================
 
 The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1, initial value 0xFFFF, no reflection
 and no final inversion, computed over OH bits 0 to 623 in the order sent. It sits in word 11
