@@ -31,7 +31,7 @@ foreach port [$block getBTerms] {
   $port disconnect
   $port connect $out
   [$buffer findITerm Y] connect $out
-  puts "Port buffer on [$port getName], taken from [$net getName] ([[$driver getInst] getName])"
+  puts "Port buffer on [$port getName], taken from [$net getName]"
   incr count
 }
 puts "Output port buffers added: $count"
