@@ -39,6 +39,11 @@ export TRUNK_DELAY_LIMIT = 40
 export TRUNK_LEAF_GAP = 4
 export TRUNK_COLUMN_SPREAD = 50
 
+# REPAIR
+# Slew is repaired to 20% under the limits, as in the partition since run 25 (76 pins over
+# 0.32 ns at SS in run 22's partition, 5 in run 25's): run 22's routed top read 8 pins over the
+# limit at SS (worst 0.352 ns at u_host_if) with repair to the limits themselves.
+export SLEW_MARGIN = 20
 # FINISHING
 # The partition's GDS is merged into the top's. The SRAMs have no layout in the platform.
 export ADDITIONAL_GDS = $(MEMBER_VIEWS)/6_final.gds

@@ -195,7 +195,8 @@ follows it.
   There, after the committed SDC, `POST_CTS_CONSTRAINTS` adds the level's own constraints for the
   repair, which the later stages keep: `sdc/siu_member_flow_post_cts.sdc` keeps 100 ps more
   hold at `scan_in[3]`, whose shift budget the functional flow SDC cannot see (run 20: -52.9 ps
-  at SS in shift). `SLEW_MARGIN` (20%) makes the repairs aim below the slew limit.
+  at SS in shift). `SLEW_MARGIN` (20%) makes the repairs aim below the slew limit; the top
+  takes the same margin from run 26 on (8 pins over the limit at SS in run 22).
 - Signal wire estimates (`rc_scale.tcl`, run 24): with `SIGNAL_RC_SCALE` set, the repair after
   the tree and the repair after global routing estimate signal wires with the platform's
   resistance and capacitance times that factor. On run 17's routed partition, timed with the
