@@ -79,7 +79,11 @@ The top's ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL o
 The partition's whole run 17 listed no survivor among all mutants and one among control mutants:
 ``pattern_table`` line 109, ``clear`` stuck at 0 in ``clear | entry_write & am_select[r]``.
 
-None of these has a better test yet; each stays listed here until one catches it.
+The ``core_reset`` test now reads every MAP and AM register of member 5's entries after the core
+reset, where it read only the first of each: ``signoff run signoff/siu_member.toml --only
+lock,bench,mutants`` on the bench of this change caught that control mutant (number 107, with
+``core_reset`` seed 9) and listed no survivor. The top's survivors above have no better test yet;
+each stays listed here until one catches it.
 
 Gate-level simulation runs in the whole sign-off runs: it passed in run 15 (top) and run 17
 (partition, 22 of 22 items).

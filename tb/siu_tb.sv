@@ -1588,8 +1588,14 @@ module siu_tb;
     for (int e = 0; e < depth; e++) begin
       reg_expect(part_reg(5, 16'h100 + 64 * e), 32'hFFFF_FFFF, 32'h0, "ENABLE after core reset");
       reg_expect(part_reg(5, 16'h101 + 64 * e), 32'hFFFF_FFFF, 32'h0, "PID after core reset");
-      reg_expect(part_reg(5, 16'h108 + 64 * e), 32'hFFFF_FFFF, 32'h0, "MAP after core reset");
-      reg_expect(part_reg(5, 16'h110 + 64 * e), 32'hFFFF_FFFF, 32'h0, "AM after core reset");
+      // Every MAP and AM register, since each has a clock gate of its own whose enable holds
+      // the clear
+      for (int r = 0; r < 8; r++)
+        reg_expect(part_reg(5, 16'h108 + 64 * e + r), 32'hFFFF_FFFF, 32'h0,
+                   $sformatf("MAP %0d of entry %0d after core reset", r, e));
+      for (int r = 0; r < 30; r++)
+        reg_expect(part_reg(5, 16'h110 + 64 * e + r), 32'hFFFF_FFFF, 32'h0,
+                   $sformatf("AM %0d of entry %0d after core reset", r, e));
     end
     reg_expect(16'h0001, 32'hFFFF_FFFF, 32'h0, "GROUP after core reset");
     reg_expect(16'h0003, 32'h1, 32'h0, "CSTAT after core reset");

@@ -1,0 +1,88 @@
+The partition rebuilt with the mended port-buffer step
+======================================================
+
+Run 26 built ``siu_member`` from synthesis to GDS with ``make FLOW_THREADS=8 member-final`` at
+777dde2, on a new machine with an empty build folder. Its flow is run 25's but for the port-buffer
+step after the tree, which now renames a net that bears its port's name before the port moves to
+the buffer's output (d95b2b1). One clean-clone CI run went beside it for its first 50 minutes.
+
+=====================================  ===================================================
+stage                                  result
+=====================================  ===================================================
+synthesis                              42,836 cells; 2 minutes
+floorplan and placement                7 minutes (global placement 4)
+clock tree and repair                  5 minutes; 2 output port buffers (``scan_out[0]``,
+                                       taken from ``port_scan_out_0__in``, and
+                                       ``scan_out[1]``), 9,208 hold buffers
+global route                           no overflow; 12 minutes with its repair: setup
+                                       -26.0 ps on 68 endpoints (``u_pattern_table`` clock
+                                       gate enable), hold met with 165 buffers (estimates)
+detailed route                         0 violations after six passes (3,789 after the
+                                       first), 581,621 um, 709,217 vias, 38 minutes,
+                                       22.2 GB peak
+ECO (threshold-voltage swaps)          29 swaps on extracted parasitics: setup from -23.9 to
+                                       -13.4 ps, hold -1.8 ps, no slew violation
+fill, final report and GDS             the flow's drop analysis 17.9 mV on VDD (2.84%),
+                                       18.4 mV on VSS
+=====================================  ===================================================
+
+The partition took 1 hour 45 minutes from synthesis to GDS (run 25 took 2.7 hours on a slower
+machine). Its final layout has 56,635 cells besides fill and taps, 8,813.2 um2 of cell area in a
+core of 16,421 um2 (53.7%).
+
+.. image:: images/siu_member_route26.png
+   :width: 640
+
+The flow's picture of the routed partition (all layers).
+
+Sign-off
+--------
+
+``signoff run signoff/siu_member.toml -j 7 --record --out build/signoff-full/siu_member`` on the
+final layout, beside the top's build, 33 minutes. Its verdict line read ``SIGNOFF FAIL
+siu_member (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, clocks,
+electrical, record; open: slack``. Each of the seven failed only on its own row in
+``signoff/pending``: the check found nothing under the row and asks for its removal. Those rows
+are removed, so:
+
+- structure, equiv, rtl and the gate-level bench pass with the mended port buffer (run 25 failed
+  them on the loop through ``scan_out[0]``'s buffer);
+- electrical passes: no pin over the slew limit in any mode or corner (run 25: 5 pins at SS);
+- clocks passes, port register skew included (run 25: 46.3 ps against 44.4 ps);
+- record passes: the run wrote its figures to ``runs/signoff.csv``.
+
+DRC (38 of 190 windows), LVS by tracing, routing, parasitics, power, IR drop, crossings, grid,
+placement, corners, sdc, constrained, exceptions, the bench, coverage and the mutants passed.
+
+Slack stays open, smaller than in run 25:
+
+==================  ============================  ============================
+check               run 26                        run 25
+==================  ============================  ============================
+setup func SS       -24.7 ps, 22 endpoints,       -27.9 ps, 22 endpoints,
+                    0.202 ns in all               0.163 ns in all
+recovery func SS    -5.2 ps, 2 of 8 endpoints     met
+hold func FF        -0.7 ps, 1 endpoint           -9.6 ps, 18 endpoints
+hold shift FF       -0.7 ps, 1 endpoint           -9.6 ps
+removal shift       -13.6 ps SS, -12.9 TT,        -13.9 ps SS, -12.9 TT,
+                    -11.4 FF                      -9.6 FF
+==================  ============================  ============================
+
+- Setup: ``core_rst_n`` into the enables of the pattern table's clock gates (``_24284_/ENA``
+  worst). The reset enters every register's enable in the table (``clear | entry_write & ...``),
+  so the port fans out to hundreds of gate enables, which the tree clocks earlier than the
+  registers, within the port's budget of 400 ps.
+- Recovery: ``core_rst_n`` to the reset pin of ``u_member_resets/u_core_reset_rx_sync``, the
+  core reset's synchronizer on the receive side.
+- Hold: ``u_aligner/coarse[12]`` to a pattern table SI pin (one endpoint, both modes).
+- Removal in shift: ``u_rx_reset_core_sync``'s output to ``u_core_side_rx_sync``'s reset pin,
+  both clocked by ``scan_clk`` in shift.
+
+The worst paths are in the run's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``.
+
+Our own figures (``make figures-member``) on the final layout: 21 of 27 checks pass, as in run
+25. Missed: hold buffers 8.30% of cell area (under 8%), core_clk skew 206.6 ps at SS and 124.0
+ps at FF, rx_clk skew 132.3 ps at SS, scan_clk skew 293.2 ps at SS and 170.2 ps at FF. Insertion
+376.8 ps at SS and 225.7 ps at FF (limit 595), rx_clk 239.2 ps at SS (limit 350), scan_clk 463.4
+ps at SS; SLVT 23.80% of cells (20.97% of area). ``make scan-sim-member`` on the final database:
+4 of 4 chains (2,558, 2,559, 2,559 and 1,448 flops).
