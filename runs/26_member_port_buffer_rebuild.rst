@@ -39,7 +39,7 @@ Sign-off
 --------
 
 ``signoff run signoff/siu_member.toml -j 7 --record --out build/signoff-full/siu_member`` on the
-final layout, beside the top's build, 33 minutes. Its verdict line read ``SIGNOFF FAIL
+final layout, beside the top's build, 33 minutes. Its first verdict line read ``SIGNOFF FAIL
 siu_member (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, clocks,
 electrical, record; open: slack``. Each of the seven failed only on its own row in
 ``signoff/pending``: the check found nothing under the row and asks for its removal. Those rows
@@ -50,6 +50,12 @@ are removed, so:
 - electrical passes: no pin over the slew limit in any mode or corner (run 25: 5 pins at SS);
 - clocks passes, port register skew included (run 25: 46.3 ps against 44.4 ps);
 - record passes: the run wrote its figures to ``runs/signoff.csv``.
+
+The same command ran again, whole, after those rows were removed and the ``core_reset`` test
+was made to read every pattern table register after the reset (c4ccafd), 37 minutes: ``SIGNOFF
+OPEN siu_member (not signed off): 25 passed; open: slack``, with the same slack figures; the
+mutants passed with no survivor listed, and the gate-level bench passed 22 of 22 items. This is
+the report that the top's sign-off reads.
 
 DRC (38 of 190 windows), LVS by tracing, routing, parasitics, power, IR drop, crossings, grid,
 placement, corners, sdc, constrained, exceptions, the bench, coverage and the mutants passed.

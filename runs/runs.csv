@@ -25,3 +25,4 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 22,siu_member,6_final,-62.6,-1563,n/a,-0.06,0,0,n/a,n/a,53.3,2026-12-22 90504b4 make signoff-build; run 20's layout again (same 820 swaps); whole sign-off OPEN 24 passed
 22,siu_top,6_final,-85.3,n/a,n/a,-61.3,0,0,n/a,46608,n/a,2026-12-22 90504b4+3f6d165 make signoff-build; whole sign-off ran to its end; report lost with the machine (see record)
 25,siu_member,6_final,-13.1,n/a,n/a,-8.7,0,0,n/a,56649,n/a,2026-12-22 a83e3c6 rebuilt from nothing with run 24's repairs; flow's figures after the swap ECO (not signed off)
+26,siu_member,6_final,-24.7,-201.7,n/a,-13.6,0,0,8813.2,56635,53.7,2026-12-22 777dde2 rebuilt with the mended port-buffer step; sign-off figures (SIGNOFF OPEN 25 passed; hold column is the shift removal)
