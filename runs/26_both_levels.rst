@@ -1,5 +1,5 @@
-The partition rebuilt with the mended port-buffer step
-======================================================
+Both levels rebuilt with the mended port-buffer step
+====================================================
 
 Run 26 built ``siu_member`` from synthesis to GDS with ``make FLOW_THREADS=8 member-final`` at
 777dde2, on a new machine with an empty build folder. Its flow is run 25's but for the port-buffer
@@ -17,7 +17,7 @@ clock tree and repair                  5 minutes; 2 output port buffers (``scan_
 global route                           no overflow; 12 minutes with its repair: setup
                                        -26.0 ps on 68 endpoints (``u_pattern_table`` clock
                                        gate enable), hold met with 165 buffers (estimates)
-detailed route                         0 violations after six passes (3,789 after the
+detailed route                         0 violations after eight passes (23,850 after the
                                        first), 581,621 um, 709,217 vias, 38 minutes,
                                        22.2 GB peak
 ECO (threshold-voltage swaps)          29 swaps on extracted parasitics: setup from -23.9 to
@@ -92,3 +92,87 @@ ps at FF, rx_clk skew 132.3 ps at SS, scan_clk skew 293.2 ps at SS and 170.2 ps 
 376.8 ps at SS and 225.7 ps at FF (limit 595), rx_clk 239.2 ps at SS (limit 350), scan_clk 463.4
 ps at SS; SLVT 23.80% of cells (20.97% of area). ``make scan-sim-member`` on the final database:
 4 of 4 chains (2,558, 2,559, 2,559 and 1,448 flops).
+
+Top
+---
+
+The top was built from elaboration on run 26's partition views (written from its finished layout,
+one corner a session) with ``make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final`` at 4e4f198,
+which adds only ``SLEW_MARGIN = 20`` to the top's stages from the tree on (run 22's routed top had
+8 pins over the slew limit at SS). The partition's sign-off ran beside it.
+
+=====================================  ===================================================
+stage                                  result
+=====================================  ===================================================
+synthesis                              46,608 cells; 1 minute
+global placement                       10 minutes
+clock tree, balance, restitch,         12 minutes; 351 gate clones, 11 unit taps, the
+repair                                 views' clock tree path 320.3 ps, sinks before the
+                                       balance at 286.3 to 1,062.1 ps, balance target
+                                       1,062.1 ps with 1,878 buffers (run 22: 1,005.6 ps);
+                                       1,145 leaf changes along the chains; after repair
+                                       setup -123.7 ps, hold -22.3 ps, 9,878 hold buffers
+global route                           951,174 um, no overflow; 19 minutes with its bounded
+                                       repair: setup -127.4 ps at a ``u_host_if`` clock
+                                       gate clone's enable; hold -39.4 ps at
+                                       ``u_host_if/state[2]``'s D with 965 more buffers
+detailed route                         0 violations after seven passes (17,087 after the
+                                       first), 831,345 um, 633,762 vias, 54 minutes, 21.7 GB
+fill, final report and GDS             13 minutes; the flow's drop analysis 6.4 mV on VDD
+                                       (1.02%)
+=====================================  ===================================================
+
+The top took 1 hour 20 minutes from elaboration to GDS (run 22: 4.0 hours on a slower machine).
+Its final layout has 66,305 cells besides fill and taps, 32 of them macros (24 SRAMs, eight
+partitions).
+
+.. image:: images/siu_top_route26.png
+   :width: 640
+
+The flow's placement picture of the routed top: the partitions along the north and south edges,
+the delay units' SRAMs and logic in the middle band, ``u_host_if`` and ``u_group_pace`` in the
+dense cluster left of centre.
+
+.. image:: images/siu_top_clocks26.png
+   :width: 640
+
+The flow's picture of the top's clock nets: from ``core_clk`` on the west edge to the root mux
+and the unit taps near the centre, and out to the delay units.
+
+Our own figures (``make figures-top``, the flow's SPEF, the partition's final views): 31 of 45
+checks pass, as in run 22.
+
+=======================================  ====================  ====================
+figure                                   SS                    FF
+=======================================  ====================  ====================
+core_clk insertion (limit 595 ps)        1,058.3 ps            630.5 ps
+core_clk skew, registers and gates       231.9 ps (211.6 ps    113.9 ps (92.4 ps
+(limit 100 ps)                           registers alone)      registers alone)
+scan_clk insertion in shift              1,076.2 ps            640.9 ps
+SRAM clock from its target (15 ps)       65.1 ps               23.8 ps
+SRAM clock early at FF (at least 45 ps)                        28.3 ps
+hold buffers, share of cell area         8.66% (under 10%)
+SLVT share, cells (area)                 7.77% (6.41%)
+=======================================  ====================  ====================
+
+``make scan-sim-top`` on the routed top with every partition expanded: 34 of 34 chains, 315
+seconds. ``make xprop``: the four-state run passes (no control output unknown after reset; 1,831
+host responses).
+
+Flat timing (``make figures-flat``: both final netlists, every copy's SPEF, in OpenSTA):
+
+==================  ============================  ============================
+check               SS                            FF
+==================  ============================  ============================
+setup func          -160.8 ps, 147 of 179,719     +73.9 ps
+                    endpoints
+hold func           -62.6 ps, 88 endpoints        -27.9 ps, 74 endpoints
+hold shift          -51.6 ps, 21 endpoints        -23.7 ps, 23 endpoints
+core_clk insertion  1,071.3 ps                    656.9 ps
+core_clk skew       302.1 ps (225.3 ps            155.6 ps (118.8 ps
+                    registers alone)              registers alone)
+scan_clk insertion  1,175.5 ps (skew 388.5 ps)    713.5 ps (skew 201.7 ps)
+==================  ============================  ============================
+
+Review finding R6 (shift hold at FF at the top and flat) is missed by 23.7 ps flat. In shift
+104,723 of 179,711 endpoints have no timing check, as in run 19.

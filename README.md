@@ -7,48 +7,39 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route22.png" alt="Routed siu_top of run 22: eight partitions on two rows, 24 SRAMs and the delay units in the middle band, cell density" width="640">
+<img src="runs/images/siu_top_route26.png" alt="Routed siu_top of run 26: eight partitions on two rows, 24 SRAMs and the delay units in the middle band, placement" width="640">
 
-The routed top of run 22, cell density before fill: partitions 0 to 3 along the north edge and 4
-to 7 along the south edge, each member's three SRAMs and delay unit in the middle band,
-`u_group_pace` and `u_host_if` between them, the clock and host pins on the west edge.
+The routed top of run 26, the flow's placement picture: partitions 0 to 3 along the north edge and
+4 to 7 along the south edge, each member's three SRAMs and delay unit in the middle band,
+`u_group_pace` and `u_host_if` in the dense cluster left of centre, the clock and host pins on the
+west edge.
 
 ## Status
 
-Neither level is signed off. Run 22 (`runs/22_build_both_levels.rst`) built both levels with
-one `make signoff-build` at 90504b4 (with 3f6d165, which changes only where the top's sign-off
-reads the partition's run) and ran each level's whole `signoff run`:
+Neither level is signed off. Run 26 (`runs/26_both_levels.rst`) rebuilt both levels from nothing
+on a new machine: the partition with `make FLOW_THREADS=8 member-final` at 777dde2, the top on the
+partition's views from its finished layout with `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final
+top-final` at 4e4f198 (the same flow but for a slew margin at the top), and ran each level's whole
+`signoff run` with `--record`:
 
-- `siu_member`: SIGNOFF OPEN, 24 checks pass, among them DRC, LVS, routing, equivalence, RTL
-  match, crossings, IR drop, clocks, the mutants and the gate-level bench; open are slack (setup
-  -62.6 ps at SS on 73 endpoints, shift hold -52.9 ps and removal -37.3 ps at SS) and slew (76
-  pins, and `scan_out[1]` without a port buffer). The layout is run 20's: the ECO made the same
-  820 threshold-voltage swaps on run 17's routes.
-- `siu_member` again in run 25 (`runs/25_member_rebuild_h2.rst`), rebuilt from nothing with the
-  repairs of run 24: SIGNOFF FAIL, 19 passed (DRC, LVS, routing, IR drop and the mutants among
-  them); open slack (setup -27.9 ps at SS on 22 endpoints, hold -9.6 ps at FF, removal -13.9
-  ps) and slew (5 pins); structure, equiv, rtl and the gate-level bench failed on one fault of
-  the new port-buffer step (a loop through `scan_out[0]`'s buffer), mended in the flow since and
-  not yet rebuilt; clocks on port register skew (46.3 ps against 44.4 ps); record because the
-  run was made without `--record`.
-- `siu_top`: routed to GDS with no violations on the current tree (unit taps, gate clones,
-  chains restitched in tree order). Its whole run ran to its end, but the machine was replaced
-  before its verdict and report were read; from its log, 15 checks passed (among them the bench,
-  coverage, equivalence, RTL match, crossings, LVS and the gate-level bench), parasitics and
-  power failed only on their rows in `signoff/pending`, which had nothing left to excuse (now
-  removed), and slack (setup -85.3 ps at SS, hold -61.3 ps at SS and -25.5 ps at FF, shift hold
-  -14.1 ps at FF) and slew (8 pins at SS) were open. DRC, the mutants, clocks, constrained,
-  levels and ir were not read. Its flat timing run was lost with it. The last whole top run
-  read to its verdict is run 15 (run 14's layout): SIGNOFF OPEN, 23 passed.
+- `siu_member`: SIGNOFF OPEN, 25 checks pass, among them DRC, LVS by tracing, routing, structure,
+  equivalence, RTL match, crossings, IR drop, clocks, slew, the mutants (100% of all and of
+  control mutants), coverage and the gate-level bench. Only slack is open: setup -24.7 ps at SS on
+  22 endpoints (`core_rst_n` into the pattern table's clock gate enables) and recovery -5.2 ps,
+  hold -0.7 ps at FF on one endpoint, and in shift removal -13.6 ps at SS between the two reset
+  synchronizers that `scan_clk` clocks there. The mended port-buffer step took away run 25's
+  loop through `scan_out[0]`'s buffer.
+- `siu_top`: SIGNOFF FAIL on IR drop (2.18% on VDD against 2%, new in this run, now a row in
+  `signoff/pending`); open are slack (setup -87.6 ps at SS, hold -51.6 ps at SS and -33.1 ps at
+  FF, shift hold -23.7 ps at FF), clocks (clock pin slew up to 190 ps at TT on 152 pins, port
+  register skew), the receive chains' shift ports (constrained) and levels (the partition's open
+  run). The bench, coverage, mutants, equivalence, RTL match, gate-level bench, DRC, LVS, routing,
+  slew and the rest pass. Its flat timing, scan shift (34 of 34 chains) and four-state run ran.
 
 The RTL was frozen at 28fd44d; one change since, with its reason, is in `runs/rtl_freeze.rst`.
-The figures below come from run 22 (commit 90504b4; the partition's layout is that of runs 17
-and 20) unless the row names another run: runs 17 and 20 (flows of 1efd612 and fef1595), run 19
-(flow of b2c255d) or runs 13 to 15 (flow of 07eff2c). Since run 22 the partition's flow has
-changed after the tree (output port buffers, 100 ps more hold at `scan_in[3]`, repairs 20% under
-the slew limit and on routes read 15% heavier; run 24), routed and judged in run 25, whose
-figures the Status gives; its port-buffer step has been mended since, so `make signoff` on this
-commit builds a partition that has not been routed.
+The figures below come from run 26 unless the row names another run: run 17 (partition, flow of
+1efd612), run 19 (flow of b2c255d) or runs 13 and 14 (flow of 07eff2c). The commit that holds
+this README has the flow of run 26; `make signoff` on it rebuilds the layouts of run 26.
 
 ## Targets and results
 
@@ -57,78 +48,90 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | -62.6 ps at SS (73 endpoints; -116.3 ps on 215 before the swap ECO, run 17); run 24's flow at global routing: -54.0 ps (estimate) | -85.3 ps at SS (40 endpoints, `u_cfg_fanout` into `u_member7`'s `cfg_addr[11]`) | 22, 24 |
-| hold, worst (func) | at least 0 | -0.06 ps at FF (1 endpoint) | -61.3 ps at SS (38 endpoints, `host_in_data[6]`), -30.0 ps at TT, -25.5 ps at FF (69 endpoints) | 22 |
-| setup, worst (shift) | at least 0 | met | met (run 19; run 22's worst setup was in func) | 22, 19 |
-| hold and removal, worst (shift) | at least 0 | hold -52.9 ps at SS and -41.6 ps at FF, removal -37.3 ps at SS | hold -26.9 ps at SS, -20.0 ps at TT, -14.1 ps at FF (59 endpoints) | 22 |
-| max slew | 0.32 ns | 76 pins over at SS (0.342 ns) | 8 pins over at SS (0.352 ns, `u_host_if`), none at FF | 22 |
-| flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 | | run 19 at FF: func hold -48.1 ps (1,721 endpoints), setup met; shift hold -30.1 ps (152), 104,723 endpoints unchecked in shift (see below); runs 13 and 14 at SS: func setup -145.5 ps, hold -266.5 ps, shift hold -366.9 ps; run 22's flat run was lost unfinished | `scripts/figures/run_figures.sh flat` on run 19 (FF) and on runs 13 and 14 |
-| core_clk insertion, top pin to any sink | 595 ps | 382 ps at SS from its own pin (464 ps for scan_clk in shift) | 1,001.5 ps at SS and 602.8 ps at FF (top alone, the partition's pins counted with its view; scan_clk 1,016.5 ps); 1,066 ps at SS across the hierarchy in run 14 (flat) | 17, 22, flat on 14 |
-| rx_clk insertion | 350 ps | 237 ps at SS | 244 to 248 ps at SS across the hierarchy (flat) | 17, 14, flat |
-| skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206 (84) ps core, 131 (63) ps receive at SS | 232.0 (214.8) ps core at SS, 115.6 (113.7) ps at FF | 17, 22 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 36.4 ps early at FF; 70.8 ps (SS) and 18.6 ps (FF) off target | 22 |
-| hold buffers, share of cell area | under 8% / 10% | 8.22% | 8.11% (12.30% in run 19) | 20, 22 |
-| SLVT share, cells (area) | at most 32% | 24.98% (21.82%) | 7.90% (6.51%) | 22 |
-| cells after synthesis, limit 1.5 times the plan | 78,000 / 51,000 | 42,836 | 46,608 | 13, 22 |
+| setup, worst (func) | at least 0 | -24.7 ps at SS (22 endpoints, `core_rst_n` into the pattern table's clock gate enables); recovery -5.2 ps at SS (2 endpoints) | -87.6 ps at SS (38 endpoints, `u_cfg_fanout` into `u_member3`'s `cfg_wdata[15]`) | 26 |
+| hold, worst (func) | at least 0 | -0.7 ps at FF (1 endpoint) | -51.6 ps at SS (49 endpoints), -35.5 ps at TT, -33.1 ps at FF (53 endpoints, `host_in_last` into `u_host_if`) | 26 |
+| setup, worst (shift) | at least 0 | met | met | 26 |
+| hold and removal, worst (shift) | at least 0 | hold -0.7 ps at FF; removal -13.6 ps at SS, -12.9 ps at TT, -11.4 ps at FF | hold -51.6 ps at SS, -35.5 ps at TT, -23.7 ps at FF (45 endpoints) | 26 |
+| max slew | 0.32 ns | met | met | 26 |
+| clock pin slew (sign-off's clocks check) | 60 ps | met | 190.0 ps at TT on 152 of 11,174 pins | 26 |
+| flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 | | func setup -160.8 ps at SS (147 endpoints), met at FF; func hold -62.6 ps at SS, -27.9 ps at FF; shift hold -51.6 ps at SS, -23.7 ps at FF; 104,723 of 179,711 endpoints unchecked in shift (see below) | `make figures-flat` on 26 |
+| core_clk insertion, top pin to any sink | 595 ps | 376.8 ps at SS from its own pin (463.4 ps for scan_clk in shift) | 1,058.3 ps at SS and 630.5 ps at FF (top alone, the partition's pins counted with its view; scan_clk 1,076.2 ps); flat 1,071.3 ps at SS and 656.9 ps at FF | 26 |
+| rx_clk insertion | 350 ps | 239.2 ps at SS | 240.7 to 243.0 ps at SS (flat) | 26 |
+| skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206.6 ps core at SS, 124.0 ps at FF; 132.3 ps receive at SS (77.0 ps at FF) | 231.9 (211.6) ps core at SS, 113.9 (92.4) ps at FF; flat 302.1 (225.3) ps at SS | 26 |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 28.3 ps early at FF; 65.1 ps (SS) and 23.8 ps (FF) off target | 26 |
+| hold buffers, share of cell area | under 8% / 10% | 8.30% | 8.66% | 26 |
+| SLVT share, cells (area) | at most 32% | 23.80% (20.97%) | 7.77% (6.41%) | 26 |
+| cells after synthesis, limit 1.5 times the plan | 78,000 / 51,000 | 42,836 | 46,608 | 26 |
 | die outline | near 2:1 | 183.168 x 92.880 um | 814.752 x 406.080 um | 13, 14 |
-| core utilization, final | 52% | 53.3% (8,754.7 um2 of standard cells, without fill and taps, in the 181.008 x 90.720 um core) | | 17 |
+| core utilization, final | 52% | 53.7% (8,813.2 um2 of standard cells, without fill and taps, in the 181.008 x 90.720 um core) | | 26 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, flow's static analysis | | 17.2 mV worst on VDD (2.7%) | 5.47 mV (0.87%) | 17, 22 |
-| detailed routing violations | 0 | 0 | 0 | 17, 22 |
-| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s | 13, 14 |
+| IR drop, sign-off's static analysis | 2% | passes | 2.18% on VDD (15.3 mV) | 26 |
+| IR drop, flow's static analysis | | 17.9 mV worst on VDD (2.84%) | 6.4 mV (1.02%) | 26 |
+| detailed routing violations | 0 | 0 | 0 | 26 |
+| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s | 26 |
 | latency, last member at delay 0 | 24 cycles port to port | | at most 22.6 core cycles | bench `bypass` |
-| bench runs, RTL and gates | all pass | pass | pass (23 of 23 items) | 22 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | CI at 32c47c6 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
-| mutants caught, all and control | 85%, 70% | 100%, 95% | 90%, 85% | CI at 32c47c6 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
-| scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on the final database) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 498 s) | 22 |
-| four-state run, no unknown control output after reset | none | | pass (`make xprop`) | 22 (the RTL of 90c75e1) |
+| bench runs, RTL and gates | all pass | pass (15 of 15 items; gate level 22 of 22) | pass (23 of 23 items; gate level 22 of 22) | 26 |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 26 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 90%, 85% | 26 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
+| scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on the final database) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 315 s) | 26 |
+| four-state run, no unknown control output after reset | none | | pass (`make xprop`) | 26 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13, 14, 17, 19
-and 22), the partition's views written one corner a session, and the partition's setup ECO by
-threshold-voltage swaps, which changes no wire (run 20).
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13, 14, 17, 19, 22
+and 26), the partition's views written one corner a session, the partition's setup ECO by
+threshold-voltage swaps, which changes no wire (run 20), and the partition's output port buffers
+(run 26).
 
 Open, each with its row and figure in `signoff/pending`:
 
-- The top's clock tree. Run 22's registers are reached at up to 1,001.5 ps at SS against the
-  595 ps limit, because the partitions' pins are reached at about 680 ps and their own trees add
-  327 ps; an M7 trunk is still needed (`doc/clock_trees.rst`). Its skew is 232.0 ps at SS, and
-  the SRAM clocks sit 70.8 ps from their target at SS and 36.4 ps early at FF (at least 45).
-  Unit taps, gate clones and chains in tree order took hold at FF from -47.7 ps (run 19) to
-  -25.5 ps and the hold buffers from 12.30% to 8.11% of cell area. Two further tree trials
-  (clock gates driving their registers, smaller leaf clusters) were worse and not kept (run 23).
-- The top's setup at SS, -85.3 ps on 40 endpoints, led by `u_cfg_fanout`'s `cfg_addr[11]`
-  into `u_member7`; `u_host_if`'s clock gate enable from `host_out_ready`, which led in run 19
-  (-99.7 ps), read -128.5 ps at global routing in run 22 and is among the rest.
+- The top's clock tree. Run 26's registers are reached at up to 1,058.3 ps at SS against the
+  595 ps limit: the partitions' own trees add 320 ps behind their pins, and the balance brings
+  every sink to the latest before it (1,062.1 ps); an M7 trunk is still needed
+  (`doc/clock_trees.rst`). Its skew is 231.9 ps at SS, and the SRAM clocks sit 65.1 ps from their
+  target at SS and 28.3 ps early at FF (at least 45).
+- The top's clock pin slew (190.0 ps at TT on 152 pins), read for the first time in run 26. Two
+  causes were found in its final database: the tree builder's leaf buffer under `u_host_if`'s
+  unit tap stands 129.8 um from its nine registers, which placement put by the host pins on the
+  west edge; and the repair after the balance buffers long balance-chain nets by wire length
+  alone (`max_length*` and `wire*` buffers), so that a buffer can stand over 100 um from the
+  registers it drives (46 clock nets have their driver more than 40 um from their loads' centre).
+- The top's IR drop on VDD, 2.18% at sign-off against 2%, worst in the middle band.
+- The top's setup at SS, -87.6 ps on 38 endpoints, from `u_cfg_fanout`'s registers into the
+  partitions' `cfg_*` pins, and its hold at SS (-51.6 ps, `u_delay_unit2`'s `word_locked` into
+  `u_group_pace`) and FF (-33.1 ps, `host_in_last` into `u_host_if`). The repair at global routing
+  stops at -39.4 ps on `u_host_if/state[2]`'s D, where each hold buffer would break setup.
 - The top's receive inputs: the top has no receive register of its own, so `at_mean_arrival`
   counts their 60 ps hold budget from the port's edge, while the partition's view wants the data
   after its own receive tree; the top pays for that with about six hold buffers on every
-  `rx_data` bit (7,959 of run 21's 8,674). The platform's HB delay cells halve that area but
-  left -42.1 ps at SS in their trial (option `TOP_HOLD_CELLS`, off).
-- The partition's setup at SS (-62.6 ps after the swap ECO, the pattern table's entry selection
-  into `u_overwrite`), its shift hold and removal (-52.9 and -37.3 ps), slew (76 pins) and
-  `scan_out[1]`'s port buffer. The full timing ECO (sizing and buffers) took setup to -3.6 ps,
-  but its routing of the changed nets left thousands of violations (run 17), so only the
-  threshold-voltage swaps, which need no routing, are used. The flow now adds output port
-  buffers, 100 ps more hold at `scan_in[3]` and repairs 20% under the slew limit on routes read
-  15% heavier; at global routing that took setup from -73.4 to -54.0 ps (run 24), but the
-  partition has not been routed with it.
-- The partition's skew (206 ps with gates, 84 ps registers alone, at SS; 288 ps in shift) and
-  its hold-buffer share (8.22%).
+  `rx_data` bit. The platform's HB delay cells halve that area but left -42.1 ps at SS in their
+  trial (option `TOP_HOLD_CELLS`, off).
+- The partition's slack. Its setup misses are the pattern table's clock gate enables: every
+  table register's enable holds the reset (`clear | entry_write & ...`), so `core_rst_n` fans
+  out to hundreds of gate enables, which the tree clocks earlier than the registers, within the
+  port's 400 ps budget; the worst ends in an OAI21x1 that drives 24 fF of wire at 0.19 ns slew.
+  Its recovery miss (-5.2 ps at SS, `core_rst_n` into `u_core_reset_rx_sync`) and the removal of
+  the same path in shift (0.0 ps at TT) pull against each other, since one asks the path to be
+  faster at SS and the other slower at TT; the budget of that reset crossing, 888.8 ps with the
+  port's 400 ps and the mean clock arrival counted in, leaves the partition about 176 ps. The
+  removal miss in shift (-13.6 ps) lies between `u_rx_reset_core_sync` and
+  `u_core_side_rx_sync`, which shift clocks from one tree. The full timing ECO (sizing and
+  buffers) left thousands of routing violations in run 17, so only threshold-voltage swaps are
+  used.
+- The partition's skew (206.6 ps with gates at SS; 293.2 ps in shift) and its hold-buffer share
+  (8.30%).
 - The timing of each partition's receive chain (chain 3) at the top in shift: its view times
   the chain against `rx_clk`, which is idle in shift, so the top's `scan_in` and `scan_out` pins
   of those chains are untimed there (each partition's own run times them).
-- Our flat timing in shift leaves 104,723 of 179,611 endpoints without a timing check (run 19;
-  104,787 in runs 13 and 14), and it neither judges nor breaks down that count. The first ones it lists are host
-  outputs, which the shift SDC does not time; the registers behind clock gates, which OpenSTA
-  does not clock while SE is held at 1, are likely among the rest.
-- Run 22's whole top run ran to its end, but its verdict, DRC, mutants, clocks, constrained,
-  levels and ir results and its flat timing were lost with the machine before they were read.
-  `make signoff` (about nine hours from nothing) has not been run end to end in one go.
+- Our flat timing in shift leaves 104,723 of 179,711 endpoints without a timing check (run 26),
+  and it neither judges nor breaks down that count. The first ones it lists are host outputs,
+  which the shift SDC does not time; the registers behind clock gates, which OpenSTA does not
+  clock while SE is held at 1, are likely among the rest.
+- `make signoff` has not been run end to end in one go; run 26 ran its steps one by one with the
+  same commands.
 
 The design is not signed off.
 
@@ -148,9 +151,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self tests, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition flow through global placement
 with its gates, `signoff run --early` at both levels, the top through placement on the placed
-partition's views, and the floorplan and scan check. A clean clone ran it at 2b2ceec with
-`8 passed, 0 failed` in 104 minutes at low priority beside two flow runs (about 50 minutes on a
-quiet machine in earlier clean-clone runs).
+partition's views, and the floorplan and scan check. A clean clone ran it at 4e4f198 with an
+empty HOME, `SIGNOFF_CORES=6` and `FLOW_THREADS=6`, beside the partition's build: `8 passed, 0
+failed` in 49 minutes.
 
 The whole sign-off is:
 
@@ -162,11 +165,12 @@ its finished layout, then the top) and runs `signoff run` whole on each level in
 flat timing across the hierarchy (`scripts/figures/`), the scan shift of both routed levels
 (`scripts/scan_shift/`) and the four-state run (`tests/xprop/`). The partition's sign-off run,
 figures and scan shift run beside the top's build with `SIGNOFF_MEMBER_CORES` (6); the top's
-steps follow its build. Run 22 was built by `make signoff-build` and its steps were run one by
-one with the same commands. From run 17's routed partition, its ECO, finishing and views took 18
-minutes, the top 4.0 hours to GDS (107 minutes of them in detailed routing) and the partition's whole
-sign-off run 84 minutes with 6 cores. A partition rebuilt from synthesis adds about 2.5 hours
-(run 17), so `make signoff` from nothing needs some nine hours;
+steps follow its build. Run 26 ran the same steps one by one with the same commands (but for
+the core counts, and `--record` on both sign-off runs), on a machine with 15 cores: the partition from nothing to GDS in 1 hour 45 minutes (38 minutes of
+detailed routing), the top from elaboration to GDS in 1 hour 20 minutes (54 minutes of detailed
+routing), the partition's whole sign-off run 37 minutes with 7 cores beside the top's build, and
+the top's whole sign-off run about an hour with 10 cores. So `make signoff` from nothing needs
+some four hours there;
 it has not been run end to end in one go. Since its stages are keyed on content, a stopped
 `make signoff` takes up again at the first stage whose inputs changed.
 
