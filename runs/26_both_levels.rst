@@ -176,3 +176,47 @@ scan_clk insertion  1,175.5 ps (skew 388.5 ps)    713.5 ps (skew 201.7 ps)
 
 Review finding R6 (shift hold at FF at the top and flat) is missed by 23.7 ps flat. In shift
 104,723 of 179,711 endpoints have no timing check, as in run 19.
+
+Top sign-off
+------------
+
+``signoff run signoff/siu_top.toml -j 10 --record -D member_views=build/flow/siu_member/results/asap7/siu_member/base
+--out build/signoff-full/siu_top`` on the final layout, 89 minutes: ``SIGNOFF FAIL siu_top (not
+signed off): 23 passed; failed: ir, electrical; open: slack, clocks, constrained, levels``.
+
+- ir fails: drop on VDD 2.18% (15.3 mV) against 2%, at (512.7, 139.6) um in the middle band,
+  with ideal supplies on the 77 M7 pin shapes; VSS passes. Run 22's ir result was never read, so
+  this is the first reading of it at the top.
+- electrical failed only on its row in ``signoff/pending``: with the top's slew margin no pin is
+  over the slew limit in any mode or corner (run 22: 8 pins at SS). The row is removed.
+- slack: func setup -87.6 ps at SS on 38 of 28,757 endpoints (``u_cfg_fanout``'s
+  ``cfg_wdata[15]`` register into ``u_member3``'s pin), func hold -51.6 ps at SS (49 endpoints,
+  ``u_delay_unit2/word_locked`` into ``u_group_pace/locked[2]``), -35.5 ps at TT, -33.1 ps at FF
+  (``host_in_last`` into ``u_host_if/state[2]``); shift hold -51.6, -35.5 and -23.7 ps.
+- clocks: clock pin slew 190.0 ps at TT against 60 ps on 152 of 11,174 pins, and port register
+  skew 46.3 ps against 44.4 ps on 5 of 117 port registers (``u_host_if/host_in_ready``).
+- constrained: the receive chains' ``scan_in`` and ``scan_out`` pins in shift, as in run 14.
+- levels: the partition's own run is open.
+
+DRC (258 rules), LVS by tracing, routing (0 violations, 0 opens of 73,240 nets), structure,
+equivalence, RTL match, crossings, coverage (100% of lines, 99.7% of branches), the mutants (90%
+of all and 85% of control mutants; the six survivors of ``runs/function_checks.rst``), the bench
+(23 of 23 items), the gate-level bench (22 of 22), power, grid, placement, corners, parasitics,
+sdc, macros and exceptions passed.
+
+Clock pin slew, read on the final database
+-------------------------------------------
+
+The flow's database was read for the cause of the 152 slow clock pins, with the slow corner's
+views and the flow's SPEF (a script of ours, not committed): 310 register clock pins are over
+60 ps at SS, and 222 of them hang on three balance buffers that each drive 69 to 92 registers
+of ``u_delay_unit3`` or ``u_delay_unit7`` with no tree below. Those two delay units' taps (unit
+taps 1 and 5) were cloned by the tree builder itself before it built anything: it clones a
+clock net's driver for each group of sinks that a long Steiner edge parts from the rest, and
+leaves the driver with the group nearest to it, here a single sink, so it then skips the tap's
+net ("has 1 sinks"). The clones' nets are not among the nets that the flow hands it, so they get
+no tree, and the balance later puts one BUFx12f in front of each group that needs the same
+delay. The builder leaves a fixed driver alone, so fixing the taps in place before the tree
+should prevent this. Further slow pins hang on leaf buffers far from their registers (the
+builder's leaf for ``u_host_if``'s tap, 129.8 um from its nine registers by the west edge) and
+on buffers that the repair after the balance put on long balance-chain nets by wire length.

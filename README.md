@@ -29,12 +29,16 @@ top-final` at 4e4f198 (the same flow but for a slew margin at the top), and ran 
   hold -0.7 ps at FF on one endpoint, and in shift removal -13.6 ps at SS between the two reset
   synchronizers that `scan_clk` clocks there. The mended port-buffer step took away run 25's
   loop through `scan_out[0]`'s buffer.
-- `siu_top`: SIGNOFF FAIL on IR drop (2.18% on VDD against 2%, new in this run, now a row in
-  `signoff/pending`); open are slack (setup -87.6 ps at SS, hold -51.6 ps at SS and -33.1 ps at
-  FF, shift hold -23.7 ps at FF), clocks (clock pin slew up to 190 ps at TT on 152 pins, port
-  register skew), the receive chains' shift ports (constrained) and levels (the partition's open
-  run). The bench, coverage, mutants, equivalence, RTL match, gate-level bench, DRC, LVS, routing,
-  slew and the rest pass. Its flat timing, scan shift (34 of 34 chains) and four-state run ran.
+- `siu_top`: `SIGNOFF FAIL siu_top (not signed off): 23 passed; failed: ir, electrical; open:
+  slack, clocks, constrained, levels`. IR drop fails (2.18% on VDD against 2%, new in this run,
+  now a row in `signoff/pending`); electrical failed only on its row in `signoff/pending`, which
+  had nothing left to excuse once the top's slew margin mended slew (the row is removed). Open are
+  slack (setup -87.6 ps at SS, hold -51.6 ps at SS and -33.1 ps at FF, shift hold -23.7 ps at FF),
+  clocks (clock pin slew up to 190 ps at TT on 152 pins, port register skew), the receive chains'
+  shift ports (constrained) and levels (the partition's open run). The bench, coverage, the
+  mutants (90% of all, 85% of control, the six survivors listed in `runs/function_checks.rst`),
+  equivalence, RTL match, the gate-level bench, DRC, LVS by tracing, routing and the rest pass.
+  Its flat timing, scan shift (34 of 34 chains) and four-state run ran.
 
 The RTL was frozen at 28fd44d; one change since, with its reason, is in `runs/rtl_freeze.rst`.
 The figures below come from run 26 unless the row names another run: run 17 (partition, flow of
@@ -71,8 +75,8 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s | 26 |
 | latency, last member at delay 0 | 24 cycles port to port | | at most 22.6 core cycles | bench `bypass` |
 | bench runs, RTL and gates | all pass | pass (15 of 15 items; gate level 22 of 22) | pass (23 of 23 items; gate level 22 of 22) | 26 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 26 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 90%, 85% | 26 (partition); `signoff-fast` steps on the RTL of 90c75e1 (top) |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 26 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 90%, 85% | 26 |
 | scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on the final database) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 315 s) | 26 |
 | four-state run, no unknown control output after reset | none | | pass (`make xprop`) | 26 |
 
@@ -169,7 +173,7 @@ steps follow its build. Run 26 ran the same steps one by one with the same comma
 the core counts, and `--record` on both sign-off runs), on a machine with 15 cores: the partition from nothing to GDS in 1 hour 45 minutes (38 minutes of
 detailed routing), the top from elaboration to GDS in 1 hour 20 minutes (54 minutes of detailed
 routing), the partition's whole sign-off run 37 minutes with 7 cores beside the top's build, and
-the top's whole sign-off run about an hour with 10 cores. So `make signoff` from nothing needs
+the top's whole sign-off run 89 minutes with 10 cores. So `make signoff` from nothing needs
 some four hours there;
 it has not been run end to end in one go. Since its stages are keyed on content, a stopped
 `make signoff` takes up again at the first stage whose inputs changed.
