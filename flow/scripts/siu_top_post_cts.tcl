@@ -1,3 +1,11 @@
+# UNIT TAPS
+# Fixed for the tree builder alone (siu_top_pre_cts.tcl), so that it clones none of them.
+if {[info exists ::clock_unit_taps]} {
+  foreach tap $::clock_unit_taps {
+    $tap setPlacementStatus PLACED
+  }
+}
+
 # PARTITION CLOCK TRUNK
 # Built first, so that the partitions' pins are on their own trunk before the balance.
 if {$::env(TOP_CLOCK_TRUNK)} {

@@ -207,6 +207,19 @@ if {[info exists ::env(TOP_CLOCK_UNITS)] && $::env(TOP_CLOCK_UNITS)} {
     }
   }
   detailed_placement
+  # The builder clones a net's driver for each group of sinks that a long Steiner edge parts from
+  # the rest, and builds no tree below a clone, whose net is not in the list it is given: in run
+  # 26 it cloned the taps of u_delay_unit3 and u_delay_unit7, left each tap one sink, and 222
+  # registers hung on single balance buffers at up to 190 ps of clock slew at TT. It leaves a
+  # fixed driver alone, so the taps are fixed for the build and placed again after it
+  # (siu_top_post_cts.tcl).
+  set ::clock_unit_taps {}
+  foreach tap [$block getInsts] {
+    if {[string match clkunit_tap_* [$tap getName]]} {
+      $tap setPlacementStatus LOCKED
+      lappend ::clock_unit_taps $tap
+    }
+  }
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
     -clk_nets $clk_nets]
   puts "Unit taps: $index, clock nets for the builder: [llength $clk_nets]"

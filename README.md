@@ -174,7 +174,7 @@ the core counts, and `--record` on both sign-off runs), on a machine with 15 cor
 detailed routing), the top from elaboration to GDS in 1 hour 20 minutes (54 minutes of detailed
 routing), the partition's whole sign-off run 37 minutes with 7 cores beside the top's build, and
 the top's whole sign-off run 89 minutes with 10 cores. So `make signoff` from nothing needs
-some four hours there;
+some four and a half hours there;
 it has not been run end to end in one go. Since its stages are keyed on content, a stopped
 `make signoff` takes up again at the first stage whose inputs changed.
 

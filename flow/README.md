@@ -184,7 +184,9 @@ follows it.
   clock gate of more than `TOP_CLOCK_GATE_FANOUT` (24) registers beside each share of them, and
   hangs each unit's sinks behind a BUFx12f tap at the unit's centre (`TOP_CLOCK_UNITS`; units of
   fewer than 16 sinks share one); the builder then builds below the taps and the gate nets only
-  (`-clk_nets`). After the balance, `scan_restitch.tcl` stitches the chains again, the same flops
+  (`-clk_nets`). The taps are LOCKED while the builder runs (run 27), since it clones an unfixed
+  driver for each group of sinks that a long edge parts from the rest and builds no tree below
+  the clone. After the balance, `scan_restitch.tcl` stitches the chains again, the same flops
   in each chain between the same ports, in the order of a walk down the tree
   (`TOP_SCAN_RESTITCH`). The old shift paths' buffers, left without loads, are removed before
   global routing. `TOP_HOLD_CELLS` lets named delay cells (HB*xp67) into the hold repair after
