@@ -43,7 +43,8 @@ top-final` at 4e4f198 (the same flow but for a slew margin at the top), and ran 
 The RTL was frozen at 28fd44d; one change since, with its reason, is in `runs/rtl_freeze.rst`.
 The figures below come from run 26 unless the row names another run: run 17 (partition, flow of
 1efd612), run 19 (flow of b2c255d) or runs 13 and 14 (flow of 07eff2c). The commit that holds
-this README has the flow of run 26; `make signoff` on it rebuilds the layouts of run 26.
+this README has run 26's flow for the partition and run 27's for the top, which differs from run
+26's only in fixing the unit taps while the tree builder runs (`runs/27_top_fixed_taps.rst`).
 
 ## Targets and results
 
