@@ -156,9 +156,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self tests, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition flow through global placement
 with its gates, `signoff run --early` at both levels, the top through placement on the placed
-partition's views, and the floorplan and scan check. A clean clone ran it at 4e4f198 with an
-empty HOME, `SIGNOFF_CORES=6` and `FLOW_THREADS=6`, beside the partition's build: `8 passed, 0
-failed` in 49 minutes.
+partition's views, and the floorplan and scan check. A clean clone ran it at 49365db with an
+empty HOME, `SIGNOFF_CORES=6` and `FLOW_THREADS=6`, beside the top's build: `8 passed, 0 failed`
+in 45 minutes (at 4e4f198 the same in 49 minutes). The later commits change only the top's
+stages from the tree on and the records, which `make ci` does not run.
 
 The whole sign-off is:
 
