@@ -35,3 +35,34 @@ global route wire length               951,174 um                    964,029 um
 The tree and its repair took 7 minutes, global routing 13, with no overflow. The worst setup
 endpoint at global routing is still a ``u_host_if`` clock gate clone's enable, and the worst hold
 ``u_host_if``'s state register.
+
+Routing and finishing
+---------------------
+
+Detailed routing ended with 0 violations after eight passes (16,574 after the first), 843,263 um
+and 638,016 vias, in 48 minutes (run 26: 831,345 um, 54 minutes); the final report took 10
+minutes, and the flow's drop analysis read 3.0 mV on VDD (0.48%; run 26: 6.4 mV, 1.02%).
+
+Our own figures (``make figures-top``, the flow's SPEF, the partition's final views): 33 of 45
+checks pass (31 in run 26).
+
+=======================================  ====================  ====================
+figure                                   run 27                run 26
+=======================================  ====================  ====================
+core_clk insertion at SS (limit 595 ps)  905.1 ps              1,058.3 ps
+core_clk insertion at FF                 548.3 ps (passes)     630.5 ps
+core_clk skew at SS, registers and       221.1 ps (206.8 ps    231.9 ps (211.6 ps
+gates (limit 100 ps)                     registers alone)      registers alone)
+core_clk skew at FF                      111.5 ps (105.7 ps)   113.9 ps (92.4 ps)
+scan_clk insertion in shift, SS and FF   921.3 and 557.9 ps    1,076.2 and 640.9 ps
+SRAM clock from its target, SS and FF    68.1 and 29.9 ps      65.1 and 23.8 ps
+SRAM clock early at FF (at least 45 ps)  26.8 ps               28.3 ps
+hold buffers, share of cell area         9.15% (under 10%)     8.66%
+SLVT share, cells (area)                 7.53% (6.16%)         7.77% (6.41%)
+=======================================  ====================  ====================
+
+.. image:: images/siu_top_clocks27.png
+   :width: 640
+
+The flow's picture of run 27's clock nets: each delay unit now has its own branch from the unit
+taps near the centre (compare run 26's picture in ``runs/26_both_levels.rst``).
