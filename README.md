@@ -39,9 +39,16 @@ top-final` at 4e4f198 (the same flow but for a slew margin at the top), and ran 
   mutants (90% of all, 85% of control, the six survivors listed in `runs/function_checks.rst`),
   equivalence, RTL match, the gate-level bench, DRC, LVS by tracing, routing and the rest pass.
   Its flat timing, scan shift (34 of 34 chains) and four-state run ran.
+- `siu_top` again in run 27 (`runs/27_top_fixed_taps.rst`), rebuilt from the clock tree on with
+  the unit taps fixed while the tree builder runs (cff5d77), so that it no longer clones two delay
+  units' taps and leaves their registers without a tree: RUN27_VERDICT. IR drop
+  now passes; setup -58.7 ps at SS, hold -43.6 ps at SS and -18.9 ps at FF, shift hold -16.5 ps
+  at FF; clock pin slew 157.7 ps at TT on 104 pins; one pin 6.5 ps over the slew limit at SS.
+  Insertion fell from 1,058.3 to 905.1 ps at SS (548.3 ps at FF, within its limit).
 
 The RTL was frozen at 28fd44d; one change since, with its reason, is in `runs/rtl_freeze.rst`.
-The figures below come from run 26 unless the row names another run: run 17 (partition, flow of
+The figures below come from run 26, and the top's from run 27 where the row says so, unless the
+row names another run: run 17 (partition, flow of
 1efd612), run 19 (flow of b2c255d) or runs 13 and 14 (flow of 07eff2c). The commit that holds
 this README has run 26's flow for the partition and run 27's for the top, which differs from run
 26's only in fixing the unit taps while the tree builder runs (`runs/27_top_fixed_taps.rst`).
@@ -53,32 +60,32 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | -24.7 ps at SS (22 endpoints, `core_rst_n` into the pattern table's clock gate enables); recovery -5.2 ps at SS (2 endpoints) | -87.6 ps at SS (38 endpoints, `u_cfg_fanout` into `u_member3`'s `cfg_wdata[15]`) | 26 |
-| hold, worst (func) | at least 0 | -0.7 ps at FF (1 endpoint) | -51.6 ps at SS (49 endpoints), -35.5 ps at TT, -33.1 ps at FF (53 endpoints, `host_in_last` into `u_host_if`) | 26 |
-| setup, worst (shift) | at least 0 | met | met | 26 |
-| hold and removal, worst (shift) | at least 0 | hold -0.7 ps at FF; removal -13.6 ps at SS, -12.9 ps at TT, -11.4 ps at FF | hold -51.6 ps at SS, -35.5 ps at TT, -23.7 ps at FF (45 endpoints) | 26 |
-| max slew | 0.32 ns | met | met | 26 |
-| clock pin slew (sign-off's clocks check) | 60 ps | met | 190.0 ps at TT on 152 of 11,174 pins | 26 |
+| setup, worst (func) | at least 0 | -24.7 ps at SS (22 endpoints, `core_rst_n` into the pattern table's clock gate enables); recovery -5.2 ps at SS (2 endpoints) | -58.7 ps at SS (18 endpoints, `host_out_ready` into a `u_host_if` clock gate enable; run 26: -87.6 ps) | 26, top 27 |
+| hold, worst (func) | at least 0 | -0.7 ps at FF (1 endpoint) | -43.6 ps at SS (59 endpoints, `host_in_data[2]` into `u_host_if`), -22.4 ps at TT, -18.9 ps at FF (82 endpoints); run 26: -51.6, -35.5 and -33.1 ps | 26, top 27 |
+| setup, worst (shift) | at least 0 | met | met | 26, top 27 |
+| hold and removal, worst (shift) | at least 0 | hold -0.7 ps at FF; removal -13.6 ps at SS, -12.9 ps at TT, -11.4 ps at FF | hold -37.3 ps at SS, -22.4 ps at TT, -16.5 ps at FF (62 endpoints); run 26: -51.6, -35.5 and -23.7 ps | 26, top 27 |
+| max slew | 0.32 ns | met | one pin at 0.3265 ns at SS (`u_delay_unit2`); none in run 26 | 26, top 27 |
+| clock pin slew (sign-off's clocks check) | 60 ps | met | 157.7 ps at TT on 104 of 11,174 pins (run 26: 190.0 ps on 152) | 26, top 27 |
 | flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 | | func setup -160.8 ps at SS (147 endpoints), met at FF; func hold -62.6 ps at SS, -27.9 ps at FF; shift hold -51.6 ps at SS, -23.7 ps at FF; 104,723 of 179,711 endpoints unchecked in shift (see below) | `make figures-flat` on 26 |
-| core_clk insertion, top pin to any sink | 595 ps | 376.8 ps at SS from its own pin (463.4 ps for scan_clk in shift) | 1,058.3 ps at SS and 630.5 ps at FF (top alone, the partition's pins counted with its view; scan_clk 1,076.2 ps); flat 1,071.3 ps at SS and 656.9 ps at FF | 26 |
+| core_clk insertion, top pin to any sink | 595 ps | 376.8 ps at SS from its own pin (463.4 ps for scan_clk in shift) | 905.1 ps at SS and 548.3 ps at FF (top alone, the partition's pins counted with its view; scan_clk 921.3 ps); run 26: 1,058.3 and 630.5 ps, flat 1,071.3 and 656.9 ps | 26, top 27 |
 | rx_clk insertion | 350 ps | 239.2 ps at SS | 240.7 to 243.0 ps at SS (flat) | 26 |
-| skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206.6 ps core at SS, 124.0 ps at FF; 132.3 ps receive at SS (77.0 ps at FF) | 231.9 (211.6) ps core at SS, 113.9 (92.4) ps at FF; flat 302.1 (225.3) ps at SS | 26 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 28.3 ps early at FF; 65.1 ps (SS) and 23.8 ps (FF) off target | 26 |
-| hold buffers, share of cell area | under 8% / 10% | 8.30% | 8.66% | 26 |
-| SLVT share, cells (area) | at most 32% | 23.80% (20.97%) | 7.77% (6.41%) | 26 |
+| skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206.6 ps core at SS, 124.0 ps at FF; 132.3 ps receive at SS (77.0 ps at FF) | 221.1 (206.8) ps core at SS, 111.5 (105.7) ps at FF; run 26 flat 302.1 (225.3) ps at SS | 26, top 27 |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 26.8 ps early at FF; 68.1 ps (SS) and 29.9 ps (FF) off target | top 27 |
+| hold buffers, share of cell area | under 8% / 10% | 8.30% | 9.15% (8.66% in run 26) | 26, top 27 |
+| SLVT share, cells (area) | at most 32% | 23.80% (20.97%) | 7.53% (6.16%) | 26, top 27 |
 | cells after synthesis, limit 1.5 times the plan | 78,000 / 51,000 | 42,836 | 46,608 | 26 |
 | die outline | near 2:1 | 183.168 x 92.880 um | 814.752 x 406.080 um | 13, 14 |
 | core utilization, final | 52% | 53.7% (8,813.2 um2 of standard cells, without fill and taps, in the 181.008 x 90.720 um core) | | 26 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off's static analysis | 2% | passes | 2.18% on VDD (15.3 mV) | 26 |
-| IR drop, flow's static analysis | | 17.9 mV worst on VDD (2.84%) | 6.4 mV (1.02%) | 26 |
-| detailed routing violations | 0 | 0 | 0 | 26 |
+| IR drop, sign-off's static analysis | 2% | passes | passes (run 26: 2.18% on VDD) | 26, top 27 |
+| IR drop, flow's static analysis |  | 17.9 mV worst on VDD (2.84%) | 3.0 mV (0.48%) | 26, top 27 |
+| detailed routing violations | 0 | 0 | 0 | 26, top 27 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s | 26 |
 | latency, last member at delay 0 | 24 cycles port to port | | at most 22.6 core cycles | bench `bypass` |
 | bench runs, RTL and gates | all pass | pass (15 of 15 items; gate level 22 of 22) | pass (23 of 23 items; gate level 22 of 22) | 26 |
 | coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 26 |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 90%, 85% | 26 |
-| scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on the final database) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 315 s) | 26 |
+| scan shift through every chain | all chains | 4 of 4 chains on the routed partition (`make scan-sim-member` on the final database) | 34 of 34 chains on the routed top with every partition expanded (`make scan-sim-top`, 321 s) | 26, top 27 |
 | four-state run, no unknown control output after reset | none | | pass (`make xprop`) | 26 |
 
 ## What is closed and what is open
