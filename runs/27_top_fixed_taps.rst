@@ -66,3 +66,27 @@ SLVT share, cells (area)                 7.53% (6.16%)         7.77% (6.41%)
 
 The flow's picture of run 27's clock nets: each delay unit now has its own branch from the unit
 taps near the centre (compare run 26's picture in ``runs/26_both_levels.rst``).
+
+Scan shift and flat timing
+--------------------------
+
+``make scan-sim-top`` on the routed top with every partition expanded: 34 of 34 chains, 321
+seconds. Flat timing (``make figures-flat``, both final netlists, every copy's SPEF):
+
+==================  ============================  ============================
+check               run 27                        run 26
+==================  ============================  ============================
+setup func SS       -199.1 ps, 34 endpoints,      -160.8 ps, 147 endpoints,
+                    1.33 ns in all                4.74 ns in all
+setup func FF       +91.2 ps                      +73.9 ps
+hold func SS        -36.1 ps, 80 endpoints        -62.6 ps, 88 endpoints
+hold func FF        -24.3 ps, 187 endpoints       -27.9 ps, 74 endpoints
+hold shift SS       -28.6 ps, 22 endpoints        -51.6 ps, 21 endpoints
+hold shift FF       -19.7 ps, 20 endpoints        -23.7 ps, 23 endpoints
+core_clk            932.4 ps SS, 611.9 ps FF;     1,071.3 ps SS, 656.9 ps FF;
+                    skew 278.9 and 189.0 ps       skew 302.1 and 155.6 ps
+SRAM early at FF    50.8 ps (passes)              35.6 ps
+==================  ============================  ============================
+
+The worst flat setup path was not read before this record was written. Review finding R6 (shift
+hold at FF) is missed by 19.7 ps flat.

@@ -68,7 +68,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | hold and removal, worst (shift) | at least 0 | hold -0.7 ps at FF; removal -13.6 ps at SS, -12.9 ps at TT, -11.4 ps at FF | hold -37.3 ps at SS, -22.4 ps at TT, -16.5 ps at FF (62 endpoints); run 26: -51.6, -35.5 and -23.7 ps | 26, top 27 |
 | max slew | 0.32 ns | met | one pin at 0.3265 ns at SS (`u_delay_unit2`); none in run 26 | 26, top 27 |
 | clock pin slew (sign-off's clocks check) | 60 ps | met | 157.7 ps at TT on 104 of 11,174 pins (run 26: 190.0 ps on 152) | 26, top 27 |
-| flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 | | func setup -160.8 ps at SS (147 endpoints), met at FF; func hold -62.6 ps at SS, -27.9 ps at FF; shift hold -51.6 ps at SS, -23.7 ps at FF; 104,723 of 179,711 endpoints unchecked in shift (see below) | `make figures-flat` on 26 |
+| flat timing across the hierarchy, both netlists with every copy's SPEF | at least 0 |  | run 27: func setup -199.1 ps at SS (34 endpoints), met at FF; func hold -36.1 ps at SS, -24.3 ps at FF; shift hold -28.6 ps at SS, -19.7 ps at FF; run 26: setup -160.8 ps (147 endpoints), hold -62.6 and -27.9 ps, shift hold -51.6 and -23.7 ps; 104,723 of 179,722 endpoints unchecked in shift (see below) | `make figures-flat` on 26 and 27 |
 | core_clk insertion, top pin to any sink | 595 ps | 376.8 ps at SS from its own pin (463.4 ps for scan_clk in shift) | 905.1 ps at SS and 548.3 ps at FF (top alone, the partition's pins counted with its view; scan_clk 921.3 ps); run 26: 1,058.3 and 630.5 ps, flat 1,071.3 and 656.9 ps | 26, top 27 |
 | rx_clk insertion | 350 ps | 239.2 ps at SS | 240.7 to 243.0 ps at SS (flat) | 26 |
 | skew, registers and gates (registers alone) | 100 ps core, 80 ps receive | 206.6 ps core at SS, 124.0 ps at FF; 132.3 ps receive at SS (77.0 ps at FF) | 221.1 (206.8) ps core at SS, 111.5 (105.7) ps at FF; run 26 flat 302.1 (225.3) ps at SS | 26, top 27 |
