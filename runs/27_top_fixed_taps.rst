@@ -88,5 +88,6 @@ core_clk            932.4 ps SS, 611.9 ps FF;     1,071.3 ps SS, 656.9 ps FF;
 SRAM early at FF    50.8 ps (passes)              35.6 ps
 ==================  ============================  ============================
 
-The worst flat setup path was not read before this record was written. Review finding R6 (shift
+The worst flat setup paths run from ``u_cfg_fanout``'s ``cfg_wdata`` registers into the partitions'
+``u_member_cfg/table_wdata`` registers (``u_member7``, ``u_member3``). Review finding R6 (shift
 hold at FF) is missed by 19.7 ps flat.
