@@ -91,3 +91,27 @@ SRAM early at FF    50.8 ps (passes)              35.6 ps
 The worst flat setup paths run from ``u_cfg_fanout``'s ``cfg_wdata`` registers into the partitions'
 ``u_member_cfg/table_wdata`` registers (``u_member7``, ``u_member3``). Review finding R6 (shift
 hold at FF) is missed by 19.7 ps flat.
+
+Sign-off
+--------
+
+``signoff run signoff/siu_top.toml -j 12 -D member_views=build/flow/siu_member/results/asap7/siu_member/base
+--out build/signoff-run27/siu_top`` on the final layout, without ``--record``, 75 minutes:
+``SIGNOFF FAIL siu_top (not signed off): 23 passed; failed: ir, electrical, record; open: slack,
+clocks, constrained, levels``.
+
+- ir failed only on its row in ``signoff/pending``: the drop is within 2% on both supplies now
+  (run 26: 2.18% on VDD). The row is removed.
+- electrical: one pin at 0.3265 ns at SS against 0.32 ns (``u_delay_unit2/_7823_/Y``), in both
+  modes; a new row.
+- record: the run was made without ``--record``, and its setup (-58.7 ps) moved from run 26's
+  recorded -87.6 ps by more than the 17.8 ps allowed.
+- slack: func setup -58.7 ps at SS on 18 endpoints, 0.443 ns in all (``host_out_ready`` into
+  ``u_host_if``'s clock gate enable; run 26: -87.6 ps on 38, 1.498 ns); func hold -43.6 ps at SS,
+  -22.4 ps at TT, -18.9 ps at FF; shift hold -37.3, -22.4 and -16.5 ps.
+- clocks: clock pin slew 157.7 ps at TT on 104 pins (run 26: 190.0 ps on 152); port register
+  skew now passes.
+- constrained and levels: as in run 26.
+
+DRC (673 of 3,362 windows), LVS by tracing, routing, the mutants, the bench, the gate-level
+bench, equivalence, RTL match, coverage and the rest passed.

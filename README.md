@@ -41,9 +41,10 @@ top-final` at 4e4f198 (the same flow but for a slew margin at the top), and ran 
   Its flat timing, scan shift (34 of 34 chains) and four-state run ran.
 - `siu_top` again in run 27 (`runs/27_top_fixed_taps.rst`), rebuilt from the clock tree on with
   the unit taps fixed while the tree builder runs (cff5d77), so that it no longer clones two delay
-  units' taps and leaves their registers without a tree. Its whole sign-off run had not ended when this was
-  written; of its checks read by then, electrical fails, slack, clocks and constrained are open,
-  and the rest pass (DRC, routing, the mutants and levels not yet read). IR drop
+  units' taps and leaves their registers without a tree: `SIGNOFF FAIL siu_top (not signed off): 23 passed;
+  failed: ir, electrical, record; open: slack, clocks, constrained, levels`. ir failed only on
+  its row in `signoff/pending` (since removed), record because the run was made without
+  `--record` and its setup moved from run 26's recorded figure, electrical on one pin. IR drop
   now passes; setup -58.7 ps at SS, hold -43.6 ps at SS and -18.9 ps at FF, shift hold -16.5 ps
   at FF; clock pin slew 157.7 ps at TT on 104 pins; one pin 6.5 ps over the slew limit at SS.
   Insertion fell from 1,058.3 to 905.1 ps at SS (548.3 ps at FF, within its limit).
