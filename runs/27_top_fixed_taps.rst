@@ -115,3 +115,7 @@ clocks, constrained, levels``.
 
 DRC (673 of 3,362 windows), LVS by tracing, routing, the mutants, the bench, the gate-level
 bench, equivalence, RTL match, coverage and the rest passed.
+
+Its slack figures were then recorded with ``signoff run signoff/siu_top.toml -j 12 --only
+parasitics,slack --record`` (the same slack, SIGNOFF PARTIAL), which renews setup and hold in
+``runs/signoff.csv``; the other recorded figures of the top remain run 26's.

@@ -19,11 +19,11 @@ siu_top,core_area_um2,328222
 siu_top,die_area_um2,330854
 siu_top,excepted_endpoints,1522
 siu_top,exceptions,17
-siu_top,hold_slack_ns,-0.051558
+siu_top,hold_slack_ns,-0.043588
 siu_top,max_delays_ns,0.8888
 siu_top,period_ns,0.8888
 siu_top,power_mw,345.985
-siu_top,setup_slack_ns,-0.087611
+siu_top,setup_slack_ns,-0.058741
 siu_top,synth_cells,46576
 siu_top,timed_endpoints,57546
 siu_top,wire_length_um,831345
