@@ -103,22 +103,25 @@ threshold-voltage swaps, which changes no wire (run 20), and the partition's out
 
 Open, each with its row and figure in `signoff/pending`:
 
-- The top's clock tree. Run 26's registers are reached at up to 1,058.3 ps at SS against the
-  595 ps limit: the partitions' own trees add 320 ps behind their pins, and the balance brings
-  every sink to the latest before it (1,062.1 ps); an M7 trunk is still needed
-  (`doc/clock_trees.rst`). Its skew is 231.9 ps at SS, and the SRAM clocks sit 65.1 ps from their
-  target at SS and 28.3 ps early at FF (at least 45).
-- The top's clock pin slew (190.0 ps at TT on 152 pins), read for the first time in run 26. Two
-  causes were found in its final database: the tree builder's leaf buffer under `u_host_if`'s
-  unit tap stands 129.8 um from its nine registers, which placement put by the host pins on the
-  west edge; and the repair after the balance buffers long balance-chain nets by wire length
-  alone (`max_length*` and `wire*` buffers), so that a buffer can stand over 100 um from the
-  registers it drives (46 clock nets have their driver more than 40 um from their loads' centre).
-- The top's IR drop on VDD, 2.18% at sign-off against 2%, worst in the middle band.
-- The top's setup at SS, -87.6 ps on 38 endpoints, from `u_cfg_fanout`'s registers into the
-  partitions' `cfg_*` pins, and its hold at SS (-51.6 ps, `u_delay_unit2`'s `word_locked` into
-  `u_group_pace`) and FF (-33.1 ps, `host_in_last` into `u_host_if`). The repair at global routing
-  stops at -39.4 ps on `u_host_if/state[2]`'s D, where each hold buffer would break setup.
+- The top's clock tree. Run 27's registers are reached at up to 905.1 ps at SS against the
+  595 ps limit (run 26: 1,058.3 ps): the partitions' own trees add 320 ps behind their pins, and
+  the balance brings every sink to the latest before it (947.5 ps); an M7 trunk is still needed
+  (`doc/clock_trees.rst`). Its skew is 221.1 ps at SS, and the SRAM clocks sit 68.1 ps from their
+  target at SS and 26.8 ps early at FF (at least 45).
+- The top's clock pin slew, 157.7 ps at TT on 104 pins in run 27 (run 26: 190.0 ps on 152). Run
+  27 removed one cause, the tree builder's clones of two delay units' taps, which left 222
+  registers without a tree. Two causes found in run 26's final database remain: the builder's
+  leaf buffer under `u_host_if`'s unit tap stood 129.8 um from its nine registers, which
+  placement put by the host pins on the west edge; and the repair after the balance buffers long
+  balance-chain nets by wire length alone (`max_length*` and `wire*` buffers), so that a buffer
+  can stand over 100 um from the registers it drives (46 clock nets had their driver more than
+  40 um from their loads' centre). Run 27 also has one data pin 6.5 ps over the slew limit at SS.
+- The top's setup at SS, -58.7 ps on 18 endpoints in run 27, from `host_out_ready` into
+  `u_host_if`'s clock gate enables (run 26: -87.6 ps on 38, led by `u_cfg_fanout` into the
+  partitions' `cfg_*` pins, which lead flat timing still), and its hold at SS (-43.6 ps,
+  `host_in_data[2]` into `u_host_if`) and FF (-18.9 ps, `host_in_valid` into `u_host_if`). The
+  repair at global routing stops at about -30 ps on `u_host_if`'s state register, where each
+  hold buffer would break setup. The top's IR drop, 2.18% in run 26, passes in run 27.
 - The top's receive inputs: the top has no receive register of its own, so `at_mean_arrival`
   counts their 60 ps hold budget from the port's edge, while the partition's view wants the data
   after its own receive tree; the top pays for that with about six hold buffers on every
