@@ -119,3 +119,8 @@ bench, equivalence, RTL match, coverage and the rest passed.
 Its slack figures were then recorded with ``signoff run signoff/siu_top.toml -j 12 --only
 parasitics,slack --record`` (the same slack, SIGNOFF PARTIAL), which renews setup and hold in
 ``runs/signoff.csv``; the other recorded figures of the top remain run 26's.
+
+After run 27 the step was simplified without a change of behaviour: the taps are listed as they
+are made rather than found again by name. The same scratch session on run 26's placed database
+then gave 11 taps, no clone and no clock net left without a tree; the top has not been routed
+with the simplified step.

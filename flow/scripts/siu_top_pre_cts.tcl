@@ -170,6 +170,7 @@ if {[info exists ::env(TOP_CLOCK_UNITS)] && $::env(TOP_CLOCK_UNITS)} {
   }
   set master [[ord::get_db] findMaster $::env(TOP_CLOCK_UNIT_BUFFER)]
   set clk_nets {}
+  set ::clock_unit_taps {}
   set index 0
   dict for {unit iterms} $merged {
     set x 0
@@ -182,6 +183,7 @@ if {[info exists ::env(TOP_CLOCK_UNITS)] && $::env(TOP_CLOCK_UNITS)} {
     set x [expr {$x / [llength $iterms]}]
     set y [expr {$y / [llength $iterms]}]
     set tap [odb::dbInst_create $block $master clkunit_tap_$index]
+    lappend ::clock_unit_taps $tap
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
     set net [odb::dbNet_create $block clkunit_net_$index]
@@ -213,12 +215,8 @@ if {[info exists ::env(TOP_CLOCK_UNITS)] && $::env(TOP_CLOCK_UNITS)} {
   # registers hung on single balance buffers at up to 190 ps of clock slew at TT. It leaves a
   # fixed driver alone, so the taps are fixed for the build and placed again after it
   # (siu_top_post_cts.tcl).
-  set ::clock_unit_taps {}
-  foreach tap [$block getInsts] {
-    if {[string match clkunit_tap_* [$tap getName]]} {
-      $tap setPlacementStatus LOCKED
-      lappend ::clock_unit_taps $tap
-    }
+  foreach tap $::clock_unit_taps {
+    $tap setPlacementStatus LOCKED
   }
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
     -clk_nets $clk_nets]
