@@ -50,11 +50,13 @@ top-final` at 4e4f198 (the same flow but for a slew margin at the top), and ran 
   Insertion fell from 1,058.3 to 905.1 ps at SS (548.3 ps at FF, within its limit).
 
 The RTL was frozen at 28fd44d; one change since, with its reason, is in `runs/rtl_freeze.rst`.
-The figures below come from run 26, and the top's from run 27 where the row says so, unless the
-row names another run: run 17 (partition, flow of
-1efd612), run 19 (flow of b2c255d) or runs 13 and 14 (flow of 07eff2c). The commit that holds
-this README has run 26's flow for the partition and run 27's for the top, which differs from run
-26's only in fixing the unit taps while the tree builder runs (`runs/27_top_fixed_taps.rst`).
+The figures below come from run 26 (the partition built at 777dde2, the top at 4e4f198), and
+the top's from run 27 (built at cff5d77) where the row says so, unless the row names another
+run: run 17 (partition, flow of 1efd612), run 19 (flow of b2c255d) or runs 13 and 14 (flow of
+07eff2c). The commit that holds this README has run 26's flow for the partition and run 27's for
+the top, which differs from run 26's only in fixing the unit taps while the tree builder runs;
+that step has since been written more simply with the same behaviour, not yet routed
+(`runs/27_top_fixed_taps.rst`).
 
 ## Targets and results
 
