@@ -86,7 +86,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | IR drop, flow's static analysis |  | 17.9 mV worst on VDD (2.84%) | 3.0 mV (0.48%) | 26, top 27 |
 | detailed routing violations | 0 | 0 | 0 | 26, top 27 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s | 26 |
-| latency, last member at delay 0 | 24 cycles port to port | | at most 22.6 core cycles | bench `bypass` |
+| latency, last member at delay 0 | 24 cycles port to port | | at most 22.61 core cycles (67,238 words) | bench `bypass` seed 2 on the RTL of 1b03893 |
 | bench runs, RTL and gates | all pass | pass (15 of 15 items; gate level 22 of 22) | pass (23 of 23 items; gate level 22 of 22) | 26 |
 | coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 26 |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 90%, 85% | 26 |
