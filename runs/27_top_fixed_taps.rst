@@ -124,3 +124,8 @@ After run 27 the step was simplified without a change of behaviour: the taps are
 are made rather than found again by name. The same scratch session on run 26's placed database
 then gave 11 taps, no clone and no clock net left without a tree; the top has not been routed
 with the simplified step.
+
+.. image:: images/siu_top_route27.png
+   :width: 640
+
+The flow's placement picture of run 27's routed top.
