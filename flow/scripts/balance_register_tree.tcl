@@ -1,9 +1,18 @@
-# REGISTER TREE DELAY
-# The tree builder delays the core tree of ungated registers (core_clk_regs) to match its estimate
-# of the gated branches, and that estimate runs long: those registers arrived about 40 ps after
-# the mean of the gated ones at the slow corner. Delay buffers at the root of the register tree
-# are taken out one at a time while that brings its mean arrival nearer the mean of the other core
-# registers. The partition's receive registers are left out.
+# REGISTER TREE
+# The tree builder gives the ungated registers a tree of their own (core_clk_regs), rooted at
+# clkbuf_regs_0_ behind its own delay buffers (delaybuf_*), and balances it against its estimate of
+# the gated branches. That estimate can run either way: the registers came about 40 ps after the
+# mean of the gated ones at the slow corner in the builder's stock tree, and 57.5 ps before them
+# in run 28's partition, whose gates drive their registers straight. This one step measures the
+# tree's mean arrival against the other core registers' and moves it to them:
+# - with REGISTER_TREE_BUFFER set, the tree's buffers are first swapped to that cell (the BUFx8
+#   leaves on long wires gave 74.9 ps of clock pin slew at TT in run 28's partition);
+# - a tree late by more than half a delay buffer loses the builder's delay buffers at its root,
+#   one at a time;
+# - with REGISTER_TREE_DELAY_BUFFER set, a tree early by more than REGISTER_TREE_TOLERANCE ps gets
+#   delay buffers of that cell at its root, one at a time, at most REGISTER_TREE_DELAY_LIMIT.
+# The receive registers are left out of both means. Without the two cells set (the top), the step
+# only takes delay buffers away, as before.
 proc register_tree_means {} {
   set tree_sum 0.0
   set tree_count 0
@@ -35,27 +44,30 @@ proc register_tree_means {} {
   return [list [expr {$tree_sum / $tree_count}] [expr {$other_sum / $other_count}] $tree_count $other_count]
 }
 
-proc root_delay_buffers {} {
-  set block [ord::get_db_block]
+# The buffer that drives the tree's top net (core_clk_regs).
+proc register_tree_root {} {
+  set net [[ord::get_db_block] findNet core_clk_regs]
+  if {$net == "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc root_delay_buffers {root} {
   set chain {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_regs_*core_clk [$inst getName]]} {
-      continue
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] ||
+        [llength [$net getITerms]] != 2} {
+      break
     }
-    set net [[$inst findITerm A] getNet]
-    while {1} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver == "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
-        break
-      }
-      lappend chain $driver
-      set net [[$driver findITerm A] getNet]
-    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $chain
 }
@@ -73,12 +85,44 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
+proc add_delay_buffer {root master index} {
+  set block [ord::get_db_block]
+  set input [[$root findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master regtree_delay_$index]
+  lassign [$root getLocation] x y
+  $buffer setLocation $x [expr {$y + 270 * ($index + 1)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block regtree_delay_${index}_net]
+  $net setSigType CLOCK
+  [$root findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  [$root findITerm A] connect $net
+}
+
+set block [ord::get_db_block]
+if {[info exists ::env(REGISTER_TREE_BUFFER)] && $::env(REGISTER_TREE_BUFFER) != ""} {
+  set big [[ord::get_db] findMaster $::env(REGISTER_TREE_BUFFER)]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {([string match *core_clk_regs* $name] || [string match *rx_clk_int_regs* $name]) &&
+        [string match BUF* $master] && $master != $::env(REGISTER_TREE_BUFFER)} {
+      $inst swapMaster $big
+      incr upsized
+    }
+  }
+  puts "Register tree buffers swapped to $::env(REGISTER_TREE_BUFFER): $upsized"
+}
+
 estimate_parasitics -placement
+set root [register_tree_root]
 set means [register_tree_means]
-if {$means != {}} {
+if {$root != "NULL" && $means != {}} {
   lassign $means tree other tree_count other_count
   puts [format "Register tree: %d pins at %.1f ps, other registers: %d pins at %.1f ps" $tree_count $tree $other_count $other]
-  foreach inst [root_delay_buffers] {
+  foreach inst [root_delay_buffers $root] {
     set name [$inst getName]
     set step [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
     if {$tree - $other < $step / 2} {
@@ -89,4 +133,19 @@ if {$means != {}} {
     lassign [register_tree_means] tree other
     puts [format "Removed %s: register tree at %.1f ps, other registers at %.1f ps" $name $tree $other]
   }
+  if {[info exists ::env(REGISTER_TREE_DELAY_BUFFER)] && $::env(REGISTER_TREE_DELAY_BUFFER) != ""} {
+    set master [[ord::get_db] findMaster $::env(REGISTER_TREE_DELAY_BUFFER)]
+    set tolerance $::env(REGISTER_TREE_TOLERANCE)
+    set limit $::env(REGISTER_TREE_DELAY_LIMIT)
+    set added 0
+    while {$tree < $other - $tolerance && $added < $limit} {
+      add_delay_buffer $root $master $added
+      incr added
+      estimate_parasitics -placement
+      lassign [register_tree_means] tree other
+      puts [format "Added regtree_delay_%d: register tree at %.1f ps, other registers at %.1f ps" [expr {$added - 1}] $tree $other]
+    }
+  }
+} else {
+  puts "Register tree: none found"
 }

@@ -16,6 +16,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/siu_member_post_cts.tcl
 export POST_CTS_CONSTRAINTS = $(PROJECT_ROOT)/sdc/siu_member_flow_post_cts.sdc
 export PORT_BUFFER = BUFx4f_ASAP7_75t_R
+# The ungated registers' own tree (core_clk_regs) gets BUFx12f buffers and BUFx4f delay stages at
+# its root until its mean arrival is within 5 ps of the gated registers' (balance_register_tree.tcl):
+# in run 28 it came 57.5 ps early (port register skew 55.8 ps against 44.4 ps) with 74.9 ps of
+# clock pin slew at TT behind BUFx8 leaves. On run 28's placement at the tree stage three stages
+# brought it to 254.0 ps against 257.2 ps, and the skew from 90.1 to 83.6 ps at SS.
+export REGISTER_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export REGISTER_TREE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export REGISTER_TREE_TOLERANCE = 5
+export REGISTER_TREE_DELAY_LIMIT = 6
 
 # ROUTING
 # Slew is repaired to 20% under the limits: the routed partition of run 17 read up to 0.342 ns at
