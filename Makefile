@@ -91,6 +91,9 @@ xprop-bad:
 # of it takes the partition's build, the top's build and the top's steps one after the other.
 # Every step runs, each into its own folder, and the last line counts them.
 SIGNOFF_OUT = build/signoff-full
+# Flags for both levels' sign-off runs: SIGNOFF_FLAGS=--record writes their figures to
+# runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 SIGNOFF_MEMBER_CORES ?= 6
 SIGNOFF_MEMBER_STEPS = signoff-member figures-member scan-sim-member
 SIGNOFF_TOP_STEPS = signoff-top figures-top figures-flat scan-sim-top xprop
@@ -105,10 +108,10 @@ signoff-build:
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final top-final
 
 signoff-member:
-	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_MEMBER_CORES) --out $(SIGNOFF_OUT)/siu_member
+	$(SIGNOFF) run signoff/siu_member.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_MEMBER_CORES) --out $(SIGNOFF_OUT)/siu_member
 
 signoff-top:
-	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_RESULTS) \
+	$(SIGNOFF) run signoff/siu_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_RESULTS) \
 	  --out $(SIGNOFF_OUT)/siu_top
 
 figures-member:

@@ -15,6 +15,109 @@ if {$::env(TOP_CLOCK_TRUNK)} {
 source $::env(FLOW_SCRIPTS)/siu_top_balance_tree.tcl
 balance_builder_chains_out
 
+# REGISTER LEAVES
+# With TOP_CLOCK_LEAF_SPAN set (um), every buffer that drives register clock pins alone becomes
+# TOP_CLOCK_LEAF_BUFFER, and one whose registers spread wider than the span (half perimeter) is
+# copied beside each share of them, split in halves by place, before the balance. In run 28, 70
+# clock pins read up to 101.8 ps of slew at TT against 60 ps, all behind five leaves of the unit
+# taps' register trees: BUFx8 or BUFx12f over 51 to 166 um of 10 to 16 registers, two of them fed
+# by a balance chain's BUFx4f. On run 28's placement at the tree stage, 29 copies took the clock
+# pins over 75 ps at SS from 127 to 96, and the latest sink before the balance from 708.6 to
+# 714.0 ps. Two more cases stay: registers close together behind a buffer 50 to 70 um away (a
+# repair buffer on a long wire, or a leaf beside a dummy load). Moving such buffers to their
+# registers, and splitting the leaves that also drive dummy loads, took the latest sink to
+# 787.5 ps in two trials (119 and 69 moved, 86 copies), so neither is done.
+if {[info exists ::env(TOP_CLOCK_LEAF_SPAN)] && $::env(TOP_CLOCK_LEAF_SPAN) > 0} {
+  set block [ord::get_db_block]
+  set span [expr {$::env(TOP_CLOCK_LEAF_SPAN) * [$block getDefUnits]}]
+  set leaf_master [[ord::get_db] findMaster $::env(TOP_CLOCK_LEAF_BUFFER)]
+  proc leaf_extent {items index} {
+    set values [lmap item $items {lindex $item $index}]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  # Splits ITEMS ({iterm x y}) in halves along the wider side until each part spans at most SPAN.
+  proc leaf_split {items span} {
+    set width [leaf_extent $items 1]
+    set height [leaf_extent $items 2]
+    if {[llength $items] < 2 || $width + $height <= $span} {
+      return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_split [lrange $sorted 0 [expr {$half - 1}]] $span] \
+      [leaf_split [lrange $sorted $half end] $span]]
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out == "NULL" || [llength [$out getBTerms]] > 0} {
+      continue
+    }
+    set items {}
+    set registers 1
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] == $inst} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![[$load getMaster] isSequential] || [[$iterm getMTerm] getName] != "CLK"} {
+        set registers 0
+        break
+      }
+      set box [$load getBBox]
+      lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$registers && [llength $items] > 0} {
+      lappend leaves [list $inst $items]
+    }
+  }
+  set resized 0
+  set copies 0
+  foreach leaf $leaves {
+    lassign $leaf inst items
+    if {[$inst getMaster] != $leaf_master} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+    set parts [leaf_split $items $span]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set number 0
+    foreach part $parts {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+      if {$number == 0} {
+        $inst setLocation $x $y
+        incr number
+        continue
+      }
+      set name [$inst getName]_leaf$number
+      set copy [odb::dbInst_create $block $leaf_master $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm Y] connect $net
+      foreach item $part {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr number
+      incr copies
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "Register leaves: [llength $leaves], $resized made $::env(TOP_CLOCK_LEAF_BUFFER), $copies copies for spans over $::env(TOP_CLOCK_LEAF_SPAN) um"
+}
+
 # SRAM CLOCK PINS
 # Each SRAM is hung on the ungated tree before the balance, and the balance then delays it to the
 # latest arrival less its scheduled early offset, with a strong buffer next to the pin. Hung on a

@@ -49,14 +49,19 @@ while {$found} {
 puts "Buffers without loads removed: $removed"
 
 set ::top_grt_setup_iterations 100
-set ::top_grt_hold_buffer_percent 1
+# Run 28's repair stopped at 1% (935 buffers) with -10.0 ps left against its 10 ps margin, and the
+# routed top then read hold -9.8 ps at SS and -11.7 ps at FF: routing takes about 10 ps more. The
+# hold repair here keeps 20 ps of margin and may add up to 3% of the instances (the top's hold
+# buffers were 4.95% of its cell area in run 28, against under 10%).
+set ::top_grt_hold_buffer_percent 3
+set ::top_grt_hold_margin 20
 
 # global_route.tcl calls this procedure after its repair_design; it is defined again here.
 proc ::repair_timing_helper { args } {
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -skip_last_gasp -max_iterations $::top_grt_setup_iterations -verbose
   # Reaching the bound ends the repair with RSZ-0060, an error, after the buffers are in.
-  if {[catch {log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  if {[catch {log_cmd repair_timing -hold -hold_margin $::top_grt_hold_margin \
                -max_buffer_percent $::top_grt_hold_buffer_percent -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
@@ -64,4 +69,4 @@ proc ::repair_timing_helper { args } {
     puts "Hold repair stopped at its bound of $::top_grt_hold_buffer_percent% ($message)"
   }
 }
-puts "Repair after global routing bounded: $::top_grt_setup_iterations setup iterations, hold buffers up to $::top_grt_hold_buffer_percent% of the instances"
+puts "Repair after global routing bounded: $::top_grt_setup_iterations setup iterations, hold buffers up to $::top_grt_hold_buffer_percent% of the instances at a margin of $::top_grt_hold_margin ps"

@@ -38,6 +38,10 @@ export TOP_CLOCK_GATE_FANOUT ?= 16
 # Gates and clones drive their registers straight, sized for their count, as in the partition.
 export TOP_CLOCK_GATE_DIRECT ?= 1
 export TOP_SCAN_RESTITCH ?= 1
+# Register leaves: each buffer that drives registers alone is a BUFx12f, copied beside each share
+# of its registers where they spread over 40 um (siu_top_post_cts.tcl), for the clock pin slew.
+export TOP_CLOCK_LEAF_SPAN ?= 40
+export TOP_CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 # Delay cells let in for the hold repair after the tree (siu_top_post_cts.tcl); empty: none. With
 # HB4xp67 and HB3xp67 the hold buffers of run 21 fell to 305.2 um2, but the repair stopped at
 # -42.1 ps at SS, so they stay out.
@@ -52,8 +56,10 @@ export TRUNK_COLUMN_SPREAD = 50
 # REPAIR
 # Slew is repaired to 20% under the limits, as in the partition since run 25 (76 pins over
 # 0.32 ns at SS in run 22's partition, 5 in run 25's): run 22's routed top read 8 pins over the
-# limit at SS (worst 0.352 ns at u_host_if) with repair to the limits themselves.
-export SLEW_MARGIN = 20
+# limit at SS (worst 0.352 ns at u_host_if) with repair to the limits themselves. Run 28's routed
+# top, repaired to 20% under, still read 56 pins over at SS (up to 0.362 ns on long nets of
+# u_cfg_fanout and the delay units), so the top is repaired to 30% under.
+export SLEW_MARGIN = 30
 # FINISHING
 # The partition's GDS is merged into the top's. The SRAMs have no layout in the platform.
 export ADDITIONAL_GDS = $(MEMBER_VIEWS)/6_final.gds
