@@ -59,3 +59,16 @@ set_false_path -to $phy_outputs
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rx_rst_n]
 # Removal is the synchronizers' own matter, since rx_rst_n has no clock.
 set_false_path -hold -from [get_ports rx_rst_n]
+
+# WRITE POINTER INTO ITS SYNCHRONIZER
+# In func, u_rx_fifo's Gray write pointer (receive clock) reaches the first stage of
+# u_rx_fifo/u_write_sync (core_clk) as a synchronizer crossing, untimed by design. In shift both
+# sides take scan_clk, the receive side through u_rx_clock_mux, and the path became a timed
+# same-clock path; run 29 read it at -11.5 ps of hold at FF. scan_en holds every one of those four
+# scan flops on SI in shift (SDFHx1 takes SI while SE is 1), so their D pins sample nothing here,
+# and the paths into them are cut in shift alone. Proof that D is never sampled while scan_en is
+# 1: the scan shift simulation (make scan-sim-member) shifts patterns through all four chains,
+# which hold these four flops (their SI pins come from the flops ahead of them in the chain), and
+# reads every pattern back unchanged while the write pointer's flops ahead of their D pins shift
+# too. Func keeps the crossing as it is.
+set_false_path -to [get_pins {u_rx_fifo/u_write_sync/stage1*/D}]
