@@ -139,11 +139,21 @@ if {$root != "NULL" && $means != {}} {
     set limit $::env(REGISTER_TREE_DELAY_LIMIT)
     set added 0
     while {$tree < $other - $tolerance && $added < $limit} {
+      set gap [expr {$other - $tree}]
       add_delay_buffer $root $master $added
-      incr added
       estimate_parasitics -placement
       lassign [register_tree_means] tree other
-      puts [format "Added regtree_delay_%d: register tree at %.1f ps, other registers at %.1f ps" [expr {$added - 1}] $tree $other]
+      puts [format "Added regtree_delay_%d: register tree at %.1f ps, other registers at %.1f ps" $added $tree $other]
+      # A stage that leaves the tree further from the others than before goes again (run 29's
+      # fourth stage took it from 6.0 ps early to 11.7 ps late in a trial).
+      if {abs($tree - $other) > $gap} {
+        remove_delay_buffer [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+        estimate_parasitics -placement
+        lassign [register_tree_means] tree other
+        puts [format "Removed it again: register tree at %.1f ps, other registers at %.1f ps" $tree $other]
+        break
+      }
+      incr added
     }
   }
 } else {

@@ -6,17 +6,23 @@ source $::env(FLOW_SCRIPTS)/pre_cts.tcl
 # copied beside every cluster of at most MEMBER_GATE_CLUSTER of its registers and sized for that
 # cluster, and drives it straight. The builder then builds only the root nets (CTS_ARGS), with
 # the gates as its sinks.
+# A cluster is also split while its registers spread wider than MEMBER_GATE_SPAN um (half
+# perimeter; 0: no bound). In run 29, fourteen ICGx5 copies of u_pattern_table each drove 16
+# registers spread over 41 to 55 um, and their 63 clock pins read up to 69.5 ps of slew at TT
+# against 60 ps.
 set block [ord::get_db_block]
 set limit $::env(MEMBER_GATE_CLUSTER)
+set ::gate_span [expr {[info exists ::env(MEMBER_GATE_SPAN)] ? $::env(MEMBER_GATE_SPAN) * [$block getDefUnits] : 0}]
 
 proc gate_split {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && ($::gate_span == 0 || [llength $items] < 2 || $width + $height <= $::gate_span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $items]
   set half [expr {[llength $sorted] / 2}]
   return [concat [gate_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \

@@ -9,6 +9,8 @@ include $(FLOW_DIR)/backend.mk
 # latest sink at SS came at 290 ps instead of 357 ps.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/siu_member_pre_cts.tcl
 export MEMBER_GATE_CLUSTER = 16
+# and while a cluster spreads over more than 40 um (half perimeter), for the clock pin slew.
+export MEMBER_GATE_SPAN = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -clk_nets {core_clk rx_clk rx_clk_int} -macro_clustering_size 12 -macro_clustering_max_diameter 30
 # Output ports get buffers of their own before the repair (siu_member_post_cts.tcl), and the repair
