@@ -202,12 +202,25 @@ if {$::figures::view eq "flat" && $::figures::mode eq "func" && [::figures::env 
     set_false_path -hold -from $clock -to [get_clocks core_clk]
   }
 }
+# In shift the partition's SDC cuts the paths into its write-pointer synchronizer's first stage,
+# whose scan flops scan_en holds on SI (Plinth-SIU partition constraints, shift mode), and the flat
+# view of every partition copy needs the same.
+if {$::figures::view eq "flat" && $::figures::mode eq "shift" && [::figures::env FIGURES_PARTITION_CROSSINGS 1]} {
+  set synchronizer_pins [get_pins -quiet {u_member*/u_rx_fifo/u_write_sync/stage1*/D}]
+  if {[llength $synchronizer_pins] == 0} {
+    error "no pins match u_member*/u_rx_fifo/u_write_sync/stage1*/D in the flat view"
+  }
+  set_false_path -to $synchronizer_pins
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 lappend ::figures::inputs "constraints  [::figures::relative $sdc], clocks propagated, on-chip variation"
 if {[info exists core_period]} {
   lappend ::figures::inputs "constraints  and the partitions' receive-to-core bound ([format %.1f $core_period] ps, no hold), as in the partition's SDC"
+}
+if {[info exists synchronizer_pins]} {
+  lappend ::figures::inputs "constraints  and the partitions' shift-mode cut into [llength $synchronizer_pins] write-pointer synchronizer D pins, as in the partition's shift SDC"
 }
 
 set ::figures::loaded 1
