@@ -37,19 +37,30 @@ The plan splits the 595 ps as 330 ps from the top's pin to the partition pins an
 the partition (Plinth-SIU plan, Clocking targets), which leaves 45 ps. The limit is judged with the
 5% derate, so the library delays of the latest path must add up to 567 ps or less. The table gives
 each stage of the latest path as planned, at the tree stage of run 28's trials (run 27's placement,
-placement estimate, top clock wires on M7) and routed in run 28 (the flow's SPEF).
+placement estimate, top clock wires on M7) and routed in runs 28 and 29 (the flow's SPEF; run
+29's trunk stages read on the top alone with the partition's slow view).
 
-==================================  ==========  ==============  ==============================
-stage                               plan        tree stage      routed, run 28
-==================================  ==========  ==============  ==============================
-top pin and root mux                30 ps       54 ps           44 ps
-trunk root buffer                   25 ps       35 ps           24 ps
-trunk to the partition pins         275 ps      372 ps          382 ps (one balance buffer
-                                                                of 54 ps on the east branch)
-partition pins reached              330 ps      461 ps          448.0 to 451.8 ps
-partition tree, pin to latest sink  220 ps      312 ps          297.3 ps (its own pin, run 28)
-latest sink, top alone                                          733.8 ps
-==================================  ==========  ==============  ==============================
+==================================  ======  ==========  ====================  ====================
+stage                               plan    tree stage  routed, run 28        routed, run 29
+==================================  ======  ==========  ====================  ====================
+top pin and root mux                30 ps   54 ps       44 ps                 75.5 ps with the
+trunk root buffer                   25 ps   35 ps       24 ps                 root buffer
+trunk to the partition pins         275 ps  372 ps      382 ps (one balance   413 to 426 ps (a
+                                                        buffer of 54 ps on    balance chain on
+                                                        the east branch)      the east branch)
+partition pins reached              330 ps  461 ps      448.0 to 451.8 ps     488.8 to 501.8 ps
+partition tree, pin to latest sink  220 ps  312 ps      297.3 ps (own pin)    299.1 ps (own pin)
+latest sink, top alone                                  733.8 ps              777.3 ps
+==================================  ======  ==========  ====================  ====================
+
+The tree-stage column is run 28's trials (run 27's placement, placement estimate, top clock wires
+on M7). Run 29's trunk reaches ``trunk_leaf_19`` at 451.6 ps on the tree stage's estimate and at
+485.3 ps routed; the difference sits in the balance: ``trunk_tap_4`` now drives a BUFx4f balance
+chain toward the east partitions. The balance lines every sink up to the latest one, 740.1 ps
+before the balance on the tree stage's estimate, and that is not a partition pin: the deepest
+unit taps reach their registers by up to 730.7 ps (``clkunit_tap_5``, a subtree of 403.3 ps
+joined to the trunk at 256.8 ps). The partition pins are held back toward the top's deepest
+units, not to the trunk's own reach, so the next step is the units' subtrees.
 
 The latest partition pin is some 810 um from the clock pin along any tree that reaches all eight
 at once (west edge to the east column's pins), so the trunk alone needs 0.34 ps/um to fit the

@@ -228,6 +228,11 @@ cannot meet the insertion limit, and the plan must say so before the next tree i
 Covered by: a trunk-only trial on the current placement with a double-width M7 rule at 200 to
 250 um spacing, reporting the eight pin arrivals at SS and FF from extracted parasitics.
 
+Status after run 29: not covered. No double-width trunk has been tried; runs 28 and 29 use
+single-width M7 with BUFx12f every 110 um, which reaches the partition pins at about 450 ps at SS,
+and the top's latest sink stands at 777.3 ps at SS in run 29 (Plinth-SIU clock trees, Budget at
+SS).
+
 C2. Partition tree and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -276,6 +281,12 @@ should be budgeted from the gate's own clock arrival.
 Covered by: the partition's tree-stage latency and skew reported separately for gate clock pins,
 gated and ungated registers at SS and FF, and setup on every gate enable pin.
 
+Status after run 29: partly covered. The ungated registers' tree is delayed at its root to the
+gated registers' mean (run 29's tree stage: 272.8 ps against 271.6 ps), and sign-off's port
+register skew fell from 55.8 to 24.1 ps at SS. Our figures report all registers and registers
+alone (90.7 and 51.3 ps of skew at SS), not gate clock pins apart, and the gate enables' setup is
+read only as part of sign-off's setup (+11.1 ps at SS, met).
+
 C3. Drift between trunk depths at FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -322,6 +333,11 @@ at FF).
 Covered by: the top's FF hold report after the tree, grouped by launching and capturing unit,
 with the hold-buffer area per level.
 
+Status after run 29: partly covered. The hold-buffer area per level is reported by class
+(``make hold-buffers``: 5.49% in the partition, 6.55% at the top, of which 3.07% on the receive
+inputs), but no hold report grouped by launching and capturing unit has been written, and the
+units still join the trunk at different depths.
+
 C4. SRAM clock offset at FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -346,6 +362,11 @@ estimates on the typical-only model.
 
 Covered by: clock arrival on the 24 SRAM clock pins against their registers at SS and FF after
 the tree, and FF hold on all 3,312 SRAM input pins after routing.
+
+Status after run 29: covered after routing, not at the tree stage. With 104 ps at SS the routed
+SRAMs are 45.7 ps early at FF at the top alone (41.9 ps flat) and 16.6 ps (SS) and 21.1 ps (FF)
+from their target, against 15 ps; sign-off's hold on the SRAM inputs is met at every corner in
+run 29 (on the typical-only model).
 
 C5. Scan shift through the same tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,6 +399,12 @@ the core registers' latency less the feed path, so that both sides match in shif
 Covered by: shift-mode hold at FF in the partition and at the top with the latches in the
 netlist, and the scan shift simulation through every chain.
 
+Status after run 29: partly covered. There are no lockup latches. The receive-to-core crossing
+of the write-pointer synchronizer failed shift hold in the partition (-11.5 ps at FF) and is now
+cut in shift, since scan_en holds those scan flops on SI; shift hold is then met at SS and TT and
+misses by 0.6 ps at FF at one scan input. The scan shift simulation passes through all 4
+partition chains and all 34 top chains (run 29).
+
 C6. Budget consistency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -393,6 +420,10 @@ We recommend one budget table, derated throughout, with every stage of C1 and C2
 contributions listed.
 
 Covered by: the insertion check at the tree stage against that table.
+
+Status after run 29: the budget table is one (Plinth-SIU clock trees, Budget at SS), judged with
+the derate, and gives planned, tree-stage and routed figures; no insertion check against it runs
+at the tree stage.
 
 C7. Routing layer and estimation RC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,6 +443,9 @@ and the balance, and holding the trunk nets to M7 with a non-default rule.
 Covered by: a layer report of the trunk nets after routing, and the eight pin arrivals from the
 tree-stage estimate compared with extracted parasitics.
 
+Status after run 29: partly covered. The top's clock nets are routed on M6 and M7 and the trunk
+is planned with M7's RC; no layer report of the routed trunk nets has been written.
+
 C8. Partition views for FF and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -422,3 +456,8 @@ top times every crossing into a partition with the wrong capture clock at FF and
 
 Covered by: the flat timing check across the hierarchy at FF in both modes, compared with the
 top's timing on the views.
+
+Status after run 29: covered by the flat check (``run_figures.sh flat``) against the top's
+sign-off on the views: at FF flat hold reads -7.9 ps (func) where the top alone reads -0.3 ps, on
+the partitions' egress words into the delay units, so the views read those crossings up to 8 ps
+better than flat timing does.

@@ -30,3 +30,5 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 27,siu_top,6_final,-58.7,-442.5,n/a,-43.6,0,0,9194.4,n/a,n/a,2026-12-23 cff5d77 unit taps fixed for the tree builder; sign-off figures (SIGNOFF FAIL 23 passed: electrical one pin; ir and record on stale entries)
 28,siu_member,6_final,28.0,n/a,n/a,1.5,0,0,8203.7,50140,50.2,2026-12-23 48ea2b7 designed partition tree; sign-off (slack met, clocks open)
 28,siu_top,6_final,21.8,n/a,n/a,-11.7,0,0,n/a,63242,54.8,2026-12-23 24f4e52 M7 trunk, unit taps joined by subtree depth; sign-off OPEN 24 passed
+29,siu_member,6_final,11.1,n/a,n/a,-0.6,0,0,8201.1,50084,49.8,2026-12-23 9fb710d register tree delayed to the gated mean; sign-off OPEN 25 passed (slack -0.6 ps at one endpoint; clock pin slew)
+29,siu_top,6_final,-10.3,n/a,n/a,-0.3,0,0,9305.4,65398,n/a,2026-12-23 ba8c077 register leaves split by span; make signoff in one go

@@ -1,29 +1,29 @@
 name,figure,value
 siu_member,bench_member_mbps,112015
-siu_member,cell_area_um2,8203.67
+siu_member,cell_area_um2,8201.08
 siu_member,core_area_um2,16460.2
 siu_member,die_area_um2,17052.8
-siu_member,excepted_endpoints,668
-siu_member,exceptions,14
-siu_member,hold_slack_ns,0.001469
+siu_member,excepted_endpoints,672
+siu_member,exceptions,15
+siu_member,hold_slack_ns,-0.000556
 siu_member,max_delays_ns,0.8888
 siu_member,period_ns,0.8888
-siu_member,power_mw,15.5836
-siu_member,setup_slack_ns,0.028006
+siu_member,power_mw,15.6748
+siu_member,setup_slack_ns,0.011131
 siu_member,synth_cells,42953
-siu_member,timed_endpoints,38330
-siu_member,wire_length_um,443854
+siu_member,timed_endpoints,38326
+siu_member,wire_length_um,443882
 siu_top,bench_member_mbps,112015
-siu_top,cell_area_um2,9116.07
+siu_top,cell_area_um2,9321.74
 siu_top,core_area_um2,328920
 siu_top,die_area_um2,331556
 siu_top,excepted_endpoints,1495
 siu_top,exceptions,17
-siu_top,hold_slack_ns,-0.012078
+siu_top,hold_slack_ns,-0.000311
 siu_top,max_delays_ns,0.8888
 siu_top,period_ns,0.8888
-siu_top,power_mw,211.643
-siu_top,setup_slack_ns,0.021814
+siu_top,power_mw,337.93
+siu_top,setup_slack_ns,-0.010331
 siu_top,synth_cells,48967
 siu_top,timed_endpoints,61269
-siu_top,wire_length_um,883938
+siu_top,wire_length_um,884154

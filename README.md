@@ -7,39 +7,43 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route28.png" alt="Routed siu_top of run 28" width="640">
+<img src="runs/images/siu_top_route29.png" alt="Routed siu_top of run 29" width="640">
 
-The routed top of run 28: partitions 0 to 3 along the north edge and 4 to 7 along the south
+The routed top of run 29: partitions 0 to 3 along the north edge and 4 to 7 along the south
 edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on the west
-edge.
+edge, the clock trunk along the middle.
 
 ## Status
 
-Neither level is signed off. Run 28 (`runs/28_clock_structure.rst`) rebuilt both levels from
-synthesis with the partition's reset changes (c518390), the top's registered host ports and
-per-member configuration stages (f9c559b) and a designed clock structure at both levels
-(`doc/clock_trees.rst`): the partition with `make FLOW_THREADS=8 member-final` (flow of 48ea2b7),
-the top with `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final` (flow of 24f4e52), then each
-level's whole `signoff run --record`.
+Neither level is signed off. Run 29 (`runs/29_signoff_run.rst`) is the first `make signoff` of
+both levels in one go: `make FLOW_THREADS=8 member-final` at 9fb710d built the partition from
+its clock tree (its placement of run 28 was up to date), and `make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record` at ba8c077 then found the partition up to date, wrote its views, built
+the top from synthesis to GDS and ran every step of both levels. The partition's sign-off was run
+once more on the same database after 6044576, a shift-mode exception of its own SDC.
 
-- `siu_member`: `SIGNOFF FAIL`, 25 passed; failed slack, only on its stale row in
-  `signoff/pending` (every slack item is met: setup +28.0 ps at SS, hold +1.5 ps at FF, shift
-  hold +1.8 ps), and clocks (port register skew 55.8 ps against 44.4 ps, clock pin slew 74.9 ps
-  at TT on 67 pins, both on the ungated register tree). With the pending rows renewed,
-  `signoff run --only parasitics,slack,clocks` gives slack PASS and clocks OPEN. The fix for the
-  ungated register tree is in the flow since 215a94e, tried at the tree stage only.
+- `siu_member`: `SIGNOFF OPEN siu_member (not signed off): 25 passed; open: slack, clocks`.
+  Open: hold -0.2 ps (func) and -0.6 ps (shift) at FF on one endpoint, `scan_in[0]` to
+  `u_ing_port/ing_data[18]`; clock pin slew 69.5 ps at TT on 63 pins behind fourteen of the
+  pattern table's gate copies. Port register skew now passes (24.1 ps against 44.4 ps; run 28:
+  55.8 ps), and so does every slack item at SS and TT. Setup +11.1 ps at SS.
 - `siu_top`: `SIGNOFF OPEN siu_top (not signed off): 24 passed; open: slack, clocks, electrical,
-  constrained, levels`. Setup is met (+21.8 ps at SS; run 27: -58.7 ps); hold -9.8 ps at SS and
-  -11.7 ps at FF, shift hold -12.1 ps at FF; clock pin slew 101.8 ps at TT on 70 pins (157.7 ps on
-  104); slew up to 0.362 ns on 56 data pins; the receive chains' shift ports; the partition's open
-  run.
-- Insertion fell from 905.1 to 733.8 ps at SS at the top (limit 595 ps) and from 376.8 to
-  297.3 ps in the partition. Flat setup is met (+28.4 ps; run 27: -199.1 ps).
+  constrained, levels`. Hold is nearly closed: -0.3 ps at FF on one endpoint in both modes, SS
+  and TT met (run 28: -9.8 ps at SS, -11.7 ps at FF, shift -12.1 ps). Setup now misses by
+  10.3 ps at SS on 10 host input port registers (run 28: +21.8 ps). Data slew over the limit on
+  12 pins at SS (run 28: 56); clock pin slew 106.7 ps at TT on 27 pins (run 28: 70); the
+  receive chains' shift ports; the partition's open run.
+- Our figures: the partition's 27 checks pass (insertion 299.1 ps, skew 90.7 ps at SS); the
+  top's insertion is 777.3 ps at SS against 595 ps (run 28: 733.8 ps), its skew 161.7 ps (183.1),
+  and its SRAM clocks are now 45.7 ps early at FF (at least 45; run 28: 33.5 ps). Flat: setup
+  -1.2 ps at SS, hold -7.9 ps at FF, shift hold -9.3 ps at FF before the flat check took the
+  partition's shift exception (f5fc733).
 
-Figures below come from run 28 (commits above) unless the row names another run. The commit that
-holds this README adds the partition's register tree fix (215a94e), which run 28 does not have.
-CI (`.ci/run`, clean clone, empty HOME) passed at 215a94e: `12 passed, 0 failed` in 32 minutes on
-6 cores beside the top's sign-off run.
+Figures below come from run 29 (commits above) unless the row names another run. The commit that
+holds this README adds two partition flow changes tried at the tree stage only (7ca42a7: gate
+copies split by span, a register-tree stage taken out again when it overshoots), which run 29
+does not have. CI (`.ci/run`, clean clone, empty HOME) last passed at 215a94e: `12 passed,
+0 failed` in 32 minutes on 6 cores beside the top's sign-off run.
 
 ## Targets and results
 
@@ -48,58 +52,58 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | +28.0 ps at SS | +21.8 ps at SS (run 27: -58.7 ps) | 28 |
-| hold, worst (func) | at least 0 | +1.5 ps at FF | -9.8 ps at SS (1 endpoint), -11.7 ps at FF (11) | 28 |
-| hold and removal, worst (shift) | at least 0 | +1.8 ps at FF | -12.1 ps at FF (6 endpoints) | 28 |
-| max slew | 0.32 ns | met | 0.362 ns at SS on 56 pins | 28 |
-| clock pin slew (sign-off's clocks check) | 60 ps | 74.9 ps at TT on 67 pins | 101.8 ps at TT on 70 pins | 28 |
-| port register skew (sign-off) | window | 55.8 ps against 44.4 ps | met | 28 |
-| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup +28.4 ps at SS; func hold -9.8 ps at SS, -11.7 ps at FF; shift hold -10.4 ps at SS, -20.4 ps at FF (R6 missed); untimed endpoints broken down by class, none unexplained | 28 |
-| core_clk insertion, top pin to any sink | 595 ps | 297.3 ps at SS, 175.6 ps at FF (own pin) | 733.8 ps at SS, 484.8 ps at FF (run 27: 905.1 and 548.3 ps) | 28 |
-| rx_clk insertion | 350 ps | 191.5 ps at SS | 193.1 to 197.8 ps at SS (flat) | 28 |
-| skew, registers and gates | 100 ps core, 80 ps receive | core 92.1 / 58.5 ps (SS / FF), receive 51.7 / 33.6 ps, scan 92.1 ps | core 183.1 / 117.1 ps; receive 51.7 ps | 28 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 33.5 ps early at FF; 34.6 ps (SS) and 28.0 ps (FF) off target | 28 |
-| hold buffers, share of cell area | under 8% / 10% | 5.52% (scan 4.80%) | 4.95% (receive 3.07%) | 28, `runs/hold_buffers_28.rst` |
-| SLVT share, cells | at most 32% | 27.75% | 6.88% | 28 |
+| setup, worst (func) | at least 0 | +11.1 ps at SS (run 28: +28.0 ps) | -10.3 ps at SS on 10 endpoints, `host_in_data` to `u_host_if/port_beat` (run 28: +21.8 ps) | 29 |
+| hold, worst (func) | at least 0 | -0.2 ps at FF, 1 endpoint (`scan_in[0]`) | -0.3 ps at FF, 1 endpoint (a gate enable in `u_cfg_fanout`); SS met (run 28: -9.8 / -11.7 ps) | 29 |
+| hold and removal, worst (shift) | at least 0 | -0.6 ps at FF, 1 endpoint | -0.3 ps at FF, 1 endpoint (run 28: -12.1 ps) | 29 |
+| max slew | 0.32 ns | met | 0.374 ns at SS on 12 pins, 2 at TT, 23 at FF (run 28: 56 pins) | 29 |
+| clock pin slew (sign-off's clocks check) | 60 ps | 69.5 ps at TT on 63 pins (run 28: 74.9 ps on 67) | 106.7 ps at TT on 27 pins (run 28: 101.8 ps on 70) | 29 |
+| port register skew (sign-off) | window | 24.1 ps against 44.4 ps (run 28: 55.8 ps) | met | 29 |
+| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -1.2 ps at SS (`host_in_data[52]`); func hold -0.1 ps at SS, -7.9 ps at FF (partition egress words into the delay units); shift hold -0.1 ps at SS, -9.3 ps at FF on the synchronizer paths that the partition's shift SDC cuts (the flat check cuts them too since f5fc733, not yet run again); untimed endpoints broken down by class, none unexplained | 29 |
+| core_clk insertion, top pin to any sink | 595 ps | 299.1 ps at SS, 176.0 ps at FF (own pin) | 777.3 ps at SS, 500.6 ps at FF (run 28: 733.8 and 484.8 ps) | 29 |
+| rx_clk insertion | 350 ps | 189.2 ps at SS | 113.1 to 114.7 ps at FF (flat) | 29 |
+| skew, registers and gates | 100 ps core, 80 ps receive | core 90.7 / 58.1 ps (SS / FF), registers alone 51.3 ps, receive 50.8 / 33.2 ps, scan 90.7 ps | core 161.7 / 116.8 ps (run 28: 183.1 / 117.1); receive 33.2 ps at FF | 29 |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 45.7 ps early at FF (41.9 ps flat); 16.6 ps (SS) and 21.1 ps (FF) off target (run 28: 33.5, 34.6 and 28.0 ps) | 29 |
+| hold buffers, share of cell area | under 8% / 10% | 5.49% (scan 4.79%) | 6.55% (receive 3.07%) | 29, `runs/hold_buffers_29.rst` |
+| SLVT share, cells | at most 32% | 27.59% | 6.70% | 29 |
 | cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 28 |
-| die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 28 |
-| core utilization, final | 52% | 50.2% (8,203.7 um2 of cells) | | 28 |
+| die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 29 |
+| core utilization, final | 52% | 49.8% (8,201.1 um2 of cells in 16,460.2 um2 of core) | | 29 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off | 2% | 0.38% | 0.84% | 28 |
-| detailed routing violations | 0 | 0 | 0 | 28 |
-| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 28 |
+| IR drop, sign-off | 2% | 0.38% | 0.77% | 29 |
+| detailed routing violations | 0 | 0 | 0 | 29 |
+| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 29 |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | | at most 18.00 and 22.61 core cycles | bench at a41f369 |
-| bench runs, RTL and gates | all pass | pass (gate level 22 of 22) | pass (23 of 23 items; gate level 22 of 22) | 28 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 28 |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 93.3%, 95% | 28 |
-| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 28 |
-| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 28 |
+| bench runs, RTL and gates | all pass | pass | pass | 29 |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 29 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 93.3%, 95% | 29 |
+| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 29 |
+| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 29 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13, 14, 17, 19, 22
-and 26), the partition's views written one corner a session, the partition's setup ECO by
-threshold-voltage swaps, which changes no wire (run 20), and the partition's output port buffers
-(run 26).
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 29), the
+partition's views written one corner a session, the partition's setup ECO by threshold-voltage
+swaps, which changes no wire (run 20), the partition's output port buffers (run 26), the
+partition's port register skew (run 29), and one `make signoff` of both levels (run 29).
 
 Open, each with its row and figure in `signoff/pending`:
 
-- Insertion at the top: 733.8 ps at SS against 595 ps. The trunk reaches the partition pins at
-  about 450 ps, 120 ps over the plan's 330 ps, and the partition's tree takes 297 ps against
+- Insertion at the top: 777.3 ps at SS against 595 ps. The trunk reaches the partition pins at
+  about 450 ps, 120 ps over the plan's 330 ps, and the partition's tree takes 299 ps against
   220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk
-  can reach from the west pin). Skew 183.1 ps at SS, SRAM offsets 34.6 ps from target.
-- The top's hold (-11.7 ps at FF) and shift hold (-12.1 ps), its data slew (56 pins up to
-  0.362 ns) and clock pin slew (101.8 ps at TT): the top has no post-route repair.
-- The partition's clocks row (port register skew, slew on the ungated register tree); the fix is
-  in the flow since 215a94e, not yet routed.
-- Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`): 22 of 100
-  checks miss, since the port registers are not yet scheduled at those arrivals.
+  can reach from the west pin). Skew 161.7 ps at SS, SRAM offsets 16.6 and 21.1 ps from target.
+- The top's setup at its host input port registers (-10.3 ps at SS), its last hold endpoint
+  (-0.3 ps at FF) and 12 data pins over the slew limit; the top has no post-route repair.
+- The partition's clock pin slew behind the pattern table's gate copies (fix in the flow since
+  7ca42a7, tried at the tree stage only) and one hold endpoint of 0.2 to 0.6 ps at `scan_in[0]`
+  (no hold repair after routing).
+- Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
+  registers are not scheduled at those arrivals.
 - Scan chains in tree order and lockup latches at the partition (scan hold buffers are 87% of
   its hold buffers); the receive chains' shift ports at the top (constrained).
-- `make signoff` has not been run end to end in one go; run 28 ran its steps one by one.
 
 The design is not signed off.
 
@@ -155,13 +159,15 @@ its finished layout, then the top) and runs `signoff run` whole on each level in
 flat timing across the hierarchy (`scripts/figures/`), the scan shift of both routed levels
 (`scripts/scan_shift/`) and the four-state run (`tests/xprop/`). The partition's sign-off run,
 figures and scan shift run beside the top's build with `SIGNOFF_MEMBER_CORES` (6); the top's
-steps follow its build. Run 26 ran the same steps one by one with the same commands (but for
-the core counts, and `--record` on both sign-off runs), on a machine with 15 cores: the partition from nothing to GDS in 1 hour 45 minutes (38 minutes of
-detailed routing), the top from elaboration to GDS in 1 hour 20 minutes (54 minutes of detailed
-routing), the partition's whole sign-off run 37 minutes with 7 cores beside the top's build, and
-the top's whole sign-off run 89 minutes with 10 cores. So `make signoff` from nothing needs
-some four and a half hours there;
-it has not been run end to end in one go. Since its stages are keyed on content, a stopped
+steps follow its build. Run 29 ran it in one go (`make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`, 15 cores), after `make FLOW_THREADS=8 member-final` had built the
+partition from its clock tree to GDS in 64 minutes (34 of detailed routing; its placement of run
+28 was up to date). `make signoff` then took 2 hours 35 minutes from the partition's views through
+the top's synthesis to the top's GDS (65 minutes of detailed routing, 49 of global routing with
+its hold repair), with the partition's whole sign-off run, figures and scan shift beside it, and
+71 minutes for the top's whole sign-off run on 12 cores, followed by the top's figures, flat
+timing, scan shift and four-state run. From nothing, the partition's synthesis and placement (about
+40 minutes in run 26) come first. Since its stages are keyed on content, a stopped
 `make signoff` takes up again at the first stage whose inputs changed.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
