@@ -145,9 +145,10 @@ flat hold, SS / FF                    -9.8 / -11.7 ps     -0.1 / -7.9 ps
 flat shift hold, SS / FF              -10.4 / -20.4 ps    -0.1 / -9.3 ps
 ====================================  ==================  ==================
 
-The flat shift misses are the partitions' write-pointer synchronizer paths that the partition's
-shift SDC cuts since 6044576; the flat check cuts them too since f5fc733 (32 pins), which this
-run's flat step did not yet have. The partition pins come 40 to 50 ps later than in run 28: the
+The flat shift figures above are from a flat run of ours beside the sign-off run, before the
+flat check took the partition's shift cut (f5fc733, 32 pins); their worst were those synchronizer
+paths. ``make signoff``'s own flat step ran after f5fc733: shift hold -0.1 ps at SS and -7.9 ps
+at FF, on the partitions' egress words into the delay units, as in func. The partition pins come 40 to 50 ps later than in run 28: the
 trunk reaches ``trunk_leaf_19`` at 485.3 ps routed against 451.6 ps on the tree stage's estimate,
 and ``trunk_tap_4`` now drives a BUFx4f balance chain toward the east partitions. The balance
 lines every sink up to the latest one before it (740.1 ps), which is not a partition pin: the

@@ -36,8 +36,7 @@ once more on the same database after 6044576, a shift-mode exception of its own 
 - Our figures: the partition's 27 checks pass (insertion 299.1 ps, skew 90.7 ps at SS); the
   top's insertion is 777.3 ps at SS against 595 ps (run 28: 733.8 ps), its skew 161.7 ps (183.1),
   and its SRAM clocks are now 45.7 ps early at FF (at least 45; run 28: 33.5 ps). Flat: setup
-  -1.2 ps at SS, hold -7.9 ps at FF, shift hold -9.3 ps at FF before the flat check took the
-  partition's shift exception (f5fc733).
+  -1.2 ps at SS, hold -7.9 ps at FF, shift hold -7.9 ps at FF (review finding R6 missed).
 
 Figures below come from run 29 (commits above) unless the row names another run. The commit that
 holds this README adds two partition flow changes tried at the tree stage only (7ca42a7: gate
@@ -58,7 +57,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | max slew | 0.32 ns | met | 0.374 ns at SS on 12 pins, 2 at TT, 23 at FF (run 28: 56 pins) | 29 |
 | clock pin slew (sign-off's clocks check) | 60 ps | 69.5 ps at TT on 63 pins (run 28: 74.9 ps on 67) | 106.7 ps at TT on 27 pins (run 28: 101.8 ps on 70) | 29 |
 | port register skew (sign-off) | window | 24.1 ps against 44.4 ps (run 28: 55.8 ps) | met | 29 |
-| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -1.2 ps at SS (`host_in_data[52]`); func hold -0.1 ps at SS, -7.9 ps at FF (partition egress words into the delay units); shift hold -0.1 ps at SS, -9.3 ps at FF on the synchronizer paths that the partition's shift SDC cuts (the flat check cuts them too since f5fc733, not yet run again); untimed endpoints broken down by class, none unexplained | 29 |
+| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -1.2 ps at SS (`host_in_data[52]`); func hold -0.1 ps at SS, -7.9 ps at FF (partition egress words into the delay units); shift hold -0.1 ps at SS, -7.9 ps at FF on the same egress words (R6 missed; -9.3 ps before the flat check took the partition's shift cut of f5fc733, which `make signoff`'s own flat step then ran with); untimed endpoints broken down by class, none unexplained | 29 |
 | core_clk insertion, top pin to any sink | 595 ps | 299.1 ps at SS, 176.0 ps at FF (own pin) | 777.3 ps at SS, 500.6 ps at FF (run 28: 733.8 and 484.8 ps) | 29 |
 | rx_clk insertion | 350 ps | 189.2 ps at SS | 113.1 to 114.7 ps at FF (flat) | 29 |
 | skew, registers and gates | 100 ps core, 80 ps receive | core 90.7 / 58.1 ps (SS / FF), registers alone 51.3 ps, receive 50.8 / 33.2 ps, scan 90.7 ps | core 161.7 / 116.8 ps (run 28: 183.1 / 117.1); receive 33.2 ps at FF | 29 |
