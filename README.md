@@ -41,8 +41,8 @@ once more on the same database after 6044576, a shift-mode exception of its own 
 Figures below come from run 29 (commits above) unless the row names another run. The commit that
 holds this README adds two partition flow changes tried at the tree stage only (7ca42a7: gate
 copies split by span, a register-tree stage taken out again when it overshoots), which run 29
-does not have. CI (`.ci/run`, clean clone, empty HOME) last passed at 215a94e: `12 passed,
-0 failed` in 32 minutes on 6 cores beside the top's sign-off run.
+does not have. CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4: `12 passed, 0 failed`
+in 33 minutes on an otherwise idle machine of 15 cores.
 
 ## Targets and results
 
