@@ -147,7 +147,7 @@ if {$root != "NULL" && $means != {}} {
       # A stage that leaves the tree further from the others than before goes again (run 29's
       # fourth stage took it from 6.0 ps early to 11.7 ps late in a trial).
       if {abs($tree - $other) > $gap} {
-        remove_delay_buffer [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+        remove_delay_buffer [[ord::get_db_block] findInst regtree_delay_$added]
         estimate_parasitics -placement
         lassign [register_tree_means] tree other
         puts [format "Removed it again: register tree at %.1f ps, other registers at %.1f ps" $tree $other]

@@ -12,22 +12,8 @@ source $::env(FLOW_SCRIPTS)/pre_cts.tcl
 # against 60 ps.
 set block [ord::get_db_block]
 set limit $::env(MEMBER_GATE_CLUSTER)
-set ::gate_span [expr {[info exists ::env(MEMBER_GATE_SPAN)] ? $::env(MEMBER_GATE_SPAN) * [$block getDefUnits] : 0}]
-
-proc gate_split {items limit} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $limit && ($::gate_span == 0 || [llength $items] < 2 || $width + $height <= $::gate_span)} {
-    return [list $items]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [gate_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [gate_split [lrange $sorted $half end] $limit]]
-}
+set gate_span [expr {[info exists ::env(MEMBER_GATE_SPAN)] ? $::env(MEMBER_GATE_SPAN) * [$block getDefUnits] : 0}]
+source $::env(FLOW_SCRIPTS)/place_split.tcl
 
 proc gate_master {count} {
   set size [expr {$count <= 4 ? "ICGx2" : ($count <= 10 ? "ICGx4" : "ICGx5")}]
@@ -55,7 +41,7 @@ foreach gate $gates {
     }
   }
   set number 0
-  foreach part [gate_split $items $limit] {
+  foreach part [place_split $items $limit $gate_span] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
     if {$number == 0} {

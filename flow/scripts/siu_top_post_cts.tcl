@@ -31,22 +31,7 @@ if {[info exists ::env(TOP_CLOCK_LEAF_SPAN)] && $::env(TOP_CLOCK_LEAF_SPAN) > 0}
   set block [ord::get_db_block]
   set span [expr {$::env(TOP_CLOCK_LEAF_SPAN) * [$block getDefUnits]}]
   set leaf_master [[ord::get_db] findMaster $::env(TOP_CLOCK_LEAF_BUFFER)]
-  proc leaf_extent {items index} {
-    set values [lmap item $items {lindex $item $index}]
-    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-  }
-  # Splits ITEMS ({iterm x y}) in halves along the wider side until each part spans at most SPAN.
-  proc leaf_split {items span} {
-    set width [leaf_extent $items 1]
-    set height [leaf_extent $items 2]
-    if {[llength $items] < 2 || $width + $height <= $span} {
-      return [list $items]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [leaf_split [lrange $sorted 0 [expr {$half - 1}]] $span] \
-      [leaf_split [lrange $sorted $half end] $span]]
-  }
+  source $::env(FLOW_SCRIPTS)/place_split.tcl
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -82,7 +67,7 @@ if {[info exists ::env(TOP_CLOCK_LEAF_SPAN)] && $::env(TOP_CLOCK_LEAF_SPAN) > 0}
       $inst swapMaster $leaf_master
       incr resized
     }
-    set parts [leaf_split $items $span]
+    set parts [place_split $items 0 $span]
     if {[llength $parts] < 2} {
       continue
     }

@@ -65,20 +65,7 @@ if {[info exists ::env(TOP_CLOCK_GATE_FANOUT)] && $::env(TOP_CLOCK_GATE_FANOUT) 
       lappend gates $inst
     }
   }
-  # Splits ITEMS ({iterm x y}) in halves along the wider side until each part has at most LIMIT.
-  proc gate_split {items limit} {
-    if {[llength $items] <= $limit} {
-      return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $index $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [gate_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-      [gate_split [lrange $sorted $half end] $limit]]
-  }
+  source $::env(FLOW_SCRIPTS)/place_split.tcl
   foreach gate $gates {
     set out [[$gate findITerm GCLK] getNet]
     if {$out == "NULL"} {
@@ -91,7 +78,7 @@ if {[info exists ::env(TOP_CLOCK_GATE_FANOUT)] && $::env(TOP_CLOCK_GATE_FANOUT) 
         lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    set parts [gate_split $items $limit]
+    set parts [place_split $items $limit 0]
     if {[llength $parts] < 2} {
       continue
     }
