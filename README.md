@@ -41,7 +41,8 @@ once more on the same database after 6044576, a shift-mode exception of its own 
 Figures below come from run 29 (commits above) unless the row names another run. The commit that
 holds this README adds two partition flow changes tried at the tree stage only (7ca42a7: gate
 copies split by span, a register-tree stage taken out again when it overshoots), which run 29
-does not have. CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4: `12 passed, 0 failed`
+does not have, and one split procedure for both levels (place_split.tcl), whose tree stages came
+out identical to those before it at both levels. CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4: `12 passed, 0 failed`
 in 33 minutes on an otherwise idle machine of 15 cores.
 
 ## Targets and results
@@ -64,7 +65,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 45.7 ps early at FF (41.9 ps flat); 16.6 ps (SS) and 21.1 ps (FF) off target (run 28: 33.5, 34.6 and 28.0 ps) | 29 |
 | hold buffers, share of cell area | under 8% / 10% | 5.49% (scan 4.79%) | 6.55% (receive 3.07%) | 29, `runs/hold_buffers_29.rst` |
 | SLVT share, cells | at most 32% | 27.59% | 6.70% | 29 |
-| cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 28 |
+| cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 29 (sign-off record) |
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 29 |
 | core utilization, final | 52% | 49.8% (8,201.1 um2 of cells in 16,460.2 um2 of core) | | 29 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
