@@ -175,6 +175,58 @@ if {[info exists ::env(TOP_CLOCK_UNITS)] && $::env(TOP_CLOCK_UNITS)} {
     set key [expr {[llength $iterms] < $::env(TOP_CLOCK_UNIT_MIN) ? "misc" : $unit}]
     dict lappend merged $key {*}$iterms
   }
+  # With TOP_CLOCK_UNIT_SPAN set (um), a unit whose sinks spread wider than that (half perimeter)
+  # gets a tap for each share of them, split in halves by place, and each tap joins the trunk on
+  # its own (siu_top_trunk.tcl), so that no builder's tree below a tap has to cross a whole unit.
+  if {[info exists ::env(TOP_CLOCK_UNIT_SPAN)] && $::env(TOP_CLOCK_UNIT_SPAN) > 0} {
+    source $::env(FLOW_SCRIPTS)/place_split.tcl
+    set span [expr {$::env(TOP_CLOCK_UNIT_SPAN) * [$block getDefUnits]}]
+    set shares [dict create]
+    dict for {unit iterms} $merged {
+      set items {}
+      foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set parts [::place_split $items 0 $span]
+      set number 0
+      foreach part $parts {
+        set key [expr {[llength $parts] > 1 ? "$unit.$number" : $unit}]
+        dict set shares $key $part
+        incr number
+      }
+    }
+
+    # Shares of fewer than TOP_CLOCK_UNIT_MIN sinks, mostly a unit's outliers beside another
+    # unit, join the nearest share that has enough, whatever its unit.
+    set centres [dict create]
+    dict for {key part} $shares {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+      dict set centres $key [list $x $y]
+    }
+    set large [dict filter $shares script {key part} {expr {[llength $part] >= $::env(TOP_CLOCK_UNIT_MIN)}}]
+    if {[dict size $large] > 0} {
+      dict for {key part} $shares {
+        if {[dict exists $large $key]} {
+          continue
+        }
+        lassign [dict get $centres $key] x y
+        set nearest ""
+        dict for {other unused} $large {
+          lassign [dict get $centres $other] other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$nearest == "" || $distance < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $distance
+          }
+        }
+        dict lappend large $nearest {*}$part
+      }
+      set shares $large
+    }
+    set merged [dict map {key part} $shares {lmap item $part {lindex $item 0}}]
+  }
   set master [[ord::get_db] findMaster $::env(TOP_CLOCK_UNIT_BUFFER)]
   set clk_nets {}
   set ::clock_unit_taps {}

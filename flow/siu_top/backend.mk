@@ -33,6 +33,9 @@ export TRUNK_JOIN_REACH = 120
 # from 750.7 to 632.3 um2. Each can be set to 0 to leave it out.
 export TOP_CLOCK_UNITS ?= 1
 export TOP_CLOCK_UNIT_MIN = 16
+# Units whose sinks spread wider than TOP_CLOCK_UNIT_SPAN (um, half perimeter) get a tap for each
+# share of them (siu_top_pre_cts.tcl); 0 leaves one tap a unit.
+export TOP_CLOCK_UNIT_SPAN ?= 0
 export TOP_CLOCK_UNIT_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_GATE_FANOUT ?= 16
 # Gates and clones drive their registers straight, sized for their count, as in the partition.
