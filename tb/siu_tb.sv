@@ -120,6 +120,9 @@ module siu_tb;
   logic [159:0] rx_word [8][RING];   // the word itself, for the FIFO probe
   logic [1919:0] src_hdr [8];
   int          src_hdr_serial [8];
+  int          near_prefix = 0;      // near-miss words ahead of each stream, 0 for none
+  int          near_start [8];       // stream index of the first near-miss word
+  logic [159:0] near_word [NEAR_WORDS];
 
   function automatic logic [7:0] mfas_of(input int m, input int serial);
     return 8'(serial + mfas_offset[m]);
@@ -148,6 +151,7 @@ module siu_tb;
   function automatic logic [159:0] receive_word(input int m, input int index);
     /*verilator no_inline_task*/
     logic [319:0] pair;
+    if (index >= near_start[m] && index < near_start[m] + near_prefix) return near_word[index - near_start[m]];
     pair = {aligned_word(m, index - 1), aligned_word(m, index)};
     return 160'(pair >> bit_offset[m]);
   endfunction
@@ -1210,17 +1214,42 @@ module siu_tb;
     $display("INFO: pattern table depth %0d", depth);
   endtask
 
-  // Every stream reaches its first alignment marker at least 40 words after it starts
+  // Every stream reaches its first alignment marker at least 40 words after it starts, or after
+  // its near-miss words
   task automatic start_sources(input logic [7:0] mask = 8'hFF);
     int latest;
     latest = 0;
     for (int m = 0; m < 8; m++) if (skew[m] > latest) latest = skew[m];
     for (int m = 0; m < 8; m++)
       if (mask[m]) begin
-        src_idx[m] = 3 * FRAME_WORDS - 40 - (latest - skew[m]);
-        src_mode[m] = SRC_RUN;
+        src_idx[m] = 3 * FRAME_WORDS - 40 - (latest - skew[m]) - near_prefix;
+        near_start[m] = src_idx[m];
       end
+    if (near_prefix > 0) begin
+      for (int j = 0; j < near_prefix; j++) near_word[j] = near_miss_word(j);
+      near_miss_self_test(mask);
+    end
+    for (int m = 0; m < 8; m++)
+      if (mask[m]) src_mode[m] = SRC_RUN;
   endtask
+
+  // No window from the first near-miss word up to the first marker holds the lock pattern at
+  // any offset, so the first hit of each stream is its frame 3 marker. A false hit on a near miss
+  // must hold that marker back, so the words start less than a frame ahead of it.
+  function automatic void near_miss_self_test(input logic [7:0] mask);
+    logic [319:0] window;
+    for (int m = 0; m < 8; m++) begin
+      if (!mask[m]) continue;
+      if (3 * FRAME_WORDS - near_start[m] >= FRAME_WORDS - 1)
+        fail($sformatf("test setup: near-miss words of member %0d start a frame or more ahead of its first marker", m));
+      for (int i = near_start[m] + 1; i <= 3 * FRAME_WORDS; i++) begin
+        window = {receive_word(m, i - 1), receive_word(m, i)};
+        for (int o = 0; o < 160; o++)
+          if (window[319 - o -: 48] == LOCK_PATTERN)
+            fail($sformatf("bench near-miss words of member %0d hold the lock pattern at word %0d offset %0d", m, i, o));
+      end
+    end
+  endfunction
 
   // Start a stream this many words ahead of member 0, which must be running without gaps
   task automatic start_member_at(input int m, input int ahead);
@@ -1498,10 +1527,15 @@ module siu_tb;
     check_entries(m);
   endtask
 
+  // Every stream also opens with the near-miss words, which put the lock pattern with each of its
+  // 48 bits inverted at each of the 160 offsets while the member hunts. None of them may start a
+  // candidate, so every member still locks on its frame 3 and 4 markers, within a few words of
+  // the others, and joins with the first group frame.
   task automatic test_pattern();
     int first;
     int seen [3];
     skew = '{0, 3, 6, 2, 5, 1, 4, 7};
+    near_prefix = NEAR_WORDS;
     start_dut();
     for (int m = 0; m < 8; m++) complement_entries(m);
     for (int m = 0; m < 8; m++) begin
@@ -1518,6 +1552,12 @@ module siu_tb;
                                               m, depth - 1));
     for (int m = 0; m < 8; m++) write_entry(m, 0, entry_enables(0), 1'b1);
     wait_first_joins(8'hFF);
+    for (int m = 0; m < 8; m++) begin
+      if (first_join[m] != first_serial)
+        fail($sformatf("member %0d joined with frame %0d after its near-miss markers, the group started with frame %0d",
+                       m, first_join[m], first_serial));
+      check_lock_register(m);
+    end
     lat_enable = 1'b1;
     first = max_sent_serial();
     for (int m = 0; m < 8; m++) check_entries(m);

@@ -120,6 +120,27 @@ package siu_tb_pkg;
     return h[15:0];
   endfunction
 
+  // NEAR-MISS MARKERS
+
+  // Lock patterns with one bit inverted, each followed by a zero spacer bit. Field k inverts
+  // pattern bit k / 160 and starts 49k bits into the run, so the 160 fields of each inverted bit
+  // land on all 160 window offsets, and the 7,680 fields fill 2,352 words exactly.
+  localparam int NEAR_FIELD_BITS = 49;
+  localparam int NEAR_WORDS = 48 * NEAR_FIELD_BITS;
+
+  function automatic logic [159:0] near_miss_word(input int j);
+    /*verilator no_inline_task*/
+    logic [159:0] w;
+    logic [47:0] field;
+    int position;
+    for (int i = 0; i < 160; i++) begin
+      position = 160 * j + i;
+      field = LOCK_PATTERN ^ (48'd1 << (position / NEAR_FIELD_BITS / 160));
+      w[159 - i] = position % NEAR_FIELD_BITS < 48 ? field[47 - position % NEAR_FIELD_BITS] : 1'b0;
+    end
+    return w;
+  endfunction
+
   // Row 0 words 0 to 11 as received: AM, PAD and OH with a correct CRC.
   // OH bits 320 to 383 (word 10 bits [159:96]) carry the member and frame serial number.
   function automatic logic [1919:0] frame_header(input logic [63:0] seed, input int member,
