@@ -348,6 +348,9 @@ module siu_tb;
   longint      accept_cycle;
   longint      last_accept_cycle = -2;
   logic [63:0] bp_rng;
+  bit          host_noise = 1'b0;    // random host_in_data and host_in_last while host_in_valid is low
+  int          host_gap_percent = 0; // chance of an idle gap ahead of each later beat of a request
+  logic [63:0] host_rng;
   longint      ready_low_until = 0;  // host_out_ready held low before this cycle
 
   // PATTERN AND ROW MODEL
@@ -771,6 +774,15 @@ module siu_tb;
     host_out_ready = cycle >= ready_low_until && (!bp_enable || int'(bp_rng[15:0]) % 100 < bp_percent);
   end
 
+  // A beat moves only with host_in_valid high, so the other inputs are free in every other cycle
+  always @(negedge bench_clk) begin : idle_noise
+    if (host_noise && host_in_valid !== 1'b1) begin
+      host_rng = mix64(host_rng + 64'h3C6EF372FE94F82B);
+      host_in_data = host_rng;
+      host_in_last = host_rng[17];
+    end
+  end
+
   // HOST DRIVER
 
   // One process drives every request, so the beat loops exist once in the build
@@ -785,6 +797,14 @@ module siu_tb;
       host_go = 1'b0;
       @(negedge bench_clk);
       for (int i = 0; i < host_beats; i++) begin
+        if (i > 0 && host_gap_percent > 0) begin
+          host_rng = mix64(host_rng + 64'hA54FF53A5F1D36F1);
+          if (int'(host_rng[15:0]) % 100 < host_gap_percent) begin
+            host_in_valid = 1'b0;
+            host_in_last = 1'b0;
+            repeat (1 + int'(host_rng[33:32])) @(negedge bench_clk);
+          end
+        end
         host_in_data = req_beat[i];
         host_in_valid = 1'b1;
         host_in_last = i == host_beats - 1;
@@ -1689,13 +1709,16 @@ module siu_tb;
   endtask
 
   // Writes cut by core resets, host packets under back-pressure while the members lock, then a
-  // core reset in mid-traffic
+  // core reset in mid-traffic. The host leaves idle cycles between the beats of its requests and
+  // drives random data and last on its inputs whenever host_in_valid is low.
   task automatic test_core_reset();
     int d [8] = '{0, 20, 5, 40, 10, 0, 30, 3};
     int cut [5] = '{16'h001, 16'h100, 16'h101 + 64, 16'h10B + 128, 16'h12D + 192};
     skew = '{0, 50, 10, 80, 30, 5, 60, 20};
     bp_enable = 1'b1;
     bp_percent = 35;
+    host_noise = 1'b1;
+    host_gap_percent = 40;
     start_dut();
 
     // Writes in flight to member 2 and to the top, cut by short and long core resets at every stage
@@ -1765,13 +1788,15 @@ module siu_tb;
   endtask
 
   // Receive reset of one member in mid-traffic: the host reads it unlocked during and right
-  // after the reset, while every member still sending goes on without a gap
+  // after the reset, while every member still sending goes on without a gap. The stream returns
+  // at another bit offset, as from a receive PHY that restarted, so the member locks anew there.
   task automatic receive_reset(input int m);
     longint reset_cycle;
     logic [31:0] data;
     logic [7:0] status;
     #(0.1 + 0.09 * real'(m));
     rx_rst_n[m] = 1'b0;
+    bit_offset[m] = (bit_offset[m] + 1 + random_below(159)) % 160;
     reset_cycle = cycle;
     rx_out[m] = 1'b1;
     ck_disturbed[m] = 1'b1;
@@ -1816,7 +1841,8 @@ module siu_tb;
   // set never empties: 4, 7 and 2 in the commit frame, 6, 1 and 5 in the next, 0 and 3 once the
   // first wave is back. Member 6 is the latest member, so its return is a late join with a hold.
   // Member 4 misses three markers in a row later on and relocks; member 1 misses one and stays.
-  // At the end the other six miss two in a row, and stay locked.
+  // At the end member 5 misses three in a row and drops lock, while the other seven miss two in a
+  // row and stay locked.
   task automatic test_rx_reset();
     logic [31:0] data;
     int serial;
@@ -1868,20 +1894,30 @@ module siu_tb;
     check_group_steady(8'hFF, 8'h00, "after relock");
     for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after relock");
 
+    // Two and three missed markers
     serial = max_sent_serial();
-    for (int m = 0; m < 8; m++)
-      if (m != 1 && m != 4) begin
-        bad_lo[m] = serial + 2;
-        bad_hi[m] = serial + 3;
-      end
+    for (int m = 0; m < 8; m++) begin
+      bad_lo[m] = serial + 2;
+      bad_hi[m] = m == 5 ? serial + 4 : serial + 3;
+    end
+    // Member 5 leaves the checks half a frame ahead of the marker that drops its lock
+    lat_mask[5] = 1'b0;
+    while (src_idx[5] < (serial + 3) * FRAME_WORDS + FRAME_WORDS / 2) @(posedge bench_clk);
+    ck_disturbed[5] = 1'b1;
     wait_serial(serial + 5);
+    reg_expect(part_reg(5, 2), 32'h1, 32'h0, "LOCK of member 5 after three missed markers");
+    reg_read(part_reg(5, 3), data);
+    if (data[15:0] != 16'd1) fail($sformatf("LOSSES of member 5 reads %h after three missed markers", data));
+    check_member_registers(5, 32'h0, "member 5 after three missed markers");
+    quiet_from[5] = cycle;
+    quiet_to[5] = cycle + 800;
     for (int m = 0; m < 8; m++)
-      if (m != 1 && m != 4) begin
+      if (m != 5) begin
         check_lock_register(m);
         reg_expect(part_reg(m, 3), 32'hFFFF, 32'h0, $sformatf("LOSSES of member %0d after two missed markers", m));
       end
-    check_group_steady(8'hFF, 8'h00, "after two missed markers");
-    for (int m = 0; m < 8; m++) check_member_registers(m, 32'h300, "after two missed markers");
+    check_group_steady(8'hDF, 8'h00, "after two and three missed markers", 8'hDF);
+    for (int m = 0; m < 8; m++) if (m != 5) check_member_registers(m, 32'h300, "after two missed markers");
   endtask
 
   // The RTL drives scan_out low. Stitched chains show their flops at scan_out within a few
@@ -2143,6 +2179,7 @@ module siu_tb;
     seed = mix64(64'(seed_arg) ^ 64'h51D5_1D00);
     rng_state = seed;
     bp_rng = seed ^ 64'h0F0F;
+    host_rng = seed ^ 64'h4057;
 
     for (int m = 0; m < 8; m++) begin
       rx_period[m] = 1.4285;
