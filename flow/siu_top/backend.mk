@@ -34,8 +34,11 @@ export TRUNK_JOIN_REACH = 120
 export TOP_CLOCK_UNITS ?= 1
 export TOP_CLOCK_UNIT_MIN = 16
 # Units whose sinks spread wider than TOP_CLOCK_UNIT_SPAN (um, half perimeter) get a tap for each
-# share of them (siu_top_pre_cts.tcl); 0 leaves one tap a unit.
-export TOP_CLOCK_UNIT_SPAN ?= 0
+# share of them (siu_top_pre_cts.tcl); 0 leaves one tap a unit. The delay units reach from the
+# middle band to their partitions' SRAMs (u_delay_unit7 from x = 305 to 715 um), and one tap at
+# the centre took their subtrees to 388 to 413 ps. At 150 um, on a placed trial, 45 taps took the
+# deepest to 196.5 ps.
+export TOP_CLOCK_UNIT_SPAN ?= 150
 export TOP_CLOCK_UNIT_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_GATE_FANOUT ?= 16
 # Gates and clones drive their registers straight, sized for their count, as in the partition.
