@@ -22,9 +22,12 @@ Structure
   BUFx12f, with a repeater at most every 110 um along the middle band and a leaf buffer 4 um from
   each pin, reaches all eight pins at the same time. It is planned with M7's resistance and
   capacitance, and the top's clock nets are routed on M6 and M7.
-- Top units. Each unit's registers hang behind a tap buffer of their own. The tap joins the
-  nearest trunk buffer that the clock reaches no more than 60 ps before the partition pins,
-  through a join buffer beside it. The top's clock gates are cloned beside every 16 registers and
+- Top units. Each unit's registers hang behind tap buffers of their own, one for each share of
+  the unit that spans at most 150 um (half perimeter), since the delay units reach from the
+  middle band to their partitions' SRAMs. A share of fewer than 16 sinks joins the nearest large
+  share. Each tap joins the trunk buffer where its subtree meets the partitions' registers,
+  through a join buffer beside it. One tap a unit left subtrees of up to 413 ps (run 29); the
+  shares of run 30 are at most 212 ps deep. The top's clock gates are cloned beside every 16 registers and
   sized like the partition's, and the builder builds only below the taps.
 - Balance. Every sink is then delayed from the top down to the latest effective arrival, a
   partition pin counting with its view's clock tree path and an SRAM with its scheduled early
