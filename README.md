@@ -15,35 +15,29 @@ edge, the clock trunk along the middle.
 
 ## Status
 
-Neither level is signed off. Run 29 (`runs/29_signoff_run.rst`) is the first `make signoff` of
-both levels in one go: `make FLOW_THREADS=8 member-final` at 9fb710d built the partition from
-its clock tree (its placement of run 28 was up to date), and `make signoff FLOW_THREADS=8
-SIGNOFF_FLAGS=--record` at ba8c077 then found the partition up to date, wrote its views, built
-the top from synthesis to GDS and ran every step of both levels. The partition's sign-off was run
-once more on the same database after 6044576, a shift-mode exception of its own SDC.
+Neither level is signed off. Run 30 (`runs/30_unit_tap_split.rst`) rebuilt both levels from
+synthesis on a new build machine with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`,
+with the partition's gate copies split by span (7ca42a7) and the top's unit taps split by span
+(3a9f169). The partition's sign-off was repeated at 3a9f169 on the same database, after the
+bench changes landed during its first run. The top's detailed routing was killed once for want
+of memory and restarted from global routing; the top's whole sign-off of run 30 runs after it.
 
-- `siu_member`: `SIGNOFF OPEN siu_member (not signed off): 25 passed; open: slack, clocks`.
-  Open: hold -0.2 ps (func) and -0.6 ps (shift) at FF on one endpoint, `scan_in[0]` to
-  `u_ing_port/ing_data[18]`; clock pin slew 69.5 ps at TT on 63 pins behind fourteen of the
-  pattern table's gate copies. Port register skew now passes (24.1 ps against 44.4 ps; run 28:
-  55.8 ps), and so does every slack item at SS and TT. Setup +11.1 ps at SS.
-- `siu_top`: `SIGNOFF OPEN siu_top (not signed off): 24 passed; open: slack, clocks, electrical,
-  constrained, levels`. Hold is nearly closed: -0.3 ps at FF on one endpoint in both modes, SS
-  and TT met (run 28: -9.8 ps at SS, -11.7 ps at FF, shift -12.1 ps). Setup now misses by
-  10.3 ps at SS on 10 host input port registers (run 28: +21.8 ps). Data slew over the limit on
-  12 pins at SS (run 28: 56); clock pin slew 106.7 ps at TT on 27 pins (run 28: 70); the
-  receive chains' shift ports; the partition's open run.
-- Our figures: the partition's 27 checks pass (insertion 299.1 ps, skew 90.7 ps at SS); the
-  top's insertion is 777.3 ps at SS against 595 ps (run 28: 733.8 ps), its skew 161.7 ps (183.1),
-  and its SRAM clocks are now 45.7 ps early at FF (at least 45; run 28: 33.5 ps). Flat: setup
-  -1.2 ps at SS, hold -7.9 ps at FF, shift hold -7.9 ps at FF (review finding R6 missed).
+- `siu_member` (run 30): `SIGNOFF OPEN siu_member (not signed off): 25 passed; open: slack,
+  clocks`. Open: hold on one endpoint, `scan_in[0]` to `u_ing_port/ing_data[18]`, -6.8 ps at SS
+  and -12.2 ps at FF (run 29: -0.2 ps at FF); clock pin slew 61.1 ps at TT on 1 pin (run 29:
+  69.5 ps on 63). Setup +34.3 ps at SS, port register skew 18.6 ps against 44.4 ps.
+- `siu_top`: the sign-off verdict standing is run 29's, `SIGNOFF OPEN siu_top (not signed off):
+  24 passed; open: slack, clocks, electrical, constrained, levels`.
+- Our figures: the partition's 27 checks pass (run 30: insertion 305.8 ps, skew 79.3 ps at SS).
+  The top's insertion is 739.4 ps at SS against 595 ps (run 29: 777.3 ps), but its skew rose to
+  191.2 ps (161.7) and its SRAM clocks sit 30.8 ps early at FF against at least 45 (45.7), so
+  the unit taps' split has moved the top's misses from insertion toward skew.
 
-Figures below come from run 29 (commits above) unless the row names another run. The commit that
-holds this README adds two partition flow changes tried at the tree stage only (7ca42a7: gate
-copies split by span, a register-tree stage taken out again when it overshoots), which run 29
-does not have, and one split procedure for both levels (place_split.tcl), whose tree stages came
-out identical to those before it at both levels. CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4: `12 passed, 0 failed`
-in 33 minutes on an otherwise idle machine of 15 cores.
+Figures below come from run 30 where the row names it, and from run 29 otherwise (the top's
+sign-off rows, pending run 30's). The top-level bench now catches 29 of 30 drawn mutants in its
+own run (one more than run 29's); the two that survive, one of each draw, change no chip pin in
+any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4:
+`12 passed, 0 failed` in 33 minutes on an otherwise idle machine of 15 cores.
 
 ## Targets and results
 
@@ -52,30 +46,30 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | +11.1 ps at SS (run 28: +28.0 ps) | -10.3 ps at SS on 10 endpoints, `host_in_data` to `u_host_if/port_beat` (run 28: +21.8 ps) | 29 |
-| hold, worst (func) | at least 0 | -0.2 ps at FF, 1 endpoint (`scan_in[0]`) | -0.3 ps at FF, 1 endpoint (a gate enable in `u_cfg_fanout`); SS met (run 28: -9.8 / -11.7 ps) | 29 |
-| hold and removal, worst (shift) | at least 0 | -0.6 ps at FF, 1 endpoint | -0.3 ps at FF, 1 endpoint (run 28: -12.1 ps) | 29 |
-| max slew | 0.32 ns | met | 0.374 ns at SS on 12 pins, 2 at TT, 23 at FF (run 28: 56 pins) | 29 |
-| clock pin slew (sign-off's clocks check) | 60 ps | 69.5 ps at TT on 63 pins (run 28: 74.9 ps on 67) | 106.7 ps at TT on 27 pins (run 28: 101.8 ps on 70) | 29 |
-| port register skew (sign-off) | window | 24.1 ps against 44.4 ps (run 28: 55.8 ps) | met | 29 |
+| setup, worst (func) | at least 0 | +34.3 ps at SS (run 29: +11.1 ps) | -10.3 ps at SS on 10 endpoints, `host_in_data` to `u_host_if/port_beat` (run 28: +21.8 ps) | member 30, top 29 |
+| hold, worst (func) | at least 0 | -12.2 ps at FF, -6.8 ps at SS, 1 endpoint (`scan_in[0]`; run 29: -0.2 ps) | -0.3 ps at FF, 1 endpoint (a gate enable in `u_cfg_fanout`); SS met (run 28: -9.8 / -11.7 ps) | member 30, top 29 |
+| hold and removal, worst (shift) | at least 0 | -11.0 ps at FF, 1 endpoint (run 29: -0.6 ps) | -0.3 ps at FF, 1 endpoint (run 28: -12.1 ps) | member 30, top 29 |
+| max slew | 0.32 ns | met | 0.374 ns at SS on 12 pins, 2 at TT, 23 at FF (run 28: 56 pins) | member 30, top 29 |
+| clock pin slew (sign-off's clocks check) | 60 ps | 61.1 ps at TT on 1 pin (run 29: 69.5 ps on 63) | 106.7 ps at TT on 27 pins (run 28: 101.8 ps on 70) | member 30, top 29 |
+| port register skew (sign-off) | window | 18.6 ps against 44.4 ps (run 29: 24.1 ps) | met | member 30, top 29 |
 | flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -1.2 ps at SS (`host_in_data[52]`); func hold -0.1 ps at SS, -7.9 ps at FF (partition egress words into the delay units); shift hold -0.1 ps at SS, -7.9 ps at FF on the same egress words (R6 missed; -9.3 ps before the flat check took the partition's shift cut of f5fc733, which `make signoff`'s own flat step then ran with); untimed endpoints broken down by class, none unexplained | 29 |
-| core_clk insertion, top pin to any sink | 595 ps | 299.1 ps at SS, 176.0 ps at FF (own pin) | 777.3 ps at SS, 500.6 ps at FF (run 28: 733.8 and 484.8 ps) | 29 |
-| rx_clk insertion | 350 ps | 189.2 ps at SS | 113.1 to 114.7 ps at FF (flat) | 29 |
-| skew, registers and gates | 100 ps core, 80 ps receive | core 90.7 / 58.1 ps (SS / FF), registers alone 51.3 ps, receive 50.8 / 33.2 ps, scan 90.7 ps | core 161.7 / 116.8 ps (run 28: 183.1 / 117.1); receive 33.2 ps at FF | 29 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 45.7 ps early at FF (41.9 ps flat); 16.6 ps (SS) and 21.1 ps (FF) off target (run 28: 33.5, 34.6 and 28.0 ps) | 29 |
-| hold buffers, share of cell area | under 8% / 10% | 5.49% (scan 4.79%) | 6.55% (receive 3.07%) | 29, `runs/hold_buffers_29.rst` |
-| SLVT share, cells | at most 32% | 27.59% | 6.70% | 29 |
+| core_clk insertion, top pin to any sink | 595 ps | 305.8 ps at SS, 179.2 ps at FF (own pin) | 739.4 ps at SS, 494.1 ps at FF (run 29: 777.3 and 500.6 ps) | 30 |
+| rx_clk insertion | 350 ps | 191.5 ps at SS | 113.1 to 114.7 ps at FF (flat) | member 30, top 29 |
+| skew, registers and gates | 100 ps core, 80 ps receive | core 79.3 / 54.6 ps (SS / FF), registers alone 38.5 ps, receive 51.9 / 33.8 ps, scan 79.3 ps | core 191.2 / 125.3 ps (run 29: 161.7 / 116.8), registers alone 181.3 ps at SS | 30 |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 30.8 ps early at FF; 34.6 ps (SS) and 34.5 ps (FF) off target (run 29: 45.7, 16.6 and 21.1 ps) | 30 |
+| hold buffers, share of cell area | under 8% / 10% | 5.48% | 5.76% (run 29: 6.55%) | 30 (`run_figures.sh`) |
+| SLVT share, cells | at most 32% | 27.43% | 6.80% | 30 |
 | cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 29 (sign-off record) |
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 29 |
-| core utilization, final | 52% | 49.8% (8,201.1 um2 of cells in 16,460.2 um2 of core) | | 29 |
+| core utilization, final | 52% | 50.8% (8,305.7 um2 of cells in 16,460.2 um2 of core) | | 30 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off | 2% | 0.38% | 0.77% | 29 |
-| detailed routing violations | 0 | 0 | 0 | 29 |
+| IR drop, sign-off | 2% | 0.33% | 0.77% | member 30, top 29 |
+| detailed routing violations | 0 | 0 | 0 | 30 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 29 |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | | at most 18.00 and 22.61 core cycles | bench at a41f369 |
 | bench runs, RTL and gates | all pass | pass | pass | 29 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 29 |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 93.3%, 95% | 29 |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | member 30, top 29 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% (bench of a02ee3e, own `--only mutants` run; run 29: 93.3%, 95%) | member 30, top own run |
 | scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 29 |
 | four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 29 |
 
@@ -91,19 +85,28 @@ partition's port register skew (run 29), and one `make signoff` of both levels (
 
 Open, each with its row and figure in `signoff/pending`:
 
-- Insertion at the top: 777.3 ps at SS against 595 ps. The trunk reaches the partition pins at
-  about 450 ps, 120 ps over the plan's 330 ps, and the partition's tree takes 299 ps against
-  220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk
-  can reach from the west pin). Skew 161.7 ps at SS, SRAM offsets 16.6 and 21.1 ps from target.
+- Insertion and skew at the top: 739.4 ps at SS against 595 ps, skew 191.2 ps at SS and
+  125.3 ps at FF against 100 ps (run 30). The trunk reaches the partition pins at 412.6 to
+  458.5 ps and the partition's tree takes 306 ps against its 220 ps (`doc/clock_trees.rst`,
+  Budget at SS; review C1 found about 347 ps the least the trunk can reach from the west pin).
+  The top's own registers spread from 558.2 to 739.4 ps, and its SRAM clocks sit 30.8 ps early at
+  FF and 34.6 ps off target.
 - The top's setup at its host input port registers (-10.3 ps at SS), its last hold endpoint
-  (-0.3 ps at FF) and 12 data pins over the slew limit; the top has no post-route repair.
-- The partition's clock pin slew behind the pattern table's gate copies (fix in the flow since
-  7ca42a7, tried at the tree stage only) and one hold endpoint of 0.2 to 0.6 ps at `scan_in[0]`
-  (no hold repair after routing).
+  (-0.3 ps at FF) and 12 data pins over the slew limit (run 29); the top has no post-route repair.
+- The partition's one hold endpoint at `scan_in[0]` (-12.2 ps at FF in run 30) and one clock pin
+  at 61.1 ps. The partition has no hold repair after routing: a trial ECO with routing left 18
+  shorts (run 30).
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
   registers are not scheduled at those arrivals.
 - Scan chains in tree order and lockup latches at the partition (scan hold buffers are 87% of
   its hold buffers); the receive chains' shift ports at the top (constrained).
+- Two top mutants survive the bench: `u_host_if.in_take` stuck at 1 where the request's data beat
+  is loaded (all), and the miss count's clear on a marker hit stuck at 1 in `u_member5`'s lock
+  (control). Neither changes a chip pin in any cycle of the bench's runs, compared cycle by
+  cycle against the unmutated design: the first alters only the write data forwarded with a
+  partition read, which no partition reads, and the second only a frame start on the word where
+  lock drops, while `ing_valid` is low. The tool's proof of equivalence runs out of time on
+  the whole design, so both stay survivors.
 
 The design is not signed off.
 
