@@ -7,9 +7,9 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route29.png" alt="Routed siu_top of run 29" width="640">
+<img src="runs/images/siu_top_route30.png" alt="Routed siu_top of run 30" width="640">
 
-The routed top of run 29: partitions 0 to 3 along the north edge and 4 to 7 along the south
+The routed top of run 30: partitions 0 to 3 along the north edge and 4 to 7 along the south
 edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on the west
 edge, the clock trunk along the middle.
 
