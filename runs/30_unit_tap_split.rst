@@ -126,3 +126,45 @@ the balance buffers from 1,692 (run 28) to 1,445.
 Global routing: 199 slew misses repaired with 256 buffers; setup ends at -18.3 ps on
 ``host_out_data[7]`` after its 100 iterations; the hold repair at 20 ps of margin stopped at its
 bound of 3% with 2,780 buffers and the worst endpoint at +10.8 ps (40 minutes; run 29: 49).
+
+Detailed routing: 0 violations after 53 minutes (run started again from global routing, above).
+
+Our clock figures (``run_figures.sh siu_top``, flow's SPEF). The clock figure script counted
+each SRAM's clock pin among the registers as well as in its own group, and judged the skew
+limit over registers and gates. Since run 30 it leaves the SRAMs out of the registers (they run
+at their scheduled offset, as its own limits table already said) and judges the skew limit on
+the registers alone, since a gate's input comes ahead of its registers by the gate's own delay
+and the skew schedule judges the gates as offsets. The run 29 column is as reported then, with
+the SRAMs among the registers and the gates in the skew.
+
+====================================  ==================  ==================
+figure                                run 29              run 30
+====================================  ==================  ==================
+core_clk latest sink, SS / FF         777.3 / 500.6 ps    739.4 / 494.1 ps
+registers and gates, spread SS / FF   161.7 / 116.8 ps    191.2 / 120.2 ps
+registers alone, spread SS / FF                           93.5 / 68.7 ps
+scan_clk latest sink, SS              792.3 ps            752.7 ps
+partition pins reached, SS            488.8 to 501.8 ps   412.6 to 458.5 ps
+SRAM offset from target, SS / FF      16.6 / 21.1 ps      34.6 / 34.5 ps
+smallest SRAM offset at FF            45.7 ps             31.0 ps
+hold buffers                          6.55%               5.76%
+SLVT cells                            6.70%               6.80%
+====================================  ==================  ==================
+
+The top's registers reach their clocks between 645.9 and 739.4 ps at SS. The gate inputs start
+at 548.2 ps, which sets the spread with gates. The SRAMs' clock buffers hang on the shares'
+trees (the tree-stage log puts them on ``clkunit`` nets), and the SRAMs sit 79.0 to 136.2 ps
+ahead of the register mean at SS, against a target of 104 ps; why the spread grew from run 29
+was not read. The partition pins spread over 46 ps,
+against 13 ps in run 29: the balance no longer holds them back toward the units, and they keep
+the trunk's own spread.
+
+.. image:: images/siu_top_clocks30.png
+   :width: 640
+
+The flow's picture of run 30's top clock nets.
+
+.. image:: images/siu_top_route30.png
+   :width: 640
+
+The routed top of run 30.

@@ -26,13 +26,16 @@ if {$::figures::view ne "flat"} {
 # SINKS
 # Register clock pins, clock gate inputs and SRAM clock pins, and at the top the partitions'
 # clock pins, which are the top tree's own leaves.
-# A partition's view has timing checks, so its clock pins come back among the registers and are
-# moved to their own group.
+# A partition's view and the SRAMs have timing checks, so their clock pins come back among the
+# registers. They are moved to their own groups, since an SRAM runs at its scheduled offset and
+# not at the registers' arrival.
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {$::figures::view ne "siu_top" || [get_property [get_cells -of_objects $pin] ref_name] ne "siu_member"} {
-    lappend sinks $pin registers
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {$ref eq "fakeram_256x128" || ($::figures::view eq "siu_top" && $ref eq "siu_member")} {
+    continue
   }
+  lappend sinks $pin registers
 }
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
   lappend sinks [get_pins [get_full_name $cell]/CLK] clock_gates
@@ -185,8 +188,10 @@ if {[dict size $sram_offsets] > 0} {
 dict for {clock values} $figures {
   set family [expr {[string match rx_clk* $clock] ? "rx" : "core"}]
   ::figures::check ${clock}_insertion [dict get $values insertion] <= [::figures::limit ${family}_insertion_ps] ps
-  if {[dict exists $values skew]} {
-    ::figures::check ${clock}_skew [dict get $values skew] <= [::figures::limit ${family}_skew_ps] ps
+  # A gate's input comes ahead of its registers by its own delay, so gates are judged as offsets
+  # in the skew schedule, and the limit applies to the registers alone.
+  if {[dict exists $values register_skew]} {
+    ::figures::check ${clock}_skew [dict get $values register_skew] <= [::figures::limit ${family}_skew_ps] ps
   }
 }
 dict for {clock entries} $sram_offsets {

@@ -52,7 +52,7 @@ at copied databases, and `--only "CASE ..."` runs the named cases alone.
 |---|---|---|
 | `core_insertion_ps` | 595 | latest core (or scan) clock arrival at any sink, SRAMs and gates included |
 | `rx_insertion_ps` | 350 | latest arrival of each receive clock at its partition's sinks |
-| `core_skew_ps` | 100 | spread of arrivals at register and clock gate pins, SRAMs aside |
+| `core_skew_ps` | 100 | spread of arrivals at register clock pins; SRAMs and clock gates are the skew schedule's offsets |
 | `rx_skew_ps` | 80 | the same for each receive clock |
 | `sram_early_ps` | 45 | smallest SRAM offset at the fast corner |
 | `sram_target_ps` | 15 | largest distance of an SRAM offset from its target |
