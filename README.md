@@ -26,15 +26,21 @@ of memory and restarted from global routing; the top's whole sign-off of run 30 
   clocks`. Open: hold on one endpoint, `scan_in[0]` to `u_ing_port/ing_data[18]`, -6.8 ps at SS
   and -12.2 ps at FF (run 29: -0.2 ps at FF); clock pin slew 61.1 ps at TT on 1 pin (run 29:
   69.5 ps on 63). Setup +34.3 ps at SS, port register skew 18.6 ps against 44.4 ps.
-- `siu_top`: the sign-off verdict standing is run 29's, `SIGNOFF OPEN siu_top (not signed off):
-  24 passed; open: slack, clocks, electrical, constrained, levels`.
+- `siu_top` (run 30): `SIGNOFF FAIL siu_top (not signed off): 24 passed; failed: electrical;
+  open: slack, clocks, constrained, levels`. The electrical check itself now passes (no data pin
+  over the slew limit; run 29: 12 pins); it fails only because `signoff/pending` still held its
+  run 29 row, which the tool asks to remove (removed since). Open: setup -16.5 ps at SS on 25
+  host input port registers and -12.9 ps on `host_out_data[7]`, hold -4.7 ps at FF on 5 host
+  input port registers and -6.9 ps in shift on 2 `scan_in[0]` endpoints; clock pin slew 102.3 ps
+  at TT on 13 pins (run 29: 106.7 ps on 27); the receive chains' shift ports; the partition's
+  open run. Mutants 29 of 30 and 19 of 20.
 - Our figures: the partition's 27 checks pass (run 30: insertion 305.8 ps, skew 79.3 ps at SS).
   The top's insertion is 739.4 ps at SS against 595 ps (run 29: 777.3 ps), but its skew rose to
   191.2 ps (161.7) and its SRAM clocks sit 30.8 ps early at FF against at least 45 (45.7), so
   the unit taps' split has moved the top's misses from insertion toward skew.
 
-Figures below come from run 30 where the row names it, and from run 29 otherwise (the top's
-sign-off rows, pending run 30's). The top-level bench now catches 29 of 30 drawn mutants in its
+Figures below come from run 30 at 3a9f169 (the top's own clock figures with the script of
+7d213ae) where the row names it, and from run 29 otherwise. The top-level bench now catches 29 of 30 drawn mutants in its
 own run (one more than run 29's); the two that survive, one of each draw, change no chip pin in
 any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4:
 `12 passed, 0 failed` in 33 minutes on an otherwise idle machine of 15 cores.
