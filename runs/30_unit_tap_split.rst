@@ -168,3 +168,57 @@ The flow's picture of run 30's top clock nets.
    :width: 640
 
 The routed top of run 30.
+
+Sign-off of the top (``signoff run --record``, 11 cores, 76 minutes, beside our figures, scan
+shift and four-state runs)::
+
+    SIGNOFF FAIL siu_top (not signed off): 24 passed; failed: electrical; open: slack, clocks,
+    constrained, levels
+
+    electrical   FAIL  pending/*: nothing fails under the pending row siu_top:electrical:
+                       remove the row (no pin over 0.32 ns at any corner; run 29: 12 pins)
+    slack        OPEN  setup/func/SS -16.5 ps, 25 endpoints (host_in_data[1] to
+                       u_host_if/port_beat[1]); output_setup/func/SS -12.9 ps
+                       (u_host_if/read_data[7] to host_out_data[7]); hold/func/FF -4.7 ps,
+                       5 endpoints (host_in_data[29] to u_host_if/port_beat[29]);
+                       hold/shift/FF -6.9 ps, 2 endpoints (scan_in[0] to
+                       u_delay_unit4/in_word[80] SI); SS and TT hold met
+    clocks       OPEN  slew/TT 102.3 ps on 13 pins (run 29: 106.7 ps on 27)
+    constrained  OPEN  the receive chains' shift ports, as since run 14
+    levels       OPEN  the partition's own run is open
+    mutants      PASS  survivors 23 (all) and 90 (control), 29 of 30 and 19 of 20
+
+The electrical row of ``signoff/pending`` was removed after this run. IR drop passes at 1.03%
+(VDD; run 29: 0.77%) against 2%, with the worst point at a clock buffer of a unit share, and the
+workload power is 343.5 mW at TT. The power check notes that it counts each partition with the
+16.47 mW of its own run; eight times the partition's 15.7 mW of run 29 is close to the 126.3 mW by
+which run 29's top power exceeded run 28's, the question the last record left open. Every slack miss is
+a host or scan port path. Their budgets count from the mean register arrival (694.6 ps at SS),
+while ``u_host_if``'s registers, on unit taps of their own, spread from 645.9 to 715.5 ps, and
+``read_data`` reaches its pin through five wire buffers. The port registers are not yet placed
+at a scheduled arrival, which is the open port-budget item.
+
+Flat timing (``make signoff``'s flat step, with the figure script of 7d213ae): setup -26.8 ps at
+SS on ``host_out_data[7]``, whose budget counts from a partition register at 678.6 ps while
+``read_data[7]`` is clocked at 711.8 ps; hold -16.2 ps at FF on 13 host input port registers;
+shift hold -8.0 ps at FF on 2 endpoints (review finding R6 missed). Registers alone spread
+96.3 ps at SS and 77.5 ps at FF in func, 104.6 ps at SS in shift.
+
+Scan shift simulation of the top: 34 of 34 chains; four-state run: pass.
+
+What the unit split gained and cost
+-----------------------------------
+
+- Insertion at SS fell by 37.9 ps (777.3 to 739.4 ps); the top's registers now spread 93.5 ps at
+  SS, under the limit.
+- The SRAM offsets spread wider (34.6 ps from target, 31.0 ps early at FF against 45), the
+  partition pins spread 46 ps instead of 13, and the host port paths, which met in run 29 at the
+  top alone apart from 10 setup endpoints, now miss setup and hold by up to 16.5 ps.
+- The next steps are the SRAM taps (hang each SRAM buffer on a tap whose subtree gives the
+  scheduled offset, rather than on the nearest share) and the port registers, which need their
+  own scheduled leaf at the mean arrival, at both levels.
+
+Not run for run 30: the port figures (``run_figures.sh ports``), the skew schedule's committed
+tables (``make skew-schedule`` ran into ``build/schedule`` but its tables were not copied to
+``runs/``), ``make handoff`` and ``make integration-tables``; their committed files still name
+run 29.

@@ -69,7 +69,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 29 |
 | core utilization, final | 52% | 50.8% (8,305.7 um2 of cells in 16,460.2 um2 of core) | | 30 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off | 2% | 0.33% | 0.77% | member 30, top 29 |
+| IR drop, sign-off | 2% | 0.33% | 1.03% (run 29: 0.77%) | 30 |
 | detailed routing violations | 0 | 0 | 0 | 30 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 29 |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | | at most 18.00 and 22.61 core cycles | bench at a41f369 |
