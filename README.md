@@ -52,32 +52,32 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | +34.3 ps at SS (run 29: +11.1 ps) | -10.3 ps at SS on 10 endpoints, `host_in_data` to `u_host_if/port_beat` (run 28: +21.8 ps) | member 30, top 29 |
-| hold, worst (func) | at least 0 | -12.2 ps at FF, -6.8 ps at SS, 1 endpoint (`scan_in[0]`; run 29: -0.2 ps) | -0.3 ps at FF, 1 endpoint (a gate enable in `u_cfg_fanout`); SS met (run 28: -9.8 / -11.7 ps) | member 30, top 29 |
-| hold and removal, worst (shift) | at least 0 | -11.0 ps at FF, 1 endpoint (run 29: -0.6 ps) | -0.3 ps at FF, 1 endpoint (run 28: -12.1 ps) | member 30, top 29 |
-| max slew | 0.32 ns | met | 0.374 ns at SS on 12 pins, 2 at TT, 23 at FF (run 28: 56 pins) | member 30, top 29 |
-| clock pin slew (sign-off's clocks check) | 60 ps | 61.1 ps at TT on 1 pin (run 29: 69.5 ps on 63) | 106.7 ps at TT on 27 pins (run 28: 101.8 ps on 70) | member 30, top 29 |
-| port register skew (sign-off) | window | 18.6 ps against 44.4 ps (run 29: 24.1 ps) | met | member 30, top 29 |
+| setup, worst (func) | at least 0 | +34.3 ps at SS (run 29: +11.1 ps) | -16.5 ps at SS on 25 host input port registers, -12.9 ps on `host_out_data[7]` (run 29: -10.3 ps) | 30 |
+| hold, worst (func) | at least 0 | -12.2 ps at FF, -6.8 ps at SS, 1 endpoint (`scan_in[0]`; run 29: -0.2 ps) | -4.7 ps at FF on 5 host input port registers; SS and TT met (run 29: -0.3 ps) | 30 |
+| hold and removal, worst (shift) | at least 0 | -11.0 ps at FF, 1 endpoint (run 29: -0.6 ps) | -6.9 ps at FF on 2 `scan_in[0]` endpoints (run 29: -0.3 ps) | 30 |
+| max slew | 0.32 ns | met | met (run 29: 0.374 ns on 12 pins) | 30 |
+| clock pin slew (sign-off's clocks check) | 60 ps | 61.1 ps at TT on 1 pin (run 29: 69.5 ps on 63) | 102.3 ps at TT on 13 pins (run 29: 106.7 ps on 27) | 30 |
+| port register skew (sign-off) | window | 18.6 ps against 44.4 ps (run 29: 24.1 ps) | met | 30 |
 | flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -26.8 ps at SS (`u_host_if/read_data[7]` to `host_out_data[7]`); func hold +15.4 ps at SS, -16.2 ps at FF on 13 host input port registers; shift hold -8.0 ps at FF on 2 endpoints (R6 missed); untimed endpoints broken down by class, none unexplained (run 29: -1.2, -7.9 and -7.9 ps) | 30 |
 | core_clk insertion, top pin to any sink | 595 ps | 305.8 ps at SS, 179.2 ps at FF (own pin) | 739.4 ps at SS, 494.1 ps at FF (run 29: 777.3 and 500.6 ps) | 30 |
-| rx_clk insertion | 350 ps | 191.5 ps at SS | 113.1 to 114.7 ps at FF (flat) | member 30, top 29 |
+| rx_clk insertion | 350 ps | 191.5 ps at SS | 193.2 to 198.3 ps at SS (flat) | 30 |
 | skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 38.5 / 32.0 ps (SS / FF; with gates 79.3 / 54.6 ps), receive 42.5 / 26.0 ps, scan 54.9 ps | core 93.5 / 68.7 ps (with gates 191.2 / 120.2 ps; run 29: 161.7 / 116.8 ps with SRAMs and gates); flat 96.3 / 77.5 ps, shift 104.6 ps at SS | 30 |
 | SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 31.0 ps early at FF (22.2 ps flat); 34.6 ps (SS) and 34.5 ps (FF) off target (run 29: 45.7, 16.6 and 21.1 ps) | 30 |
 | hold buffers, share of cell area | under 8% / 10% | 5.48% (scan 4.69%) | 5.76% (receive 3.23%; run 29: 6.55%) | 30, `runs/hold_buffers_30.rst` |
 | SLVT share, cells | at most 32% | 27.43% | 6.80% | 30 |
-| cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 29 (sign-off record) |
-| die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 29 |
+| cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 30 (sign-off record) |
+| die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 30 |
 | core utilization, final | 52% | 50.8% (8,305.7 um2 of cells in 16,460.2 um2 of core) | | 30 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
 | IR drop, sign-off | 2% | 0.33% | 1.03% (run 29: 0.77%) | 30 |
 | detailed routing violations | 0 | 0 | 0 | 30 |
-| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 29 |
+| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 30 |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | | at most 18.00 and 22.61 core cycles | bench at a41f369 |
-| bench runs, RTL and gates | all pass | pass | pass | 29 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | member 30, top 29 |
+| bench runs, RTL and gates | all pass | pass | pass (the eleven runs took 41 s together on the loaded machine, over the tool's 40 s guide) | 30 |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 30 |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% (run 29: 93.3%, 95%) | 30 |
-| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 29 |
-| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 29 |
+| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 30 |
+| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 30 |
 
 ## What is closed and what is open
 
