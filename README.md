@@ -84,10 +84,10 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 29), the
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 30), the
 partition's views written one corner a session, the partition's setup ECO by threshold-voltage
 swaps, which changes no wire (run 20), the partition's output port buffers (run 26), the
-partition's port register skew (run 29), and one `make signoff` of both levels (run 29).
+partition's port register skew (run 29), and `make signoff` of both levels (runs 29 and 30).
 
 Open, each with its row and figure in `signoff/pending`:
 
