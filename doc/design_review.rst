@@ -233,6 +233,10 @@ single-width M7 with BUFx12f every 110 um, which reaches the partition pins at a
 and the top's latest sink stands at 777.3 ps at SS in run 29 (Plinth-SIU clock trees, Budget at
 SS).
 
+Status after run 30: not covered. With the units' taps split by span the latest sink fell to
+739.4 ps at SS, and the partition pins are reached at 412.6 to 458.5 ps; the trunk itself is
+unchanged.
+
 C2. Partition tree and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -368,6 +372,10 @@ SRAMs are 45.7 ps early at FF at the top alone (41.9 ps flat) and 16.6 ps (SS) a
 from their target, against 15 ps; sign-off's hold on the SRAM inputs is met at every corner in
 run 29 (on the typical-only model).
 
+Status after run 30: missed again. With the units' taps split by span the routed SRAMs are
+31.0 ps early at FF (22.2 ps flat) and 34.6 ps (SS) and 34.5 ps (FF) from their target; the SRAM
+buffers hang on the nearest share's tree, whose depth the SRAM step does not choose.
+
 C5. Scan shift through the same tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -461,3 +469,7 @@ Status after run 29: covered by the flat check (``run_figures.sh flat``) against
 sign-off on the views: at FF flat hold reads -7.9 ps (func) where the top alone reads -0.3 ps, on
 the partitions' egress words into the delay units, so the views read those crossings up to 8 ps
 better than flat timing does.
+
+Status after run 30: covered by the same check. Flat hold at FF reads -16.2 ps on the host input
+port registers where the top alone reads -4.7 ps, since flat timing counts the port budgets from
+the mean of every register, the partitions' included.

@@ -218,7 +218,7 @@ What the unit split gained and cost
   scheduled offset, rather than on the nearest share) and the port registers, which need their
   own scheduled leaf at the mean arrival, at both levels.
 
-Not run for run 30: the port figures (``run_figures.sh ports``), the skew schedule's committed
-tables (``make skew-schedule`` ran into ``build/schedule`` but its tables were not copied to
-``runs/``), ``make handoff`` and ``make integration-tables``; their committed files still name
-run 29.
+After the run, ``make hold-buffers`` (``runs/hold_buffers_30.rst``) and ``make skew-schedule``
+(``runs/skew_schedule_*.rst``: partition 29 of 31 groups met, top 42 of 50, flat 64 of 90) were
+run on run 30's databases. Not run for run 30: ``make handoff`` and ``make integration-tables``,
+whose committed tables in ``runs/integration/`` still name run 29.
