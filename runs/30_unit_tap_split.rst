@@ -157,9 +157,9 @@ trees (the tree-stage log puts them on ``clkunit`` nets), and the SRAMs sit 79.0
 ahead of the register mean at SS, against a target of 104 ps. At the tree stage they reached
 600.2 to 616.7 ps against their target of 619.8 ps (placement estimate); routed, they reach
 558.2 to 615.3 ps, up to 42 ps earlier, the most in ``u_delay_unit3``, 6 and 7 at the east end,
-while the registers' mean moved from 711.5 ps (after the balance, estimate) to 694.6 ps. The
-SRAM branches thus came out faster after routing than the estimate that placed them, and more
-so than the registers; the cause inside those branches was not read. The partition pins spread over 46 ps,
+while the balance's mean effective arrival of all sinks was 711.5 ps on the estimate and the
+routed registers' mean is 694.6 ps. The SRAM branches came out faster after routing than the
+estimate that placed them; the cause inside those branches was not read. The partition pins spread over 46 ps,
 against 13 ps in run 29: the balance no longer holds them back toward the units, and they keep
 the trunk's own spread.
 
