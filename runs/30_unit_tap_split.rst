@@ -73,7 +73,10 @@ reading the SPEF at each corner, from the swapped database; not committed) read 
 pin without access point, took the wires off that cell's nets and ended with 18 violations, most
 of them M4 shorts between nets that the ECO had not touched (for example
 ``u_rx_fifo/_0187_`` and ``net6791``). The same kind of failure stopped the full ECO in run 17.
-The partition therefore still has no hold repair after routing.
+The partition therefore still has no hold repair after routing. For the next build the flow's
+SDC asks 30 ps more hold on the core chains' inputs than sign-off does (``-min -30`` on
+``scan_in[0]`` to ``scan_in[2]``), so that the repair before routing leaves room for the shift
+that routing gives; this was committed after run 30 and has not been built.
 
 All 27 checks of our figures pass, and the scan shift simulation passes through all 4 chains.
 

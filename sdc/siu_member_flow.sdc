@@ -64,7 +64,11 @@ set_max_delay 8888 -from [get_ports scan_en]
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core -max 400 $core_chain_inputs
-set_input_delay {*}$core -min 0 $core_chain_inputs
+
+# The routed partition gets no hold repair, and routing moved the first flop of chain 0 to 26 ps
+# after the reference register at FF (run 30, -12.2 ps of hold against sign-off's budget of 0).
+# The flow therefore asks for 30 ps more hold on the core chains' inputs than sign-off does.
+set_input_delay {*}$core -min -30 $core_chain_inputs
 set_output_delay {*}$core -max 400 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs
 set_input_delay {*}$receive -max 400 [get_ports {scan_in[3]}]
