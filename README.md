@@ -179,6 +179,13 @@ timing, scan shift and four-state run. From nothing, the partition's synthesis a
 40 minutes in run 26) come first. Since its stages are keyed on content, a stopped
 `make signoff` takes up again at the first stage whose inputs changed.
 
+Run 30 ran it from nothing on a new machine: the partition from synthesis to GDS in about
+61 minutes, the top from synthesis to global routing in about 70 minutes (its tree stage 7,
+global routing 40), its detailed routing in 54 minutes and the top's whole sign-off run in 76
+minutes on 11 cores. The top's detailed routing peaks at 21.5 GB: run beside the partition's
+sign-off and another routing job it was killed for want of memory, so nothing else large should
+run beside it.
+
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
 cases. Build output goes to `build/`.
