@@ -65,6 +65,12 @@ unit taps reach their registers by up to 730.7 ps (``clkunit_tap_5``, a subtree 
 joined to the trunk at 256.8 ps). The partition pins are held back toward the top's deepest
 units, not to the trunk's own reach, so the next step is the units' subtrees.
 
+Run 30 split the units' taps by span (Structure, above), so that no unit subtree is deeper than
+212.1 ps. Routed, the partition pins are reached at 412.6 to 458.5 ps, the partition's own tree
+takes 305.8 ps from its pin, and the latest sink at the top alone is 739.4 ps at SS (run 29:
+777.3 ps). The pins are no longer held back by the balance, but they keep the trunk's own spread
+of 46 ps, and the stages of the trunk were not read again for this run.
+
 The latest partition pin is some 810 um from the clock pin along any tree that reaches all eight
 at once (west edge to the east column's pins), so the trunk alone needs 0.34 ps/um to fit the
 plan. A BUFx12f stage of 110 um took 55 ps on M5's resistance (0.50 ps/um) and 44 ps on M7's
