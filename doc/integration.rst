@@ -10,7 +10,7 @@ are in the interface note (Plinth-SIU interface), and the structure in the plan 
 Most figures below are tables that our scripts generate from the final databases, and each table
 names the run that made its database. They are refreshed with every new final run, so the text
 around them gives rules and limits and leaves the figures to the tables. The tables in this
-version come from run 29 (both levels).
+version come from run 30 (both levels).
 
 Outline and placement
 ---------------------
@@ -49,8 +49,8 @@ Clocks
 .. include:: ../runs/integration/clocks.rst
 
 The block misses its ``core_clk`` limit at SS (see below). In shift, ``scan_clk`` reaches its
-sinks by 792.3 ps at SS and 509.8 ps at FF at the top alone (our own figures, run 29), and by
-299.1 ps at SS inside the partition (run 29).
+sinks by 752.7 ps at SS and 502.4 ps at FF at the top alone (our own figures, run 30), and by
+305.8 ps at SS inside the partition (run 30).
 
 Skew schedule
 -------------
@@ -202,11 +202,11 @@ The views carry no derates because the chip derates every arc, the block's inclu
 cell on a clock port would be counted into every arc of a view, so the top's SDC has its BUFx4
 driver taken off the clock ports while the views are written. The partition's views written this
 way are the same, byte for byte, as those the flow wrote and the top was built on (compared with
-``cmp`` on run 29's three views).
+``cmp`` on run 30's three views).
 
 The top's views give ``core_clk`` a clock tree path at SS of 561.7 ps (min, rise) to 783.9 ps
-(max, fall) in run 29, while the latest sink across the hierarchy is reached at 777.3 ps (rise,
-our own figures). Run 27's views left the partitions' own trees out (558.8 ps max against
+(max, fall) in run 29, while the latest sink across the hierarchy was reached at 777.3 ps (rise,
+our own figures); the top views of run 30 were not read for this figure. Run 27's views left the partitions' own trees out (558.8 ps max against
 932.4 ps); whether run 29's do was not checked. The chip's tree must be
 balanced on the clock table above and not on the views.
 
