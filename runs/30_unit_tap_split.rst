@@ -227,5 +227,8 @@ What the unit split gained and cost
 
 After the run, ``make hold-buffers`` (``runs/hold_buffers_30.rst``) and ``make skew-schedule``
 (``runs/skew_schedule_*.rst``: partition 29 of 31 groups met, top 42 of 50, flat 64 of 90) were
-run on run 30's databases. Not run for run 30: ``make handoff`` and ``make integration-tables``,
-whose committed tables in ``runs/integration/`` still name run 29.
+run on run 30's databases, and so were ``make handoff`` (11 files a level, HANDOFF PASS at both;
+the partition's three views identical to the flow's by ``cmp``) and ``make integration-tables``
+(``runs/integration/``). Both took the top's parasitics and report from the first sign-off run
+of the top (``HANDOFF_TOP_SIGNOFF`` set to a copy of it), since the second was running; both
+ran on the same database.
