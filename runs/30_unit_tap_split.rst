@@ -195,7 +195,12 @@ shift and four-state runs)::
     levels       OPEN  the partition's own run is open
     mutants      PASS  survivors 23 (all) and 90 (control), 29 of 30 and 19 of 20
 
-The electrical row of ``signoff/pending`` was removed after this run. IR drop passes at 1.03%
+The electrical row of ``signoff/pending`` was removed after this run, and the whole sign-off was
+run again on the same database (12 cores, 75 minutes)::
+
+    SIGNOFF OPEN siu_top (not signed off): 25 passed; open: slack, clocks, constrained, levels
+
+with the same slack, clock and constrained items as above. IR drop passes at 1.03%
 (VDD; run 29: 0.77%) against 2%, with the worst point at a clock buffer of a unit share, and the
 workload power is 343.5 mW at TT. The power check notes that it counts each partition with the
 16.47 mW of its own run; eight times the partition's 15.7 mW of run 29 is close to the 126.3 mW by

@@ -20,20 +20,20 @@ synthesis on a new build machine with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS
 with the partition's gate copies split by span (7ca42a7) and the top's unit taps split by span
 (3a9f169). The partition's sign-off was repeated at 3a9f169 on the same database, after the
 bench changes landed during its first run. The top's detailed routing was killed once for want
-of memory and restarted from global routing; the top's whole sign-off of run 30 runs after it.
+of memory and restarted from global routing.
 
 - `siu_member` (run 30): `SIGNOFF OPEN siu_member (not signed off): 25 passed; open: slack,
   clocks`. Open: hold on one endpoint, `scan_in[0]` to `u_ing_port/ing_data[18]`, -6.8 ps at SS
   and -12.2 ps at FF (run 29: -0.2 ps at FF); clock pin slew 61.1 ps at TT on 1 pin (run 29:
   69.5 ps on 63). Setup +34.3 ps at SS, port register skew 18.6 ps against 44.4 ps.
-- `siu_top` (run 30): `SIGNOFF FAIL siu_top (not signed off): 24 passed; failed: electrical;
-  open: slack, clocks, constrained, levels`. The electrical check itself now passes (no data pin
-  over the slew limit; run 29: 12 pins); it fails only because `signoff/pending` still held its
-  run 29 row, which the tool asks to remove (removed since). Open: setup -16.5 ps at SS on 25
-  host input port registers and -12.9 ps on `host_out_data[7]`, hold -4.7 ps at FF on 5 host
-  input port registers and -6.9 ps in shift on 2 `scan_in[0]` endpoints; clock pin slew 102.3 ps
-  at TT on 13 pins (run 29: 106.7 ps on 27); the receive chains' shift ports; the partition's
-  open run. Mutants 29 of 30 and 19 of 20.
+- `siu_top` (run 30): `SIGNOFF OPEN siu_top (not signed off): 25 passed; open: slack, clocks,
+  constrained, levels`, from the second sign-off run on the same database after the stale
+  electrical row of `signoff/pending` was removed (the first read `SIGNOFF FAIL ... failed:
+  electrical` on that row alone). Electrical now passes (run 29: 12 pins over the slew limit).
+  Open: setup -16.5 ps at SS on 25 host input port registers and -12.9 ps on
+  `host_out_data[7]`, hold -4.7 ps at FF on 5 host input port registers and -6.9 ps in shift on 2
+  `scan_in[0]` endpoints; clock pin slew 102.3 ps at TT on 13 pins (run 29: 106.7 ps on 27); the
+  receive chains' shift ports; the partition's open run. Mutants 29 of 30 and 19 of 20.
 - Our figures: the partition's 27 checks pass (run 30: insertion 305.8 ps, skew 79.3 ps at SS).
   The top's insertion is 739.4 ps at SS against 595 ps (run 29: 777.3 ps), but its skew rose to
   191.2 ps (161.7) and its SRAM clocks sit 30.8 ps early at FF against at least 45 (45.7), so
