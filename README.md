@@ -34,16 +34,21 @@ of memory and restarted from global routing.
   `host_out_data[7]`, hold -4.7 ps at FF on 5 host input port registers and -6.9 ps in shift on 2
   `scan_in[0]` endpoints; clock pin slew 102.3 ps at TT on 13 pins (run 29: 106.7 ps on 27); the
   receive chains' shift ports; the partition's open run. Mutants 29 of 30 and 19 of 20.
-- Our figures: the partition's 27 checks pass (run 30: insertion 305.8 ps, skew 79.3 ps at SS).
-  The top's insertion is 739.4 ps at SS against 595 ps (run 29: 777.3 ps), but its skew rose to
-  191.2 ps (161.7) and its SRAM clocks sit 30.8 ps early at FF against at least 45 (45.7), so
-  the unit taps' split has moved the top's misses from insertion toward skew.
+- Our figures: the partition's 27 checks pass (run 30: insertion 305.8 ps, register skew
+  38.5 ps at SS). The top's insertion is 739.4 ps at SS against 595 ps (run 29: 777.3 ps), its
+  registers spread 93.5 ps at SS and 68.7 ps at FF, which passes since the figure script judges
+  register pins alone (7d213ae), and its SRAM clocks sit 31.0 ps early at FF against at least 45
+  (run 29: 45.7 ps), a regression of the unit split. Flat: setup -26.8 ps at SS and hold
+  -16.2 ps at FF, all on host port registers; shift hold -8.0 ps at FF (R6 missed).
 
 Figures below come from run 30 at 3a9f169 (the top's own clock figures with the script of
-7d213ae) where the row names it, and from run 29 otherwise. The top-level bench now catches 29 of 30 drawn mutants in its
-own run (one more than run 29's); the two that survive, one of each draw, change no chip pin in
-any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4:
-`12 passed, 0 failed` in 33 minutes on an otherwise idle machine of 15 cores.
+7d213ae). The commit that holds this README also asks the partition's flow for 30 ps more hold
+on its core scan inputs (4689d3a), which run 30 was not built with. The top-level bench catches
+29 of 30 drawn mutants (run 29: 28); the two that survive, one of each draw, change no chip pin
+in any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4:
+`12 passed, 0 failed` in 33 minutes on an otherwise idle machine of 15 cores; it was not run
+again on a clean clone for the commits of run 30, whose bench changes passed the sign-off's
+bench, coverage and mutant checks at both levels.
 
 ## Targets and results
 
