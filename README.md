@@ -45,10 +45,8 @@ Figures below come from run 30 at 3a9f169 (the top's own clock figures with the 
 7d213ae). The commit that holds this README also asks the partition's flow for 30 ps more hold
 on its core scan inputs (4689d3a), which run 30 was not built with. The top-level bench catches
 29 of 30 drawn mutants (run 29: 28); the two that survive, one of each draw, change no chip pin
-in any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at 572b7f4:
-`12 passed, 0 failed` in 33 minutes on an otherwise idle machine of 15 cores; it was not run
-again on a clean clone for the commits of run 30, whose bench changes passed the sign-off's
-bench, coverage and mutant checks at both levels.
+in any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at abd0178: `12 passed, 0 failed` in 34 minutes
+on an otherwise idle machine of 15 cores.
 
 ## Targets and results
 
