@@ -30,9 +30,11 @@ if {$::figures::view ne "flat"} {
 # registers. They are moved to their own groups, since an SRAM runs at its scheduled offset and
 # not at the registers' arrival.
 set sinks {}
+set sram_names [lmap cell $::figures::srams {get_full_name $cell}]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set ref [get_property [get_cells -of_objects $pin] ref_name]
-  if {$ref eq "fakeram_256x128" || ($::figures::view eq "siu_top" && $ref eq "siu_member")} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_full_name $cell] in $sram_names ||
+      ($::figures::view eq "siu_top" && [get_property $cell ref_name] eq "siu_member")} {
     continue
   }
   lappend sinks $pin registers
