@@ -33,7 +33,7 @@ orfs = mkdir -p $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -C $(FLOW_BUI
 # Stages from the clock tree on read the level's backend.mk, which adds flow/backend.mk.
 # $(call orfs_be,LEVEL,SDC,TARGETS)
 orfs_be = $(call orfs,$(1),$(2),$(3) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/backend.mk)
-BACKEND_COMMON = $(FLOW_DIR)/backend.mk $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl post_cts.tcl balance_register_tree.tcl rc_scale.tcl place_split.tcl)
+BACKEND_COMMON = $(FLOW_DIR)/backend.mk $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl post_cts.tcl balance_register_tree.tcl rc_scale.tcl place_split.tcl clock_leaf_split.tcl)
 GRT_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,pre_global_route.tcl rc_scale.tcl)
 # The routed database gets one timing ECO on extracted parasitics before fill. The 5 ps of hold
 # margin there covers the few picoseconds by which flat timing reads a partition's hold worse.

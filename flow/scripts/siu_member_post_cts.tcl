@@ -41,6 +41,18 @@ foreach inst [$block getInsts] {
 }
 puts "Receive clock mux inputs moved to the core_clk port's net: $moved"
 
+# REGISTER LEAVES
+# With MEMBER_CLOCK_LEAF_SPAN set (um), a buffer that drives register clock pins alone (beside the
+# builder's dummy loads) is copied beside each share of its registers where they spread wider than
+# the span (clock_leaf_split.tcl), before the register tree's balance. In run 30 the one clock pin
+# over the slew limit (61.1 ps at TT) was u_rs_parity/out_valid, 88 um east of its BUFx12f leaf
+# clkbuf_4_6_0_core_clk_regs, whose other five registers and dummy load sit within 10 um of it.
+if {[info exists ::env(MEMBER_CLOCK_LEAF_SPAN)] && $::env(MEMBER_CLOCK_LEAF_SPAN) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
+  lassign [::clock_leaf_split $::env(MEMBER_CLOCK_LEAF_SPAN) "" 1] leaves resized copies
+  puts "Register leaves: $leaves, $copies copies for spans over $::env(MEMBER_CLOCK_LEAF_SPAN) um"
+}
+
 # OUTPUT PORT BUFFERS
 # Stitching can leave a chain's last flop driving its scan_out port straight, with functional
 # loads on the same net: in runs 17 and 20 scan_out[1] came from a pattern table flop that also

@@ -28,79 +28,11 @@ balance_builder_chains_out
 # registers, and splitting the leaves that also drive dummy loads, took the latest sink to
 # 787.5 ps in two trials (119 and 69 moved, 86 copies), so neither is done.
 if {[info exists ::env(TOP_CLOCK_LEAF_SPAN)] && $::env(TOP_CLOCK_LEAF_SPAN) > 0} {
-  set block [ord::get_db_block]
-  set span [expr {$::env(TOP_CLOCK_LEAF_SPAN) * [$block getDefUnits]}]
-  set leaf_master [[ord::get_db] findMaster $::env(TOP_CLOCK_LEAF_BUFFER)]
-  source $::env(FLOW_SCRIPTS)/place_split.tcl
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [[$inst findITerm Y] getNet]
-    if {$out == "NULL" || [llength [$out getBTerms]] > 0} {
-      continue
-    }
-    set items {}
-    set registers 1
-    foreach iterm [$out getITerms] {
-      if {[$iterm getInst] == $inst} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {![[$load getMaster] isSequential] || [[$iterm getMTerm] getName] != "CLK"} {
-        set registers 0
-        break
-      }
-      set box [$load getBBox]
-      lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    if {$registers && [llength $items] > 0} {
-      lappend leaves [list $inst $items]
-    }
-  }
-  set resized 0
-  set copies 0
-  foreach leaf $leaves {
-    lassign $leaf inst items
-    if {[$inst getMaster] != $leaf_master} {
-      $inst swapMaster $leaf_master
-      incr resized
-    }
-    set parts [place_split $items 0 $span]
-    if {[llength $parts] < 2} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set number 0
-    foreach part $parts {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
-      if {$number == 0} {
-        $inst setLocation $x $y
-        incr number
-        continue
-      }
-      set name [$inst getName]_leaf$number
-      set copy [odb::dbInst_create $block $leaf_master $name]
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      [$copy findITerm A] connect $input
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$copy findITerm Y] connect $net
-      foreach item $part {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr number
-      incr copies
-    }
-  }
+  source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
+  lassign [::clock_leaf_split $::env(TOP_CLOCK_LEAF_SPAN) $::env(TOP_CLOCK_LEAF_BUFFER)] leaves resized copies
   global_connect
   detailed_placement
-  puts "Register leaves: [llength $leaves], $resized made $::env(TOP_CLOCK_LEAF_BUFFER), $copies copies for spans over $::env(TOP_CLOCK_LEAF_SPAN) um"
+  puts "Register leaves: $leaves, $resized made $::env(TOP_CLOCK_LEAF_BUFFER), $copies copies for spans over $::env(TOP_CLOCK_LEAF_SPAN) um"
 }
 
 # SRAM CLOCK PINS

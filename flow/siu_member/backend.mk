@@ -23,6 +23,9 @@ export PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # in run 28 it came 57.5 ps early (port register skew 55.8 ps against 44.4 ps) with 74.9 ps of
 # clock pin slew at TT behind BUFx8 leaves. On run 28's placement at the tree stage three stages
 # brought it to 254.0 ps against 257.2 ps, and the skew from 90.1 to 83.6 ps at SS.
+# Register leaves are copied beside each share of their registers where these spread over 40 um
+# (siu_member_post_cts.tcl), for the clock pin slew.
+export MEMBER_CLOCK_LEAF_SPAN ?= 40
 export REGISTER_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export REGISTER_TREE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export REGISTER_TREE_TOLERANCE = 5
