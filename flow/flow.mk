@@ -301,7 +301,7 @@ top-eco: $(TOP_WORK)/stamps/eco.done
 top-final: $(TOP_WORK)/stamps/final.done
 
 TOP_BACKEND = $(FLOW_DIR)/siu_top/backend.mk $(BACKEND_COMMON) \
-  $(addprefix $(FLOW_DIR)/scripts/,siu_top_pre_cts.tcl siu_top_post_cts.tcl siu_top_balance_tree.tcl siu_top_trunk.tcl \
+  $(addprefix $(FLOW_DIR)/scripts/,siu_top_pre_cts.tcl siu_top_post_cts.tcl siu_top_balance_tree.tcl siu_top_trunk.tcl clock_leaf_reach.tcl \
   scan_restitch.tcl scan_util.tcl)
 
 $(TOP_WORK)/stamps/cts.hash: $(TOP_WORK)/stamps/place.done FORCE

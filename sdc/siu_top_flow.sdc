@@ -62,6 +62,10 @@ set_max_delay 8888 -from [get_ports scan_en]
 # repair. A chain port takes the clock that its flops run on in this mode: core_clk for the
 # top's chains and for a partition's chains 0 to 2, the member's rx_clk for its chain 3.
 set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1]}]
+# The top's routed layout gets no hold repair, and routing took the first flops of its two chains
+# to -6.9 ps of hold in shift at FF (run 30, u_delay_unit4/in_word[80]), as in the partition. The
+# flow therefore asks for 30 ps more hold on the top's own chain inputs than sign-off does.
+set_input_delay {*}$core -min -30 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[0] scan_out[1]}]
 for {set member 0} {$member < 8} {incr member} {
   for {set chain 0} {$chain < 4} {incr chain} {

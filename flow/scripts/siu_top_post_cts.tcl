@@ -35,6 +35,18 @@ if {[info exists ::env(TOP_CLOCK_LEAF_SPAN)] && $::env(TOP_CLOCK_LEAF_SPAN) > 0}
   puts "Register leaves: $leaves, $resized made $::env(TOP_CLOCK_LEAF_BUFFER), $copies copies for spans over $::env(TOP_CLOCK_LEAF_SPAN) um"
 }
 
+# FAR REGISTERS OF LEAVES WITH DUMMY LOADS
+# With TOP_CLOCK_LEAF_REACH set (um), each share of a dummy-loaded leaf's registers that lies
+# farther than that from the leaf gets a buffer of its own beside it, driven by the leaf
+# (clock_leaf_reach.tcl), before the balance.
+if {[info exists ::env(TOP_CLOCK_LEAF_REACH)] && $::env(TOP_CLOCK_LEAF_REACH) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_leaf_reach.tcl
+  lassign [::clock_leaf_reach $::env(TOP_CLOCK_LEAF_REACH) $::env(TOP_CLOCK_LEAF_SPAN) $::env(TOP_CLOCK_LEAF_BUFFER)] leaves buffers
+  global_connect
+  detailed_placement
+  puts "Dummy-loaded leaves with far registers: $leaves, buffers beside their registers: $buffers"
+}
+
 # SRAM CLOCK PINS
 # Each SRAM is hung on the ungated tree before the balance, and the balance then delays it to the
 # latest arrival less its scheduled early offset, with a strong buffer next to the pin. Hung on a

@@ -55,9 +55,12 @@ if {$::env(TOP_CLOCK_TRUNK)} {
 # clone beside its share of the loads, split by place. A gate takes its clock as early as its own
 # subtree is deep: in run 18 the 71 gates took it 50 to 200 ps before their registers, and the
 # enable from host_out_ready missed setup at u_host_if's gate by 117 ps.
+# With TOP_CLOCK_GATE_SPAN set (um), a share is also split while its loads spread wider than that
+# (half perimeter), and a gate of fewer loads whose loads spread that wide is cloned as well.
 if {[info exists ::env(TOP_CLOCK_GATE_FANOUT)] && $::env(TOP_CLOCK_GATE_FANOUT) > 0} {
   set block [ord::get_db_block]
   set limit $::env(TOP_CLOCK_GATE_FANOUT)
+  set gate_span [expr {[info exists ::env(TOP_CLOCK_GATE_SPAN)] ? round($::env(TOP_CLOCK_GATE_SPAN) * [$block getDefUnits]) : 0}]
   set cloned 0
   set gates {}
   foreach inst [$block getInsts] {
@@ -78,7 +81,7 @@ if {[info exists ::env(TOP_CLOCK_GATE_FANOUT)] && $::env(TOP_CLOCK_GATE_FANOUT) 
         lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    set parts [place_split $items $limit 0]
+    set parts [place_split $items $limit $gate_span]
     if {[llength $parts] < 2} {
       continue
     }

@@ -41,6 +41,11 @@ export TOP_CLOCK_UNIT_MIN = 16
 export TOP_CLOCK_UNIT_SPAN ?= 150
 export TOP_CLOCK_UNIT_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_GATE_FANOUT ?= 16
+# A gate's share is also split while its registers spread over 40 um (half perimeter), as in the
+# partition: on run 30's placement at the tree stage, a clone of u_host_if's gate _3870_ drove
+# registers 114 um east of it and a balance buffer 39 um west of it, 122 ps of clock pin slew at
+# TT by the placement estimate.
+export TOP_CLOCK_GATE_SPAN ?= 40
 # Gates and clones drive their registers straight, sized for their count, as in the partition.
 export TOP_CLOCK_GATE_DIRECT ?= 1
 export TOP_SCAN_RESTITCH ?= 1
@@ -48,6 +53,10 @@ export TOP_SCAN_RESTITCH ?= 1
 # of its registers where they spread over 40 um (siu_top_post_cts.tcl), for the clock pin slew.
 export TOP_CLOCK_LEAF_SPAN ?= 40
 export TOP_CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# A leaf that also drives a dummy load gets a buffer beside each share of its registers that lies
+# more than 40 um away (siu_top_post_cts.tcl): run 30's 13 clock pins over the slew limit sat
+# 80 um from such a leaf.
+export TOP_CLOCK_LEAF_REACH ?= 40
 # Delay cells let in for the hold repair after the tree (siu_top_post_cts.tcl); empty: none. With
 # HB4xp67 and HB3xp67 the hold buffers of run 21 fell to 305.2 um2, but the repair stopped at
 # -42.1 ps at SS, so they stay out.
