@@ -51,10 +51,13 @@ ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl eco
 # share one layout, so nothing is routed again: in run 20 it took setup from -116.3 to -62.6 ps.
 MEMBER_ECO ?= vt
 ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
-# The top's ECO (TOP_ECO=1) repairs setup only. It is left out (TOP_ECO=0): its setup misses came
-# from clock skew that no data-path repair mends (an SRAM input launched from a register clocked
-# 480 ps after the SRAM, run 14), and the routed database goes straight to fill.
-TOP_ECO ?= 0
+# The top's full ECO (TOP_ECO=1) repairs setup only, and is left out: its setup misses came from
+# clock skew that no data-path repair mends (an SRAM input launched from a register clocked 480 ps
+# after the SRAM, run 14). With TOP_ECO=vt the top gets the partition's threshold-voltage swaps on
+# its extracted routed layout (eco_vt.tcl), which move no pin and route nothing again: run 30's
+# routed top missed setup only on host port paths (-16.5 ps into u_host_if/port_beat behind hold
+# buffers, -12.9 ps out of u_host_if/read_data[7]), which faster cells on those paths can mend.
+TOP_ECO ?= vt
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=-1000 TOP_ECO=$(TOP_ECO)
 
 # A stage's hash covers the content of its inputs and the settings, and is rewritten only when it
@@ -334,7 +337,12 @@ $(TOP_WORK)/stamps/eco.hash: $(TOP_WORK)/stamps/route.done FORCE
 	$(call input_hash,$< $(ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
 
 $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
-ifeq ($(TOP_ECO),1)
+ifeq ($(TOP_ECO),vt)
+	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
+	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
+	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(TOP_RESULTS)/5_2_route_base.odb \
+	  $(TOP_RESULTS)/5_2_eco_vt_swaps.txt $(TOP_RESULTS)/5_2_route.odb
+else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(TOP_ECO_SETTINGS))
 else
