@@ -7,8 +7,8 @@ HANDOFF_MEMBER_LOGS ?= $(MEMBER_LOGS)
 HANDOFF_TOP_LOGS ?= $(TOP_LOGS)
 HANDOFF_MEMBER_SIGNOFF ?= $(SIGNOFF_OUT)/siu_member
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/siu_top
-HANDOFF_MEMBER_RUN ?= run 30
-HANDOFF_TOP_RUN ?= run 30
+HANDOFF_MEMBER_RUN ?= run 31
+HANDOFF_TOP_RUN ?= run 31
 
 .PHONY: skew-schedule hold-buffers handoff integration-tables
 
