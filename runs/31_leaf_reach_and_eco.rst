@@ -83,3 +83,45 @@ The flow's picture of run 31's partition clock nets.
    :width: 640
 
 The routed partition of run 31.
+
+Top
+---
+
+Before the top's build, the tree-stage step was tried on run 30's placed top and partition views
+(a scratch copy, stage ``4_1_cts`` alone), and the clock pin slew read at TT with the placement
+estimate:
+
+==========================================  ===============  ================  ===============
+trial                                       pins over 60 ps  worst pin         balance target
+==========================================  ===============  ================  ===============
+run 30's step                               43               106.5 ps          723.8 ps
+buffers beside dummy-loaded leaves' far     31               122.2 ps (a gate  723.8 ps
+registers (reach 40 um)                                      clone of
+                                                             u_host_if)
+and gate clones split by span (40 um)       8                62.1 ps           716.2 ps
+==========================================  ===============  ================  ===============
+
+Run 30's 13 routed pins over the limit hung on a BUFx12f leaf 80 um from its seven registers,
+beside the builder's dummy load; the new worst of the first trial was a clone of u_host_if's gate
+``_3870_`` driving registers 114 um east of it and a balance buffer 39 um west. Both steps went
+into the build; the balance buffers rose from 1,445 to 1,737 in the trial.
+
+The tree stage of run 31 (flow log of ``4_1_cts``)::
+
+    Clock gate clones: 882, for gates of more than 16 registers
+    Unit taps: 45, clock nets for the builder: 45
+    Partition pins at 459.9 to 461.0 ps (mean 460.4), view insertion 253.8 ps: partition
+      registers at 714.2 ps
+    Register leaves: 154, 9 made BUFx12f_ASAP7_75t_L, 32 copies for spans over 40 um
+    Dummy-loaded leaves with far registers: 26, buffers beside their registers: 29
+    Before the balance: 11924 sinks, effective arrival 567.5 to 727.0 ps, mean 638.9 ps
+    Balance buffers inserted: 1587
+    After the tree: setup -92.1 ps, hold -92.9 ps
+    After repair: setup -0.7 ps, hold 8.8 ps
+
+Global routing: 181 slew misses repaired; setup ends at -13.1 ps after its 100 iterations (worst
+``u_member3/scan_in[1]``); the hold repair at 20 ps of margin added 2,791 buffers, worst endpoint
++12.9 ps (40 minutes). Detailed routing: 0 violations after 59.7 minutes, 21.9 GB at its peak.
+The swap ECO read the extracted routed layout at setup -34.0 ps and hold -54.7 ps by the flow's
+constraints (which ask 30 ps more hold at the chain inputs than sign-off) and made 34 swaps,
+setup -32.7 ps by the same reading.
