@@ -7,46 +7,38 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route30.png" alt="Routed siu_top of run 30" width="640">
+<img src="runs/images/siu_top_route31.png" alt="Routed siu_top of run 31" width="640">
 
-The routed top of run 30: partitions 0 to 3 along the north edge and 4 to 7 along the south
+The routed top of run 31: partitions 0 to 3 along the north edge and 4 to 7 along the south
 edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on the west
 edge, the clock trunk along the middle.
 
 ## Status
 
-Neither level is signed off. Run 30 (`runs/30_unit_tap_split.rst`) rebuilt both levels from
-synthesis on a new build machine with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`,
-with the partition's gate copies split by span (7ca42a7) and the top's unit taps split by span
-(3a9f169). The partition's sign-off was repeated at 3a9f169 on the same database, after the
-bench changes landed during its first run. The top's detailed routing was killed once for want
-of memory and restarted from global routing.
+The partition is signed off; the top is not. Run 31 (`runs/31_leaf_reach_and_eco.rst`) built
+both levels from synthesis with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12` at 2e6e53b, with the top's build stopped in global placement and started again
+at 1699f87 (its swap ECO), then the top's sign-off steps one by one.
 
-- `siu_member` (run 30): `SIGNOFF OPEN siu_member (not signed off): 25 passed; open: slack,
-  clocks`. Open: hold on one endpoint, `scan_in[0]` to `u_ing_port/ing_data[18]`, -6.8 ps at SS
-  and -12.2 ps at FF (run 29: -0.2 ps at FF); clock pin slew 61.1 ps at TT on 1 pin (run 29:
-  69.5 ps on 63). Setup +34.3 ps at SS, port register skew 18.6 ps against 44.4 ps.
-- `siu_top` (run 30): `SIGNOFF OPEN siu_top (not signed off): 25 passed; open: slack, clocks,
-  constrained, levels`, from the second sign-off run on the same database after the stale
-  electrical row of `signoff/pending` was removed (the first read `SIGNOFF FAIL ... failed:
-  electrical` on that row alone). Electrical now passes (run 29: 12 pins over the slew limit).
-  Open: setup -16.5 ps at SS on 25 host input port registers and -12.9 ps on
-  `host_out_data[7]`, hold -4.7 ps at FF on 5 host input port registers and -6.9 ps in shift on 2
-  `scan_in[0]` endpoints; clock pin slew 102.3 ps at TT on 13 pins (run 29: 106.7 ps on 27); the
-  receive chains' shift ports; the partition's open run. Mutants 29 of 30 and 19 of 20.
-- Our figures: the partition's 27 checks pass (run 30: insertion 305.8 ps, register skew
-  38.5 ps at SS). The top's insertion is 739.4 ps at SS against 595 ps (run 29: 777.3 ps), its
-  registers spread 93.5 ps at SS and 68.7 ps at FF, which passes since the figure script judges
-  register pins alone (7d213ae), and its SRAM clocks sit 31.0 ps early at FF against at least 45
-  (run 29: 45.7 ps), a regression of the unit split. Flat: setup -26.8 ps at SS and hold
-  -16.2 ps at FF, all on host port registers; shift hold -8.0 ps at FF (R6 missed).
+- `siu_member` (run 31): `SIGNOFF PASS siu_member: 27 passed`, from the second sign-off run on
+  the same database after its two pending rows were removed (the first read `SIGNOFF FAIL` only
+  because nothing failed under them any more). Setup +21.6 ps at SS, hold +3.3 ps at FF, clock
+  pin slew 51.8 ps at TT. No release-bar run (`signoff run --release`) was made yet.
+- `siu_top` (run 31): `SIGNOFF OPEN siu_top (not signed off): 27 passed; open: slack,
+  constrained`. Levels and clocks now pass. Open: output setup -0.9 ps at SS on
+  `host_out_data[8]`; hold -6.7 ps at FF on 8 endpoints (`u_group_pace/lead_out[27]` to
+  `u_delay_unit2/lead_q[7]`, and host input port registers at -4.1 to -5.7 ps) and in shift on 3;
+  the receive chains' shift ports (constrained, since run 14).
+- Our figures: the partition's 27 checks pass. The top's insertion is 784.5 ps at SS against
+  595 ps (run 30: 739.4 ps), registers alone spread 92.9 ps at SS and 72.8 ps at FF (pass), SRAM
+  clocks sit 34.1 ps early at FF against at least 45 and 37.9 ps off target. Flat: setup
+  -14.0 ps at SS and hold -15.2 ps at FF on host port paths, shift hold -7.5 ps at FF (R6 missed),
+  flat register skew 111.2 ps at SS (fail; run 30: 96.3 ps).
 
-Figures below come from run 30 at 3a9f169 (the top's own clock figures with the script of
-7d213ae). The commit that holds this README also asks the partition's flow for 30 ps more hold
-on its core scan inputs (4689d3a), which run 30 was not built with. The top-level bench catches
-29 of 30 drawn mutants (run 29: 28); the two that survive, one of each draw, change no chip pin
-in any cycle of any run (below). CI (`.ci/run`, clean clone, empty HOME) passed at abd0178: `12 passed, 0 failed` in 34 minutes
-on an otherwise idle machine of 15 cores.
+Figures below come from run 31 at 7886295 unless a row names another run. CI (`.ci/run`, clean
+clone, empty HOME) last passed at abd0178 (`12 passed, 0 failed` in 34 minutes); it was not run
+again on this commit, whose changes since then touch the flow's post-tree scripts, the flow SDCs,
+the top's ECO stage and the records.
 
 ## Targets and results
 
@@ -55,32 +47,32 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` | `siu_top` | run |
 |---|---|---|---|---|
-| setup, worst (func) | at least 0 | +34.3 ps at SS (run 29: +11.1 ps) | -16.5 ps at SS on 25 host input port registers, -12.9 ps on `host_out_data[7]` (run 29: -10.3 ps) | 30 |
-| hold, worst (func) | at least 0 | -12.2 ps at FF, -6.8 ps at SS, 1 endpoint (`scan_in[0]`; run 29: -0.2 ps) | -4.7 ps at FF on 5 host input port registers; SS and TT met (run 29: -0.3 ps) | 30 |
-| hold and removal, worst (shift) | at least 0 | -11.0 ps at FF, 1 endpoint (run 29: -0.6 ps) | -6.9 ps at FF on 2 `scan_in[0]` endpoints (run 29: -0.3 ps) | 30 |
-| max slew | 0.32 ns | met | met (run 29: 0.374 ns on 12 pins) | 30 |
-| clock pin slew (sign-off's clocks check) | 60 ps | 61.1 ps at TT on 1 pin (run 29: 69.5 ps on 63) | 102.3 ps at TT on 13 pins (run 29: 106.7 ps on 27) | 30 |
-| port register skew (sign-off) | window | 18.6 ps against 44.4 ps (run 29: 24.1 ps) | met | 30 |
-| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -26.8 ps at SS (`u_host_if/read_data[7]` to `host_out_data[7]`); func hold +15.4 ps at SS, -16.2 ps at FF on 13 host input port registers; shift hold -8.0 ps at FF on 2 endpoints (R6 missed); untimed endpoints broken down by class, none unexplained (run 29: -1.2, -7.9 and -7.9 ps) | 30 |
-| core_clk insertion, top pin to any sink | 595 ps | 305.8 ps at SS, 179.2 ps at FF (own pin) | 739.4 ps at SS, 494.1 ps at FF (run 29: 777.3 and 500.6 ps) | 30 |
-| rx_clk insertion | 350 ps | 191.5 ps at SS | 193.2 to 198.3 ps at SS (flat) | 30 |
-| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 38.5 / 32.0 ps (SS / FF; with gates 79.3 / 54.6 ps), receive 42.5 / 26.0 ps, scan 54.9 ps | core 93.5 / 68.7 ps (with gates 191.2 / 120.2 ps; run 29: 161.7 / 116.8 ps with SRAMs and gates); flat 96.3 / 77.5 ps, shift 104.6 ps at SS | 30 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 31.0 ps early at FF (22.2 ps flat); 34.6 ps (SS) and 34.5 ps (FF) off target (run 29: 45.7, 16.6 and 21.1 ps) | 30 |
-| hold buffers, share of cell area | under 8% / 10% | 5.48% (scan 4.69%) | 5.76% (receive 3.23%; run 29: 6.55%) | 30, `runs/hold_buffers_30.rst` |
-| SLVT share, cells | at most 32% | 27.43% | 6.80% | 30 |
-| cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 30 (sign-off record) |
-| die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 30 |
-| core utilization, final | 52% | 50.8% (8,305.7 um2 of cells in 16,460.2 um2 of core) | | 30 |
+| setup, worst (func) | at least 0 | +21.6 ps at SS (run 30: +34.3 ps) | output -0.9 ps at SS on `host_out_data[8]` (run 30: -16.5 ps) | 31 |
+| hold, worst (func) | at least 0 | +3.3 ps at FF (run 30: -12.2 ps) | -6.7 ps at FF on 8 endpoints (`u_delay_unit2/lead_q[7]`, host input port registers; run 30: -4.7 ps) | 31 |
+| hold and removal, worst (shift) | at least 0 | +3.3 ps at FF (run 30: -11.0 ps) | -6.7 ps at FF on 3 endpoints (run 30: -6.9 ps) | 31 |
+| max slew | 0.32 ns | met | met | 31 |
+| clock pin slew (sign-off's clocks check) | 60 ps | 51.8 ps at TT (run 30: 61.1 ps on 1 pin) | 48.7 ps at TT (run 30: 102.3 ps on 13 pins) | 31 |
+| port register skew (sign-off) | window | 26.6 ps against 44.4 ps | 33.3 ps against 44.4 ps | 31 |
+| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -14.0 ps at SS (host_out_data), func hold -15.2 ps at FF (host input port registers), shift hold -7.5 ps at FF (R6 missed; run 30: -26.8, -16.2 and -8.0 ps) | 31 |
+| core_clk insertion, top pin to any sink | 595 ps | 310.3 ps at SS, 176.7 ps at FF (own pin) | 784.5 ps at SS, 508.4 ps at FF (run 30: 739.4 and 494.1 ps) | 31 |
+| rx_clk insertion | 350 ps | 190.0 ps at SS | 191.7 to 195.9 ps at SS (flat) | 31 |
+| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 49.1 / 31.8 ps (SS / FF; with gates 79.5 / 48.3 ps), receive 41.0 / 24.5 ps, scan 55.7 ps | core 92.9 / 72.8 ps (with gates 141.4 / 96.1 ps); flat 111.2 / 83.7 ps (fail at SS; run 30: 96.3 ps) | 31 |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 34.1 ps early at FF (26.8 ps flat); 37.9 ps (SS) and 30.4 ps (FF) off target (run 30: 31.0, 34.6 and 34.5 ps) | 31 |
+| hold buffers, share of cell area | under 8% / 10% | 5.43% (scan 4.63%) | 5.69% (receive 3.20%) | 31, `runs/hold_buffers_31.rst` |
+| SLVT share, cells | at most 32% | 27.42% | 6.80% | 31 |
+| cells after synthesis | 78,000 / 51,000 | 42,953 | 48,967 | 31 (sign-off record) |
+| die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 31 |
+| core utilization, final | 52% | 50.8% (8,303.5 um2 of cells in 16,460.2 um2 of core) | | 31 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off | 2% | 0.33% | 1.03% (run 29: 0.77%) | 30 |
-| detailed routing violations | 0 | 0 | 0 | 30 |
-| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 30 |
+| IR drop, sign-off | 2% | 0.45% | 0.89% (run 30: 1.03%) | 31 |
+| detailed routing violations | 0 | 0 | 0 | 31 |
+| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 31 |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | | at most 18.00 and 22.61 core cycles | bench at a41f369 |
 | bench runs, RTL and gates | all pass | pass | pass (the eleven runs took 41 s together on the loaded machine, over the tool's 40 s guide) | 30 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 30 |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% (run 29: 93.3%, 95%) | 30 |
-| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 30 |
-| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 30 |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 31 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% | 31 |
+| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 31 |
+| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 31 |
 
 ## What is closed and what is open
 
@@ -92,23 +84,21 @@ partition's views written one corner a session, the partition's setup ECO by thr
 swaps, which changes no wire (run 20), the partition's output port buffers (run 26), the
 partition's port register skew (run 29), and `make signoff` of both levels (runs 29 and 30).
 
+The partition `siu_member` is signed off (run 31: `SIGNOFF PASS siu_member: 27 passed`).
+
 Open, each with its row and figure in `signoff/pending`:
 
-- Insertion and skew at the top: 739.4 ps at SS against 595 ps, skew 191.2 ps at SS and
-  125.3 ps at FF against 100 ps (run 30). The trunk reaches the partition pins at 412.6 to
-  458.5 ps and the partition's tree takes 306 ps against its 220 ps (`doc/clock_trees.rst`,
-  Budget at SS; review C1 found about 347 ps the least the trunk can reach from the west pin).
-  The top's own registers spread from 558.2 to 739.4 ps, and its SRAM clocks sit 30.8 ps early at
-  FF and 34.6 ps off target.
-- The top's setup at its host input port registers (-10.3 ps at SS), its last hold endpoint
-  (-0.3 ps at FF) and 12 data pins over the slew limit (run 29); the top has no post-route repair.
-- The partition's one hold endpoint at `scan_in[0]` (-12.2 ps at FF in run 30) and one clock pin
-  at 61.1 ps. The partition has no hold repair after routing: a trial ECO with routing left 18
-  shorts (run 30).
+- Insertion and skew at the top: 784.5 ps at SS against 595 ps (run 31; run 30: 739.4 ps). The
+  trunk reaches the partition pins at 450.2 to 505.6 ps and the partition's tree takes 310 ps
+  against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least
+  the trunk can reach from the west pin). Flat register skew 111.2 ps at SS in run 31.
+- The top's SRAM clocks: 34.1 ps early at FF against at least 45 and 37.9 ps off target.
+- The top's last slack: output setup -0.9 ps on `host_out_data[8]`, hold -6.7 ps at FF on 8
+  endpoints in func and 3 in shift. The routed top gets threshold-voltage swaps alone, which add
+  no hold delay; it has no post-route hold repair.
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
   registers are not scheduled at those arrivals.
-- Scan chains in tree order and lockup latches at the partition (scan hold buffers are 87% of
-  its hold buffers); the receive chains' shift ports at the top (constrained).
+- The receive chains' shift ports at the top (constrained).
 - Two top mutants survive the bench: `u_host_if.in_take` stuck at 1 where the request's data beat
   is loaded (all), and the miss count's clear on a marker hit stuck at 1 in `u_member5`'s lock
   (control). Neither changes a chip pin in any cycle of the bench's runs, compared cycle by
@@ -117,7 +107,8 @@ Open, each with its row and figure in `signoff/pending`:
   lock drops, while `ing_valid` is low. The tool's proof of equivalence runs out of time on
   the whole design, so both stay survivors.
 
-The design is not signed off.
+The top, and so the design, is not signed off. Release 1.0 is not made: `signoff run --release`
+was not run at either level in run 31.
 
 ## Tools
 
