@@ -125,3 +125,36 @@ Global routing: 181 slew misses repaired; setup ends at -13.1 ps after its 100 i
 The swap ECO read the extracted routed layout at setup -34.0 ps and hold -54.7 ps by the flow's
 constraints (which ask 30 ps more hold at the chain inputs than sign-off) and made 34 swaps,
 setup -32.7 ps by the same reading.
+
+Sign-off of the top (``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``), after a
+run of its slack and clocks checks alone (``--only slack,clocks``, own folder) had shown that
+nothing failed any more under the top's clocks row, which was removed with the levels row::
+
+    SIGNOFF OPEN siu_top (not signed off): 27 passed; open: slack, constrained
+
+    slack        OPEN  output_setup/func/SS -0.9 ps (u_host_if/read_data[8] to host_out_data[8]);
+                       hold/func/FF -6.7 ps on 8 endpoints (u_group_pace/lead_out[27] to
+                       u_delay_unit2/lead_q[7]; host input port registers -4.1 to -5.7 ps);
+                       hold/shift/FF -6.7 ps on 3 endpoints
+    clocks       PASS  worst clock pin 48.7 ps at TT (run 30: 102.3 ps on 13 pins)
+    levels       PASS  the partition's own run passes
+    constrained  OPEN  the receive chains' shift ports, as since run 14
+
+IR drop 0.89%, workload power 346.2 mW at TT. Our figures (``run_figures.sh siu_top``, flow's
+SPEF): insertion 784.5 ps at SS and 508.4 ps at FF, registers alone 92.9 / 72.8 ps, with gates
+141.4 / 96.1 ps, SRAMs 34.1 ps early at FF and 37.9 ps off target; 8 of 45 checks missed, all
+insertion and SRAM. The insertion rose 45 ps from run 30: the tree stage put the partition
+registers at 714.2 ps (run 30: 701.6 ps) and the routed partition pins came at 450.2 to 505.6 ps
+(run 30: 412.6 to 458.5 ps); the cause in the trunk was not read. Flat: setup -14.0 ps at SS,
+hold -15.2 ps at FF, shift hold -7.5 ps at FF, register skew 111.2 ps at SS (15 of 83 checks
+missed). Scan shift of the top: 34 of 34 chains; four-state run: pass. Hold buffers
+(``runs/hold_buffers_31.rst``) 5.43% and 5.69%; skew schedule 29/31, 40/50 and 54/90 groups met;
+port figures 23 of 100 missed. Hand-off and integration tables were not made again on run 31.
+
+.. image:: images/siu_top_clocks31.png
+   :width: 640
+
+.. image:: images/siu_top_route31.png
+   :width: 640
+
+The flow's pictures of run 31's top: clock nets and routing.

@@ -34,3 +34,5 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 29,siu_top,6_final,-10.3,n/a,n/a,-0.3,0,0,9305.4,65398,n/a,2026-12-23 ba8c077 register leaves split by span; make signoff in one go
 30,siu_member,6_final,34.3,n/a,n/a,-12.2,0,0,8305.7,50559,50.8,2026-12-24 3a9f169 gate copies split by span routed; sign-off OPEN 25 passed (hold -12.2 ps at one endpoint; clock pin slew 61.1 ps on 1 pin)
 30,siu_top,6_final,-16.5,n/a,n/a,-6.9,0,0,9188.5,63943,n/a,2026-12-24 3a9f169 unit taps split by span at 150 um; insertion 739.4 ps, register skew 93.5 ps
+31,siu_member,6_final,21.6,n/a,n/a,3.3,0,0,8303.5,50500,50.8,2026-12-24 e87cb1a scan input hold margin and leaf split; SIGNOFF PASS 27 passed
+31,siu_top,6_final,-0.9,n/a,n/a,-6.7,0,0,9270.6,64685,n/a,2026-12-24 7886295 gate clones by span and far-leaf buffers and swap ECO; SIGNOFF OPEN slack and constrained; insertion 784.5 ps
