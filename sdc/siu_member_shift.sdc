@@ -7,8 +7,23 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # MODE
 # u_rx_clock_mux passes core_clk to the receive logic, and rx_clk is idle.
 set_case_analysis 1 [get_ports scan_mode]
-# Scan flops take SI, and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops take SI. The constant goes on the flops' SE pins and not on scan_en, because a 1
+# on a clock gate's SE switches off the kit gate's unconditional CLK to GCLK arc, and every
+# register behind a gate would then have no clock. The gates stay open through SE as built.
+set scan_enables {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match SDF* [get_property $cell ref_name]]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "SE"} {
+        lappend scan_enables $pin
+      }
+    }
+  }
+}
+# The synthesized netlist has no scan flops yet.
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -26,8 +41,9 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # Scan chains
-set_input_delay {*}$scan -max 400 [get_ports scan_in*]
-set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+# scan_en reaches the clock gates' SE pins and is timed with the chain inputs.
+set_input_delay {*}$scan -max 400 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan -max 400 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 

@@ -6,8 +6,30 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # MODE
 # u_core_clock_mux sends scan_clk to the top's flops, the SRAMs and every partition.
 set_case_analysis 1 [get_ports scan_mode]
-# Scan flops take SI, and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops and partitions take SI. The constant goes on the flops' SE pins and the scan_en pins
+# of the partitions' views, and not on scan_en, because a 1 on a clock gate's SE switches off the kit gate's
+# unconditional CLK to GCLK arc, and every register behind a gate would then have no clock. The
+# gates stay open through SE as built.
+set scan_enables {}
+foreach cell [get_cells -hierarchical *] {
+  set ref [get_property $cell ref_name]
+  if {[string match SDF* $ref]} {
+    set enable_pin SE
+  } elseif {$ref eq "siu_member" && ![get_property $cell is_hierarchical]} {
+    set enable_pin scan_en
+  } else {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $enable_pin} {
+      lappend scan_enables $pin
+    }
+  }
+}
+# The synthesized netlist has no scan flops yet.
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 # The receive clocks are idle, because each partition's receive logic shifts on its core_clk
 # pin. The partitions' views time rx_data, rx_valid, rx_rst_n and the chain 3 scan pins against
 # rx_clk, which leaves them untimed here. Each partition's own shift run times them.
@@ -32,8 +54,9 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # Scan chains
-set_input_delay {*}$scan -max 2000 [get_ports scan_in*]
-set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+# scan_en reaches the clock gates' SE pins and is timed with the chain inputs.
+set_input_delay {*}$scan -max 2000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 

@@ -11,14 +11,6 @@ foreach input $::figures::inputs {
   ::figures::line $input
 }
 ::figures::line "latency  late arrival of the clock's rising edge at the sink, OCV derate included"
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, though the gate is
-# then open, so in shift every register behind a gate would read as unclocked. The case analysis
-# on scan_en is lifted for the arrivals: the clock reaches those registers through the same CLK to
-# GCLK arc whatever the enable.
-if {$mode eq "shift" && [llength [get_ports -quiet scan_en]] > 0} {
-  unset_case_analysis [get_ports scan_en]
-  ::figures::line "constraints  case analysis on scan_en lifted for the arrivals: OpenSTA passes no rising edge through a clock gate whose SE is held at 1"
-}
 if {$::figures::view ne "flat"} {
   ::figures::line "scope  this level only, from its own clock pins; within the whole hierarchy these limits are necessary, not sufficient"
 }

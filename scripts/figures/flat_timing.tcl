@@ -140,32 +140,14 @@ proc ::figures::untimed_classes {names} {
   return $classes
 }
 
-set read_names [::figures::unconstrained_names]
-set read_classes [::figures::untimed_classes $read_names]
-
-# SHIFT CLOCK GATES
-source [file join [file dirname [info script]] port_budget_gates.tcl]
-set opened {}
-if {$::figures::mode eq "shift" && [::figures::env FIGURES_SHIFT_GATES 1]} {
-  lassign [::figures::open_shift_gates] opened gates
-  set gate_note "shift gates  scan_en's case analysis set on its [llength $opened] register SE pins instead of the port, so that its $gates clock gates pass both edges"
-}
-if {[llength $opened]} {
-  set names [::figures::unconstrained_names]
-  set classes [::figures::untimed_classes $names]
-} else {
-  set names $read_names
-  set classes $read_classes
-}
+set names [::figures::unconstrained_names]
+set classes [::figures::untimed_classes $names]
 set unconstrained [llength $names]
 
 # SLACK
 set endpoints [sta::endpoint_count]
 set worst [dict create]
 set worst_by_role [dict create]
-if {[info exists gate_note]} {
-  ::figures::line $gate_note
-}
 ::figures::section SUMMARY {check wns_ps tns_ps failing_count endpoints_count}
 foreach check {setup hold} side {max min} {
   set wns [::figures::ps [sta::worst_slack_cmd $side]]
@@ -201,10 +183,10 @@ foreach check {setup hold} side {max min} {
 # COVERAGE
 ::figures::section COVERAGE {figure value_count}
 ::figures::row endpoints $endpoints
-::figures::row unconstrained_as_read [llength $read_names]
+::figures::row unconstrained_as_read $unconstrained
 ::figures::row unconstrained_endpoints $unconstrained
 ::figures::section UNTIMED {state class count}
-foreach state {as_read timed} breakdown [list $read_classes $classes] {
+foreach state {as_read timed} breakdown [list $classes $classes] {
   if {[dict size $breakdown] == 0} {
     ::figures::row $state none 0
   }
@@ -259,9 +241,4 @@ if {$unconstrained > 0} {
 }
 ::figures::close_report
 
-# The clock figures that follow in this session read the SDC as sign-off reads it.
-if {[llength $opened]} {
-  unset_case_analysis $opened
-  set_case_analysis 1 [get_ports scan_en]
-}
 puts "timing $mode $corner: setup [dict get $worst setup] ps, hold [dict get $worst hold] ps, $::figures::misses missed"

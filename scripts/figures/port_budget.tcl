@@ -66,13 +66,7 @@ foreach port [all_inputs] {
   }
 }
 
-# SHIFT CLOCK GATES
 source [file join [file dirname [info script]] port_budget_gates.tcl]
-set gate_note ""
-if {$mode eq "shift"} {
-  lassign [::figures::open_shift_gates] opened gates
-  set gate_note "shift gates  scan_en's case analysis set on its [llength $opened] register SE pins instead of the port, so that its $gates clock gates pass both edges"
-}
 
 # CONSTRAINTS AS WRITTEN
 # write_sdc lists every port delay and exception one port at a time. Its file is read back in a
@@ -423,9 +417,6 @@ close $listing
 ::figures::line "database  [::figures::relative $odb]"
 ::figures::line "parasitics  [::figures::relative $spef]"
 ::figures::line "constraints  [::figures::relative $sdc], port delays moved to outside clocks, $copied uncertainties and exceptions copied to them"
-if {$gate_note ne ""} {
-  ::figures::line $gate_note
-}
 if {[llength $spare]} {
   ::figures::line "unconnected  [join $spare {, }], left out"
 }

@@ -33,7 +33,6 @@ usage: scripts/figures/run_figures.sh siu_member|siu_top|flat|ports REPORT_DIR [
   --jobs N                sessions at a time, at most 2 (2)
   --timeout SECONDS       per session (10800)
   --top-crossings-only    flat: leave out the partitions' receive-to-core bound
-  --shift-gates-as-read   flat: keep scan_en's case analysis on the port in shift
   --check-only            read the reports already in REPORT_DIR, run nothing
 EOF
   exit 2
@@ -93,7 +92,6 @@ while [[ $# -gt 0 ]]; do
     --jobs) parallel=$2; shift ;;
     --timeout) timeout=$2; shift ;;
     --top-crossings-only) export FIGURES_PARTITION_CROSSINGS=0 ;;
-    --shift-gates-as-read) export FIGURES_SHIFT_GATES=0 ;;
     --check-only) check_only=1 ;;
     *) echo "unknown option $1" >&2; usage ;;
   esac
@@ -411,24 +409,19 @@ required_checks() {
 }
 
 # UNTIMED ENDPOINTS
-# Each class of endpoint without a check has its reason here, by mode and state (as_read: the
-# SDC as sign-off reads it; timed: after the shift gate step). A class without a reason, or a
-# breakdown that does not add up to check_setup's count, fails the run.
+# Each class of endpoint without a check has its reason here, by mode and state. The timing
+# report gives the breakdown twice (as_read and timed), and both are the SDC as sign-off reads it.
+# A class without a reason, or a breakdown that does not add up to check_setup's count, fails
+# the run.
 untimed_reason() {
   case $1 in
     */none) echo "no endpoint without a check" ;;
     func/*/register_si/no_arrival/from_scan_in)
       echo "first register of each chain: the functional SDC cuts scan_in, since no scan data moves while scan_en is low" ;;
-    shift/timed/gate_se/unclocked_data/from_scan_en)
-      echo "clock gate SE on scan_en, which has no clock and which shift holds at 1; left unknown so that the gates pass both edges" ;;
     shift/*/register_d/unclocked_data/from_rx_data)
       echo "receive port register D from rx_data, which the top does not time in shift (rx_clk at 0); scan_en selects SI" ;;
     shift/*/register_d/no_arrival/from_host_in_data|shift/*/register_d/no_arrival/from_host_in_data+host_in_last)
       echo "host port register D from host_in_data or host_in_last, which the shift SDC cuts; scan_en selects SI" ;;
-    shift/as_read/register_d/clock_fall_only|shift/as_read/register_si/clock_fall_only)
-      echo "register behind a clock gate, which passes only the falling edge with SE at 1: timed after the gate step" ;;
-    shift/as_read/*/no_arrival/from_fall_only_registers)
-      echo "launched only by registers behind clock gates: timed after the gate step" ;;
   esac
 }
 

@@ -84,15 +84,11 @@ at copied databases, and `--only "CASE ..."` runs the named cases alone.
   falling clock edge, unclocked data, no arrival, or an exception that cuts clocked data. The
   driver holds the expected classes with their reasons (table below). A class without a reason,
   or a breakdown that does not add up to the count, fails the run.
-- In shift the SDC holds `scan_en` at 1, and OpenSTA then switches off the only ICGx1 arc that
-  carries the rising edge from CLK to GCLK. Every register behind a gate sees the falling edge
-  alone, so its own checks and the paths it launches go untimed (104,723 endpoints in run 27).
-  The flat run therefore moves the case analysis from the port to the register SE pins that
-  `scan_en` reaches through buffers, which leaves the gates' SE pins unknown. The gates then pass
-  both edges, the slack is taken in that state, and the report gives the breakdown before
-  (`as_read`) and after (`timed`). The SDC as read is restored for the clock figures.
-  `--shift-gates-as-read` leaves the port's case analysis in place, and the run then fails on
-  the registers behind the gates.
+- In shift the SDCs hold the register SE pins at 1 and leave `scan_en` itself timed, because a 1
+  on a clock gate's SE switches off the only ICGx1 arc that carries the rising edge from CLK to
+  GCLK. A register behind a gate that the rising edge does not reach is therefore a fault of the
+  constraints, and it fails the run as an unexplained class. The report still gives the breakdown
+  twice (`as_read` and `timed`), and the two are the same.
 - The failing ends of each check are counted by the pin they end on, because in shift a D pin
   keeps its check although `scan_en` selects SI.
 - A sink that the clock's rising edge does not reach is counted as unclocked and fails the run.
@@ -111,11 +107,8 @@ at copied databases, and `--only "CASE ..."` runs the named cases alone.
 | mode | state | class | reason |
 |---|---|---|---|
 | func | both | `register_si/no_arrival/from_scan_in` | first register of each chain; the SDC cuts `scan_in`, since no scan data moves while `scan_en` is low |
-| shift | timed | `gate_se/unclocked_data/from_scan_en` | clock gate SE on `scan_en`, which has no clock and is held at 1 in shift |
 | shift | both | `register_d/unclocked_data/from_rx_data` | receive port registers; the top does not time `rx_data` in shift, and `scan_en` selects SI |
 | shift | both | `register_d/no_arrival/from_host_in_data`, `.../from_host_in_data+host_in_last` | host port registers (run 28's registered host inputs merge `host_in_last` into the same words); the shift SDC cuts the host inputs, and `scan_en` selects SI |
-| shift | as read | `register_d/clock_fall_only`, `register_si/clock_fall_only` | registers behind clock gates, timed after the gate step |
-| shift | as read | `*/no_arrival/from_fall_only_registers` | SI pins, SRAM inputs and output ports launched only by those registers, timed after the gate step |
 
 ## Port budgets
 
@@ -135,8 +128,8 @@ those arrivals instead of the level's own mean register arrival:
   register arrival for that clock (`mean_clock_arrival`, as the SDC counts it), so the slow
   sessions run first and the fast ones read their means. A clock that reaches no register of
   the level (the top's `rx_clkN`) takes the ratio of `core_clk`, or of `scan_clk` in shift.
-- In shift the clock gates are opened as in the flat run, or no port path into a gated register
-  would be timed. At the top the partition view's `scan_en` pin keeps its 1.
+- In shift the SDCs hold the register SE pins and the partition views' `scan_en` pins at 1, so
+  the clock gates stay open and every port path into a gated register is timed.
 - Each port is a clock, a constant (case analysis or a tie cell), unconnected, timed against its
   budget, cut by a false path, bound by `set_max_delay` alone (the resets), or without a budget
   in the mode. At the top in shift, the scan ports of each partition's receive chain (chain 3)
@@ -153,10 +146,8 @@ run, and `--levels` picks the levels. Every port's slack is in `port_slack_LEVEL
 - Skew includes the clock gates' input pins, which sit ahead of their registers by design, so it
   is larger than the spread at the registers alone. Both are reported.
 - No skew schedule exists yet, so only the SRAMs are taken aside as scheduled offsets.
-- After the shift gate step the clock gates' enable checks are timed in shift as well, although
-  SE holds every gate open there, and D pins keep their checks although SI is selected. Both
-  are pessimistic, and the failing ends by pin show where a shift miss ends.
-- The shift gate step knows buffers, scan registers and clock gates on the `scan_en` tree and
-  stops on any other cell.
+- In shift the clock gates' enable checks are timed, although SE holds every gate open there,
+  and D pins keep their checks although SI is selected. Both are pessimistic, and the failing
+  ends by pin show where a shift miss ends.
 - ASAP7 has one RC set, so both corners read the same SPEF.
 - The fakeram has a single Liberty view, derated 10% each way by the SDC at both corners.
