@@ -17,7 +17,7 @@ RUNS=(
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 period_ns=${PERIOD_NS:-0.8888}
