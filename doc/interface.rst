@@ -150,8 +150,9 @@ port              dir  width  clock      edge   meaning
 ``scan_out``      out  4      core_clk   inner  chain outputs
 ================  ===  =====  =========  =====  ============================================
 
-``ing_count`` is high exactly two cycles before ``ing_valid`` is high for the same word, so pacing
-can count a word while the word itself is still in the ingress pipeline. Inner-edge inputs
+``ing_count`` is high exactly two cycles before ``ing_valid`` is high for the same word, unless a
+reset reaches the ingress in between, which drops the word and ``ing_mark[9]`` by that cycle.
+Pacing can therefore count a word while the word itself is still in the ingress pipeline. Inner-edge inputs
 arrive 400 ps after the clock and outputs leave 400 ps before it, each measured at the partition
 pins, which leaves the channel between a partition and the top's registers about 45% of the
 period each way.
@@ -168,11 +169,11 @@ beat           bits        content
 =============  ==========  ======================================================
 request 0      [63:56]     opcode: 0x01 write, 0x02 read
 request 0      [55:48]     tag, returned in the response
-request 0      [47:16]     zero
+request 0      [47:16]     zero, ignored
 request 0      [15:0]      register address
 request 1      [31:0]      write data (writes only), bits [63:32] ignored
 response 0     [63:56]     opcode: 0x81 write done, 0x82 read data, 0x80 error
-response 0     [55:48]     tag of the request (0 for an error on an unparsed header)
+response 0     [55:48]     tag of the request (0 in the error response to an unknown opcode)
 response 0     [47:40]     status: 0 done, 1 malformed packet, 2 unmapped address
 response 0     [39:16]     zero
 response 0     [15:0]      register address of the request
@@ -191,7 +192,9 @@ of a request. A beat offered in that cycle is taken and held, and it starts the 
 the response has been sent in full. From the second cycle after the last beat until the response
 has been sent, ``host_in_ready`` is low, so the host may hold ``host_out_ready`` low for as long
 as it likes without losing anything. ``host_in_ready`` is high again in the second cycle after
-the last response beat moves, or in the third when a beat is held.
+the last response beat moves, or in the third when the held beat is not a last beat. A held beat
+counts as moving in the cycle after the last response beat moves, so a held read is answered like
+any other and ``host_in_ready`` stays low until its response has been sent.
 
 Within a packet a beat is taken in every cycle in which ``host_in_valid`` is high, and the two
 beats of a read response leave in consecutive cycles while ``host_out_ready`` is high. The
@@ -234,7 +237,9 @@ address                     name    access  content
                                             [3] delay limited, [4] timeout;
                                             RO [8] active, [9] locked;
                                             clearing late or skew restores
-                                            the member's right to a hold
+                                            the member's right to a hold;
+                                            a flag set in the cycle of its
+                                            clearing write stays set
 ==========================  ======  ======  ===========================================
 
 Partition registers of member N lie at ``0x1000 * (N + 1) + local`` for a local address of 12
@@ -246,8 +251,10 @@ local address                     name       access  content
 0x000                             PINFO      RO      [4:0] pattern table depth
 0x001                             PCTRL      RW      [0] pattern table enable
 0x002                             LOCK       RO      [0] locked, [15:8] bit offset of lock
-0x003                             LOSSES     RC      [15:0] losses of lock, saturating;
-                                                     any write clears; a receive reset
+0x003                             LOSSES     RO      [15:0] losses of lock, saturating;
+                                                     a read leaves it, any write clears
+                                                     it, and a loss in the cycle of that
+                                                     write counts as 1; a receive reset
                                                      is not counted
 0x100 + 64e                       ENABLE     RW      entry e: [0] AM, [1] PID, [2] MAP
 0x101 + 64e                       PID        RW      entry e: [7:0] PID
@@ -256,7 +263,9 @@ local address                     name       access  content
 ================================  =========  ======  =====================================
 
 In the AM and MAP registers, register bit 31 holds the first bit sent of its 32. Entries at or
-above the table depth, and all other addresses, are unmapped. All RW registers reset to 0.
+above the table depth, and all other addresses, are unmapped. All RW registers reset to 0. Bits
+outside a register's fields read 0 and ignore writes. On the partition's own ``cfg`` port an
+unmapped address reads 0, and ``cfg_rvalid`` follows every read.
 
 Delay, commit and order of requests
 -----------------------------------
@@ -266,7 +275,7 @@ write to ``COMMIT`` takes every member's pending pair at once and tags it with t
 whose first word is more than 12 strobes ahead, so no member has sent it. Each active member then
 applies its new target at the start of that output frame, so delays written together move
 together. The targets are handed to the delay units 12 strobes before that frame starts, and a
-member that is not active takes its target then as its delay in force. From that frame on, each
+member that is not active holds its target as its delay in force. From that frame on, each
 output frame start moves the delay in force toward the target by at most the step. ``CSTAT[0]`` is
 high from a commit until the tagged group frame has started. A commit while it is high replaces the
 earlier one if the earlier targets have not yet been handed out, and is otherwise tagged to the
@@ -286,20 +295,21 @@ Resets
 
 ``core_rst_n`` is asserted asynchronously and released through a synchronizer at the top. The
 internal core reset then reaches the top's logic and every partition through pipelines of equal
-depth, so all core logic leaves reset in the same cycle, four ``core_clk`` cycles after the first
-rising edge that samples ``core_rst_n`` high. The one exception is each partition's ingress on the
+depth, so all core logic leaves reset at the fourth rising edge after the one that first samples
+``core_rst_n`` high. The one exception is each partition's ingress on the
 core side, which also waits for its receive side to leave reset (about two receive and two core
 cycles more), so that its FIFO write pointer is clear before it is read. That only delays lock. In
 reset every register returns to its reset value,
 the pattern tables clear, every FIFO flushes on both sides, every member loses lock and leaves the
 active set, ``host_in_ready``, ``host_out_valid`` and all ``tx_validN`` are low, and no port
-accepts a transfer. ``host_in_ready`` rises in the first cycle after the internal reset ends. A
-request offered from the first cycle after ``core_rst_n`` rises is accepted then, and a read sees
-reset values. A core reset must be held low for at least four ``core_clk`` cycles, the time it
+accepts a transfer. ``host_in_ready`` is high from that edge. A
+request offered from the first cycle after ``core_rst_n`` rises is accepted once ``host_in_ready``
+is high, and a read sees reset values. A core reset must be held low for at least four ``core_clk`` cycles, the time it
 takes to reach the logic. A shorter pulse can drop a request that was accepted in the meantime,
 without a response.
 
-``rx_rst_nN`` resets only member N's receive side. It flushes the member's FIFO on both sides,
+``rx_rst_nN`` resets only member N's receive side, and it must be held low for at least one
+``rx_clkN`` cycle. It flushes the member's FIFO on both sides,
 drops lock, and takes the member out of the active set, so ``tx_validN`` goes low
 and the other seven members go on without a gap. Writing into the FIFO resumes only when both
 sides have left reset. Words offered on ``rx_dataN`` during the reset and in the cycles after it

@@ -44,15 +44,17 @@ at all 160 bit offsets in every cycle. The pattern is a constant, so each offset
 AND of true or inverted window bits and the comparison closes in one cycle. While hunting, a hit
 at offset ``o`` starts a candidate, and a second hit at the same offset exactly 4,352 words later
 declares lock. In lock, the marker is checked only at the expected word, and three misses in a
-row drop lock. A different offset seen while locked is ignored. The aligned word is
+row drop lock. The word on which lock drops starts no candidate, and the search resumes with the
+next word. A different offset seen while locked is ignored. The aligned word is
 ``window[319-o -: 160]``.
 
 ``aligner`` takes the rotation in two register stages, by 16-bit steps and then by the last four
 bits. ``oh_extract`` counts words and rows, sets the marker bits, and reads MFAS from word 8 of
 row 0 to predict the next multiframe start. ``ing_count`` is registered beside the second aligner
 stage, two cycles ahead of ``ing_valid``. The lock bit travels with the stream in every cycle, so
-``ing_mark[9]`` drops with the first word that is not delivered and a counted word is always
-delivered.
+``ing_mark[9]`` drops with the first word that is not delivered, and a counted word is delivered
+unless a reset reaches the ingress in between, which drops the word and ``ing_mark[9]`` by that
+cycle.
 
 Delay buffer
 ------------
@@ -123,14 +125,17 @@ A member is active while it is locked and delivers words. It leaves the active s
   stops or slows before any buffer overruns, where the timeout alone could be too late at a large
   delay, and it keeps the members that are still delivering.
 
-A member that is locked but not active is a candidate. Lock is declared on a frame start word, so a
-candidate's first delivered word is a frame start. Each time a candidate delivers a frame start
+A member that is locked but not active becomes a candidate at its next frame start word. Lock is
+declared on a frame start word, so a candidate's first delivered word is a frame start. Each time a candidate delivers a frame start
 word, its write index is set to the index of the next group frame start that has not been strobed,
 and its lead counts the words it has delivered since. Strobes lower only active members' leads.
 Candidates join only at a group frame start, the strobe of the first word of a group frame. With no
 member active, the next strobe is always a group frame start, and it becomes due 16 cycles after
-the first candidate's frame start word, so that members locking on the same frame join together.
-If no candidate can join then, no strobe is issued. When a group frame start is due:
+the first candidate's frame start word, so that members whose frame start words leave their
+partitions within 12 cycles of the first candidate's join together.
+If no candidate can join then, no strobe is issued. Candidates are classified at the strobe that
+starts the frame, so a lead can grow during another candidate's hold. When a group frame start is
+due:
 
 - A candidate whose lead plus delay is at most the join limit joins at this strobe. Leads are
   counted against the strobe, not against the slowest member, because a joining member's buffer
@@ -152,8 +157,8 @@ Delay steps and ramps
 
 A commit tags the pending targets with the number (modulo 4) of the first group frame whose first
 word is more than 12 strobes ahead, so no member has sent it. The targets are handed to the delay
-units with the strobe of position 4,340 of the frame before, and a member that is not active takes
-its target then as its delay in force, since it sends nothing until it joins. An active delay unit
+units with the strobe of position 4,340 of the frame before, and a member that is not active holds
+its target as its delay in force, since it sends nothing until it joins. An active delay unit
 applies its target at its output frame start of the tagged frame, where the word it is about to
 send is that frame's start. Every member applies it within 464 strobes of the group frame start,
 long before the next targets can be handed out. At every output frame start from the tagged one
@@ -224,8 +229,10 @@ cycle    level           stage
 18       partition       transmit register
 =======  ==============  ======================================================
 
-The FIFO adds its own crossing ahead of cycle 0: the receive port register, the write, and two
-synchronizer stages, at most two receive cycles and three core cycles. The bench sees ports only,
+The FIFO adds its own crossing ahead of cycle 0. From the receive edge that samples a word at the
+port register, the write takes one receive cycle, and the two synchronizer stages and the read
+register take at most three core cycles, so the crossing adds at most one receive cycle and three
+core cycles (22.61 core cycles port to port with the 18 above). The bench sees ports only,
 so it checks the last member at delay 0 against 24 core cycles from the receive clock edge that
 samples a word to the core clock edge that sends it.
 

@@ -64,7 +64,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 183.6 x 92.88 um (17,052.8 um2) | 816.48 x 406.08 um | 31 |
 | core utilization, final | 52% | 50.8% (8,303.5 um2 of cells in 16,460.2 um2 of core) | | 31 |
 | channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off | 2% | 0.45% | 0.89% (run 30: 1.03%) | 31 |
+| IR drop, sign-off | 1% partition, 2% top | 0.45% | 0.89% (run 30: 1.03%) | 31 |
 | detailed routing violations | 0 | 0 | 0 | 31 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 112,015 Mb/s | 112,015 Mb/s | 31 |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | | at most 18.00 and 22.61 core cycles | bench at a41f369 |
