@@ -34,6 +34,11 @@ set host_inputs [get_ports {host_in_data* host_in_valid host_in_last host_out_re
 set host_outputs [get_ports {host_in_ready host_out_data* host_out_valid host_out_last}]
 set_input_delay {*}$core -max 490 $host_inputs
 set_input_delay {*}$core -min 0 $host_inputs
+# Routing took the host port registers to -5.7 ps of hold at FF by sign-off (run 31), after the
+# flow had repaired them with its 10 ps of margin. The flow therefore asks for 15 ps more hold on
+# the host inputs than sign-off does, short of the 30 ps of the chain inputs, because the same
+# registers missed setup behind hold buffers in run 30.
+set_input_delay {*}$core -min -15 $host_inputs
 set_output_delay {*}$core -max 490 $host_outputs
 set_output_delay {*}$core -min 0 $host_outputs
 
