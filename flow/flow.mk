@@ -57,8 +57,12 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # its extracted routed layout (eco_vt.tcl), which move no pin and route nothing again: run 30's
 # routed top missed setup only on host port paths (-16.5 ps into u_host_if/port_beat behind hold
 # buffers, -12.9 ps out of u_host_if/read_data[7]), which faster cells on those paths can mend.
-TOP_ECO ?= vt
-TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=-1000 TOP_ECO=$(TOP_ECO)
+# TOP_ECO=vt+hold follows the swaps with hold buffers alone on the same extracted layout, and
+# routes only their nets again (eco_route.tcl, ECO_REPAIR=hold): run 31's routed top missed hold
+# by 6.7 ps at FF on 11 endpoints after the flow's repair at global route had left them 10 ps.
+TOP_ECO ?= vt+hold
+TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_HOLD_MARGIN),-1000) TOP_ECO=$(TOP_ECO)
 
 # A stage's hash covers the content of its inputs and the settings, and is rewritten only when it
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -342,6 +346,13 @@ ifeq ($(TOP_ECO),vt)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
 	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(TOP_RESULTS)/5_2_route_base.odb \
 	  $(TOP_RESULTS)/5_2_eco_vt_swaps.txt $(TOP_RESULTS)/5_2_route.odb
+else ifeq ($(TOP_ECO),vt+hold)
+	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
+	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
+	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(TOP_RESULTS)/5_2_route_base.odb \
+	  $(TOP_RESULTS)/5_2_eco_vt_swaps.txt $(TOP_RESULTS)/5_2_route_vt.odb
+	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
+	  ECO_INPUT=5_2_route_vt.odb ECO_REPAIR=hold $(TOP_ECO_SETTINGS))
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(TOP_ECO_SETTINGS))

@@ -5,7 +5,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route_base.odb
+# ECO_INPUT names another routed database with the same wires, such as one with threshold-voltage
+# swaps only.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route_base.odb"}]
+read_db $::env(RESULTS_DIR)/$input
 set ::clock_tree_built 1
 read_sdc $::env(SIU_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -48,9 +51,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 
 # REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+# ECO_REPAIR=hold inserts hold buffers alone, which resize nothing and touch few nets.
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all"}]
+if {$repairs eq "all"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+} elseif {$repairs ne "hold"} {
+  utl::error FLW 581 "ECO_REPAIR is $repairs, not all or hold."
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_slack "Repaired"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move. Moved
