@@ -9,7 +9,7 @@
 # of MASTER at that centre, driven by the leaf: the leaf then drives one input over the long
 # wire, and the new buffer drives the registers over short ones. The balance that follows
 # takes up the buffer's delay. Returns {leaves buffers}.
-source $::env(FLOW_SCRIPTS)/place_split.tcl
+source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
 
 proc ::clock_leaf_reach {reach_um span_um master_name} {
   set block [ord::get_db_block]
@@ -17,35 +17,9 @@ proc ::clock_leaf_reach {reach_um span_um master_name} {
   set span [expr {round($span_um * [$block getDefUnits])}]
   set master [[ord::get_db] findMaster $master_name]
   set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [[$inst findITerm Y] getNet]
-    if {$out == "NULL" || [llength [$out getBTerms]] > 0} {
-      continue
-    }
-    set items {}
-    set registers 1
-    set dummies 0
-    foreach iterm [$out getITerms] {
-      set load [$iterm getInst]
-      if {$load == $inst} {
-        continue
-      }
-      if {[string match clkload* [$load getName]]} {
-        incr dummies
-        continue
-      }
-      if {![[$load getMaster] isSequential] || [[$iterm getMTerm] getName] != "CLK"} {
-        set registers 0
-        break
-      }
-      set box [$load getBBox]
-      lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    if {$registers && $dummies > 0 && [llength $items] > 0} {
-      lappend leaves [list $inst $out $items]
+  foreach leaf [::clock_leaves 1] {
+    if {[lindex $leaf 3] > 0} {
+      lappend leaves $leaf
     }
   }
   set touched 0

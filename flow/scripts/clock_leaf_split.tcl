@@ -8,15 +8,11 @@
 # {leaves resized copies}.
 source $::env(FLOW_SCRIPTS)/place_split.tcl
 
-proc ::clock_leaf_split {span_um master_name {keep_dummies 0}} {
-  set block [ord::get_db_block]
-  set span [expr {round($span_um * [$block getDefUnits])}]
-  set leaf_master NULL
-  if {$master_name != ""} {
-    set leaf_master [[ord::get_db] findMaster $master_name]
-  }
+# A leaf is returned as {inst out items dummies}, each item {iterm x y} for one register clock
+# pin. With SKIP_DUMMIES set, dummy loads are counted and left out of the items.
+proc ::clock_leaves {skip_dummies} {
   set leaves {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
@@ -26,12 +22,14 @@ proc ::clock_leaf_split {span_um master_name {keep_dummies 0}} {
     }
     set items {}
     set registers 1
+    set dummies 0
     foreach iterm [$out getITerms] {
-      if {[$iterm getInst] == $inst} {
+      set load [$iterm getInst]
+      if {$load == $inst} {
         continue
       }
-      set load [$iterm getInst]
-      if {$keep_dummies && [string match clkload* [$load getName]]} {
+      if {$skip_dummies && [string match clkload* [$load getName]]} {
+        incr dummies
         continue
       }
       if {![[$load getMaster] isSequential] || [[$iterm getMTerm] getName] != "CLK"} {
@@ -42,13 +40,24 @@ proc ::clock_leaf_split {span_um master_name {keep_dummies 0}} {
       lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {$registers && [llength $items] > 0} {
-      lappend leaves [list $inst $items]
+      lappend leaves [list $inst $out $items $dummies]
     }
   }
+  return $leaves
+}
+
+proc ::clock_leaf_split {span_um master_name {keep_dummies 0}} {
+  set block [ord::get_db_block]
+  set span [expr {round($span_um * [$block getDefUnits])}]
+  set leaf_master NULL
+  if {$master_name != ""} {
+    set leaf_master [[ord::get_db] findMaster $master_name]
+  }
+  set leaves [::clock_leaves $keep_dummies]
   set resized 0
   set copies 0
   foreach leaf $leaves {
-    lassign $leaf inst items
+    lassign $leaf inst out items
     if {$leaf_master != "NULL" && [$inst getMaster] != $leaf_master} {
       $inst swapMaster $leaf_master
       incr resized
