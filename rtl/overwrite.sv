@@ -27,26 +27,31 @@ module overwrite #(
   logic             started;
   logic [DEPTH-1:0] entry_select;
   logic [DEPTH-1:0] following_select;
-  logic             frame_enable;
   logic             frame_start;
   logic             restart;
-  logic             replace;
+  logic [2:0]       start_enables;
+  logic [2:0]       frame_enables;  // {MAP, PID, AM}, held from word 0
+  logic [2:0]       row_enables;
 
   assign frame_start      = in_valid & in_mark[6];
   assign restart          = in_mark[7] | !started;
   assign following_select = restart ? DEPTH'(1) : {entry_select[DEPTH-2:0], entry_select[DEPTH-1]};
   assign field_select     = frame_start ? following_select : entry_select;
-  assign replace          = frame_start ? table_enable : frame_enable;
+
+  // PCTRL and the entry's enables are read once, with word 0, and held for the rest of row 0, so a
+  // write that lands during the row cannot change them partway through the frame.
+  assign start_enables = {3{table_enable}} & field_enables;
+  assign row_enables   = frame_start ? start_enables : frame_enables;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      started      <= 1'b0;
-      entry_select <= DEPTH'(1);
-      frame_enable <= 1'b0;
+      started       <= 1'b0;
+      entry_select  <= DEPTH'(1);
+      frame_enables <= 3'd0;
     end else if (frame_start) begin
-      started      <= 1'b1;
-      entry_select <= following_select;
-      frame_enable <= table_enable;
+      started       <= 1'b1;
+      entry_select  <= following_select;
+      frame_enables <= start_enables;
     end
   end
 
@@ -66,10 +71,10 @@ module overwrite #(
   assign head_word  = in_mark[8] & in_mark[5:0] == 6'd8;
   assign tail_word  = in_mark[8] & in_mark[5:0] == 6'd9;
 
-  assign am_replace   = replace & field_enables[0] & am_word;
-  assign pid_replace  = replace & field_enables[1] & head_word;
-  assign head_replace = replace & field_enables[2] & head_word;
-  assign tail_replace = replace & field_enables[2] & tail_word;
+  assign am_replace   = row_enables[0] & am_word;
+  assign pid_replace  = row_enables[1] & head_word;
+  assign head_replace = row_enables[2] & head_word;
+  assign tail_replace = row_enables[2] & tail_word;
 
   // PID at OH bits 36 to 43, MAP at OH bits 48 to 303 (word 8 bits 111:0, word 9 bits 159:16)
   assign mask = {{36{am_replace | tail_replace}},
@@ -77,6 +82,19 @@ module overwrite #(
                  {4{am_replace | tail_replace}},
                  {96{am_replace | head_replace | tail_replace}},
                  {16{am_replace | head_replace}}};
+
+  // MAP REGISTER 3
+
+  // MAP bits 96 to 127 straddle words 8 and 9. The table sends bits 112 to 127 with word 8, in bits
+  // that word 8 never replaces, and they are held here for word 9, so the register is read in one cycle.
+  logic [15:0]  map_held;
+  logic [159:0] held_data;
+
+  always_ff @(posedge clk)
+    if (in_valid & head_word)
+      map_held <= field_data[159:144];
+
+  assign held_data = {{16{tail_replace}} & map_held, 144'd0};
 
   // OUTPUT REGISTER
 
@@ -89,7 +107,7 @@ module overwrite #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      out_data <= in_data & ~mask | field_data & mask;
+      out_data <= in_data & ~mask | field_data & mask | held_data;
       out_mark <= in_mark;
     end
   end

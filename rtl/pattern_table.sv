@@ -128,9 +128,11 @@ module pattern_table #(
     end
 
     // Field word, selected ahead of the entry
+    // Word 8 also carries MAP bits 112 to 127 at its top, where it replaces nothing, and word 9
+    // leaves them out. overwrite holds them from word 8, which keeps MAP register 3 to one read.
     always_comb begin
-      word_field = {160{head_word_select}} & {36'd0, pid, 4'd0, map_bits[255:144]}
-                 | {160{tail_word_select}} & {map_bits[143:0], 16'd0};
+      word_field = {160{head_word_select}} & {map_bits[143:128], 20'd0, pid, 4'd0, map_bits[255:144]}
+                 | {160{tail_word_select}} & {16'd0, map_bits[127:0], 16'd0};
       for (int w = 0; w < 6; w++)
         word_field = word_field | {160{am_word_select[w]}} & am_bits[959-160*w -: 160];
     end

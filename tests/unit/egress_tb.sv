@@ -256,6 +256,10 @@ module egress_tb;
   logic [11:0] read_addresses [$];
   bit          random_reads = 1'b0;
   bit          clear_pending = 1'b0;
+  int          cycle = 0;
+  bit          timed_armed = 1'b0;
+  int          timed_cycle;
+  access_t     timed_access;
   int          errors = 0;
   int          reads_checked = 0;
 
@@ -285,11 +289,18 @@ module egress_tb;
     repeat (3) @(negedge clk);
   endtask
 
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // A timed access goes out in the cycle whose count is timed_cycle, ahead of the queue.
   initial begin : cfg_driver
     access_t access;
     while (running) begin
       @(negedge clk);
-      if (cfg_queue.size() != 0)
+      if (timed_armed && cycle == timed_cycle) begin
+        access = timed_access;
+        timed_armed = 1'b0;
+      end else if (cfg_queue.size() != 0)
         access = cfg_queue.pop_front();
       else if (random_reads && $urandom_range(1) == 0) begin
         access.kind = READ;
@@ -354,10 +365,25 @@ module egress_tb;
 
   // FRAME CHECKER
 
+  // A row written into by a timed write has two expected versions, one with the old register
+  // and one with the new, and must match one of them in every word.
   logic [169:0] expected [$];
+  logic [169:0] expected_new [$];
+  int           expected_race [$];  // index into race_names, or -1
   logic [159:0] last_tx;
   bit           tx_seen = 1'b0;
   int           words_checked = 0;
+  bit           row_old;
+  bit           row_new;
+  string        race_names [$];
+  int           race_lags [$];
+  int           race_failures = 0;
+
+  task automatic expect_word(logic [169:0] word, logic [169:0] new_word, int race);
+    expected.push_back(word);
+    expected_new.push_back(new_word);
+    expected_race.push_back(race);
+  endtask
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -367,12 +393,32 @@ module egress_tb;
           $display("ERROR unexpected word at %0t", $time);
         end else begin
           logic [169:0] want;
+          logic [169:0] want_new;
+          int           race;
           want = expected.pop_front();
-          if ({tx_mark, tx_data} !== want) begin
-            errors++;
-            if (errors <= 20)
-              $display("ERROR word %0d (mark %h): data %h, expected mark %h data %h",
-                       words_checked, tx_mark, tx_data, want[169:160], want[159:0]);
+          want_new = expected_new.pop_front();
+          race = expected_race.pop_front();
+          if (race < 0) begin
+            if ({tx_mark, tx_data} !== want) begin
+              errors++;
+              if (errors <= 20)
+                $display("ERROR word %0d (mark %h): data %h, expected mark %h data %h",
+                         words_checked, tx_mark, tx_data, want[169:160], want[159:0]);
+            end
+          end else begin
+            if (want[165:160] == 6'd0) begin
+              row_old = 1'b1;
+              row_new = 1'b1;
+            end
+            row_old &= {tx_mark, tx_data} === want;
+            row_new &= {tx_mark, tx_data} === want_new;
+            if (want[165:160] == 6'(ROW_WORDS - 1) && !row_old && !row_new) begin
+              errors++;
+              race_failures++;
+              if (race_failures <= 20)
+                $display("ERROR %s written %0d cycles after word 0: the frame has neither the old nor the new register",
+                         race_names[race], race_lags[race]);
+            end
           end
           words_checked++;
         end
@@ -502,7 +548,7 @@ module egress_tb;
 
       for (int w = 0; w < ROW_WORDS; w++) begin
         mark = {1'b1, r == 0, r == 0 && w == 0 && multiframe, r == 0 && w == 0, 6'(w)};
-        expected.push_back({mark, want[w]});
+        expect_word({mark, want[w]}, {mark, want[w]}, -1);
       end
 
       for (int w = 0; w < ROW_WORDS; w++) begin
@@ -526,6 +572,112 @@ module egress_tb;
     cfg_push(WRITE, base + 12'(8 + $urandom_range(7)), $urandom());
     cfg_push(WRITE, base + 12'(16 + $urandom_range(29)), $urandom());
     cfg_push(WRITE, base + 12'(16 + $urandom_range(29)), $urandom());
+  endtask
+
+  // RACING WRITES
+
+  // A one-row frame sent without gaps, with a write to the register at local offset `register` of
+  // the entry it selects (PCTRL when negative) presented on cfg_* `lag` cycles after word 0. The
+  // write flips the bits set in `flip`.
+  task automatic race_frame(int register, logic [31:0] flip, int lag);
+    row_t        words;
+    row_t        want_old;
+    row_t        want_new;
+    logic [9:0]  mark;
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int          race;
+
+    for (int w = 0; w < ROW_WORDS; w++)
+      words[w] = random_word();
+
+    reference_entry = reference_started ? (reference_entry + 1) % DEPTH : 0;
+    reference_started = 1'b1;
+    frame_replace = shadow_pctrl;
+    if (frame_replace) begin
+      frames_replaced++;
+      entry_hits[reference_entry]++;
+    end
+
+    addr = register < 0 ? 12'h001 : 12'('h100 + 64 * reference_entry + register);
+    old_value = expected_read(addr);
+    new_value = old_value ^ flip;
+    want_old = expected_row(words, 1'b1, reference_entry, frame_replace);
+    shadow_write(addr, new_value);
+    want_new = expected_row(words, 1'b1, reference_entry, shadow_pctrl);
+    shadow_write(addr, old_value);
+
+    race = race_names.size();
+    if (register < 0)
+      race_names.push_back("PCTRL");
+    else if (register == 0)
+      race_names.push_back($sformatf("ENABLE of entry %0d (bits %03b flipped)", reference_entry, flip[2:0]));
+    else if (register == 1)
+      race_names.push_back($sformatf("PID of entry %0d", reference_entry));
+    else if (register < 16)
+      race_names.push_back($sformatf("MAP %0d of entry %0d", register - 8, reference_entry));
+    else
+      race_names.push_back($sformatf("AM %0d of entry %0d", register - 16, reference_entry));
+    race_lags.push_back(lag);
+
+    for (int w = 0; w < ROW_WORDS; w++) begin
+      mark = {1'b1, 1'b1, 1'b0, w == 0, 6'(w)};
+      expect_word({mark, want_old[w]}, {mark, want_new[w]}, race);
+    end
+
+    // Armed one cycle ahead of word 0, so that lag 0 is in time as well
+    @(negedge clk);
+    egr_valid = 1'b0;
+    if (timed_armed) begin
+      errors++;
+      $display("ERROR timed write still pending at %0t", $time);
+    end
+    timed_access.kind = WRITE;
+    timed_access.addr = addr;
+    timed_access.data = new_value;
+    timed_access.loss = 1'b0;
+    timed_cycle = cycle + 1 + lag;
+    timed_armed = 1'b1;
+
+    for (int w = 0; w < ROW_WORDS; w++) begin
+      mark = {1'b1, 1'b1, 1'b0, w == 0, 6'(w)};
+      @(negedge clk);
+      egr_valid = 1'b1;
+      egr_data  = words[w];
+      egr_mark  = mark;
+    end
+    @(negedge clk);
+    egr_valid = 1'b0;
+    while (timed_armed)
+      @(negedge clk);
+
+    // Enables go back on before the entry comes round again
+    if (register <= 0) begin
+      cfg_push(WRITE, addr, old_value);
+      cfg_wait();
+    end
+  endtask
+
+  task automatic race_sweep();
+    for (int e = 0; e < DEPTH; e++)
+      cfg_push(WRITE, 12'('h100 + 64 * e), 32'd7);
+    cfg_push(WRITE, 12'h001, 32'd1);
+    cfg_drain();
+    for (int lag = 0; lag < ROW_WORDS; lag++) begin
+      race_frame(-1, 32'd1, lag);
+      race_frame(0, 32'd1, lag);
+      race_frame(0, 32'd2, lag);
+      race_frame(0, 32'd4, lag);
+      race_frame(0, 32'd7, lag);
+      race_frame(1, 32'($urandom_range(1, 255)), lag);
+      for (int r = 0; r < 8; r++)
+        race_frame(8 + r, $urandom() | 32'h0001_0001, lag);
+      for (int r = 0; r < 30; r++)
+        race_frame(16 + r, $urandom() | 32'h0001_0001, lag);
+    end
+    stream_idle(LATENCY + 4);
+    cfg_drain();
   endtask
 
   // REGISTER SWEEPS
@@ -667,6 +819,13 @@ module egress_tb;
     stream_idle(LATENCY + 4);
     cfg_drain();
 
+    // Writes racing row 0, at every lag over the row
+    race_sweep();
+    if (race_names.size() != ROW_WORDS * 44) begin
+      errors++;
+      $display("ERROR %0d racing writes sent, expected %0d", race_names.size(), ROW_WORDS * 44);
+    end
+
     if (expected.size() != 0) begin
       errors++;
       $display("ERROR %0d words never came out", expected.size());
@@ -678,6 +837,8 @@ module egress_tb;
       end
     $display("egress: %0d words, %0d reads, %0d frames replaced, %0d entry rewrites, %0d errors",
              words_checked, reads_checked, frames_replaced, rewrites, errors);
+    $display("egress: %0d racing writes, %0d frames with a register neither old nor new",
+             race_names.size(), race_failures);
     running = 1'b0;
     if (errors == 0)
       $display("BENCH PASS");
