@@ -88,6 +88,7 @@ module group_pace (
 
   // Compare results one cycle behind the leads and occupancies
   logic [7:0]  fits_q;
+  logic [7:0]  fit_kept;   // fitted when the limit was reached during a sync hold
   logic [7:0]  at_limit_q;
   logic [7:0]  full_q;
   logic [7:0]  behind_q;
@@ -95,6 +96,7 @@ module group_pace (
   logic [7:0]  present;
   logic [7:0]  has_word;
   logic [7:0]  candidate;
+  logic [7:0]  fits;
   logic [7:0]  joiner;
   logic [7:0]  late;
   logic [7:0]  holder;
@@ -106,10 +108,11 @@ module group_pace (
     assign present[m]   = active[m] & locked[m];
     assign has_word[m]  = lead_nonzero[m] | count_q[m];
     assign candidate[m] = ~active[m] & locked[m] & synced[m];
-    assign joiner[m]    = candidate[m] & fits_q[m] & ~stale[m];
-    assign late[m]      = candidate[m] & ~fits_q[m] & behind_q[m];
+    assign fits[m]      = fits_q[m] | fit_kept[m];
+    assign joiner[m]    = candidate[m] & fits[m] & ~stale[m];
+    assign late[m]      = candidate[m] & ~fits[m] & behind_q[m];
     assign holder[m]    = late[m] & ~barred[m];
-    assign skewed[m]    = candidate[m] & ~fits_q[m] & ~behind_q[m];
+    assign skewed[m]    = candidate[m] & ~fits[m] & ~behind_q[m];
     assign idle_out[m]  = (idle[m] == 8'd255) & ~count_q[m];
 
     // The delay unit renumbered its stream two cycles ago if it then saw
@@ -139,6 +142,7 @@ module group_pace (
 
   // STROBE DECISION
   logic       limit_hit;
+  logic       sync_hold;
   logic       hold;
   logic       paced;
   logic       strobe_now;
@@ -153,8 +157,13 @@ module group_pace (
   logic [7:0] late_flag;
   logic [7:0] skew_flag;
 
+  // A candidate whose frame start word has been seen is no longer late, so it
+  // keeps its hold past the join limit for the two cycles until it can join.
+  // Candidates that fitted when the limit was reached keep their fit
+  // meanwhile, and can join a few words past it.
   assign limit_hit    = |((present | joiner) & at_limit_q);
-  assign hold         = |(holder | ((syncing | settling) & ~barred)) & ~limit_hit;
+  assign sync_hold    = |((syncing | settling) & ~barred);
+  assign hold         = (|holder & ~limit_hit) | sync_hold;
   assign paced        = &(~present | has_word);
   assign strobe_now   = paced & (at_start ? ((|present | (|joiner & wait_over)) & ~hold) : |present);
   assign start_strobe = strobe_now & at_start;
@@ -272,6 +281,13 @@ module group_pace (
         else if (idle[m] != 8'd255)
           idle[m] <= idle[m] + 8'd1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        fit_kept[m] <= 1'b0;
+      else
+        fit_kept[m] <= joiner[m] & at_start & limit_hit & sync_hold;
     end
 
     always_ff @(posedge clk) begin

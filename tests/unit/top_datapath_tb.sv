@@ -6,7 +6,7 @@ module top_datapath_tb;
   localparam int RATE        = 600;   // words per 1000 core cycles
   localparam int BASE        = FRAME_WORDS - 200;
   localparam int LATENCY     = 8;     // ingress output register (cycle 5) to egress output register (cycle 13)
-  localparam int MAX_CYCLES  = 600000;
+  localparam int MAX_CYCLES  = 800000;
   localparam int START_WAIT  = 16;    // core cycles from the first frame start word to the first strobe
   localparam int JOIN_LIMIT  = 464;
   localparam int MAX_ERRORS  = 12;
@@ -310,7 +310,8 @@ module top_datapath_tb;
 
     // A joiner's lead plus its delay is within the join limit. The decision
     // uses each lead as it was two cycles before, and a candidate gains at most a
-    // word a cycle.
+    // word a cycle. A joiner that fitted when the limit was reached can gain two
+    // words more while a later candidate's frame start word is synced.
     if (rst_n && strobe && joining != '0)
       for (int m = 0; m < 8; m++)
         if (joining[m]) begin
@@ -319,7 +320,7 @@ module top_datapath_tb;
           join_frame[m] = group_frames;
           if (occupancy > join_occupancy_max)
             join_occupancy_max = occupancy;
-          if (occupancy > JOIN_LIMIT + 2)
+          if (occupancy > JOIN_LIMIT + 4)
             fail($sformatf("member %0d joined at lead %0d and delay %0d", m, lead[10*m +: 10], delay_now[9*m +: 9]));
         end
 
@@ -391,6 +392,40 @@ module top_datapath_tb;
       running = 0;
     end
   end
+
+  // HOLD ENDINGS
+  // A member holds a group frame start while it is late and unflagged, or
+  // while its frame start word is being synced. Every such hold must end in
+  // a join, a late or skew flag, or a loss of lock.
+  bit held [8];
+  int holds [8];
+  int hold_frame [8];
+
+  initial
+    for (int m = 0; m < 8; m++) begin
+      held[m]       = 0;
+      holds[m]      = 0;
+      hold_frame[m] = -1;
+    end
+
+  always @(posedge clk)
+    for (int m = 0; m < 8; m++) begin
+      bit holding;
+      holding = u_pace.at_start && (u_pace.holder[m] || ((u_pace.syncing[m] || u_pace.settling[m]) && !u_pace.barred[m]));
+      if (!rst_n || !u_pace.locked[m] || u_pace.entering[m] || u_pace.late_flag[m] || u_pace.skew_flag[m]) begin
+        held[m] = 0;
+      end else begin
+        if (holding && !held[m]) begin
+          holds[m]++;
+          hold_frame[m] = group_frames + 1;
+        end
+        held[m] = held[m] || holding;
+        if (held[m] && u_pace.start_strobe) begin
+          fail($sformatf("member %0d held group frame %0d and neither joined nor was flagged", m, group_frames + 1));
+          held[m] = 0;
+        end
+      end
+    end
 
   // Counted between the edges, so that the source and the checks see the same value.
   always @(negedge clk)
@@ -702,6 +737,84 @@ module top_datapath_tb;
       for (int m = 0; m < 8; m++)
         for (int f = 0; f < 5; f++)
           if (flag_count[m][f] != flags_before[m][f])
+            fail($sformatf("%s: member %0d raised flag %0d", name, m, f));
+    end
+
+    // LATE CANDIDATE SYNCING AT THE JOIN LIMIT
+    // Members 6 and 7 run at delay 447 about 12 words ahead of members 0, 1,
+    // 3 and 5, so a hold at a group frame start takes them to the join limit
+    // within a few words. Member 2 then relocks s words behind the group and
+    // holds the next group frame start, with its frame start word arriving
+    // around the time the limit is reached. Member 4 relocks 20 words behind
+    // and is flagged late at that hold, and member 6 relocks 12 words ahead
+    // and joins it.
+    lock_want[6] = 0;
+    target[6] = 447;
+    delay_out_of_group(7, 447);
+    empty_group();
+    start_together("start with members 6 and 7 at delay 447", '{0, 0, 0, 0, 0, 0, 0, 0}, 8'hFF);
+    smooth = 1;
+    for (int m = 0; m < 6; m++)
+      lag[m] = 20;
+    wait_frames(2);
+    $display("members 6 and 7 at delay 447 lead by %0d and %0d words", lead[60 +: 10], lead[70 +: 10]);
+    if (active != 8'hFF)
+      fail($sformatf("active set %b with members 6 and 7 at delay 447", active));
+
+    // Each cycle of lag adds 0.6 words to the two words of s.
+    for (int offset = 0; offset <= 4; offset++) begin
+      int first_frame;
+      int holds_before [8];
+      string name;
+      string outcome;
+      name = $sformatf("member 2 relocking %0d.%0d words behind", 2 + 6 * offset / 10, 6 * offset % 10);
+      lock_want[2] = 0;
+      lock_want[4] = 0;
+      lock_want[6] = 0;
+      wait_frames(1);
+      wait_cycles(2000);
+
+      // Members 2 and 4 lock just after the next group frame start
+      flags_before  = flag_count;
+      holds_before  = holds;
+      join_frame[2] = -1;
+      join_frame[4] = -1;
+      join_frame[6] = -1;
+      for (int m = 2; m <= 6; m += 2) begin
+        credit[m]  = credit[5];
+        backlog[m] = backlog[5];
+      end
+      place(2, -2);
+      lag[2] = offset;
+      place(4, -20);
+      place(6, 12);
+      lock_want[2] = 1;
+      lock_want[4] = 1;
+
+      // Member 6 locks just ahead of the group frame start after that
+      wait_frames(1);
+      first_frame = group_frames + 1;
+      wait_cycles(2000);
+      lock_want[6] = 1;
+      wait_frames(2);
+      wait_cycles(20);
+
+      outcome = join_frame[2] == first_frame ? "joined" : flag_count[2][0] != flags_before[2][0] ? "was flagged late" : "stayed out";
+      $display("%s: member 2 held %0d group frame starts and %s, member 4 was flagged late %0d times, member 6 joined %0d group frames on",
+               name, holds[2] - holds_before[2], outcome, flag_count[4][0] - flags_before[4][0],
+               join_frame[6] - first_frame);
+      if (holds[2] - holds_before[2] != 1 || hold_frame[2] != first_frame)
+        fail($sformatf("%s: member 2 held %0d group frame starts, the first at frame %0d",
+                       name, holds[2] - holds_before[2], hold_frame[2] - first_frame));
+      if ((join_frame[2] == first_frame) == (flag_count[2][0] != flags_before[2][0]))
+        fail($sformatf("%s: member 2 neither joined the group frame start it held nor was flagged late", name));
+      if (join_frame[4] >= 0 || flag_count[4][0] == flags_before[4][0])
+        fail($sformatf("%s: member 4 20 words late joined or missed its late flag", name));
+      if (join_frame[6] != first_frame || flag_count[6][1] != flags_before[6][1])
+        fail($sformatf("%s: member 6 at delay 447 did not join the group frame start held for member 2", name));
+      for (int m = 0; m < 8; m++)
+        for (int f = 0; f < 5; f++)
+          if (flag_count[m][f] != flags_before[m][f] && !(f == 0 && (m == 2 || m == 4)))
             fail($sformatf("%s: member %0d raised flag %0d", name, m, f));
     end
 
