@@ -287,8 +287,8 @@ the delay plus the member's lead would pass 464 words. The delay in force then s
 
 A write to a pattern entry takes effect in the next frame that selects the entry and whose first
 word reaches egress after the write. A write that lands while a frame that selects the entry is
-being overwritten can give that one frame a mix of old and new 32-bit registers, so the order is
-free there. Reads and writes to different registers never interfere.
+being overwritten gives that one frame each 32-bit register whole, either old or new, so the order
+is free there. PCTRL and the entry's ENABLE are taken with the frame's first word. Reads and writes to different registers never interfere.
 
 Resets
 ------

@@ -144,7 +144,10 @@ due:
 - A candidate whose lead is more than half a frame (2,176 words) is later than the group. Unless it
   is flagged ``late`` or ``skew``, it holds the strobe until its next frame start word arrives, and
   then joins. The hold ends early when the occupancy of any active member, or of any candidate
-  about to join, reaches the join limit, and the candidate is then flagged ``late``.
+  about to join, reaches the join limit before that word arrives, and the candidate is then
+  flagged ``late``. A candidate whose word has arrived keeps its hold for the two cycles until it
+  can join, and a candidate about to join keeps its place meanwhile, so it can join up to two
+  words past the join limit.
 - Any other candidate is early by more than its buffer holds at its delay, and is flagged ``skew``.
 
 A candidate flagged ``late`` or ``skew`` never holds the strobe, but it can still join at a later
@@ -186,7 +189,8 @@ Egress keeps a frame counter that restarts at 0 on a multiframe start and counts
 otherwise. Frame ``f`` selects pattern entry ``f mod PATTERN_DEPTH``. Before the first multiframe
 start after reset the counter starts at 0 on the first frame start seen. With the table enabled,
 ``overwrite`` replaces AM words 0 to 5, PID and MAP of row 0 according to the selected entry's
-enables. ``oh_crc`` then recomputes the CRC of every row 0, enabled or not, and ``rs_parity``
+enables. PCTRL and the enables are taken with word 0 and held for the row, and MAP bits 112 to 127
+are read with word 8 and held for word 9, so every register is read once per frame. ``oh_crc`` then recomputes the CRC of every row 0, enabled or not, and ``rs_parity``
 recomputes the parity of every row.
 
 The parity update is the hardest path. Because 514 is not a multiple of 16, the encoder is fed 14
