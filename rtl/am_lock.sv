@@ -6,10 +6,10 @@ module am_lock (
   input  logic [159:0] in_data,
   output logic         out_valid,
   output logic [319:0] out_window,
-  output logic [7:0]   out_offset,
+  output logic [7:0]   out_offset,       // window offset, 1 to 160
   output logic         out_locked,
   output logic         out_frame_start,
-  output logic [7:0]   lock_offset,
+  output logic [7:0]   lock_offset,      // bit offset, 0 to 159
   output logic         locked,
   output logic         lock_lost
 );
@@ -19,7 +19,7 @@ module am_lock (
   localparam int          OFFSETS      = 160;
 
   logic [319:0]        window_next;
-  logic [OFFSETS-1:0]  hits;
+  logic [OFFSETS:0]    hits;             // by window offset
   logic                any_hit;
   logic [7:0]          first_hit;
   logic                offset_hit;
@@ -36,10 +36,13 @@ module am_lock (
   logic                lost_next;
 
   // PATTERN MATCH
+  // Window offsets run from 1 to 160, so bit offset 0 is matched at the head of the newer word
+  // and its word leaves with that word instead of waiting for the next one.
   assign window_next = {out_window[159:0], in_data};
 
   always_comb begin
-    for (int o = 0; o < OFFSETS; o++)
+    hits[0] = 1'b0;
+    for (int o = 1; o <= OFFSETS; o++)
       hits[o] = window_next[319-o -: 48] == LOCK_PATTERN;
   end
 
@@ -128,12 +131,22 @@ module am_lock (
     end
   end
 
-  // The window moves only on valid words, so a gap leaves the two words it holds adjacent.
+  // The window moves only on valid words, so a gap leaves the two words it holds adjacent. The
+  // newer word is cleared in reset, because it is the older word of the next match. A cleared word
+  // never matches, since the pattern's first bit is 1 and lies in the older word at every window
+  // offset below 160.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_window[159:0] <= '0;
+    else if (in_valid)
+      out_window[159:0] <= in_data;
+  end
+
   always_ff @(posedge clk)
     if (in_valid)
-      out_window <= window_next;
+      out_window[319:160] <= out_window[159:0];
 
-  assign lock_offset = out_offset;
+  assign lock_offset = out_offset == 8'(OFFSETS) ? '0 : out_offset;
   assign locked      = out_locked;
 
 endmodule

@@ -8,6 +8,11 @@ module ingress_tb;
   localparam realtime     RX_HALF      = 714.25ps;
   localparam int          MAX_ERRORS   = 12;
 
+  // Latency budget from the FIFO read register to the ingress output register
+  localparam int          FIFO_LATENCY_CYCLES   = 18;
+  localparam int          OUTPUT_TO_PORT_CYCLES = 13;
+  localparam int          INGRESS_CYCLES        = FIFO_LATENCY_CYCLES - OUTPUT_TO_PORT_CYCLES;
+
   // CLOCKS AND PORTS
 
   logic         core_clk = 1'b0;
@@ -171,6 +176,9 @@ module ingress_tb;
       0:       return 77;
       1:       return 0;
       2:       return 159;
+      4:       return 0;
+      5:       return 112;
+      6:       return 45;
       default: return 31;
     endcase
   endfunction
@@ -180,6 +188,9 @@ module ingress_tb;
       0:       return 1234;
       1:       return 3 * FRAME_WORDS + 4000;
       2:       return 5 * FRAME_WORDS;
+      4:       return 7 * FRAME_WORDS + 100;
+      5:       return 11 * FRAME_WORDS + 2000;
+      6:       return 20 * FRAME_WORDS + 3000;
       default: return 250 * FRAME_WORDS + 17;
     endcase
   endfunction
@@ -260,9 +271,10 @@ module ingress_tb;
   endfunction
 
   // RECEIVE DRIVER
-  // Roughly one cycle in four is a gap, with an occasional longer gap.
+  // Roughly one cycle in four is a gap, with an occasional longer gap, unless full_rate is set.
 
   bit          feeding = 1'b0;
+  bit          full_rate = 1'b0;
   int          drive_index;
   int          pin_index;
   int          pin_segment;
@@ -276,7 +288,7 @@ module ingress_tb;
     if (long_gap > 0) begin
       long_gap--;
       rx_valid <= 1'b0;
-    end else if (feeding && gap_state[1:0] != 2'd0) begin
+    end else if (feeding && (full_rate || gap_state[1:0] != 2'd0)) begin
       rx_valid    <= 1'b1;
       rx_data     <= receive_word(segment, drive_index);
       pin_index   <= drive_index;
@@ -297,7 +309,13 @@ module ingress_tb;
   // FIFO SCOREBOARD
   // Every word read must be the oldest word written since the last reset of either side.
 
+  function automatic longint word_key(int seg, int n);
+    return longint'(seg) * 64'h1_0000_0000 + longint'(n);
+  endfunction
+
   logic [159:0] fifo_expect [$];
+  longint       fifo_expect_key [$];
+  realtime      read_time [longint];   // FIFO read of each receive word, by word_key
   int           fifo_peak = 0;
   bit           await_first_write = 1'b1;
   int           expected_lock = -1;
@@ -306,6 +324,7 @@ module ingress_tb;
   always @(posedge rx_clk_int) begin
     if (rx_side_rst_n && port_valid) begin
       fifo_expect.push_back(port_data);
+      fifo_expect_key.push_back(word_key(port_segment, port_index));
       if (fifo_expect.size() > fifo_peak)
         fifo_peak = fifo_expect.size();
       if (port_segment != segment)
@@ -320,13 +339,18 @@ module ingress_tb;
 
   always @(posedge core_clk) begin
     if (fifo_valid) begin
-      if (fifo_expect.size() == 0)
+      if (fifo_expect.size() == 0) begin
         fail("FIFO read with nothing written since the reset");
-      else if (fifo_data != fifo_expect.pop_front())
-        fail("FIFO read a word out of order");
+      end else begin
+        if (fifo_data != fifo_expect.pop_front())
+          fail("FIFO read a word out of order");
+        read_time[fifo_expect_key.pop_front()] = $realtime;
+      end
     end
-    if (!core_side_rst_n)
+    if (!core_side_rst_n) begin
       fifo_expect.delete();
+      fifo_expect_key.delete();
+    end
   end
 
   // OUTPUT CHECKER
@@ -337,12 +361,19 @@ module ingress_tb;
   int   episode_first;
   int   episode_words = 0;
   int   expected_loss = -1;
+  int   lock_word;
+  string step_name = "segment 0";
   int   locks = 0;
   int   losses = 0;
   int   lost_pulses = 0;
   int   reset_drops = 0;
   int   multiframe_marks = 0;
   int   uncounted = 0;
+  int   latency_words = 0;
+  int   latency_words_offset_zero = 0;
+  int   latency_max = 0;
+  int   late_words = 0;
+  int   late_words_episode = 0;
   logic mark_lock_last = 1'b0;
   logic count_last = 1'b0;
   logic count_before = 1'b0;
@@ -361,6 +392,35 @@ module ingress_tb;
     return mark;
   endfunction
 
+  // The receive word that completes aligned word n
+  function automatic int last_receive_word(int seg, int n);
+    return segment_offset(seg) == 0 ? n : n + 1;
+  endfunction
+
+  function automatic void check_latency(int seg, int n);
+    longint key;
+    int     cycles;
+    key = word_key(seg, last_receive_word(seg, n));
+    if (!read_time.exists(key)) begin
+      fail($sformatf("word %0d of segment %0d delivered, but receive word %0d was never read",
+                     n, seg, last_receive_word(seg, n)));
+      return;
+    end
+    cycles = int'(($realtime - read_time[key]) / (2 * CORE_HALF));
+    if (cycles > latency_max)
+      latency_max = cycles;
+    if (cycles > INGRESS_CYCLES) begin
+      if (late_words_episode == 0)
+        fail($sformatf("word %0d of segment %0d at bit offset %0d delivered %0d core cycles after the FIFO read of receive word %0d, limit %0d",
+                       n, seg, segment_offset(seg), cycles, last_receive_word(seg, n), INGRESS_CYCLES));
+      late_words_episode++;
+      late_words++;
+    end
+    latency_words++;
+    if (segment_offset(seg) == 0 && full_rate)
+      latency_words_offset_zero++;
+  endfunction
+
   always @(posedge core_clk) begin
     // Count two cycles ahead, except where a reset cut the pipeline
     if (reset_last && reset_before) begin
@@ -373,21 +433,32 @@ module ingress_tb;
     if (ing_valid && !ing_mark[9])
       fail("ing_valid without the lock bit");
 
-    // Lock rises only with a delivered frame start word
+    // Lock rises only with a delivered frame start word. A lock on a later frame is reported
+    // once, and the stream is checked on from that frame.
     if (ing_mark[9] && !mark_lock_last) begin
-      if (!ing_valid)
+      lock_word = expected_lock;
+      if (!ing_valid) begin
         fail("lock bit rose without a word");
-      else if (ing_data != aligned_word(segment, expected_lock))
-        fail($sformatf("first word after lock is not frame start word %0d", expected_lock));
+      end else if (ing_data != aligned_word(segment, expected_lock)) begin
+        for (int frame = expected_lock / FRAME_WORDS + 3; frame > expected_lock / FRAME_WORDS; frame--)
+          if (ing_data == aligned_word(segment, frame * FRAME_WORDS))
+            lock_word = frame * FRAME_WORDS;
+        if (lock_word == expected_lock)
+          fail($sformatf("first word after lock is not frame start word %0d (%s)", expected_lock, step_name));
+        else
+          fail($sformatf("lock on the marker of frame %0d, expected frame %0d (%s)", lock_word / FRAME_WORDS,
+                         expected_lock / FRAME_WORDS, step_name));
+      end
       if (int'(lock_offset) != segment_offset(segment) + expected_offset_error)
         fail($sformatf("lock at bit offset %0d, expected %0d", lock_offset,
                        segment_offset(segment) + expected_offset_error));
-      episode         = 1'b1;
-      episode_segment = segment;
-      next_word       = expected_lock;
-      episode_first   = expected_lock;
-      episode_words   = 0;
-      expected_loss   = loss_word(segment, expected_lock);
+      episode            = 1'b1;
+      episode_segment    = segment;
+      next_word          = lock_word;
+      episode_first      = lock_word;
+      episode_words      = 0;
+      late_words_episode = 0;
+      expected_loss      = loss_word(segment, lock_word);
       locks++;
     end
 
@@ -412,6 +483,7 @@ module ingress_tb;
                        expected_mark(episode_segment, next_word, episode_first)));
       if (ing_mark[7])
         multiframe_marks++;
+      check_latency(episode_segment, next_word);
       next_word++;
       episode_words++;
     end
@@ -453,6 +525,7 @@ module ingress_tb;
 
   task automatic wait_words(int words, string what);
     int cycles;
+    step_name = what;
     cycles = 0;
     while (episode && cycles < 100) begin
       @(posedge core_clk);
@@ -469,6 +542,27 @@ module ingress_tb;
       fail($sformatf("no lock within %0d core cycles (%s)", cycles, what));
   endtask
 
+  // Reset a set number of core cycles after the receive edge that writes a frame start word into
+  // the FIFO, while that word crosses to core_clk, and release it with words still arriving. The
+  // stream runs on, so lock must come with the second marker received whole after the reset.
+  task automatic reset_after_marker(bit core_reset, real delay_cycles, realtime width, string what);
+    do begin
+      @(posedge rx_clk_int);
+      #(1ps);
+    end while (!(port_valid && port_segment == segment && port_index % FRAME_WORDS == 0));
+    @(posedge rx_clk_int);
+    #(delay_cycles * 2 * CORE_HALF);
+    if (core_reset)
+      core_rst_n = 1'b0;
+    else
+      rx_rst_n = 1'b0;
+    await_first_write = 1'b1;
+    #(width);
+    core_rst_n = 1'b1;
+    rx_rst_n   = 1'b1;
+    wait_words(1000, what);
+  endtask
+
   task automatic start_segment(int seg);
     segment           = seg;
     drive_index       = segment_start(seg);
@@ -476,6 +570,7 @@ module ingress_tb;
   endtask
 
   initial begin
+    int last_delivered;
     $timeformat(-9, 3, " ns", 0);
     if ($test$plusargs("wrong_offset"))
       expected_offset_error = 1;
@@ -526,27 +621,70 @@ module ingress_tb;
     core_rst_n = 1'b1;
     wait_words(FRAME_WORDS + 1000, "segment 3");
 
+    // Full rate from here on
+    full_rate = 1'b1;
+
+    // Bit offset 0, then resets just after a marker at three offsets
+    @(posedge rx_clk);
+    #(100ps);
+    rx_rst_n = 1'b0;
+    start_segment(4);
+    repeat (3) @(posedge rx_clk);
+    #(100ps);
+    rx_rst_n = 1'b1;
+    wait_words(FRAME_WORDS + 1000, "segment 4");
+    reset_after_marker(1'b0, 3.0, 0.4ns, "receive reset 3.0 cycles after a marker at offset 0");
+    reset_after_marker(1'b1, 4.0, 4 * 2 * CORE_HALF, "core reset 4.0 cycles after a marker at offset 0");
+
+    @(posedge core_clk);
+    #(100ps);
+    core_rst_n = 1'b0;
+    start_segment(5);
+    repeat (4) @(posedge core_clk);
+    #(100ps);
+    core_rst_n = 1'b1;
+    wait_words(1000, "segment 5");
+    reset_after_marker(1'b0, 3.2, 33ns, "receive reset 3.2 cycles after a marker at offset 112");
+    reset_after_marker(1'b1, 3.8, 8 * 2 * CORE_HALF, "core reset 3.8 cycles after a marker at offset 112");
+
+    @(posedge rx_clk);
+    #(100ps);
+    rx_rst_n = 1'b0;
+    start_segment(6);
+    #(2ns);
+    rx_rst_n = 1'b1;
+    wait_words(1000, "segment 6");
+    reset_after_marker(1'b0, 2.6, 3ns, "receive reset 2.6 cycles after a marker at offset 45");
+    reset_after_marker(1'b1, 3.6, 6 * 2 * CORE_HALF, "core reset 3.6 cycles after a marker at offset 45");
+
     // Drain
     feeding = 1'b0;
     repeat (100) @(posedge core_clk);
     @(negedge core_clk);
 
-    if (!episode || next_word != last_written)
-      fail($sformatf("delivered up to word %0d, expected %0d", next_word - 1, last_written - 1));
+    last_delivered = segment_offset(segment) == 0 ? last_written : last_written - 1;
+    if (!episode || next_word != last_delivered + 1)
+      fail($sformatf("delivered up to word %0d, expected %0d", next_word - 1, last_delivered));
     if (fifo_expect.size() != 0)
       fail($sformatf("%0d words left in the FIFO", fifo_expect.size()));
-    if (locks != 5 || losses != 1 || reset_drops != 3)
-      fail($sformatf("%0d locks, %0d losses, %0d reset drops, expected 5, 1 and 3",
+    if (locks != 14 || losses != 1 || reset_drops != 12)
+      fail($sformatf("%0d locks, %0d losses, %0d reset drops, expected 14, 1 and 12",
                      locks, losses, reset_drops));
     if (lost_pulses != 1)
       fail($sformatf("%0d lock_lost pulses, expected 1", lost_pulses));
     if (multiframe_marks == 0)
       fail("no multiframe start was marked");
+    if (late_words > 0)
+      fail($sformatf("%0d words delivered more than %0d core cycles after the FIFO read", late_words, INGRESS_CYCLES));
+    if (latency_words_offset_zero == 0)
+      fail("no word at bit offset 0 and full rate was timed from the FIFO read");
     if (gated_edges != enabled_cycles)
       fail($sformatf("clock gate passed %0d edges for %0d enabled cycles", gated_edges, enabled_cycles));
 
     $display("locks %0d, losses %0d, multiframe starts %0d, FIFO peak %0d words, counted words cut by reset %0d",
              locks, losses, multiframe_marks, fifo_peak, uncounted);
+    $display("%0d words timed from the FIFO read, %0d of them at bit offset 0 and full rate, largest %0d core cycles",
+             latency_words, latency_words_offset_zero, latency_max);
     $display("clock gate passed %0d of %0d edges", gated_edges, enabled_cycles);
     if (errors == 0)
       $display("BENCH PASS");

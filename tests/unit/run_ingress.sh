@@ -12,7 +12,7 @@ sources="tests/unit/ingress_tb.sv rtl/clock_mux.sv rtl/clock_gate.sv tb/models/I
 
 rm -rf "$build/obj"
 # shellcheck disable=SC2086
-if ! verilator --binary --timing --timescale 1ps/10fs -j 3 --top-module ingress_tb -Mdir "$build/obj" \
+if ! verilator --binary --timing --no-sched-zero-delay --timescale 1ps/10fs -j 3 --top-module ingress_tb -Mdir "$build/obj" \
     $sources > "$build/build.log" 2>&1; then
   cat "$build/build.log"
   echo "ingress: build failed"
