@@ -313,8 +313,9 @@ without a response.
 drops lock, and takes the member out of the active set, so ``tx_validN`` goes low
 and the other seven members go on without a gap. Writing into the FIFO resumes only when both
 sides have left reset. Words offered on ``rx_dataN`` during the reset and in the cycles after it
-until the FIFO's write side is out of reset are dropped. The member then locks again and rejoins
-at a group frame start like any locked member. Registers are not touched, so a host access during
+until the FIFO's write side is out of reset are dropped. The member then locks again on the second
+marker it receives whole after the reset, and rejoins at a group frame start like any locked
+member. Registers are not touched, so a host access during
 an ``rx_rst_nN`` reset completes normally and reads the member's lock as 0.
 
 Modes

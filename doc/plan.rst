@@ -45,8 +45,11 @@ AND of true or inverted window bits and the comparison closes in one cycle. Whil
 at offset ``o`` starts a candidate, and a second hit at the same offset exactly 4,352 words later
 declares lock. In lock, the marker is checked only at the expected word, and three misses in a
 row drop lock. The word on which lock drops starts no candidate, and the search resumes with the
-next word. A different offset seen while locked is ignored. The aligned word is
-``window[319-o -: 160]``.
+next word. A different offset seen while locked is ignored. Offsets are counted in the window
+from 1 to 160, and bit offset 0 is matched at the head of the newer word (window offset 160), so
+its word leaves without waiting for the next one. The aligned word is ``window[319-o -: 160]``,
+and LOCK reports the bit offset (160 reads as 0). The newer word is cleared in reset, so no word
+from before a reset takes part in the search after it.
 
 ``aligner`` takes the rotation in two register stages, by 16-bit steps and then by the last four
 bits. ``oh_extract`` counts words and rows, sets the marker bits, and reads MFAS from word 8 of
@@ -238,7 +241,8 @@ port register, the write takes one receive cycle, and the two synchronizer stage
 register take at most three core cycles, so the crossing adds at most one receive cycle and three
 core cycles (22.61 core cycles port to port with the 18 above). The bench sees ports only,
 so it checks the last member at delay 0 against 24 core cycles from the receive clock edge that
-samples a word to the core clock edge that sends it.
+samples the last receive word holding bits of a word (the same word at bit offset 0, the next one
+otherwise) to the core clock edge that sends it.
 
 Resets
 ------

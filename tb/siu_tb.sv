@@ -509,19 +509,19 @@ module siu_tb;
     longint index;
     int slot;
     real last;
-    index = k + dly[m] + 1;
-    slot = int'(index & RING_MASK);
     last = -1.0;
     for (int o = 0; o < 8; o++) begin
       if (!lat_mask[o]) continue;
+      index = k + dly[m] + (bit_offset[o] != 0 ? 1 : 0);
+      slot = int'(index & RING_MASK);
       if (t_rx_tag[o][slot] != int'(index)) begin
         fail($sformatf("member %0d sent word %0d at delay %0d before member %0d delivered word %0d",
-                       m, k, dly[m], o, index - 1));
+                       m, k, dly[m], o, k + dly[m]));
         return;
       end
       if (t_launch - t_rx[o][slot] < 3.0 * bench_period)
         fail($sformatf("member %0d sent word %0d only %0.3f ns after member %0d delivered word %0d",
-                       m, k, t_launch - t_rx[o][slot], o, index - 1));
+                       m, k, t_launch - t_rx[o][slot], o, k + dly[m]));
       if (t_rx[o][slot] > last) last = t_rx[o][slot];
     end
     if (dly[m] != 0) return;
@@ -530,20 +530,24 @@ module siu_tb;
     if (t_launch - last > LATENCY_CYCLES * bench_period + 0.002)
       fail($sformatf("member %0d word %0d at delay 0: %0.2f core cycles port to port, limit %0d",
                      m, k, (t_launch - last) / bench_period, LATENCY_CYCLES));
-    if (fifo_probe) fifo_latency_check(m, k, slot, int'(index));
+    if (fifo_probe) fifo_latency_check(m, k);
   endfunction
 
   // The same word from the last FIFO read among the members, both times at the core edge that
   // loads the register
-  function automatic void fifo_latency_check(input int m, input longint k, input int slot, input int index);
+  function automatic void fifo_latency_check(input int m, input longint k);
     /*verilator no_inline_task*/
+    longint index;
+    int slot;
     real last;
     last = -1.0;
     for (int o = 0; o < 8; o++) begin
       if (!lat_mask[o]) continue;
-      if (t_fifo_tag[o][slot] != index) begin
+      index = k + (bit_offset[o] != 0 ? 1 : 0);
+      slot = int'(index & RING_MASK);
+      if (t_fifo_tag[o][slot] != int'(index)) begin
         fail($sformatf("member %0d sent word %0d before the FIFO of member %0d was seen to read word %0d",
-                       m, k, o, index - 1));
+                       m, k, o, k));
         return;
       end
       if (t_fifo[o][slot] > last) last = t_fifo[o][slot];

@@ -247,9 +247,7 @@ module xprop_tb;
   initial begin : main
     int failed;
     int known_at;
-    // Lock comes a frame later than in two-state simulation, because the am_lock window has no
-    // reset and its first hits leave the candidate X until the next frame end. The members
-    // then send from about cycle 15,400.
+    // The members send from about cycle 12,400.
     if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 20000;
     if (!$value$plusargs("seed=%d", seed_arg)) seed_arg = 1;
     known_idle = $test$plusargs("known_idle");
