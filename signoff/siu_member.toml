@@ -88,3 +88,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the flow after the floorplan, where the inferred clock gates also get scan_en as test enable; the RTL leaves scan_in unused and scan_out low"
+
+# The top bench locks each member at a few random offsets, so this bench locks every bit offset in turn
+[[extra_bench]]
+top = "member_offsets_tb"
+files = ["tests/bench/member_offsets_tb.sv"]
+plusargs = ["+seed=1"]
