@@ -33,6 +33,12 @@ name = ["core_rst_n", "egr_*", "cfg_*", "ing_*", "scan_in*", "scan_out*"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# scan_en is held by case analysis in func, and timed into the clock gates in shift
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

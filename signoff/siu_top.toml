@@ -21,7 +21,7 @@ sdc = ["sdc/siu_top_shift.sdc"]
 
 # PORTS
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
