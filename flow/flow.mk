@@ -58,9 +58,13 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # routed top missed setup only on host port paths (-16.5 ps into u_host_if/port_beat behind hold
 # buffers, -12.9 ps out of u_host_if/read_data[7]), which faster cells on those paths can mend.
 # TOP_ECO=vt+hold follows the swaps with hold buffers alone on the same extracted layout, and
-# routes only their nets again (eco_route.tcl, ECO_REPAIR=hold): run 31's routed top missed hold
-# by 6.7 ps at FF on 11 endpoints after the flow's repair at global route had left them 10 ps.
-TOP_ECO ?= vt+hold
+# routes only their nets again (eco_route.tcl, ECO_REPAIR=hold), for the hold that routing takes
+# from the top (run 31: -6.7 ps at FF on 11 endpoints). It stays out until its routing is made
+# shorter: on a copy of run 32's routed partition it inserted 22 buffers (hold -0.7 to +5.1 ps by
+# the flow's reading) and 44 nets lost their wires, and the router took 37 minutes to 0
+# violations (20 GB), since its iterations went over the whole block again, about as long as the
+# partition's own routing.
+TOP_ECO ?= vt
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_HOLD_MARGIN),-1000) TOP_ECO=$(TOP_ECO)
 
