@@ -49,6 +49,8 @@ ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl eco
 # known yet (the resized cells' new pin shapes under untouched wires are suspected). That ECO
 # stays out. With MEMBER_ECO=vt the ECO swaps threshold-voltage views alone (eco_vt.tcl), which
 # share one layout, so nothing is routed again: in run 20 it took setup from -116.3 to -62.6 ps.
+# With MEMBER_ECO=vt+hold the swaps are followed by hold buffers alone on the same extracted
+# layout, and only their nets are routed again (eco_route.tcl, ECO_REPAIR=hold), as for the top.
 MEMBER_ECO ?= vt
 ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # The top's full ECO (TOP_ECO=1) repairs setup only, and is left out: its setup misses came from
@@ -174,6 +176,13 @@ ifeq ($(MEMBER_ECO),vt)
 	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
 	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(MEMBER_RESULTS)/5_2_route_base.odb \
 	  $(MEMBER_RESULTS)/5_2_eco_vt_swaps.txt $(MEMBER_RESULTS)/5_2_route.odb
+else ifeq ($(MEMBER_ECO),vt+hold)
+	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
+	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
+	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(MEMBER_RESULTS)/5_2_route_base.odb \
+	  $(MEMBER_RESULTS)/5_2_eco_vt_swaps.txt $(MEMBER_RESULTS)/5_2_route_vt.odb
+	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
+	  ECO_INPUT=5_2_route_vt.odb ECO_REPAIR=hold $(ECO_SETTINGS))
 else ifneq ($(MEMBER_ECO),0)
 	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(ECO_SETTINGS))
