@@ -50,8 +50,11 @@ ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl eco
 # stays out. With MEMBER_ECO=vt the ECO swaps threshold-voltage views alone (eco_vt.tcl), which
 # share one layout, so nothing is routed again: in run 20 it took setup from -116.3 to -62.6 ps.
 # With MEMBER_ECO=vt+hold the swaps are followed by hold buffers alone on the same extracted
-# layout, and only their nets are routed again (eco_route.tcl, ECO_REPAIR=hold), as for the top.
-MEMBER_ECO ?= vt
+# layout, and only their nets are routed again (eco_route.tcl, ECO_REPAIR=hold). Run 32's routed
+# partition missed hold by 1.1 ps at FF on one endpoint, which the flow had left at -0.7 ps: the
+# ECO inserted 22 buffers, its routing took 25 minutes to 0 violations, and sign-off's slack
+# check then passed with +2.3 ps of hold at FF.
+MEMBER_ECO ?= vt+hold
 ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # The top's full ECO (TOP_ECO=1) repairs setup only, and is left out: its setup misses came from
 # clock skew that no data-path repair mends (an SRAM input launched from a register clocked 480 ps
