@@ -36,3 +36,5 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 30,siu_top,6_final,-16.5,n/a,n/a,-6.9,0,0,9188.5,63943,n/a,2026-12-24 3a9f169 unit taps split by span at 150 um; insertion 739.4 ps, register skew 93.5 ps
 31,siu_member,6_final,21.6,n/a,n/a,3.3,0,0,8303.5,50500,50.8,2026-12-24 e87cb1a scan input hold margin and leaf split; SIGNOFF PASS 27 passed
 31,siu_top,6_final,-0.9,n/a,n/a,-6.7,0,0,9270.6,64685,n/a,2026-12-24 7886295 gate clones by span and far-leaf buffers and swap ECO; SIGNOFF OPEN slack and constrained; insertion 784.5 ps
+32,siu_member,6_final,23.2,n/a,n/a,-1.1,0,0,8376.4,51502,50.6,2026-12-25 b04cd2c behaviour mends and shift SDCs timing gated registers; sign-off FAIL 23 passed (hold -1.1 ps at one endpoint; gatesim cut by time limits on the final netlist; power and IR not run)
+32,siu_member,6_final hold ECO,23.2,n/a,n/a,2.3,0,0,8378.0,51524,50.7,2026-12-25 b03386f MEMBER_ECO=vt+hold (22 hold buffers); sign-off --only of the layout checks: 20 passed
