@@ -223,13 +223,18 @@ follows it.
   used: at the partition the second attempt passed the pin that had stopped run 13, but the
   routing of 674 nets left 13,584 violations after its first pass and 5,803 after its second,
   and was stopped (run 17); at the top the setup misses come from the clock tree (`TOP_ECO=0`).
-  The partition's default is `MEMBER_ECO=vt`: `eco_vt.tcl` repairs setup on the extracted
+  With `MEMBER_ECO=vt` or `TOP_ECO=vt`, `eco_vt.tcl` repairs setup on the extracted
   parasitics by threshold-voltage swaps alone and lists them, and `eco_vt_apply.py` makes the
   swaps on the routed database read without the tools' callbacks, checking that each keeps the
   cell's size and pins and that every net keeps its wires. The platform's LVT, RVT and SLVT views
   differ only in their implant layer, so nothing is routed again. In run 20 it took sign-off's
   setup from -116.3 to -62.6 ps at SS. Made in the repair session, the swaps had taken the wires
   off all 2,299 nets of the swapped cells (the global router's callbacks), which LVS found.
+- Hold ECO: with `vt+hold`, the swapped database then goes through `eco_route.tcl` with
+  `ECO_REPAIR=hold`, which inserts hold buffers alone (5 ps of margin) and routes only their nets
+  again. It is the partition's default (`MEMBER_ECO=vt+hold`): in run 32 it inserted 22 buffers and
+  took sign-off's hold at FF from -1.1 to +2.3 ps. The router still goes over the whole block
+  (25 minutes on the partition), so the top keeps `TOP_ECO=vt`.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
 The partition's views (`write_abstract.tcl`) are written one corner a session, so that each
