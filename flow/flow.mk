@@ -49,11 +49,8 @@ ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_extract.tcl eco_route.tcl eco
 # known yet (the resized cells' new pin shapes under untouched wires are suspected). That ECO
 # stays out. With MEMBER_ECO=vt the ECO swaps threshold-voltage views alone (eco_vt.tcl), which
 # share one layout, so nothing is routed again: in run 20 it took setup from -116.3 to -62.6 ps.
-# With MEMBER_ECO=vt+hold the swaps are followed by hold buffers alone on the same extracted
-# layout, and only their nets are routed again (eco_route.tcl, ECO_REPAIR=hold). Run 32's routed
-# partition missed hold by 1.1 ps at FF on one endpoint, which the flow had left at -0.7 ps: the
-# ECO inserted 22 buffers, its routing took 25 minutes to 0 violations, and sign-off's slack
-# check then passed with +2.3 ps of hold at FF.
+# With MEMBER_ECO=vt+hold, the default, the swaps are followed by hold buffers alone on the same
+# extracted layout, and only their nets are routed again (eco_route.tcl, ECO_REPAIR=hold).
 MEMBER_ECO ?= vt+hold
 ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # The top's full ECO (TOP_ECO=1) repairs setup only, and is left out: its setup misses came from
@@ -62,16 +59,26 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # its extracted routed layout (eco_vt.tcl), which move no pin and route nothing again: run 30's
 # routed top missed setup only on host port paths (-16.5 ps into u_host_if/port_beat behind hold
 # buffers, -12.9 ps out of u_host_if/read_data[7]), which faster cells on those paths can mend.
-# TOP_ECO=vt+hold follows the swaps with hold buffers alone on the same extracted layout, and
-# routes only their nets again (eco_route.tcl, ECO_REPAIR=hold), for the hold that routing takes
-# from the top (run 31: -6.7 ps at FF on 11 endpoints). It stays out until its routing is made
-# shorter: on a copy of run 32's routed partition it inserted 22 buffers (hold -0.7 to +5.1 ps by
-# the flow's reading) and 44 nets lost their wires, and the router took 37 minutes to 0
-# violations (20 GB), since its iterations went over the whole block again, about as long as the
-# partition's own routing.
+# TOP_ECO=vt+hold adds the hold buffers as in the partition. It stays out, because its router
+# goes over the whole block again, about as long as the level's own routing (run 32).
 TOP_ECO ?= vt
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_HOLD_MARGIN),-1000) TOP_ECO=$(TOP_ECO)
+
+# $(call eco_swaps,LEVEL,SDC,RESULTS,OUTPUT) extracts the routed layout and makes the
+# threshold-voltage swaps on it, into OUTPUT.
+define eco_swaps
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
+	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(3)/5_2_route_base.odb \
+	  $(3)/5_2_eco_vt_swaps.txt $(3)/$(4)
+endef
+
+# $(call eco_hold,LEVEL,SDC,SETTINGS) adds hold buffers alone to the swapped layout.
+define eco_hold
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
+	  ECO_INPUT=5_2_route_vt.odb ECO_REPAIR=hold $(3))
+endef
 
 # A stage's hash covers the content of its inputs and the settings, and is rewritten only when it
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -175,17 +182,10 @@ $(MEMBER_WORK)/stamps/eco.hash: $(MEMBER_WORK)/stamps/route.done FORCE
 
 $(MEMBER_WORK)/stamps/eco.done: $(MEMBER_WORK)/stamps/eco.hash
 ifeq ($(MEMBER_ECO),vt)
-	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
-	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
-	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(MEMBER_RESULTS)/5_2_route_base.odb \
-	  $(MEMBER_RESULTS)/5_2_eco_vt_swaps.txt $(MEMBER_RESULTS)/5_2_route.odb
+	$(call eco_swaps,siu_member,$(MEMBER_SDC),$(MEMBER_RESULTS),5_2_route.odb)
 else ifeq ($(MEMBER_ECO),vt+hold)
-	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
-	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
-	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(MEMBER_RESULTS)/5_2_route_base.odb \
-	  $(MEMBER_RESULTS)/5_2_eco_vt_swaps.txt $(MEMBER_RESULTS)/5_2_route_vt.odb
-	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
-	  ECO_INPUT=5_2_route_vt.odb ECO_REPAIR=hold $(ECO_SETTINGS))
+	$(call eco_swaps,siu_member,$(MEMBER_SDC),$(MEMBER_RESULTS),5_2_route_vt.odb)
+	$(call eco_hold,siu_member,$(MEMBER_SDC),$(ECO_SETTINGS))
 else ifneq ($(MEMBER_ECO),0)
 	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(ECO_SETTINGS))
@@ -358,17 +358,10 @@ $(TOP_WORK)/stamps/eco.hash: $(TOP_WORK)/stamps/route.done FORCE
 
 $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 ifeq ($(TOP_ECO),vt)
-	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
-	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
-	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(TOP_RESULTS)/5_2_route_base.odb \
-	  $(TOP_RESULTS)/5_2_eco_vt_swaps.txt $(TOP_RESULTS)/5_2_route.odb
+	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route.odb)
 else ifeq ($(TOP_ECO),vt+hold)
-	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
-	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
-	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(TOP_RESULTS)/5_2_route_base.odb \
-	  $(TOP_RESULTS)/5_2_eco_vt_swaps.txt $(TOP_RESULTS)/5_2_route_vt.odb
-	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
-	  ECO_INPUT=5_2_route_vt.odb ECO_REPAIR=hold $(TOP_ECO_SETTINGS))
+	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb)
+	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS))
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(TOP_ECO_SETTINGS))
