@@ -22,7 +22,7 @@ changes since run 31:
 Commands: ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` at b04cd2c. The
 partition's sign-off run read the configuration as committed at 6395975 (the extra bench of
 41021ef and the ``scan_en`` budgets). The top's build was stopped in its placement, restarted at
-5a62048 (top ECO back to swaps alone) and stopped again before its tree stage, so that the
+5a62048 (top ECO back to swaps alone) and stopped again in its tree stage, once its placement had finished, so that the
 partition's hold ECO could run: the top was not built and not signed off in run 32.
 
 Partition
