@@ -153,7 +153,7 @@ member-eco: $(MEMBER_WORK)/stamps/eco.done
 member-final: $(MEMBER_WORK)/stamps/final.done
 
 MEMBER_BACKEND = $(FLOW_DIR)/siu_member/backend.mk $(BACKEND_COMMON) $(FLOW_DIR)/scripts/siu_member_pre_cts.tcl $(FLOW_DIR)/scripts/siu_member_post_cts.tcl \
-  $(FLOW_ROOT)/sdc/siu_member_flow_post_cts.sdc
+  $(addprefix $(FLOW_DIR)/scripts/,scan_restitch.tcl scan_util.tcl) $(FLOW_ROOT)/sdc/siu_member_flow_post_cts.sdc
 
 $(MEMBER_WORK)/stamps/cts.hash: $(MEMBER_WORK)/stamps/place.done FORCE
 	$(call input_hash,$< $(MEMBER_BACKEND),$(MEMBER_SDC))

@@ -53,6 +53,25 @@ if {[info exists ::env(MEMBER_CLOCK_LEAF_SPAN)] && $::env(MEMBER_CLOCK_LEAF_SPAN
   puts "Register leaves: $leaves, $copies copies for spans over $::env(MEMBER_CLOCK_LEAF_SPAN) um"
 }
 
+# SCAN CHAINS
+# With MEMBER_SCAN_RESTITCH = 1 the chains are stitched again in the order of the built tree, gate
+# copies and split leaves included (scan_restitch.tcl): core_clk's chains from the port, the
+# receive chain from the receive clock mux.
+if {$::env(MEMBER_SCAN_RESTITCH)} {
+  source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+  set block [ord::get_db_block]
+  set rx_roots {}
+  foreach inst [$block getInsts] {
+    if {[string match u_rx_clock_mux/* [$inst getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net != "NULL"} {
+        lappend rx_roots $net
+      }
+    }
+  }
+  scan_restitch [dict create core_clk [list [[$block findBTerm core_clk] getNet]] rx_clk $rx_roots]
+}
+
 # OUTPUT PORT BUFFERS
 # Stitching can leave a chain's last flop driving its scan_out port straight, with functional
 # loads on the same net: in runs 17 and 20 scan_out[1] came from a pattern table flop that also

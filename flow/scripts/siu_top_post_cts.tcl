@@ -155,7 +155,17 @@ puts [format "SRAM target %.1f ps at the slow corner" $target]
 # (scan_restitch.tcl).
 if {$::env(TOP_SCAN_RESTITCH)} {
   source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
-  scan_restitch
+  # Every core_clk leaf is reached from the output of the root clock mux.
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_core_clock_mux/* [$inst getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net != "NULL"} {
+        lappend roots $net
+      }
+    }
+  }
+  scan_restitch [dict create core_clk $roots]
   estimate_parasitics -placement
 }
 

@@ -16,38 +16,6 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 # (run 12 and the trunk trials of run 28), so the top's clock nets are kept to M6 and M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_ROUTE_LAYERS)
 
-# BUFFERS LEFT WITHOUT LOADS
-# Stitching the chains again after the tree (scan_restitch.tcl) leaves the buffers of the old
-# shift paths driving nothing; removing them in that session crashed the repair that followed it,
-# so they go here, before anything is timed. The tree builder's dummy loads (clkload*) drive
-# nothing by design and stay, as does every buffer on a clock net.
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    if {$input != "NULL" && [$input getSigType] == "CLOCK"} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net != "NULL" && ([llength [$net getBTerms]] > 0 ||
-        [llength [lsearch -all -inline -not [lmap i [$net getITerms] {$i isInputSignal}] 0]] > 0)} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if {$net != "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set found 1
-  }
-}
-puts "Buffers without loads removed: $removed"
-
 set ::top_grt_setup_iterations 100
 # Run 28's repair stopped at 1% (935 buffers) with -10.0 ps left against its 10 ps margin, and the
 # routed top then read hold -9.8 ps at SS and -11.7 ps at FF: routing takes about 10 ps more. The

@@ -26,6 +26,13 @@ export PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # Register leaves are copied beside each share of their registers where these spread over 40 um
 # (siu_member_post_cts.tcl), for the clock pin slew.
 export MEMBER_CLOCK_LEAF_SPAN ?= 40
+# The chains are then stitched again in the order of a walk down the built tree
+# (scan_restitch.tcl, siu_member_post_cts.tcl), since the gate copies came after the chains: in
+# run 32, 7,559 of 9,139 chain links joined flops on different gated clocks, and the final
+# netlist's gate-level model ran at 13.2 ns of simulated time a second, against 1.03 us for the
+# synthesized netlist, so that sign-off's gate-level runs, power and IR ran out of time.
+# 0 leaves the chains in place order.
+export MEMBER_SCAN_RESTITCH ?= 1
 export REGISTER_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export REGISTER_TREE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export REGISTER_TREE_TOLERANCE = 5
