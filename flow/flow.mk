@@ -59,9 +59,11 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # its extracted routed layout (eco_vt.tcl), which move no pin and route nothing again: run 30's
 # routed top missed setup only on host port paths (-16.5 ps into u_host_if/port_beat behind hold
 # buffers, -12.9 ps out of u_host_if/read_data[7]), which faster cells on those paths can mend.
-# TOP_ECO=vt+hold adds the hold buffers as in the partition. It stays out, because its router
+# TOP_ECO=vt+hold, the default, adds the hold buffers as in the partition: run 31's routed top
+# missed hold at FF by up to 6.7 ps on 8 endpoints (u_group_pace/lead_out[27] to
+# u_delay_unit2/lead_q[7], and host input port registers), which swaps cannot mend. Its router
 # goes over the whole block again, about as long as the level's own routing (run 32).
-TOP_ECO ?= vt
+TOP_ECO ?= vt+hold
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_HOLD_MARGIN),-1000) TOP_ECO=$(TOP_ECO)
 

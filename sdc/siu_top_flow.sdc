@@ -39,7 +39,10 @@ set_input_delay {*}$core -min 0 $host_inputs
 # the host inputs than sign-off does, short of the 30 ps of the chain inputs, because the same
 # registers missed setup behind hold buffers in run 30.
 set_input_delay {*}$core -min -15 $host_inputs
-set_output_delay {*}$core -max 490 $host_outputs
+# u_host_if/read_data[8] to host_out_data[8] missed setup by 0.9 ps at SS by sign-off (run 31)
+# after the threshold-voltage swaps, so the flow asks 10 ps more of the host outputs than
+# sign-off does.
+set_output_delay {*}$core -max 500 $host_outputs
 set_output_delay {*}$core -min 0 $host_outputs
 
 # PHYs
