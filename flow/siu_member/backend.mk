@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(FLOW_DIR)/backend.mk
 
 # CLOCK TREE
-# Clock gates are copied beside clusters of at most 16 of their registers before the tree is built
+# Each clock gate's registers are split into clusters of at most 16 before the tree is built
 # (siu_member_pre_cts.tcl), and the builder then builds the root nets alone, with the gates' clock
 # pins clustered by 12 within 30 um. On run 26's placement, with the placement estimate, the
 # latest sink at SS came at 290 ps instead of 357 ps.
@@ -11,6 +11,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/siu_member_pre_cts.tcl
 export MEMBER_GATE_CLUSTER = 16
 # and while a cluster spreads over more than 40 um (half perimeter), for the clock pin slew.
 export MEMBER_GATE_SPAN = 40
+# Each cluster gets a clock buffer, and a copy of the gate drives each group of up to 4 clusters
+# within 60 um, since the gate-level model of run 32's 960 gate copies ran too slowly for
+# sign-off (buffer; gate gives a copy to each cluster, as up to run 32).
+export MEMBER_GATE_COPY ?= buffer
+export MEMBER_GATE_GROUP ?= 4
+export MEMBER_GATE_GROUP_SPAN ?= 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
   -clk_nets {core_clk rx_clk rx_clk_int} -macro_clustering_size 12 -macro_clustering_max_diameter 30
 # Output ports get buffers of their own before the repair (siu_member_post_cts.tcl), and the repair
@@ -27,11 +33,7 @@ export PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # (siu_member_post_cts.tcl), for the clock pin slew.
 export MEMBER_CLOCK_LEAF_SPAN ?= 40
 # The chains are then stitched again in the order of a walk down the built tree
-# (scan_restitch.tcl, siu_member_post_cts.tcl), since the gate copies came after the chains: in
-# run 32, 7,559 of 9,139 chain links joined flops on different gated clocks, and the final
-# netlist's gate-level model ran at 13.2 ns of simulated time a second, against 1.03 us for the
-# synthesized netlist, so that sign-off's gate-level runs, power and IR ran out of time.
-# 0 leaves the chains in place order.
+# (scan_restitch.tcl), since the gates and their buffers came after the chains.
 export MEMBER_SCAN_RESTITCH ?= 1
 export REGISTER_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export REGISTER_TREE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
