@@ -34,7 +34,7 @@ early-member: member-gpl
 	$(SIGNOFF) run signoff/siu_member.toml -j $(SIGNOFF_CORES) --early $(MEMBER_RESULTS)/3_3_place_gp.odb
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_RESULTS) \
+	$(SIGNOFF) run signoff/siu_top.toml -j $(SIGNOFF_CORES) -D member_views=$(MEMBER_FLOW_VIEWS) \
 	  --early $(TOP_RESULTS)/1_2_yosys.v
 
 # SCAN SHIFT
@@ -171,7 +171,7 @@ CI_SIGNOFF_CORES ?= 6
 # A check names the stamp of the stage that it reads with -o, so that it never judges the stage's
 # inputs again while the next stage is built beside it. Each step's make runs with -j1, because
 # the flow's make is given several stages at once and would run them together.
-CI_MAKE = $(MAKE) --no-print-directory -j1 ABSTRACT_STAGE=3_place FLOW_THREADS=$(CI_FLOW_THREADS)
+CI_MAKE = $(MAKE) --no-print-directory -j1 TOP_VIEWS_STAGE=3_place FLOW_THREADS=$(CI_FLOW_THREADS)
 CI_MEMBER_GPL = -o $(MEMBER_WORK)/stamps/gpl.done
 CI_MEMBER_PLACE = -o $(MEMBER_WORK)/stamps/place.done
 CI_TOP_SYNTH = -o $(TOP_WORK)/stamps/synth.done

@@ -10,13 +10,16 @@ SDC's 5% derate, from the level's clock pin.
 Structure
 ---------
 
-- Partition. Every clock gate is copied beside each cluster of at most 16 of its registers, sized
-  for its cluster (ICGx2 up to 4 registers, ICGx4 up to 10, ICGx5 above), and drives that cluster
-  without buffers. The tree builder builds only the root nets (``core_clk``, ``rx_clk`` and the
-  receive mux's output) down to the gates' clock pins and the few ungated registers, with the
-  gates clustered by 12 within 30 um. Run 26's builder had given each table register's gate a
-  three-level tree of its own, since a register's 32 flops lie in 32 bit slices up to 100 um
-  apart. The receive mux's ``core_clk`` input, used in shift only, is fed from the port by a buffer
+- Partition. Each clock gate's registers are split by place into clusters of at most 16 within
+  40 um, and each cluster gets a clock buffer beside it, sized for it (BUFx4f up to 4 registers,
+  BUFx8 up to 10, BUFx12f above). The clusters are grouped by place, at most 4 within 60 um, and
+  the gate or a copy of it stands in the middle of each group (run 33). The tree builder builds
+  only the root nets (``core_clk``, ``rx_clk`` and the receive mux's output) down to the gates'
+  clock pins and the few ungated registers, with the gates clustered by 12 within 30 um. Run 26's
+  builder had given each table register's gate a three-level tree of its own, since a register's
+  32 flops lie in 32 bit slices up to 100 um apart. From run 28 to run 32 a copy of the gate
+  drove each cluster without a buffer, which made 960 gated clocks, and sign-off's gate-level
+  model of that netlist ran too slowly for its time limits. The receive mux's ``core_clk`` input, used in shift only, is fed from the port by a buffer
   of its own, so that in shift the receive logic takes the scan clock as early as the core logic.
 - Top trunk. The partitions' ``core_clk`` pins leave the builder's tree. A balanced H-tree of
   BUFx12f, with a repeater at most every 110 um along the middle band and a leaf buffer 4 um from

@@ -207,8 +207,7 @@ $(MEMBER_WORK)/stamps/final.done: $(MEMBER_WORK)/stamps/final.hash
 # Sign-off times the top at the typical corner too, so the partition gets a typical view.
 ABSTRACT_CORNERS = slow typical fast
 
-# The views come from the finished partition, or from its placement (ABSTRACT_STAGE=3_place) or
-# clock tree (4_cts) for an early start of the top.
+# The views that sign-off and the top's ECO read come from the finished partition.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_AFTER = $(if $(filter 3_place,$(ABSTRACT_STAGE)),place,$(if $(filter 4_cts,$(ABSTRACT_STAGE)),cts,final))
 
@@ -220,6 +219,24 @@ $(MEMBER_WORK)/stamps/abstract.done: $(MEMBER_WORK)/stamps/abstract.hash
 	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=slow)
 	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=typical)
 	$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=fast)
+	cp $< $@
+
+# VIEWS FOR THE TOP'S FLOW
+# The top is placed, given its tree and routed on views of the partition's tree stage
+# (TOP_VIEWS_STAGE) in a folder of their own, so that it is built while the partition is routed.
+# Its ECO and finishing stages read the finished partition's views, as sign-off does. The tree
+# stage's abstract LEF is the finished partition's (run 33).
+TOP_VIEWS_STAGE ?= 4_cts
+TOP_VIEWS_AFTER = $(if $(filter 3_place,$(TOP_VIEWS_STAGE)),place,$(if $(filter 4_cts,$(TOP_VIEWS_STAGE)),cts,final))
+MEMBER_FLOW_VIEWS = $(MEMBER_RESULTS)/flow_views
+
+$(MEMBER_WORK)/stamps/views.hash: $(MEMBER_WORK)/stamps/$(TOP_VIEWS_AFTER).done FORCE
+	$(call input_hash,$< $(FLOW_DIR)/scripts/write_abstract.tcl,$(ABSTRACT_CORNERS) $(TOP_VIEWS_STAGE))
+
+$(MEMBER_WORK)/stamps/views.done: $(MEMBER_WORK)/stamps/views.hash
+	mkdir -p $(MEMBER_FLOW_VIEWS)
+	$(foreach corner,$(ABSTRACT_CORNERS),$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) ABSTRACT_STAGE=$(TOP_VIEWS_STAGE) ABSTRACT_DIR=$(MEMBER_FLOW_VIEWS) CORNERS=$(corner)) &&) true
 	cp $< $@
 
 # SLACK AT THE SLOW CORNER
@@ -247,7 +264,7 @@ member-image:
 
 top-image:
 	$(call picture,siu_top,$(TOP_SDC),$(PLATFORM_LEFS) \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MEMBER_RESULTS)/siu_member.lef,120)
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MEMBER_FLOW_VIEWS)/siu_member.lef,120)
 
 # CI GATES
 member-gpl-check: member-gpl
@@ -279,7 +296,7 @@ top-gpl-check: top-gpl
 	$(call orfs,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/gate_placement.tcl \
 	  RUN_LOG_NAME_STEM=gate_3_3 GATE_STAGE=3_3_place_gp)
 
-$(TOP_WORK)/stamps/elaborate.hash: $(MEMBER_WORK)/stamps/abstract.done FORCE
+$(TOP_WORK)/stamps/elaborate.hash: $(MEMBER_WORK)/stamps/views.done FORCE
 	$(call input_hash,$< $(FLOW_RTL) $(FLOW_COMMON) $(FLOW_DIR)/siu_top/config.mk \
 	  $(FLOW_DIR)/scripts/elaborate.tcl,$(TOP_SDC))
 
@@ -355,8 +372,11 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_base.odb
 	cp $< $@
 
-$(TOP_WORK)/stamps/eco.hash: $(TOP_WORK)/stamps/route.done FORCE
-	$(call input_hash,$< $(ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
+# From the ECO on, the top reads the finished partition's views and GDS.
+$(TOP_WORK)/stamps/eco.hash: $(TOP_WORK)/stamps/route.done $(MEMBER_WORK)/stamps/abstract.done FORCE
+	$(call input_hash,$^ $(ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
+
+$(TOP_WORK)/stamps/eco.done $(TOP_WORK)/stamps/final.done: private export MEMBER_VIEWS = $(MEMBER_RESULTS)
 
 $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 ifeq ($(TOP_ECO),vt)

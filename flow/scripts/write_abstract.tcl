@@ -30,9 +30,11 @@ if {$built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# ABSTRACT_DIR, when set, takes the views instead of the results folder.
 set corner $::env(CORNERS)
+set folder [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $::env(RESULTS_DIR)}]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  $folder/$::env(DESIGN_NAME)_$corner.lib
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
 }

@@ -77,7 +77,7 @@ export TRUNK_COLUMN_SPREAD = 50
 export SLEW_MARGIN = 30
 # FINISHING
 # The partition's GDS is merged into the top's. The SRAMs have no layout in the platform.
-export ADDITIONAL_GDS = $(MEMBER_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(WORK_HOME)/../siu_member/results/asap7/siu_member/base/6_final.gds
 
 # CLOCK BALANCE
 # The builder's delay chains are replaced by chains of BUFx4f (about 22 ps each at SS), with a

@@ -8,7 +8,7 @@ include $(FLOW_DIR)/common.mk
 export SDC_FILE ?= $(PROJECT_ROOT)/sdc/siu_top_func.sdc
 
 # HARDENED PARTITION AND SRAM
-MEMBER_VIEWS = $(WORK_HOME)/../siu_member/results/asap7/siu_member/base
+MEMBER_VIEWS ?= $(WORK_HOME)/../siu_member/results/asap7/siu_member/base/flow_views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MEMBER_VIEWS)/siu_member.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEMBER_VIEWS)/siu_member_slow.lib
 export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MEMBER_VIEWS)/siu_member_slow.lib

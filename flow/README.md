@@ -189,11 +189,18 @@ follows it.
   the clone. After the balance, `scan_restitch.tcl` stitches the chains again, the same flops
   in each chain between the same ports, in the order of a walk down the tree
   (`TOP_SCAN_RESTITCH`). The old shift paths' buffers, left without loads, are removed before
-  global routing. `TOP_HOLD_CELLS` lets named delay cells (HB*xp67) into the hold repair after
+  global routing (`pre_global_route.tcl`). `TOP_HOLD_CELLS` lets named delay cells (HB*xp67) into the hold repair after
   the tree; it is empty by default.
 - Partition after the tree (run 24): `siu_member_post_cts.tcl` gives every output port that is
   not driven by a buffer alone a BUFx4f of its own at the port (run 20's `scan_out[1]` came
   straight from a pattern table flop that also fed two cells), and then runs `post_cts.tcl`.
+  Before the port buffers (run 33, `MEMBER_SCAN_RESTITCH`), the chains are stitched again in the
+  order of a walk down the built tree (`scan_restitch.tcl`: `core_clk`'s chains from the port,
+  the receive chain from the receive clock mux), gate copies and split leaves included. In run
+  32, stitched by place before the gate copies existed, 7,559 of the 9,139 chain links joined
+  flops behind different gated clocks, and the final netlist's gate-level model ran about 80
+  times slower than the synthesized one's; in run 33's tree stage the chains change clock leaf
+  1,002 times.
   There, after the committed SDC, `POST_CTS_CONSTRAINTS` adds the level's own constraints for the
   repair, which the later stages keep: `sdc/siu_member_flow_post_cts.sdc` keeps 100 ps more
   hold at `scan_in[3]`, whose shift budget the functional flow SDC cannot see (run 20: -52.9 ps
@@ -206,7 +213,8 @@ follows it.
   all) where the extracted parasitics read -116.3 ps (7.46 ns); with a factor of 1.15 the same
   routes read -109.4 ps (10.1 ns). The partition sets 1.15; the top sets none.
 - Global route: `pre_global_route.tcl` takes the builder's non-default rule off the clock nets,
-  which let the partition's clock gates route without overflow. At the top,
+  which let the partition's clock gates route without overflow, and removes the buffers that
+  restitched chains left without loads (both levels). At the top,
   `siu_top_pre_global_route.tcl` (given by flow.mk, so that it reruns global routing and not the
   tree) bounds the repair after global routing: 100 setup iterations, and hold buffers up to 1%
   of the instances, where the repair ends with RSZ-0060, which the hook lets pass. In run 18 that
@@ -234,14 +242,19 @@ follows it.
   `ECO_REPAIR=hold`, which inserts hold buffers alone (5 ps of margin) and routes only their nets
   again. It is the partition's default (`MEMBER_ECO=vt+hold`): in run 32 it inserted 22 buffers and
   took sign-off's hold at FF from -1.1 to +2.3 ps. The router still goes over the whole block
-  (25 minutes on the partition), so the top keeps `TOP_ECO=vt`.
+  (25 minutes on the partition). The top takes it too (`TOP_ECO=vt+hold`) from run 33 on, since
+  run 31's routed top missed hold at FF by up to 6.7 ps on 8 endpoints after its swaps.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
 The partition's views (`write_abstract.tcl`) are written one corner a session, so that each
 keeps its own clock-to-output, without derates (the top derates the view's arcs itself), with
 the clock ports undriven, and from the SPEF and propagated clocks once the partition is routed.
-`ABSTRACT_STAGE` names the stage: `6_final` for sign-off, `3_place` in CI, where the top is only
-placed.
+There are two sets. The top is synthesized, placed, given its tree and routed on views of the
+partition's tree stage (`TOP_VIEWS_STAGE`, `4_cts`; `3_place` in CI, where the top is only
+placed), written to `results/.../flow_views`, so that the top is built while the partition is
+routed. The top's ECO and finishing stages, sign-off and our figures read the finished
+partition's views in the results folder (`ABSTRACT_STAGE`, `6_final`). Both sets share one
+abstract LEF: the tree stage's and the finished partition's were the same in run 33.
 
 ## Gates and checks
 
