@@ -1,5 +1,9 @@
 include = "signoff/siu_member.limits.toml"
 design = "designs/siu_member.json"
+# The final netlist's gate-level model ran the workload at about 0.04 us of simulated time a
+# second on the tree stage's netlist of run 33, against 1.03 us for the synthesized netlist, and
+# the longest bench run simulates about 60 us, past the 20-minute time-out
+patience = 3
 
 [vars]
 # The partition's results; -D member_results=... judges a copy built in another folder.
