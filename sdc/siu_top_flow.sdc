@@ -83,6 +83,14 @@ for {set member 0} {$member < 8} {incr member} {
     set_output_delay {*}$clock 0 [get_ports "scan_out\[$bit\]"]
   }
 }
+# Setup through the chain ports matters only in shift, where sign-off times them against the
+# 10 ns scan_clk; the functional mode cuts them (siu_top_func.sdc: no scan data is launched or
+# captured while scan_en is low). Timed here against the 888.8 ps core_clk, the wire from the
+# west edge to a far partition's scan_in pin and the partition's own path to its first flop
+# missed setup by 69.7 ps after the top's tree (run 33), a miss that sign-off does not have and
+# that repair and the threshold-voltage ECO would chase. The flow keeps their hold checks.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # CLOCK CROSSINGS
 # Inside each partition the core reset also enters the receive side's reset synchronizers, and
