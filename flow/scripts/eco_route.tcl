@@ -105,7 +105,9 @@ global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1 -droute_end_iter 64]
 set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 6}]
-for {set try 1} {1} {incr try} {
+# With no net changed there is nothing to route, and the router would still go over the whole
+# block (25 minutes on the partition).
+for {set try 1} {$changed > 0} {incr try} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set log [utl::teeStringEnd]
@@ -134,7 +136,11 @@ for {set try 1} {1} {incr try} {
   }
   puts "Attempt $try stopped ($message) on [llength $insts] cells without pin access: [join [lmap inst $insts {$inst getName}] {, }]; $cleared nets lose their wires"
 }
-puts "Detailed routing of the ECO ended after $try attempts"
+if {$changed > 0} {
+  puts "Detailed routing of the ECO ended after $try attempts"
+} else {
+  puts "Detailed routing of the ECO skipped: no net changed"
+}
 
 # RESULT
 write_db $::env(RESULTS_DIR)/5_2_route.odb
