@@ -92,7 +92,7 @@ endef
 
 .PHONY: member-synth member-floorplan member-gpl member-place member-abstract member-gpl-check member-gpl-check-bad
 .PHONY: top-synth top-floorplan top-gpl top-place top-gpl-check flow-check flow-check-member flow-check-top flow-check-bad
-.PHONY: member-cts member-grt member-route member-eco member-final top-cts top-grt top-route top-eco top-final
+.PHONY: member-cts member-grt member-route member-eco member-final top-cts top-grt top-route top-eco top-final member-route-image top-route-image
 .PHONY: member-image top-image member-slack top-slack
 .PHONY: FORCE
 FORCE:
@@ -265,6 +265,16 @@ member-image:
 top-image:
 	$(call picture,siu_top,$(TOP_SDC),$(PLATFORM_LEFS) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MEMBER_FLOW_VIEWS)/siu_member.lef,120)
+
+# Pictures of the streamed layouts: M4 to M7 of the final GDS (gds_image.py).
+gds_picture = klayout -zz -r $(FLOW_DIR)/scripts/gds_image.py -rd gds=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.gds \
+  -rd out=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/6_final.png -rd width=1600 -rd height=800 -rd layers=40,50,60,70
+
+member-route-image:
+	$(call gds_picture,siu_member)
+
+top-route-image:
+	$(call gds_picture,siu_top)
 
 # CI GATES
 member-gpl-check: member-gpl
