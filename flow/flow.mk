@@ -21,7 +21,12 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/siu_top/base
 FLOW_RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = $(FLOW_DIR)/common.mk
 FLOW_SYNTH_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,synth.tcl clock_gate_always_on.v)
-FLOW_SETTINGS = FLOW_THREADS=$(FLOW_THREADS) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS=$(FLOW_DONT_USE)
+# The settings that key every stage. The thread count is not among them: in run 33 the partition's
+# synthesis, placement and tree stage made with 7 and with 8 threads logged the same 163 figures
+# (every placement iteration's wire length and overflow, the tree's arrivals, the repairs), and a
+# top built with another thread count than its partition's had rebuilt the partition's front end
+# in the folder where the partition was being routed.
+FLOW_SETTINGS = RTL_DIR=$(RTL_DIR) DONT_USE_CELLS=$(FLOW_DONT_USE)
 
 # $(call orfs,LEVEL,SDC,TARGETS)
 orfs = mkdir -p $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -C $(FLOW_BUILD)/$(1) \
