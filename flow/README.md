@@ -32,7 +32,12 @@ Outputs go to `build/flow/<level>/` (ORFS `WORK_HOME`), with the stage databases
 stage keeps a hash of its input files and settings in `stamps/`, rewritten only when it changes,
 and the stage's done stamp depends on that hash. Synthesis is keyed on the elaborated RTLIL, so an
 edit to a file that a level does not use leaves that level alone. The thread count is pinned by
-`FLOW_THREADS` (8), so runs repeat exactly.
+`FLOW_THREADS` (8), so runs repeat exactly, but it does not key the stages: in run 33 the
+partition's synthesis, placement and tree stage logged the same figures with 7 and 8 threads, and
+a make of the top with another thread count had rebuilt the partition's front end beside its
+routing. Both levels' makes still share the build folder: run one make at a time on a level.
+The flow's pictures of the streamed layouts are `member-route-image` and `top-route-image`
+(M4 to M7 of the final GDS, `gds_image.py`).
 
 The SDC paths are variables: `MEMBER_SDC` (default `sdc/siu_member_flow.sdc`) and `TOP_SDC`
 (`sdc/siu_top_flow.sdc` when it exists, else `sdc/siu_top_func.sdc`).
