@@ -1,17 +1,18 @@
 name,figure,value
 siu_member,bench_member_mbps,111999
-siu_member,cell_area_um2,8376.43
+siu_member,cell_area_um2,7942.08
 siu_member,core_area_um2,16538.6
 siu_member,die_area_um2,17133
 siu_member,excepted_endpoints,672
 siu_member,exceptions,15
-siu_member,hold_slack_ns,-0.001088
+siu_member,hold_slack_ns,0.006221
 siu_member,max_delays_ns,0.8888
 siu_member,period_ns,0.8888
-siu_member,setup_slack_ns,0.02319
+siu_member,power_mw,15.5067
+siu_member,setup_slack_ns,0.012979
 siu_member,synth_cells,43741
-siu_member,timed_endpoints,39884
-siu_member,wire_length_um,454792
+siu_member,timed_endpoints,37772
+siu_member,wire_length_um,503857
 siu_top,bench_member_mbps,112015
 siu_top,cell_area_um2,9270.63
 siu_top,core_area_um2,328920
