@@ -1,0 +1,155 @@
+Buffered gate clusters, restitched chains, and both levels on the mended RTL
+===========================================================================
+
+Run 33 builds both levels from synthesis on the RTL of run 32 (with its four behaviour mends and
+the shift constraints that time every register behind a clock gate), with these changes to the
+flow since run 32:
+
+- the partition's chains are stitched again in clock-tree order after the tree stage's gate
+  clusters, for each domain from its roots (``scan_restitch.tcl``, ``MEMBER_SCAN_RESTITCH=1``),
+  and the loadless buffers of old shift paths are removed before global routing at both levels
+  (e3918a5);
+- the partition's clock gates drive clock buffers beside their register clusters, with the gate
+  or a copy in the middle of each group of up to 4 clusters within 60 um
+  (``MEMBER_GATE_COPY=buffer``, 76f397b), in place of a gate copy for every cluster;
+- the top is placed, given its tree and globally routed on the partition's tree-stage views, and
+  its ECO and finishing stages read the finished partition's views and GDS (d1f785d);
+- the top's routed layout gets a hold ECO by default (``TOP_ECO=vt+hold``), and its host outputs
+  10 ps of flow-only setup (2543f74);
+- the top's flow SDC cuts setup, not hold, through the chain ports (4ef1e55);
+- sign-off's time limits of the partition are tripled (``patience = 3``, 1fd9206).
+
+The first attempt of run 33 was cut by a restart of the machine while the partition was in
+detailed routing and the top in global routing. The build folder was lost with it, and run 33 was
+made again from nothing on the new machine. The trials of the tree stage below and the figures of
+the first attempt named as such come from that attempt; every other figure comes from the second.
+
+Trials of the partition's tree stage
+------------------------------------
+
+Run 32's final netlist simulated too slowly for sign-off's time limits (run 32, Why the final
+netlist simulates slowly). Three structures for the gated clocks were tried on run 32's placed
+database at the tree stage, each with the chains restitched after it, and read with the flow's
+own timing (placement estimate, SS, the flow SDC) and with sign-off's gate-level model of the
+resulting netlist (Verilator, the workload bench, simulated time reached per second of run):
+
+=========================================  ============  ============  ============
+figure                                     A: a gate     B: one gate,  C: gate or
+                                           copy per      a buffer per  copy per 4
+                                           cluster       cluster       clusters
+=========================================  ============  ============  ============
+gated clocks                               960           180           256
+chain links across gated clocks            960           180           256
+setup / hold after repair (ps)             11.9 / 10.0   10.0 / 10.0   12.3 / 10.0
+hold buffers after the tree                987           1,810         1,189
+hold buffer area (um2)                     54.8          80.4          62.8
+latest register clock pin (ps)             299.4         340.1         331.5
+worst clock pin slew (ps)                  64.1          40.0          39.8
+gate-level model (us/s)                    under 0.017   0.070         0.041
+=========================================  ============  ============  ============
+
+Run 32 had stitched its chains by place, with 7,559 of 9,139 links across gated clocks. A alone
+was still too slow: its model had not reached 7.34 us after 420 s. B drove up to 32 buffers from
+one gate over 96 um (``u_rs_parity``), which cost 41 ps of insertion and half again the hold
+buffers. C was taken: 76 copies, 955 cluster buffers. A copy of A's netlist with its gate copies
+joined back to their first gate reached 0.063 us/s, and run 32's copy that also took out every
+flop's scan mux reached 0.956 us/s; so C's remaining factor of about 25 against the synthesized
+netlist lies in the scan muxes of the final netlist, for a reason not established. With 0.041 us/s
+the longest bench run (about 60 us) takes about 25 minutes, over the tool's 20-minute limit,
+which is why the partition's time limits were tripled.
+
+Partition
+---------
+
+Commands: ``make FLOW_THREADS=8 member-abstract`` from 0cf8a07's files (from nothing; the
+partition's tree-stage views for the top first, ``views.done``), then at 3f80630 its sign-off
+steps as ``make signoff`` runs them (``make SIGNOFF_FLAGS=--record SIGNOFF_MEMBER_CORES=6 signoff-member``, then
+``figures-member`` and ``scan-sim-member`` with ``SCAN_MEMBER_ODB`` on ``6_final.odb``).
+
+Synthesis to the tree stage took 11 minutes on this machine. The tree stage (flow log of
+``4_1_cts``)::
+
+    Clock gates: 180, copies beside their registers: 76, clock buffers behind gates: 955
+    Register leaves: 1021, 11 copies for spans over 40 um
+    Scan restitch: 1002 changes of clock leaf along the chains, for 9143 flops; 2 nets left without loads
+    Register tree: 305 pins at 244.3 ps, other registers: 7392 pins at 309.1 ps
+    Added regtree_delay_3: register tree at 316.4 ps, other registers at 309.1 ps
+    After the tree: setup -129.1 ps, hold -72.9 ps
+    Inserted 1189 hold buffers.
+    After repair: setup 12.3 ps, hold 10.0 ps
+
+Global routing removed its overflow in one extra iteration and added 522 hold buffers. Detailed
+routing took 46 minutes to 0 violations (21.0 GB peak, 8 threads). The ECO stage
+(``MEMBER_ECO=vt+hold``, the default) read the extracted routed layout at setup -1.5 ps and hold
++0.1 ps by the flow's constraints, swapped 20 cells (setup +13.0 ps), added 4 hold buffers (hold
++5.4 ps) and routed 8 nets again to 0 violations; the stage took 19 minutes.
+
+Sign-off (``signoff run --record``, 6 cores, beside the top's detailed routing; 65 minutes)::
+
+    SIGNOFF PASS siu_member: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+    faults, record
+
+    slack    setup/func/SS +13.0 ps (u_member_cfg/request_address[2] to cfg_rdata[15]);
+             hold/func/FF +6.4 ps, hold/shift/FF +6.2 ps (u_rx_fifo/storage[4][66] to rd_data[66])
+    gatesim  22 of 22: the eleven bench runs on the synthesized and on the final netlist
+    power    15.51 mW at TT on the workload (run 31: 16.6 mW), 100% of 172,620 pins annotated
+    ir       VDD 0.57%, VSS 0.46% (at most 1%)
+    clocks   clock pin slew 34.2 ps at TT (run 32: 57.0 ps); port skew 26.9 ps (core_clk, SS)
+             and 48.0 ps (rx_clk, SS)
+
+Every final-netlist run of the gate-level check and the workload behind power and IR now ends
+within the tool's limits, tripled for this design. Every register clock pin has a clock and no
+endpoint is unconstrained in either mode (``constrained``). The record's count of timed endpoints
+is 37,772 (run 32: 39,884); what the tool counts in it was not looked into.
+
+The first sign-off run of this partition was stopped by hand at 41 minutes, with 20 checks passed
+(slack, power and IR among them), together with the top's make beside it (Stages keyed by thread
+count, below); the run above is the whole run made again.
+
+Our figures (``run_figures.sh siu_member``, 27 checks) pass, and the scan shift simulation passes
+through all 4 chains:
+
+====================================  ==================  ==================
+figure                                run 32              run 33
+====================================  ==================  ==================
+setup, SS                             +23.2 ps            +13.0 ps
+hold, FF (func / shift)               +2.3 ps (ECO)       +6.4 / +6.2 ps
+core_clk latest sink, SS / FF         312.6 / 188.4 ps    359.5 / 209.3 ps
+core_clk skew, SS / FF                86.2 / 61.8 ps      140.7 / 87.9 ps
+registers alone, skew SS / FF         57.1 / 45.9 ps      97.4 / 64.8 ps
+scan_clk registers alone, SS / FF     69.5 / 45.9 ps      99.4 / 64.8 ps
+rx_clk latest sink and skew, SS       187.4 / 49.9 ps     216.9 / 64.4 ps
+hold buffers, share of cell area      5.70%               1.57%
+SLVT cells                            25.02%              27.62%
+cell area (sign-off)                  8,376.4 um2         7,942.1 um2
+====================================  ==================  ==================
+
+The cluster buffers add a stage to every gated register: the latest sink is 47 ps later at SS,
+and registers alone spread 97.4 ps at SS against the limit of 100 ps (scan_clk 99.4 ps), which
+passes with 0.6 ps to spare. The hold buffers fell from 5.70% to 1.57% of the cell area, and the
+cell area by 5%.
+
+.. image:: images/siu_member_route33.png
+   :width: 640
+
+M4 to M7 of run 33's streamed partition (``make member-route-image``).
+
+Stages keyed by thread count
+----------------------------
+
+The top's make to global routing was started with 7 threads (``FLOW_THREADS=7``), beside the
+partition's make with 8. The thread count was part of every stage's key, so the top's make found
+the partition's stages changed and built the partition's synthesis, placement, tree stage and
+tree-stage views again in the same folder, while the partition's own make was in global routing
+(which had read its tree-stage database before it was written again). The top's make to
+``top-final`` with 8 threads then did the same once more and began the top's synthesis again; it
+was stopped at the top's placement, before any stage from global placement on had been written.
+
+The three builds of the partition's front end (8, 7 and 8 threads) logged the same 163 figures:
+every global placement iteration's wire length and overflow, the tree's arrivals, the chain
+restitch and the repairs. On that evidence the thread count no longer keys the stages (560dd32),
+and the top's stamps from floorplan to global routing were given the keys of 8 threads by hand,
+so that its routing went on from the global routing made with 7 threads, on the views of the
+partition's tree stage made with 7. The top's figures below come from that database; a make
+from nothing with 8 threads was not run, and would give the same top only if, as the
+partition's figures show for its stages, the thread count changes nothing in the top's.
