@@ -153,3 +153,47 @@ so that its routing went on from the global routing made with 7 threads, on the 
 partition's tree stage made with 7. The top's figures below come from that database; a make
 from nothing with 8 threads was not run, and would give the same top only if, as the
 partition's figures show for its stages, the thread count changes nothing in the top's.
+
+Top
+---
+
+Commands: ``make FLOW_THREADS=7 top-grt`` from 0cf8a07's files, on the partition's tree-stage
+views, beside the partition's routing; then, after the stamps were keyed again (above),
+``make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final`` at 3f80630, whose ECO and finishing
+stages read the finished partition's views and GDS.
+
+In the first attempt of run 33, the top's tree stage ended at setup -69.7 ps after repair, on
+``u_member7/scan_in[0]``: the flow SDC timed the chain ports against the 888.8 ps core clock,
+and the path from the west edge to the far partition's pin and on to its first flop no longer
+fitted once the partition's chains were restitched by clock leaf. Sign-off's functional SDC cuts
+these ports and shift times them against the 10 ns scan clock, so the flow SDC now cuts their
+setup and keeps their hold (4ef1e55). The tree stage of the second attempt (flow log of
+``4_1_cts``)::
+
+    Partition pins at 458.5 to 459.6 ps (mean 459.0), view insertion 320.3 ps: partition registers at 779.3 ps
+    Latest sink before the SRAMs join: 787.2 ps; SRAM taps at most 633.2 ps
+    Balance target: 799.4 ps
+    Balance buffers inserted: 2344
+    Scan restitch: 1385 changes of clock leaf along the chains, for 11898 flops; 60 nets left without loads
+    After the tree: setup -101.7 ps, hold -107.7 ps
+    After repair: setup 5.7 ps, hold -1.5 ps
+
+Global placement took 20 minutes, the tree stage 10. Global routing took 55 minutes, most of it
+in the hold repair, which stopped at its bound of 3% of the instances (2,864 hold buffers) with
+the host input register ``u_host_if/port_beat[13]`` still at -2.1 ps by the flow's 20 ps margin.
+Detailed routing took 80 minutes to 0 violations (22.0 GB peak, 8 threads, beside the
+partition's sign-off run and a CI run).
+
+The ECO stage (``TOP_ECO=vt+hold``) read the extracted routed top with the finished partition's
+views at setup -23.7 ps (``host_out_data[13]``, where the flow asks 10 ps more than sign-off),
+hold -73.2 ps and 31 slew misses by the flow's constraints. The swaps (33 cells) left setup as
+it was. The hold repair found 407 endpoints under its 5 ps margin, added 14 buffers and stopped
+(RSZ-0064, unable to repair all hold checks within margin) at -49.6 ps on
+``u_host_if/port_beat[22]``; 756 nets were routed again, over the whole block.
+
+The routed partition's registers are reached at up to 359.5 ps at SS, 332.7 ps on average (our
+figures), against the 320.3 ps clock tree path of the tree-stage view to which the top's tree was
+balanced; the tool's closing notes warn of this for a top built on tree-stage views (asap7 at
+size). The host input registers are the top's own and their port budgets count from the top's
+own registers, so that offset alone does not explain the host input hold, which the global
+routing stage had read at -2.1 ps; its cause was not established in this run.
