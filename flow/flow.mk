@@ -227,11 +227,15 @@ $(MEMBER_WORK)/stamps/abstract.done: $(MEMBER_WORK)/stamps/abstract.hash
 	cp $< $@
 
 # VIEWS FOR THE TOP'S FLOW
-# The top is placed, given its tree and routed on views of the partition's tree stage
-# (TOP_VIEWS_STAGE) in a folder of their own, so that it is built while the partition is routed.
-# Its ECO and finishing stages read the finished partition's views, as sign-off does. The tree
-# stage's abstract LEF is the finished partition's (run 33).
-TOP_VIEWS_STAGE ?= 4_cts
+# The top is placed, given its tree and routed on views of the partition's stage TOP_VIEWS_STAGE,
+# in a folder of their own; its ECO and finishing stages read the finished partition's views, as
+# sign-off does. Run 33 built the top on the tree stage's views (TOP_VIEWS_STAGE=4_cts), so that
+# it was built while the partition was routed: their abstract LEF is the finished partition's,
+# but the routed partition's registers were reached up to 40 ps later than their clock tree path
+# (359.5 ps at SS against 320.3 ps), and the top's tree, balanced to it, left the top's registers
+# and SRAMs early (flat register skew 187.7 ps, flat hold -19.3 ps). The top's tree is therefore
+# balanced on the finished partition's views.
+TOP_VIEWS_STAGE ?= 6_final
 TOP_VIEWS_AFTER = $(if $(filter 3_place,$(TOP_VIEWS_STAGE)),place,$(if $(filter 4_cts,$(TOP_VIEWS_STAGE)),cts,final))
 MEMBER_FLOW_VIEWS = $(MEMBER_RESULTS)/flow_views
 

@@ -255,11 +255,13 @@ The partition's views (`write_abstract.tcl`) are written one corner a session, s
 keeps its own clock-to-output, without derates (the top derates the view's arcs itself), with
 the clock ports undriven, and from the SPEF and propagated clocks once the partition is routed.
 There are two sets. The top is synthesized, placed, given its tree and routed on views of the
-partition's tree stage (`TOP_VIEWS_STAGE`, `4_cts`; `3_place` in CI, where the top is only
-placed), written to `results/.../flow_views`, so that the top is built while the partition is
-routed. The top's ECO and finishing stages, sign-off and our figures read the finished
-partition's views in the results folder (`ABSTRACT_STAGE`, `6_final`). Both sets share one
-abstract LEF: the tree stage's and the finished partition's were the same in run 33.
+partition's stage `TOP_VIEWS_STAGE` (`6_final`; `3_place` in CI, where the top is only placed),
+written to `results/.../flow_views`. The top's ECO and finishing stages, sign-off and our figures
+read the finished partition's views in the results folder (`ABSTRACT_STAGE`, `6_final`). Run 33
+built the top on the tree stage's views (`4_cts`), so that it was built while the partition was
+routed; both sets share one abstract LEF, but the routed partition's registers were reached up
+to 40 ps later than the tree-stage view said, and the top's tree, balanced to that view, left the
+top's registers and SRAMs early against the partitions' (`runs/33_gate_clusters_and_restitch.rst`).
 
 ## Gates and checks
 
