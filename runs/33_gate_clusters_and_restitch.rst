@@ -197,3 +197,70 @@ balanced; the tool's closing notes warn of this for a top built on tree-stage vi
 size). The host input registers are the top's own and their port budgets count from the top's
 own registers, so that offset alone does not explain the host input hold, which the global
 routing stage had read at -2.1 ps; its cause was not established in this run.
+
+Sign-off of the top (``make SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top`` at d6a7c7d's
+configuration, with the top's pending rows of run 31; 80 minutes)::
+
+    SIGNOFF FAIL siu_top (not signed off): 26 passed; failed: slack, electrical; open:
+    constrained; not applicable: frozen, antenna, rebuilt, faults, record
+
+    gatesim     22 of 22; power 339.5 mW (run 31: 346.2 mW); ir VSS 1.47%, VDD 0.77% (at most 2%)
+    clocks      clock pin slew 41.0 ps at TT; port register skew 34.6 ps against 44.4 ps
+    coverage    100% of lines, 99.7% of branches; mutants 29 of 30 (all), 19 of 20 (control)
+    drc         pass (673 windows); routing 0 violations, 0 opens of 74,630 nets
+
+    slack       setup/func/SS -37.2 ps on 35 endpoints (host_in_last to u_host_if/port_beat[48]);
+                hold/func/FF -2.6 ps on 12 (host_in_data[22] to u_host_if/port_beat[22]);
+                hold/shift/FF -2.5 ps on 11 (u_group_pace/count_q[6] to flag_set[32]);
+                hold/func/TT and hold/shift/TT -0.5 ps on 1 (u_member3/ing_data[83] to
+                u_delay_unit3/in_word[83]); the run 31 row of output setup is stale (it passes)
+    electrical  slew: 31 pins over 0.32 ns at SS, up to 339.6 ps (u_delay_unit5/_6993_/C), 62 at FF
+
+The worst setup path starts at the host input budget, which counts from the register nearest the
+mean arrival (``u_delay_unit1/egr_data[41]``, 831 ps late at SS), and ends at a host port register
+clocked at 741 ps (early), through ten hold buffers (299 ps) that global routing's hold repair had
+put on the input for the flow's hold margin at FF. Hold at the same registers misses at FF by
+2.6 ps, so the window between the host port budget and the early port registers is too narrow at
+both corners. The top's pending rows were then written for these items (55abc11).
+
+Our figures of the top (``run_figures.sh siu_top``) fail on the clocks:
+
+====================================  ==================  ==================
+figure                                run 31              run 33
+====================================  ==================  ==================
+core_clk latest sink, SS / FF         784.5 / 508.4 ps    882.7 / 563.7 ps
+registers alone, skew SS / FF         92.9 / 72.8 ps      107.4 / 78.9 ps
+with gates, skew SS / FF              141.4 / 96.1 ps     158.6 / 108.3 ps
+SRAM clocks off target, SS / FF       37.9 / 30.4 ps      52.1 / 43.1 ps
+SRAM clocks early at FF               34.1 ps             15.3 ps
+hold buffers, share of cell area      5.69%               7.10%
+SLVT cells                            6.80%               5.80%
+====================================  ==================  ==================
+
+Flat timing across the levels (``run_figures.sh flat``, both netlists with every copy's SPEF):
+func setup -9.6 ps at SS on 12 endpoints (the host inputs), func hold -19.3 ps at SS on 451
+endpoints and -19.4 ps at FF on 422, shift hold -19.3 ps at SS and -12.1 ps at FF (review finding
+R6 missed). The worst hold paths run from the partitions' ``u_ing_port/ing_data`` registers into
+the delay units' ``in_word``, which the top's own run with views reads at -0.5 ps at worst: the
+partitions' registers are reached later than the views to which the top's tree was balanced.
+Flat register skew is 187.7 ps at SS and 126.7 ps at FF; ``rx_clk`` insertion (218.5 to 222.4 ps
+at SS) and skew pass in every partition. The scan shift simulation of the routed top passes
+through all 34 chains, and the four-state run passes.
+
+The cause of the top's clock misses is the tree-stage views: the next build balances the top's
+tree on the finished partition's views (``TOP_VIEWS_STAGE=6_final``, 55abc11). The host port
+window and the slew after routing are open beside it.
+
+.. image:: images/siu_top_route33.png
+   :width: 640
+
+M4 to M7 of run 33's streamed top (``make top-route-image``): the partitions along the north and
+south edges, the delay units and SRAMs in the middle band.
+
+Not run in run 33
+-----------------
+
+- A make of the top from nothing with 8 threads (Stages keyed by thread count, above).
+- The hand-off, the skew schedule and the port budgets against outside clocks
+  (``run_figures.sh ports``) were not made again.
+- ``signoff run --release`` at either level.

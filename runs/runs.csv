@@ -39,3 +39,4 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 32,siu_member,6_final,23.2,n/a,n/a,-1.1,0,0,8376.4,51502,50.6,2026-12-25 b04cd2c behaviour mends and shift SDCs timing gated registers; sign-off FAIL 23 passed (hold -1.1 ps at one endpoint; gatesim cut by time limits on the final netlist; power and IR not run)
 32,siu_member,6_final hold ECO,23.2,n/a,n/a,2.3,0,0,8378.0,51524,50.7,2026-12-25 b03386f MEMBER_ECO=vt+hold (22 hold buffers); sign-off --only of the layout checks: 20 passed
 33,siu_member,6_final,13.0,n/a,n/a,6.2,0,0,7942.1,46685,48.0,2026-12-25 3f80630 buffered gate clusters (256 gated clocks) and chains restitched by clock leaf; SIGNOFF PASS 27 passed with every final-netlist gate-level run; cells without fillers taps and ties (own figures)
+33,siu_top,6_final,-37.2,n/a,n/a,-2.6,0,0,9519.5,n/a,n/a,2026-12-25 d6a7c7d top on the partition's tree-stage views with its hold ECO; SIGNOFF FAIL 26 passed (slack: host inputs -37.2 / -2.6 ps; electrical: slew on 31 pins); insertion 882.7 ps; flat skew 187.7 ps

@@ -13,17 +13,17 @@ siu_member,setup_slack_ns,0.012979
 siu_member,synth_cells,43741
 siu_member,timed_endpoints,37772
 siu_member,wire_length_um,503857
-siu_top,bench_member_mbps,112015
-siu_top,cell_area_um2,9270.63
-siu_top,core_area_um2,328920
-siu_top,die_area_um2,331556
+siu_top,bench_member_mbps,111999
+siu_top,cell_area_um2,9519.52
+siu_top,core_area_um2,330316
+siu_top,die_area_um2,332960
 siu_top,excepted_endpoints,1495
 siu_top,exceptions,17
-siu_top,hold_slack_ns,-0.006695
+siu_top,hold_slack_ns,-0.002637
 siu_top,max_delays_ns,0.8888
 siu_top,period_ns,0.8888
-siu_top,power_mw,346.24
-siu_top,setup_slack_ns,-0.000931
-siu_top,synth_cells,48967
-siu_top,timed_endpoints,61507
-siu_top,wire_length_um,866465
+siu_top,power_mw,339.542
+siu_top,setup_slack_ns,-0.037215
+siu_top,synth_cells,48982
+siu_top,timed_endpoints,62483
+siu_top,wire_length_um,864970

@@ -7,129 +7,135 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route31.png" alt="Routed siu_top of run 31" width="640">
+<img src="runs/images/siu_top_route33.png" alt="Streamed siu_top of run 33" width="640">
 
-The routed top of run 31: partitions 0 to 3 along the north edge and 4 to 7 along the south
-edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on the west
-edge, the clock trunk along the middle.
+M4 to M7 of the streamed top of run 33: partitions 0 to 3 along the north edge and 4 to 7 along
+the south edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on
+the west edge.
 
 ## Status
 
-Neither level is signed off. Run 32 (`runs/32_behaviour_mends_and_shift_gates.rst`) rebuilt the
-partition from synthesis with four behaviour mends (lock after a reset, words at bit offset 0,
-pattern registers taken whole, a late candidate's hold) and with shift constraints that time
-every register behind a clock gate, at both levels. The top was not built again in run 32, so
-its figures are still run 31's, on the RTL before those mends.
+The partition is signed off; the top is not. Run 33 (`runs/33_gate_clusters_and_restitch.rst`)
+built both levels from nothing on the RTL of run 32, which carries four behaviour mends (lock
+after a reset, words at bit offset 0, pattern registers taken whole, a late candidate's hold) and
+shift constraints that time every register behind a clock gate, at both levels. The partition's
+clock gates now drive clock buffers beside their register clusters, and its chains are stitched
+again in clock-tree order, so that the final netlist's gate-level model runs within sign-off's
+time limits.
 
-- `siu_member` (run 32, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` at
-  b04cd2c): `SIGNOFF FAIL siu_member (not signed off): 23 passed; failed: gatesim, power, ir,
-  slack`. Slack missed hold by 1.1 ps at FF on one endpoint (`u_rx_fifo/rd_data[0]` to
-  `u_am_lock/out_window[0]`), in func and in shift. Every gate-level run of the final netlist, and
-  so the workload behind power and IR, was cut by the tool's time limit: the final netlist
-  simulates at 13.2 ns/s against 1.03 us/s for the synthesized one, because the tree stage's
-  clock-gate copies (960 gated clocks) and chains stitched across them multiply the simulator's
-  trigger tests by about 30. Shift now times 20,046 endpoints against 19,246 in func. Setup +23.2 ps at SS.
-- `siu_member` after its hold ECO (run 32, `make FLOW_THREADS=8 MEMBER_ECO=vt+hold member-final`
-  at b03386f, now the default): 22 hold buffers and 44 nets routed again, 0 violations. The
-  sign-off checks that read the layout pass on it (`SIGNOFF PARTIAL siu_member (not signed off):
-  20 passed`, `--only` all but the simulation checks, RTL-only checks and those not applicable):
-  hold +2.3 ps at FF in func and shift, setup +23.2 ps at SS. The whole run was not made on it,
-  so its gate-level runs, power and IR were not run.
-- `siu_top` (run 31, before the mends): `SIGNOFF OPEN siu_top (not signed off): 27 passed; open:
-  slack, constrained`. Output setup -0.9 ps at SS on `host_out_data[8]`; hold -6.7 ps at FF on 8
-  endpoints in func; the receive chains' shift ports. Its shift figures (hold -6.7 ps at FF on 3
-  endpoints) cover only the scan flops outside clock gates, because run 31's shift constraints
-  left every gated register without a clock.
-- Our figures: the partition's 27 checks pass in run 32 and its scan shift passes through all 4
-  chains. The top's run 31 figures: insertion 784.5 ps at SS against 595 ps, registers alone
-  92.9 ps at SS and 72.8 ps at FF (pass), SRAM clocks 34.1 ps early at FF against at least 45 and
-  37.9 ps off target; flat setup -14.0 ps at SS, hold -15.2 ps at FF, register skew 111.2 ps at
-  SS (fail).
+- `siu_member` (run 33, `make FLOW_THREADS=8 member-abstract` from 0cf8a07's files, then the
+  sign-off steps of `make signoff` at 3f80630: `make SIGNOFF_FLAGS=--record
+  SIGNOFF_MEMBER_CORES=6 signoff-member`, `figures-member`, `scan-sim-member`): `SIGNOFF PASS
+  siu_member: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults,
+  record`. Setup +13.0 ps at SS, hold +6.4 ps at FF in func and +6.2 ps in shift, every
+  gate-level run of the synthesized and the final netlist passing, power 15.51 mW at TT, IR drop
+  0.57%. Our 27 figures pass and the scan shift passes through all 4 chains.
+- `siu_top` (run 33, `make FLOW_THREADS=7 top-grt` from 0cf8a07's files on the partition's
+  tree-stage views, `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final` at 3f80630, then at
+  d6a7c7d `make SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` and our checks as `make
+  signoff` runs them): `SIGNOFF FAIL siu_top (not signed off): 26 passed; failed: slack,
+  electrical; open: constrained`. Setup -37.2 ps at SS on 35 host input port registers, hold
+  -2.6 ps at FF on 12 endpoints and -0.5 ps at TT on one partition ingress path, 31 pins over the
+  slew limit; the run 31 row of host output setup was stale. Every gate-level run passes, power
+  339.5 mW, IR drop 1.47%. Our figures fail on the clocks: insertion 882.7 ps at SS against
+  595 ps, registers alone 107.4 ps at SS against 100 ps, SRAM clocks 52.1 ps off target; flat
+  setup -9.6 ps, flat hold -19.3 ps, flat register skew 187.7 ps. Scan shift passes through all
+  34 chains and the four-state run passes. The top's tree was balanced to the partition's
+  tree-stage view, and the routed partition's registers arrive up to 40 ps later; the default is
+  now the finished partition's views (55abc11), and the top's pending rows were written from this
+  run after it.
 
-Figures below come from run 32 for the partition, made at b04cd2c and, for its hold ECO, at
-b03386f, and from run 31 for the top, made at 7886295 on the RTL before the mends, unless a row
-names another run. CI (`.ci/run`, clean clone, empty HOME) passed at b03386f: `12 passed, 0 failed`
-in 60 minutes, beside the partition's hold ECO and sign-off checks. The later commits change the
-partition's ECO default, which CI does not reach, and the records.
+Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
+at 3f80630) and from run 33 for the top (made from 0cf8a07's files through global routing with
+`TOP_VIEWS_STAGE=4_cts`, the default until 55abc11, finished at 3f80630, signed off at
+d6a7c7d), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at 9c49a4a: `12 passed, 0 failed` in 44 minutes, beside the top's routing.
+The later commits change the run records, `signoff/pending`, the flow notes, this file and the
+default of `TOP_VIEWS_STAGE`, which CI sets itself.
 
 ## Targets and results
 
 Timing is sign-off's, on extracted parasitics, in the worst mode and corner, unless the row says
 otherwise. Limits are the specification's (plan, Clocking targets and Size; interface).
 
-| target | limit | `siu_member` | `siu_top` | run |
-|---|---|---|---|---|
-| setup, worst (func) | at least 0 | +23.2 ps at SS (run 31: +21.6 ps) | output -0.9 ps at SS on `host_out_data[8]` (run 30: -16.5 ps) | 32 / 31 |
-| hold, worst (func) | at least 0 | -1.1 ps at FF on 1 endpoint (run 31: +3.3 ps); +2.3 ps after the hold ECO (`--only` run) | -6.7 ps at FF on 8 endpoints (`u_delay_unit2/lead_q[7]`, host input port registers; run 30: -4.7 ps) | 32 / 31 |
-| hold and removal, worst (shift) | at least 0 | -1.1 ps at FF on 1 endpoint, every register timed (20,046 endpoints); +2.3 ps after the hold ECO | -6.7 ps at FF on 3 endpoints, scan flops outside clock gates only | 32 / 31 |
-| max slew | 0.32 ns | met | met | 32 / 31 |
-| clock pin slew (sign-off's clocks check) | 60 ps | 57.0 ps at TT (run 31: 51.8 ps) | 48.7 ps at TT (run 30: 102.3 ps on 13 pins) | 32 / 31 |
-| port register skew (sign-off) | window | 26.9 ps against 44.4 ps | 33.3 ps against 44.4 ps | 32 / 31 |
-| flat timing, both netlists with every copy's SPEF | at least 0 | | func setup -14.0 ps at SS (host_out_data), func hold -15.2 ps at FF (host input port registers), shift hold -7.5 ps at FF (R6 missed; run 30: -26.8, -16.2 and -8.0 ps) | 31 |
-| core_clk insertion, top pin to any sink | 595 ps | 312.6 ps at SS, 188.4 ps at FF (own pin) | 784.5 ps at SS, 508.4 ps at FF (run 30: 739.4 and 494.1 ps) | 32 / 31 |
-| rx_clk insertion | 350 ps | 187.4 ps at SS | 191.7 to 195.9 ps at SS (flat) | 32 / 31 |
-| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 57.1 / 45.9 ps (SS / FF; with gates 86.2 / 61.8 ps), receive 41.5 / 25.7 ps, scan 69.5 / 45.9 ps | core 92.9 / 72.8 ps (with gates 141.4 / 96.1 ps); flat 111.2 / 83.7 ps (fail at SS; run 30: 96.3 ps) | 32 / 31 |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps | | 34.1 ps early at FF (26.8 ps flat); 37.9 ps (SS) and 30.4 ps (FF) off target (run 30: 31.0, 34.6 and 34.5 ps) | 31 |
-| hold buffers, share of cell area | under 8% / 10% | 5.70% (own figures; run 31: 5.43%) | 5.69% (receive 3.20%) | 32 / 31, `runs/hold_buffers_31.rst` |
-| SLVT share, cells | at most 32% | 25.02% | 6.80% | 32 / 31 |
-| cells after synthesis | 78,000 / 51,000 | 43,741 | 48,967 | 32 / 31 (sign-off record) |
-| die outline | near 2:1, goals 17,600 / 350,000 um2 | 17,133 um2 (sign-off record) | 816.48 x 406.08 um | 32 / 31 |
-| core utilization, final | 52% | 50.6% (8,376.4 um2 of cells in 16,538.6 um2 of core) | | 32 |
-| channels between partitions | at most 12 um | | 10.8 um | 14 |
-| IR drop, sign-off | 1% partition, 2% top | not measured: the workload on the final netlist timed out (run 31: 0.45%) | 0.89% (run 30: 1.03%) | 32 / 31 |
-| detailed routing violations | 0 | 0 | 0 | 32 / 31 |
-| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 112,015 Mb/s (RTL before the mends) | 32 / 31 |
-| latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | at most 5 core cycles from the FIFO read to the ingress output at every bit offset (ingress unit bench) | at most 18 and 22.61 core cycles, member 0 at bit offset 0 (bench `fifo_latency_cycles` 18 in every run) | bench at b04cd2c |
-| bench runs, RTL and gates | all pass | RTL pass (the runs took 66 s, over the tool's 40 s guide); gates: synthesized netlist pass, every final-netlist run cut by the time limit | pass | 32 / 30 |
-| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% | 32 / 31 |
-| mutants caught, all and control | 85%, 70% | 100%, 100% with the offset bench (96.7% and 100% by the top bench alone) | 96.7%, 95% | 32 / 31 |
-| scan shift through every chain | all chains | 4 of 4 | 34 of 34 | 32 / 31 |
-| four-state run | no unknown control output | | pass (`make xprop`, 20,000 cycles) | 31 |
+| target | limit | `siu_member` (run 33) | `siu_top` (run 33) |
+|---|---|---|---|
+| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | -37.2 ps at SS on 35 endpoints (host input port registers; run 31: output -0.9 ps) |
+| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | -2.6 ps at FF on 12 endpoints (host input port registers and others), -0.5 ps at TT on 1 (`u_member3/ing_data[83]` into `u_delay_unit3`; run 31: -6.7 ps) |
+| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | -2.5 ps at FF on 11 endpoints, -0.5 ps at TT on 1, every register timed |
+| max slew | 0.32 ns | met (305.5 ps at SS) | 31 pins over at SS, up to 339.6 ps (`u_delay_unit5`; 62 at FF, up to 354.1 ps) |
+| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 41.0 ps at TT (run 31: 48.7 ps) |
+| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 34.6 ps against 44.4 ps |
+| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup -9.6 ps at SS (host inputs), func hold -19.3 ps at SS and -19.4 ps at FF (partition ingress registers into the delay units), shift hold -19.3 ps at SS and -12.1 ps at FF (R6 missed; run 31: -14.0, -15.2 and -7.5 ps) |
+| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 882.7 ps at SS, 563.7 ps at FF (run 31: 784.5 and 508.4 ps) |
+| rx_clk insertion | 350 ps | 216.9 ps at SS | 218.5 to 222.4 ps at SS (flat) |
+| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 107.4 / 78.9 ps (SS / FF; with gates 158.6 / 108.3 ps); flat 187.7 / 126.7 ps (fail; run 31: 111.2 / 83.7 ps) |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 15.3 ps early at FF; 52.1 ps (SS) and 43.1 ps (FF) off target (run 31: 34.1, 37.9 and 30.4 ps) |
+| hold buffers, share of cell area | under 8% / 10% | 1.57% (own figures; run 32: 5.70%) | 7.10% (own figures; run 31: 5.69%) |
+| SLVT share, cells | at most 32% | 27.62% | 5.80% |
+| cells after synthesis | 78,000 / 51,000 | 43,741 | 48,982 |
+| die outline | near 2:1, goals 17,600 / 350,000 um2 | 17,133 um2 (sign-off record) | 819.94 x 406.08 um (332,960 um2) |
+| core utilization, final | 52% | 48.0% (7,941.6 um2 of cells in 16,538.6 um2 of core) |  |
+| channels between partitions | at most 12 um |  | 10.8 um (run 14) |
+| IR drop, sign-off | 1% partition, 2% top | 0.57% (VDD; VSS 0.46%) | 1.47% (VSS; VDD 0.77%; run 31: 0.89%) |
+| detailed routing violations | 0 | 0 | 0 |
+| member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s |
+| latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | at most 5 core cycles from the FIFO read to the ingress output at every bit offset (ingress unit bench at b04cd2c) | at most 18 and 22.61 core cycles, member 0 at bit offset 0 (bench `fifo_latency_cycles` 18 in every run, at b04cd2c) |
+| bench runs, RTL and gates | all pass | RTL pass; gates: the eleven runs pass on the synthesized and on the final netlist | RTL pass; gates: the runs pass on the synthesized and on the final netlist (22 of 22) |
+| coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% |
+| scan shift through every chain | all chains | 4 of 4 | 34 of 34 |
+| four-state run | no unknown control output |  | pass (`make xprop`, 20,000 cycles) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 30), the
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 33), the
 partition's views written one corner a session, the partition's setup ECO by threshold-voltage
-swaps, which changes no wire (run 20), the partition's output port buffers (run 26), the
-partition's port register skew (run 29), and `make signoff` of both levels (runs 29 and 30).
+swaps, which changes no wire (run 20), and its hold ECO after routing (run 32), the partition's
+output port buffers (run 26) and port register skew (run 29), and the partition's sign-off with
+every gate-level run of its final netlist, power and IR drop (run 33).
 
 Open, each with its row and figure in `signoff/pending`:
 
-- The partition's gate-level runs on the final netlist, and the power and IR drop that need the
-  workload on it: the final netlist simulates about 80 times slower than the synthesized one
-  (13.2 ns/s against 1.03 us/s), so every run is cut by the tool's time limit (run 32). Edited
-  copies of the netlist place the cause in the flow: the tree stage's 780 clock-gate copies and
-  scan chains stitched by place across them. Restitching the chains after the copies, and making
-  the copies clock buffers behind one gate, are the mends (`runs/32_behaviour_mends_and_shift_gates.rst`).
-- The partition's whole sign-off run on its hold ECO database.
-- The whole top on the mended RTL and the mended shift constraints: not built or signed off
-  since run 31.
-- Insertion and skew at the top: 784.5 ps at SS against 595 ps (run 31; run 30: 739.4 ps). The
-  trunk reaches the partition pins at 450.2 to 505.6 ps and the partition's tree takes 310 ps
-  against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least
-  the trunk can reach from the west pin). Flat register skew 111.2 ps at SS in run 31.
-- The top's SRAM clocks: 34.1 ps early at FF against at least 45 and 37.9 ps off target.
-- The top's last slack (run 31): output setup -0.9 ps on `host_out_data[8]`, hold -6.7 ps at FF
-  on 8 endpoints in func and 3 in shift (ungated scan flops only). The routed top gets
-  threshold-voltage swaps alone, which add no hold delay. A hold-only ECO after routing
-  (`TOP_ECO=vt+hold`) exists but stays out, because its routing goes over the whole block again
-  (37 minutes on the partition).
+- The top's clock tree against the routed partition. The top is placed, given its tree and
+  routed on the partition's tree-stage views, so that it is built while the partition is routed,
+  but the routed partition's registers are reached up to 40 ps later than that view says
+  (359.5 ps at SS against 320.3 ps). The top's own registers and SRAMs are therefore early
+  against the partitions': flat register skew 187.7 ps at SS, flat hold -19.3 ps on the
+  partitions' ingress registers into the delay units, SRAM clocks 52.1 ps off target. The next
+  build of the top should take the finished partition's views for its tree (`TOP_VIEWS_STAGE=6_final`).
+- Insertion at the top: 882.7 ps at SS against 595 ps (run 31: 784.5 ps). The trunk reaches the
+  partition pins at about 459 ps and the partition's tree takes 359.5 ps against its 220 ps
+  (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk can
+  reach from the west pin). The partition's cluster buffers of run 33 added 47 ps to its tree.
+- The top's host input ports: setup -37.2 ps at SS on 35 endpoints and hold -2.6 ps at FF. The
+  port budget counts from the register nearest the mean arrival, the host port registers are
+  clocked about 90 ps before it, and global routing's hold repair put ten hold buffers on the
+  input path; the window between the two is too narrow at both corners.
+- The top's slew: 31 pins over 0.32 ns at SS after routing, since the top's ECO repairs hold
+  alone.
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
-  registers are not scheduled at those arrivals.
+  registers are not scheduled at those arrivals (run 31's figures; not run again).
 - The receive chains' shift ports at the top (constrained).
+- The partition's gate-level model of the final netlist still runs about 25 times slower than
+  the synthesized netlist's (0.041 us/s on run 32's placement at the tree stage); the rest of the
+  factor lies in the scan muxes of the final netlist, for a reason not established. Sign-off's
+  time limits for the partition are tripled (`patience = 3`), and every run ends within them.
 - Two top mutants survive the bench: `u_host_if.in_take` stuck at 1 where the request's data beat
   is loaded (all), and the miss count's clear on a marker hit stuck at 1 in `u_member5`'s lock
   (control). Neither changes a chip pin in any cycle of the bench's runs, compared cycle by
   cycle against the unmutated design: the first alters only the write data forwarded with a
   partition read, which no partition reads, and the second only a frame start on the word where
   lock drops, while `ing_valid` is low. The tool's proof of equivalence runs out of time on
-  the whole design, so both stay survivors.
+  the whole design, so both stay survivors (run 31's finding; run 33's sign-off again caught 29 of 30 and 19 of 20).
+- The top's stages were made with 7 threads to global routing and with 8 after, with their keys
+  set by hand (`runs/33_gate_clusters_and_restitch.rst`, Stages keyed by thread count); a make
+  of the top from nothing with 8 threads was not run.
 
-Neither level, and so not the design, is signed off. Release 1.0 is not made: `signoff run
---release` was not run at either level.
+The partition is signed off. The top, and so the design, is not. Release 1.0 is not made:
+`signoff run --release` was not run at either level.
 
 ## Tools
 
@@ -205,6 +211,14 @@ Run 32 ran on another new machine: the partition from synthesis to GDS in about 
 minutes of it in detailed routing (21.2 GB), and its whole sign-off run in 74 minutes on 6 cores
 beside the top's placement. The partition's hold ECO (`MEMBER_ECO=vt+hold`) adds about 45
 minutes, 25 of them in routing, since the router goes over the whole block again.
+
+Run 33 ran on another new machine, from nothing: the partition from synthesis to its tree stage
+in 11 minutes and to GDS in 91 minutes (46 of detailed routing, 21.0 GB; 19 for the ECO stage),
+and its whole sign-off run in 65 minutes on 6 cores beside the top's routing. The top took 20
+minutes of global placement, 10 for its tree and 55 for global routing with its hold repair,
+80 minutes of detailed routing (22.0 GB) and 85 for its ECO stage, whose routing goes over the
+whole block again, and 80 minutes for its whole sign-off run on 11 cores, with its figures,
+flat timing, scan shift and four-state run beside it.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
