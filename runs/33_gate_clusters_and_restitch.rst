@@ -1,5 +1,5 @@
 Buffered gate clusters, restitched chains, and both levels on the mended RTL
-===========================================================================
+============================================================================
 
 Run 33 builds both levels from synthesis on the RTL of run 32 (with its four behaviour mends and
 the shift constraints that time every register behind a clock gate), with these changes to the
