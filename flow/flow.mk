@@ -229,14 +229,13 @@ $(MEMBER_WORK)/stamps/abstract.done: $(MEMBER_WORK)/stamps/abstract.hash
 # VIEWS FOR THE TOP'S FLOW
 # The top is placed, given its tree and routed on views of the partition's stage TOP_VIEWS_STAGE,
 # in a folder of their own; its ECO and finishing stages read the finished partition's views, as
-# sign-off does. Run 33 built the top on the tree stage's views (TOP_VIEWS_STAGE=4_cts), so that
-# it was built while the partition was routed: their abstract LEF is the finished partition's,
-# but the routed partition's registers were reached up to 40 ps later than their clock tree path
-# (359.5 ps at SS against 320.3 ps), and the top's tree, balanced to it, left the top's registers
-# and SRAMs early (flat register skew 187.7 ps, flat hold -19.3 ps). The top's tree is therefore
-# balanced on the finished partition's views.
+# sign-off does. The top's tree is balanced on the finished partition's views: on the tree stage's
+# (4_cts), which let the top be built while the partition was routed, run 33's top came out with
+# 187.7 ps of flat register skew. When the stage is the finished partition's, its views are copied
+# rather than written again.
 TOP_VIEWS_STAGE ?= 6_final
-TOP_VIEWS_AFTER = $(if $(filter 3_place,$(TOP_VIEWS_STAGE)),place,$(if $(filter 4_cts,$(TOP_VIEWS_STAGE)),cts,final))
+TOP_VIEWS_COPY = $(filter $(ABSTRACT_STAGE),$(TOP_VIEWS_STAGE))
+TOP_VIEWS_AFTER = $(if $(TOP_VIEWS_COPY),abstract,$(if $(filter 3_place,$(TOP_VIEWS_STAGE)),place,$(if $(filter 4_cts,$(TOP_VIEWS_STAGE)),cts,final)))
 MEMBER_FLOW_VIEWS = $(MEMBER_RESULTS)/flow_views
 
 $(MEMBER_WORK)/stamps/views.hash: $(MEMBER_WORK)/stamps/$(TOP_VIEWS_AFTER).done FORCE
@@ -244,8 +243,9 @@ $(MEMBER_WORK)/stamps/views.hash: $(MEMBER_WORK)/stamps/$(TOP_VIEWS_AFTER).done 
 
 $(MEMBER_WORK)/stamps/views.done: $(MEMBER_WORK)/stamps/views.hash
 	mkdir -p $(MEMBER_FLOW_VIEWS)
-	$(foreach corner,$(ABSTRACT_CORNERS),$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) ABSTRACT_STAGE=$(TOP_VIEWS_STAGE) ABSTRACT_DIR=$(MEMBER_FLOW_VIEWS) CORNERS=$(corner)) &&) true
+	$(if $(TOP_VIEWS_COPY),cp $(MEMBER_RESULTS)/siu_member.lef $(foreach corner,$(ABSTRACT_CORNERS),$(MEMBER_RESULTS)/siu_member_$(corner).lib) $(MEMBER_FLOW_VIEWS)/,\
+	  $(foreach corner,$(ABSTRACT_CORNERS),$(call orfs,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) ABSTRACT_STAGE=$(TOP_VIEWS_STAGE) ABSTRACT_DIR=$(MEMBER_FLOW_VIEWS) CORNERS=$(corner)) &&) true)
 	cp $< $@
 
 # SLACK AT THE SLOW CORNER
