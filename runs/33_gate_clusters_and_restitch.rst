@@ -242,14 +242,18 @@ func setup -9.6 ps at SS on 12 endpoints (the host inputs), func hold -19.3 ps a
 endpoints and -19.4 ps at FF on 422, shift hold -19.3 ps at SS and -12.1 ps at FF (review finding
 R6 missed). The worst hold paths run from the partitions' ``u_ing_port/ing_data`` registers into
 the delay units' ``in_word``, which the top's own run with views reads at -0.5 ps at worst: the
-partitions' registers are reached later than the views to which the top's tree was balanced.
+partitions' ingress port registers launch early against the delay units' capture, although the
+partitions' latest registers are later than the tree-stage view said. Which arrivals of the
+routed partition, against the view's, set the miss was not measured.
 Flat register skew is 187.7 ps at SS and 126.7 ps at FF; ``rx_clk`` insertion (218.5 to 222.4 ps
 at SS) and skew pass in every partition. The scan shift simulation of the routed top passes
 through all 34 chains, and the four-state run passes.
 
-The cause of the top's clock misses is the tree-stage views: the next build balances the top's
-tree on the finished partition's views (``TOP_VIEWS_STAGE=6_final``, 55abc11). The host port
-window and the slew after routing are open beside it.
+The top's clock misses are taken to come from the tree-stage views, whose arrivals the top's
+tree was balanced to: run 31's top, balanced on the finished partition's views, spread its
+registers over 92.9 ps against 107.4 ps now. That was not shown path by path. The next build
+balances the top's tree on the finished partition's views (``TOP_VIEWS_STAGE=6_final``,
+55abc11). The host port window and the slew after routing are open beside it.
 
 .. image:: images/siu_top_route33.png
    :width: 640

@@ -41,8 +41,8 @@ time limits.
   595 ps, registers alone 107.4 ps at SS against 100 ps, SRAM clocks 52.1 ps off target; flat
   setup -9.6 ps, flat hold -19.3 ps, flat register skew 187.7 ps. Scan shift passes through all
   34 chains and the four-state run passes. The top's tree was balanced to the partition's
-  tree-stage view, and the routed partition's registers arrive up to 40 ps later; the default is
-  now the finished partition's views (55abc11), and the top's pending rows were written from this
+  tree-stage view, whose clock arrivals differ from the routed partition's; the default is now
+  the finished partition's views (55abc11), and the top's pending rows were written from this
   run after it.
 
 Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
@@ -101,11 +101,14 @@ Open, each with its row and figure in `signoff/pending`:
 
 - The top's clock tree against the routed partition. The top is placed, given its tree and
   routed on the partition's tree-stage views, so that it is built while the partition is routed,
-  but the routed partition's registers are reached up to 40 ps later than that view says
-  (359.5 ps at SS against 320.3 ps). The top's own registers and SRAMs are therefore early
-  against the partitions': flat register skew 187.7 ps at SS, flat hold -19.3 ps on the
-  partitions' ingress registers into the delay units, SRAM clocks 52.1 ps off target. The next
-  build of the top should take the finished partition's views for its tree (`TOP_VIEWS_STAGE=6_final`).
+  but the routed partition's clock arrivals differ from that view's (its latest register at
+  359.5 ps at SS against the view's 320.3 ps clock tree path). Against the partitions' registers
+  the top's are off: flat register skew 187.7 ps at SS, flat hold -19.3 ps from the partitions'
+  ingress port registers into the delay units (their launch early against the delay units'
+  capture, although the partitions' latest registers are later than the view said), SRAM clocks
+  52.1 ps off target. Which arrivals set each miss was not measured. The top's tree is now
+  balanced on the finished partition's views (`TOP_VIEWS_STAGE=6_final`); the top was not built
+  again on them.
 - Insertion at the top: 882.7 ps at SS against 595 ps (run 31: 784.5 ps). The trunk reaches the
   partition pins at about 459 ps and the partition's tree takes 359.5 ps against its 220 ps
   (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk can

@@ -259,9 +259,10 @@ partition's stage `TOP_VIEWS_STAGE` (`6_final`; `3_place` in CI, where the top i
 written to `results/.../flow_views`. The top's ECO and finishing stages, sign-off and our figures
 read the finished partition's views in the results folder (`ABSTRACT_STAGE`, `6_final`). Run 33
 built the top on the tree stage's views (`4_cts`), so that it was built while the partition was
-routed; both sets share one abstract LEF, but the routed partition's registers were reached up
-to 40 ps later than the tree-stage view said, and the top's tree, balanced to that view, left the
-top's registers and SRAMs early against the partitions' (`runs/33_gate_clusters_and_restitch.rst`).
+routed; both sets share one abstract LEF, but the routed partition's clock arrivals differed
+from the tree-stage view's, and the top's tree, balanced to that view, missed its skew and hold
+against the partitions (`runs/33_gate_clusters_and_restitch.rst`). With `TOP_VIEWS_STAGE` equal
+to `ABSTRACT_STAGE`, the finished views are copied into `flow_views` rather than written again.
 
 ## Gates and checks
 
