@@ -98,7 +98,7 @@ swaps, which changes no wire (run 20), and its hold ECO after routing (run 32), 
 output port buffers (run 26) and port register skew (run 29), and the partition's sign-off with
 every gate-level run of its final netlist, power and IR drop (run 33).
 
-Open, each with its row and figure in `signoff/pending`:
+Open (each miss of a check with its row and figure in `signoff/pending`):
 
 - The top's clock tree against the routed partition. The top is placed, given its tree and
   routed on the partition's tree-stage views, so that it is built while the partition is routed,
@@ -111,7 +111,7 @@ Open, each with its row and figure in `signoff/pending`:
   balanced on the finished partition's views (`TOP_VIEWS_STAGE=6_final`); the top was not built
   again on them.
 - Insertion at the top: 882.7 ps at SS against 595 ps (run 31: 784.5 ps). The trunk reaches the
-  partition pins at about 459 ps and the partition's tree takes 359.5 ps against its 220 ps
+  partition pins at about 459 ps at the tree stage and the partition's tree takes 359.5 ps against its 220 ps
   (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk can
   reach from the west pin). The partition's cluster buffers of run 33 added 47 ps to its tree.
 - The top's host input ports: setup -37.2 ps at SS on 35 endpoints and hold -2.6 ps at FF. The
