@@ -393,7 +393,7 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 
 # From the ECO on, the top reads the finished partition's views and GDS.
 $(TOP_WORK)/stamps/eco.hash: $(TOP_WORK)/stamps/route.done $(MEMBER_WORK)/stamps/abstract.done FORCE
-	$(call input_hash,$^ $(ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
+	$(call input_hash,$(filter-out FORCE,$^) $(ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
 
 $(TOP_WORK)/stamps/eco.done $(TOP_WORK)/stamps/final.done: private export MEMBER_VIEWS = $(MEMBER_RESULTS)
 
