@@ -48,10 +48,9 @@ time limits.
 Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
 at 3f80630) and from run 33 for the top (made from 0cf8a07's files through global routing with
 `TOP_VIEWS_STAGE=4_cts`, the default until 55abc11, finished at 3f80630, signed off at
-d6a7c7d), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at 6ce772a: `12 passed, 0 failed` in 28 minutes
-on an idle machine (at 9c49a4a in 44 minutes, beside the top's routing). The later commits
-change the run notes and the top's views for the default `TOP_VIEWS_STAGE` (copied, not written
-again), which CI does not use, since it sets `TOP_VIEWS_STAGE=3_place`.
+d6a7c7d), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at 3f128a2: `12 passed, 0 failed` in 27 minutes
+(at 6ce772a in 28 minutes, at 9c49a4a in 44 beside the top's routing). The later commits change
+pending rows' wording, this file and the top's ECO key, which CI does not reach.
 
 ## Targets and results
 
