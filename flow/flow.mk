@@ -68,9 +68,13 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 # missed hold at FF by up to 6.7 ps on 8 endpoints (u_group_pace/lead_out[27] to
 # u_delay_unit2/lead_q[7], and host input port registers), which swaps cannot mend. Its router
 # goes over the whole block again, about as long as the level's own routing (run 32).
+# The top's hold ECO repairs slew first (eco_route_slew.tcl): run 33's routed top read 31 pins over
+# the 0.32 ns limit at SS by sign-off, all loads of one placement buffer in u_delay_unit5 (a BUFx10
+# on 116 pins) that the repair of global routing had left, which only the routed parasitics show.
 TOP_ECO ?= vt+hold
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_HOLD_MARGIN),-1000) TOP_ECO=$(TOP_ECO)
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl
 
 # $(call eco_swaps,LEVEL,SDC,RESULTS,OUTPUT) extracts the routed layout and makes the
 # threshold-voltage swaps on it, into OUTPUT.
@@ -81,9 +85,10 @@ define eco_swaps
 	  $(3)/5_2_eco_vt_swaps.txt $(3)/$(4)
 endef
 
-# $(call eco_hold,LEVEL,SDC,SETTINGS) adds hold buffers alone to the swapped layout.
+# $(call eco_hold,LEVEL,SDC,SETTINGS[,SCRIPT]) adds hold buffers alone to the swapped layout, by
+# eco_route.tcl or by SCRIPT.
 define eco_hold
-	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(or $(4),eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_hold \
 	  ECO_INPUT=5_2_route_vt.odb ECO_REPAIR=hold $(3))
 endef
 
@@ -393,7 +398,7 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 
 # From the ECO on, the top reads the finished partition's views and GDS.
 $(TOP_WORK)/stamps/eco.hash: $(TOP_WORK)/stamps/route.done $(MEMBER_WORK)/stamps/abstract.done FORCE
-	$(call input_hash,$(filter-out FORCE,$^) $(ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
+	$(call input_hash,$(filter-out FORCE,$^) $(TOP_ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
 
 $(TOP_WORK)/stamps/eco.done $(TOP_WORK)/stamps/final.done: private export MEMBER_VIEWS = $(MEMBER_RESULTS)
 
@@ -402,7 +407,7 @@ ifeq ($(TOP_ECO),vt)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route.odb)
 else ifeq ($(TOP_ECO),vt+hold)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb)
-	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS))
+	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS),eco_route_slew.tcl)
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(TOP_ECO_SETTINGS))

@@ -35,6 +35,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The registers that the host inputs reach are clocked about 100 ps (SS) before the mean by the
+# skew schedule (ports/core_clk/host_in), so that the host input window holds at both corners: the
+# budgets count from the mean, and the reference's early clock path against a port register's late
+# one takes 10% of the insertion from the window.
+[[timing.offset]]
+name = ["u_host_if/port_beat*", "u_host_if/port_valid*", "u_host_if/port_ready*"]
+reason = "host input registers clocked early for the host input window (skew schedule, ports/core_clk/host_in)"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -6,7 +6,7 @@
 # until every sink's effective arrival meets the latest one. A partition's effective arrival is its
 # pin's arrival plus the clock tree path that its view states. An SRAM's effective arrival is its
 # pin's arrival plus its scheduled early offset, so that the balance leaves it that much before
-# the registers.
+# the registers; the host input registers take a scheduled offset in the same way.
 #
 # The script defines procedures only: siu_top_post_cts.tcl takes the builder's chains out
 # (balance_builder_chains_out), hangs the SRAMs on the tree and then balances (balance_core_clock).
@@ -81,11 +81,15 @@ proc balance_sinks {partition_latency} {
     }
     dict set sinks $iterm $arrival
   }
-  # Sinks with a scheduled offset (the SRAMs' clk pins), whether or not the timer counts them as
-  # registers.
+  # Sinks with a scheduled offset (the SRAMs' clk pins and the host input registers' CLK pins),
+  # whether or not the timer counts them as registers.
   dict for {name offset} $::balance_offsets {
-    set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set inst [[ord::get_db_block] findInst $name]
+    set iterm [$inst findITerm clk]
+    if {$iterm == "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    set arrival [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
     dict set sinks $iterm [expr {$arrival + $offset}]
   }
   return $sinks

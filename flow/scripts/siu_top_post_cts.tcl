@@ -146,6 +146,61 @@ foreach {name net_name} $::sram_clock_nets {
 }
 estimate_parasitics -placement
 
+# HOST INPUT REGISTERS
+# The host input budgets count from the mean register arrival, and at sign-off the reference's early
+# clock path against a port register's late one costs 10% of the insertion (about 50 ps at FF, 83 ps
+# at SS), so a port register level with the mean misses hold at FF without buffers on its input, and
+# those buffers then break setup at SS (run 33: ten hold buffers, 299 ps at SS, on each of 35
+# registers, and -37.2 ps of setup). The registers that the host inputs reach are therefore clocked
+# HOST_IN_CLOCK_OFFSET (ps at SS) before the registers, as the SRAMs are; 0 leaves them level.
+set host_offset [expr {[info exists ::env(HOST_IN_CLOCK_OFFSET)] ? $::env(HOST_IN_CLOCK_OFFSET) : 0}]
+if {$host_offset > 0} {
+  # The registers that the host input ports reach through logic alone, found on the netlist.
+  set host_registers {}
+  set nets {}
+  foreach port {host_in_data* host_in_valid host_in_last host_out_ready} {
+    foreach bterm [$block getBTerms] {
+      if {[string match $port [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net == "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+        continue
+      }
+      if {[$inst findITerm CLK] != "NULL"} {
+        if {[$inst getName] ni $host_registers} {
+          lappend host_registers [$inst getName]
+        }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  foreach name $host_registers {
+    dict set ::balance_offsets $name $host_offset
+  }
+  puts [format "Host input registers clocked %.1f ps early: %d" $host_offset [llength $host_registers]]
+}
+
 balance_core_clock
 set target [expr {$::balance_target - $offset}]
 puts [format "SRAM target %.1f ps at the slow corner" $target]
@@ -213,6 +268,16 @@ if {[info exists ::env(TOP_HOLD_CELLS)] && $::env(TOP_HOLD_CELLS) != ""} {
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
 if {[llength $hold_cells] > 0} {
   set_dont_use $hold_cells
+}
+
+# HOST INPUT REGISTER ARRIVALS
+if {$host_offset > 0} {
+  set late {}
+  foreach name $host_registers {
+    lappend late [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  puts [format "Host input registers: clock %.1f to %.1f ps late, target %.1f ps at the slow corner" \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [expr {$::balance_target - $host_offset}]]
 }
 
 # SRAM ARRIVALS
