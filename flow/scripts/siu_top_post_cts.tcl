@@ -152,7 +152,8 @@ estimate_parasitics -placement
 # at SS), so a port register level with the mean misses hold at FF without buffers on its input, and
 # those buffers then break setup at SS (run 33: ten hold buffers, 299 ps at SS, on each of 35
 # registers, and -37.2 ps of setup). The registers that the host inputs reach are therefore clocked
-# HOST_IN_CLOCK_OFFSET (ps at SS) before the registers, as the SRAMs are; 0 leaves them level.
+# HOST_IN_CLOCK_OFFSET (ps at SS) before the registers, as the SRAMs are, or less where the tree
+# leaves less room; 0 leaves them level.
 set host_offset [expr {[info exists ::env(HOST_IN_CLOCK_OFFSET)] ? $::env(HOST_IN_CLOCK_OFFSET) : 0}]
 if {$host_offset > 0} {
   # The registers that the host input ports reach through logic alone, found on the netlist.
@@ -195,8 +196,22 @@ if {$host_offset > 0} {
       }
     }
   }
+  # The offset is held to the room below the latest sink, so that it never raises the balance
+  # target: at 100 ps on run 34's first tree the registers' own arrival (up to 708 ps) set the
+  # target 45 ps above the latest other sink.
+  set latest_other [tcl::mathfunc::max {*}[dict values [balance_sinks [balance_partition_latency]]]]
+  set host_raw {}
   foreach name $host_registers {
-    dict set ::balance_offsets $name $host_offset
+    lappend host_raw [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  set room [expr {$latest_other - [tcl::mathfunc::max {*}$host_raw]}]
+  puts [format "Host input registers at %.1f to %.1f ps before the balance, latest other sink %.1f ps" \
+    [tcl::mathfunc::min {*}$host_raw] [tcl::mathfunc::max {*}$host_raw] $latest_other]
+  set host_offset [expr {min($host_offset, $room)}]
+  if {$host_offset > 0} {
+    foreach name $host_registers {
+      dict set ::balance_offsets $name $host_offset
+    }
   }
   puts [format "Host input registers clocked %.1f ps early: %d" $host_offset [llength $host_registers]]
 }

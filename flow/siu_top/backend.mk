@@ -13,9 +13,10 @@ export SRAM_CLOCK_OFFSET = 104
 export SRAM_CLOCK_REACH = 60
 export SRAM_CLOCK_MARGIN = 50
 # The registers that the host inputs reach are balanced to HOST_IN_CLOCK_OFFSET ps (SS) before the
-# registers, about 60 ps at FF, in the same way (siu_top_post_cts.tcl): the hold of a host input at
-# FF then needs no buffers against sign-off's 10% of OCV between the reference's clock path and the
-# port register's, and setup at SS keeps about 170 ps for the path from the port.
+# registers, about 60 ps at FF, or less where their own arrival leaves less room below the latest
+# sink (siu_top_post_cts.tcl): the hold of a host input at FF then needs few buffers against
+# sign-off's 10% of OCV between the reference's clock path and the port register's, and setup at
+# SS keeps room for the path from the port.
 export HOST_IN_CLOCK_OFFSET = 100
 # With TOP_CLOCK_TRUNK = 1 the partitions' core_clk pins leave the builder's tree and get an H-tree
 # of BUFx12f from the root mux, a repeater at most every 110 um and a leaf buffer 4 um from each
