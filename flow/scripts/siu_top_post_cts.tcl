@@ -196,9 +196,9 @@ if {$host_offset > 0} {
       }
     }
   }
-  # The offset is held to the room below the latest sink, so that it never raises the balance
-  # target: at 100 ps on run 34's first tree the registers' own arrival (up to 708 ps) set the
-  # target 45 ps above the latest other sink.
+  # The offset is held to the room below the latest other sink, so that it never raises the
+  # balance target (on run 34's tree the registers arrived at 564 to 617 ps before the balance, the
+  # latest other sink at 808.7 ps, and the whole offset was taken).
   set latest_other [tcl::mathfunc::max {*}[dict values [balance_sinks [balance_partition_latency]]]]
   set host_raw {}
   foreach name $host_registers {
