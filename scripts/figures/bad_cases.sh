@@ -103,6 +103,11 @@ expect_failure clock_limit "FAIL *core_clk_skew" \
   "$run" siu_member "$work/clock_limit" --stage "$stage" --no-spef --modes func --corners fast \
   --limit core_skew_ps=-1
 
+# With no registers scheduled apart, the host input registers' early offset at the top comes back
+# into the register skew (run 34: 148.9 ps at SS against 100 ps, 62.8 ps without them).
+expect_failure scheduled_left_in "FAIL *core_clk_skew" \
+  "$run" siu_top "$work/scheduled_left_in" --stage "$stage" --modes func --corners slow --scheduled ""
+
 # UNTIMED ENDPOINTS
 # A finished flat report is spoilt four ways: a class without a reason, a count that does not
 # add up, a count that is not a number, and no breakdown at all.

@@ -21,15 +21,24 @@ if {$::figures::view ne "flat"} {
 # A partition's view and the SRAMs have timing checks, so their clock pins come back among the
 # registers. They are moved to their own groups, since an SRAM runs at its scheduled offset and
 # not at the registers' arrival.
+# Registers that the skew schedule clocks at an offset of their own (FIGURES_SCHEDULED, patterns
+# of instance names) form the group 'scheduled': they count for insertion, not for skew.
 set sinks {}
 set sram_names [lmap cell $::figures::srams {get_full_name $cell}]
+set scheduled [::figures::env FIGURES_SCHEDULED ""]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_full_name $cell] in $sram_names ||
       ($::figures::view eq "siu_top" && [get_property $cell ref_name] eq "siu_member")} {
     continue
   }
-  lappend sinks $pin registers
+  set group registers
+  foreach pattern $scheduled {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set group scheduled
+    }
+  }
+  lappend sinks $pin $group
 }
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
   lappend sinks [get_pins [get_full_name $cell]/CLK] clock_gates
@@ -111,7 +120,7 @@ proc ::figures::spread {entries} {
 # LATENCY BY GROUP
 ::figures::section LATENCY {clock group sinks_count min_ps max_ps mean_ps}
 dict for {clock groups} $latency {
-  foreach group {registers clock_gates srams partitions} {
+  foreach group {registers scheduled clock_gates srams partitions} {
     if {![dict exists $groups $group]} continue
     set entries [dict get $groups $group]
     lassign [::figures::spread $entries] low high mean

@@ -29,6 +29,8 @@ usage: scripts/figures/run_figures.sh siu_member|siu_top|flat|ports REPORT_DIR [
   --corners "slow fast"   corners to time
   --limit NAME=VALUE      change one limit for this run (repeatable)
   --sram-target CORNER=PS SRAM offset target at a corner, from the skew schedule
+  --scheduled "PATTERNS"  registers at offsets of their own in the skew schedule, left out of
+                          the register skew (siu_top and flat: the host input registers)
   --threads N             threads per session (1)
   --jobs N                sessions at a time, at most 2 (2)
   --timeout SECONDS       per session (10800)
@@ -65,6 +67,8 @@ check_only=0
 top_netlist="" member_netlist="" top_spef="" member_spef="" odb=""
 top_odb="" member_odb="" member_views="" levels="siu_member siu_top" outside=""
 sram_targets=()
+# The host input registers are clocked early by the skew schedule (ports/core_clk/host_in).
+scheduled="u_host_if/port_beat* u_host_if/port_valid* u_host_if/port_ready*"
 
 # OPTIONS
 while [[ $# -gt 0 ]]; do
@@ -88,6 +92,7 @@ while [[ $# -gt 0 ]]; do
     --corners) corners=$2; shift ;;
     --limit) limits="$limits $2"; shift ;;
     --sram-target) sram_targets+=("$2"); shift ;;
+    --scheduled) scheduled=$2; shift ;;
     --threads) threads=$2; shift ;;
     --jobs) parallel=$2; shift ;;
     --timeout) timeout=$2; shift ;;
@@ -117,6 +122,8 @@ results() {
 }
 
 export FIGURES_ROOT=$root
+[[ $target == siu_member ]] && scheduled=""
+export FIGURES_SCHEDULED=$scheduled
 export FIGURES_LIMITS=$limits
 export OMP_NUM_THREADS=$threads
 for setting in "${sram_targets[@]}"; do

@@ -40,7 +40,10 @@ placement, with clock wires on M5). The report says which was used.
     scripts/figures/run_figures.sh siu_member build/figures/tree --stage 4_cts --estimate
 
 `--limit NAME=VALUE` changes one limit for a run, and `--sram-target CORNER=PS` gives the SRAM
-offset target from the skew schedule. `scripts/figures/bad_cases.sh [STAGE]` spoils one input or
+offset target from the skew schedule. Registers that the skew schedule clocks at an offset of
+their own form the group `scheduled`, which counts for insertion but not for the register skew:
+at the top and flat, the host input registers (`u_host_if/port_beat*`, `port_valid`,
+`port_ready`); `--scheduled "PATTERNS"` names others, and `--scheduled ""` none. `scripts/figures/bad_cases.sh [STAGE]` spoils one input or
 limit per case and expects the driver to fail with the reason named. With `--flat-reports DIR`
 it also spoils a finished flat shift report (an unknown untimed class, a count that does not add
 up, a count that is not a number, no breakdown). `--inputs DIR` points its flat and port cases
