@@ -74,7 +74,10 @@ ECO_SETTINGS = ECO_HOLD_MARGIN=5 MEMBER_ECO=$(MEMBER_ECO)
 TOP_ECO ?= vt+hold
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_HOLD_MARGIN),-1000) TOP_ECO=$(TOP_ECO)
-TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl
+# After the hold repair it adds the hold buffers that flow/siu_top/eco_hold_pins.txt names, for
+# endpoints that sign-off read under 0 where the flow's timing read them above its margin (run 34).
+TOP_ECO_HOLD_PINS ?= $(FLOW_DIR)/siu_top/eco_hold_pins.txt
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl $(TOP_ECO_HOLD_PINS)
 
 # $(call eco_swaps,LEVEL,SDC,RESULTS,OUTPUT) extracts the routed layout and makes the
 # threshold-voltage swaps on it, into OUTPUT.
@@ -407,7 +410,7 @@ ifeq ($(TOP_ECO),vt)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route.odb)
 else ifeq ($(TOP_ECO),vt+hold)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb)
-	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS),eco_route_slew.tcl)
+	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS) ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS),eco_route_slew.tcl)
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco $(TOP_ECO_SETTINGS))

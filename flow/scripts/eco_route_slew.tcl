@@ -1,7 +1,8 @@
 # TIMING ECO WITH SLEW REPAIR
 # The ECO of eco_route.tcl, with a repair of slew and capacitance, 10% under the limits, ahead of
-# its hold repair, on the same extracted parasitics; the nets that it changes are routed again with
-# the hold buffers' nets. Used with ECO_REPAIR=hold.
+# its hold repair, on the same extracted parasitics, and after it the hold buffers that
+# ECO_HOLD_PINS names, if set (eco_hold_pins.txt: a cell, a count and the load pins on each line).
+# The nets that they change are routed again with the hold buffers' nets. Used with ECO_REPAIR=hold.
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
   if {"-hold" in $args} {
@@ -9,5 +10,32 @@ proc repair_timing {args} {
     report_slack "Slew repaired"
   }
   eco_repair_timing {*}$args
+  if {"-hold" in $args && [info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+    eco_hold_pins $::env(ECO_HOLD_PINS)
+  }
+}
+
+proc eco_hold_pins {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line cell chain
+    set names [lrange $line 2 end]
+    set pins [get_pins -quiet $names]
+    if {[llength $pins] != [llength $names]} {
+      utl::error FLW 582 "$file: [llength $pins] of the pins [join $names {, }] found."
+    }
+    for {set i 0} {$i < $chain} {incr i} {
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    }
+  }
+  puts "Hold buffers by name: $count ($file)"
 }
 source [file join [file dirname [info script]] eco_route.tcl]
