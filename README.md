@@ -7,9 +7,9 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route33.png" alt="Streamed siu_top of run 33" width="640">
+<img src="runs/images/siu_top_route34.png" alt="Streamed siu_top of run 34" width="640">
 
-M4 to M7 of the streamed top of run 33: partitions 0 to 3 along the north edge and 4 to 7 along
+M4 to M7 of the streamed top of run 34: partitions 0 to 3 along the north edge and 4 to 7 along
 the south edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on
 the west edge.
 
@@ -18,10 +18,10 @@ the west edge.
 The partition is signed off; the top is not. Run 33 (`runs/33_gate_clusters_and_restitch.rst`)
 built both levels from nothing on the RTL of run 32, which carries four behaviour mends (lock
 after a reset, words at bit offset 0, pattern registers taken whole, a late candidate's hold) and
-shift constraints that time every register behind a clock gate, at both levels. The partition's
-clock gates now drive clock buffers beside their register clusters, and its chains are stitched
-again in clock-tree order, so that the final netlist's gate-level model runs within sign-off's
-time limits.
+shift constraints that time every register behind a clock gate, at both levels, and signed off
+the partition. Run 34 (`runs/34_top_on_final_views.rst`) built the top again on the finished
+partition's views, with the host input registers clocked early by the skew schedule and slew
+repaired in the routed top's ECO.
 
 - `siu_member` (run 33, `make FLOW_THREADS=8 member-abstract` from 0cf8a07's files, then the
   sign-off steps of `make signoff` at 3f80630: `make SIGNOFF_FLAGS=--record
@@ -29,49 +29,51 @@ time limits.
   siu_member: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults,
   record`. Setup +13.0 ps at SS, hold +6.4 ps at FF in func and +6.2 ps in shift, every
   gate-level run of the synthesized and the final netlist passing, power 15.51 mW at TT, IR drop
-  0.57%. Our 27 figures pass and the scan shift passes through all 4 chains.
-- `siu_top` (run 33, `make FLOW_THREADS=7 top-grt` from 0cf8a07's files on the partition's
-  tree-stage views, `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final` at 3f80630, then at
-  d6a7c7d `make SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` and our checks as `make
-  signoff` runs them): `SIGNOFF FAIL siu_top (not signed off): 26 passed; failed: slack,
-  electrical; open: constrained`. Setup -37.2 ps at SS on 35 host input port registers, hold
-  -2.6 ps at FF on 12 endpoints and -0.5 ps at TT on one partition ingress path, 31 pins over the
-  slew limit; the run 31 row of host output setup was stale. Every gate-level run passes, power
-  339.5 mW, IR drop 1.47%. Our figures fail on the clocks: insertion 882.7 ps at SS against
-  595 ps, registers alone 107.4 ps at SS against 100 ps, SRAM clocks 52.1 ps off target; flat
-  setup -9.6 ps, flat hold -19.3 ps, flat register skew 187.7 ps. Scan shift passes through all
-  34 chains and the four-state run passes. The top's tree was balanced to the partition's
-  tree-stage view, whose clock arrivals differ from the routed partition's; the default is now
-  the finished partition's views (55abc11), and the top's pending rows were written from this
-  run after it.
+  0.57%. Our 27 figures pass and the scan shift passes through all 4 chains. Run 34 did not
+  change it.
+- `siu_top` (run 34, `make FLOW_THREADS=14 top-final` at 7e38ab6, then at ff4c226 `make
+  SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` and our checks as `make signoff` runs
+  them): the sign-off run was killed for want of memory before its verdict (beside the ECO below),
+  with 20 checks passed, slack and electrical failed and constrained open. Setup passes at every
+  corner, slew passes, and hold
+  misses by 5.0 ps at FF, in func and in shift, on two endpoints (`u_host_if/request_address[14]`
+  and `request_wdata[14]`, fed from the early host input register `port_beat[14]`), which the
+  flow's own timing read above its margin. Our figures: insertion 786.6 ps at SS against 595 ps,
+  SRAM clocks 29.0 ps off target and 34.7 ps early at FF against 45 ps; registers alone 62.8 ps
+  at SS (100). Flat: setup +17.1 ps, hold -5.1 ps at SS on one partition ingress path and
+  -2.9 ps at FF on three, register skew 121.8 ps at SS. Scan shift passes through all 34 chains
+  and the four-state run passes.
+- The top's ECO now adds hold buffers by name after its hold repair (`flow/siu_top/
+  eco_hold_pins.txt`, 792272f), one for the two endpoints above. Its ECO stage was made on run 34's routed top; the finished top
+  and its whole sign-off are not yet recorded here.
 
 Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
-at 3f80630) and from run 33 for the top (made from 0cf8a07's files through global routing with
-`TOP_VIEWS_STAGE=4_cts`, the default until 55abc11, finished at 3f80630, signed off at
-d6a7c7d), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at 3f128a2: `12 passed, 0 failed` in 27 minutes
-(at 6ce772a in 28 minutes, at 9c49a4a in 44 beside the top's routing). The later commits change
-pending rows' wording, this file and the top's ECO key, which CI does not reach.
+at 3f80630) and from run 34 for the top (built at 7e38ab6; ff4c226 changes only a comment of the
+tree stage's script, whose key was then set by hand; sign-off at ff4c226, our figures with
+fdf566e's figure scripts), unless a row names another run. CI (`.ci/run`, clean clone, empty
+HOME) passed at 816a27d: `12 passed, 0 failed` in 27 minutes; the later commits change the top's
+tree stage and ECO, our figure scripts, pending rows and records, which CI does not reach.
 
 ## Targets and results
 
 Timing is sign-off's, on extracted parasitics, in the worst mode and corner, unless the row says
 otherwise. Limits are the specification's (plan, Clocking targets and Size; interface).
 
-| target | limit | `siu_member` (run 33) | `siu_top` (run 33) |
+| target | limit | `siu_member` (run 33) | `siu_top` (run 34) |
 |---|---|---|---|
-| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | -37.2 ps at SS on 35 endpoints (host input port registers; run 31: output -0.9 ps) |
-| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | -2.6 ps at FF on 12 endpoints (host input port registers and others), -0.5 ps at TT on 1 (`u_member3/ing_data[83]` into `u_delay_unit3`; run 31: -6.7 ps) |
-| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | -2.5 ps at FF on 11 endpoints, -0.5 ps at TT on 1, every register timed |
-| max slew | 0.32 ns | met (305.5 ps at SS) | 31 pins over at SS, up to 339.6 ps (`u_delay_unit5`; 62 at FF, up to 354.1 ps) |
-| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 41.0 ps at TT (run 31: 48.7 ps) |
-| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 34.6 ps against 44.4 ps |
-| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup -9.6 ps at SS (host inputs), func hold -19.3 ps at SS and -19.4 ps at FF (partition ingress registers into the delay units), shift hold -19.3 ps at SS and -12.1 ps at FF (R6 missed; run 31: -14.0, -15.2 and -7.5 ps) |
-| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 882.7 ps at SS, 563.7 ps at FF (run 31: 784.5 and 508.4 ps) |
+| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | met at SS, TT and FF (run 33: -37.2 ps at SS on 35 host input port registers) |
+| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | -5.0 ps at FF on 2 endpoints (`u_host_if/request_address[14]` and `request_wdata[14]`), met at TT and SS (run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
+| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | -5.0 ps at FF on the same 2 endpoints, met at TT and SS, every register timed (run 33: -2.5 ps at FF on 11) |
+| max slew | 0.32 ns | met (305.5 ps at SS) | met (run 33: 31 pins over at SS, up to 339.6 ps) |
+| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | passed (run 34's sign-off was stopped before its report; run 33: 41.0 ps) |
+| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | passed, the 51 host input registers listed as scheduled apart (run 33: 34.6 ps against 44.4 ps) |
+| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, func hold -5.1 ps at SS on 1 endpoint (`u_member1` ingress into `u_delay_unit1`) and -2.9 ps at FF on 3 (`u_member1` configuration read data, and `u_host_if/port_beat[14]`), the same in shift (R6 missed; run 33: -9.6, -19.3 and -19.4 ps) |
+| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 786.6 ps at SS, 497.4 ps at FF; flat 784.7 ps at SS (run 33: 882.7 and 563.7 ps; run 31: 784.5 and 508.4 ps) |
 | rx_clk insertion | 350 ps | 216.9 ps at SS | 218.5 to 222.4 ps at SS (flat) |
-| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 107.4 / 78.9 ps (SS / FF; with gates 158.6 / 108.3 ps); flat 187.7 / 126.7 ps (fail; run 31: 111.2 / 83.7 ps) |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 15.3 ps early at FF; 52.1 ps (SS) and 43.1 ps (FF) off target (run 31: 34.1, 37.9 and 30.4 ps) |
-| hold buffers, share of cell area | under 8% / 10% | 1.57% (own figures; run 32: 5.70%) | 7.10% (own figures; run 31: 5.69%) |
-| SLVT share, cells | at most 32% | 27.62% | 5.80% |
+| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 62.8 / 53.7 ps (SS / FF; the scheduled host input registers aside, 103 / 60 ps early; with gates 121.4 / 81.6 ps); flat 121.8 / 84.6 ps (fail at SS; run 33: 187.7 / 126.7 ps, run 31: 111.2 / 83.7 ps) |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 34.7 ps early at FF; 29.0 ps (SS) and 21.5 ps (FF) off target (run 33: 15.3, 52.1 and 43.1 ps; run 31: 34.1, 37.9 and 30.4 ps) |
+| hold buffers, share of cell area | under 8% / 10% | 1.57% (own figures; run 32: 5.70%) | 6.60% (own figures; run 33: 7.10%) |
+| SLVT share, cells | at most 32% | 27.62% | 5.73% |
 | cells after synthesis | 78,000 / 51,000 | 43,741 | 48,982 |
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 17,133 um2 (sign-off record) | 819.94 x 406.08 um (332,960 um2) |
 | core utilization, final | 52% | 48.0% (7,941.6 um2 of cells in 16,538.6 um2 of core) |  |
@@ -91,34 +93,30 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 33), the
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 34), the
 partition's views written one corner a session, the partition's setup ECO by threshold-voltage
 swaps, which changes no wire (run 20), and its hold ECO after routing (run 32), the partition's
 output port buffers (run 26) and port register skew (run 29), and the partition's sign-off with
-every gate-level run of its final netlist, power and IR drop (run 33).
+every gate-level run of its final netlist, power and IR drop (run 33); at the top, setup, the host
+input window (its registers early by the skew schedule), slew after routing and hold at TT and SS
+(run 34).
 
 Open (each miss of a check with its row and figure in `signoff/pending`):
 
-- The top's clock tree against the routed partition. The top is placed, given its tree and
-  routed on the partition's tree-stage views, so that it is built while the partition is routed,
-  but the routed partition's clock arrivals differ from that view's (its latest register at
-  359.5 ps at SS against the view's 320.3 ps clock tree path). Against the partitions' registers
-  the top's are off: flat register skew 187.7 ps at SS, flat hold -19.3 ps from the partitions'
-  ingress port registers into the delay units (their launch early against the delay units'
-  capture, although the partitions' latest registers are later than the view said), SRAM clocks
-  52.1 ps off target. Which arrivals set each miss was not measured. The top's tree is now
-  balanced on the finished partition's views (`TOP_VIEWS_STAGE=6_final`); the top was not built
-  again on them.
-- Insertion at the top: 882.7 ps at SS against 595 ps (run 31: 784.5 ps). The trunk reaches the
-  partition pins at about 459 ps at the tree stage and the partition's tree takes 359.5 ps against its 220 ps
-  (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk can
-  reach from the west pin). The partition's cluster buffers of run 33 added 47 ps to its tree.
-- The top's host input ports: setup -37.2 ps at SS on 35 endpoints and hold -2.6 ps at FF. The
-  port budget counts from the register nearest the mean arrival, the host port registers are
-  clocked about 90 ps before it, and global routing's hold repair put ten hold buffers on the
-  input path; the window between the two is too narrow at both corners.
-- The top's slew: 31 pins over 0.32 ns at SS after routing, since the top's ECO repairs hold
-  alone.
+- Hold at the top at FF: -5.0 ps on two endpoints fed from the early host input register
+  `u_host_if/port_beat[14]` (run 34). The ECO's buffers by name (792272f) are for them; the
+  finished top with them has not been signed off here yet.
+- Insertion at the top: 786.6 ps at SS against 595 ps (run 33: 882.7 ps; run 31: 784.5 ps). The
+  trunk reaches the partition pins at about 453 ps and the partition's tree takes up to 359.5 ps
+  against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least
+  the trunk can reach from the west pin). The balance target was set by an SRAM's effective
+  arrival, 45 ps above the latest register before the SRAMs joined.
+- SRAM clocks: 29.0 ps (SS) and 21.5 ps (FF) from their target, 34.7 ps early at FF against
+  45 ps (run 34).
+- Flat timing across the levels: hold -5.1 ps at SS on one partition ingress path into
+  `u_delay_unit1` and -2.9 ps at FF on three (R6 missed), register skew 121.8 ps at SS against
+  100 ps (run 34). Flat timing reads a partition's paths a few picoseconds worse than the top
+  does with the partition's views.
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
   registers are not scheduled at those arrivals (run 31's figures; not run again).
 - The receive chains' shift ports at the top (constrained).
@@ -133,9 +131,9 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
   partition read, which no partition reads, and the second only a frame start on the word where
   lock drops, while `ing_valid` is low. The tool's proof of equivalence runs out of time on
   the whole design, so both stay survivors (run 31's finding; run 33's sign-off again caught 29 of 30 and 19 of 20).
-- The top's stages were made with 7 threads to global routing and with 8 after, with their keys
-  set by hand (`runs/33_gate_clusters_and_restitch.rst`, Stages keyed by thread count); a make
-  of the top from nothing with 8 threads was not run.
+- The keys of the top's tree stage, global routing and detailed routing were set by hand to a
+  comment-only change of `siu_top_post_cts.tcl` (ff4c226) before the ECO stage was made again
+  (`runs/34_top_on_final_views.rst`).
 
 The partition is signed off. The top, and so the design, is not. Release 1.0 is not made:
 `signoff run --release` was not run at either level.
@@ -222,6 +220,12 @@ minutes of global placement, 10 for its tree and 55 for global routing with its 
 80 minutes of detailed routing (22.0 GB) and 85 for its ECO stage, whose routing goes over the
 whole block again, and 80 minutes for its whole sign-off run on 11 cores, with its figures,
 flat timing, scan shift and four-state run beside it.
+
+Run 34 built the top alone, from synthesis on the finished partition's views, with 14 threads:
+40 minutes to global placement, 7 for its tree, 55 for global routing with its hold repair, 36 of
+detailed routing (23.6 GB), 36 for the ECO stage and 19 to finish. Its sign-off run was killed for
+want of memory beside a second ECO stage (19 GB for its layout rules beside 22 GB of routing):
+nothing else large should run beside either.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
