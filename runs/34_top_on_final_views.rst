@@ -141,3 +141,42 @@ top (``make FLOW_THREADS=8 top-eco``, with the keys of the tree stage, global ro
 detailed routing set by hand to ff4c226's comment-only change of ``siu_top_post_cts.tcl``): the
 same 11 swaps and 90 hold buffers, the named buffer, 490 nets routed again to 0 violations, in
 55 minutes beside the sign-off run above.
+The top was then finished again (``make FLOW_THREADS=14 top-final``, 19 minutes) and signed off
+alone, at 23ab22d, whose pending rows no longer hold the two hold misses
+(``make SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top``)::
+
+    SIGNOFF OPEN siu_top (not signed off): 28 passed; open: constrained; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+    slack       42 of 42 items passed: setup/func/SS +11.5 ps (host_in_data[6] to
+                u_host_if/port_beat[6]); hold/func/FF and hold/shift/FF +1.3 ps
+                (u_delay_unit2/in_word[4] to pair_word[4]); hold/func/TT +13.6 ps
+    electrical  13 of 13 passed (slew, capacitance)
+    clocks      clock pin slew 36.6 ps at TT; port register skew 20.8 ps against 44.4 ps at SS
+                (65 port registers; the 51 host input registers listed apart)
+    gatesim     22 of 22; power 338.6 mW; ir VSS 0.79%, VDD 0.78% (at most 2%)
+    coverage    100% of lines, 99.7% of branches; mutants 29 of 30 (all), 19 of 20 (control)
+    drc, lvs    pass; routing 0 violations
+    constrained open: the receive chains' shift ports (pending since run 14)
+
+The run took 86 minutes on 11 cores, with our checks beside it and nothing else large.
+
+Our checks on the finished top: the figures of the top are as in the table above (the one buffer
+moves no clock), missing insertion and the SRAM offsets alone; the scan shift simulation passes
+through all 34 chains; the four-state run passes. Flat timing: setup +17.1 ps at SS; hold
+-5.1 ps at SS on ``u_member1/u_ing_port/ing_data[33]`` to ``u_delay_unit1/in_word[33]`` and
+-2.9 ps at FF on two (``u_member1/u_member_cfg/cfg_rdata[0]`` and ``[2]`` into ``u_cfg_fanout``),
+the same in shift; ``port_beat[14]`` to ``request_address[14]`` now passes. Flat register skew
+121.8 ps at SS, 84.6 ps at FF; core_clk 784.7 ps at SS.
+
+The picture above is of this finished top.
+
+Not run in run 34
+-----------------
+
+- The partition: not built again, so its tree stays at run 33's (359.5 ps at SS against its
+  220 ps budget).
+- The skew schedule table (``scripts/schedule/run_schedule.sh``), the hand-off and the port budgets
+  against outside clocks (``run_figures.sh ports``).
+- ``signoff run --release`` at either level.
+- The flat hold misses were not given buffers: only sign-off's misses were.

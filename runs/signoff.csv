@@ -14,16 +14,16 @@ siu_member,synth_cells,43741
 siu_member,timed_endpoints,37772
 siu_member,wire_length_um,503857
 siu_top,bench_member_mbps,111999
-siu_top,cell_area_um2,9519.52
+siu_top,cell_area_um2,9426.76
 siu_top,core_area_um2,330316
 siu_top,die_area_um2,332960
 siu_top,excepted_endpoints,1495
 siu_top,exceptions,17
-siu_top,hold_slack_ns,-0.002637
+siu_top,hold_slack_ns,0.001303
 siu_top,max_delays_ns,0.8888
 siu_top,period_ns,0.8888
-siu_top,power_mw,339.542
-siu_top,setup_slack_ns,-0.037215
+siu_top,power_mw,338.617
+siu_top,setup_slack_ns,0.011461
 siu_top,synth_cells,48982
-siu_top,timed_endpoints,62483
-siu_top,wire_length_um,864970
+siu_top,timed_endpoints,62486
+siu_top,wire_length_um,871324

@@ -31,28 +31,25 @@ repaired in the routed top's ECO.
   gate-level run of the synthesized and the final netlist passing, power 15.51 mW at TT, IR drop
   0.57%. Our 27 figures pass and the scan shift passes through all 4 chains. Run 34 did not
   change it.
-- `siu_top` (run 34, `make FLOW_THREADS=14 top-final` at 7e38ab6, then at ff4c226 `make
-  SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` and our checks as `make signoff` runs
-  them): the sign-off run was killed for want of memory before its verdict (beside the ECO below),
-  with 20 checks passed, slack and electrical failed and constrained open. Setup passes at every
-  corner, slew passes, and hold
-  misses by 5.0 ps at FF, in func and in shift, on two endpoints (`u_host_if/request_address[14]`
-  and `request_wdata[14]`, fed from the early host input register `port_beat[14]`), which the
-  flow's own timing read above its margin. Our figures: insertion 786.6 ps at SS against 595 ps,
-  SRAM clocks 29.0 ps off target and 34.7 ps early at FF against 45 ps; registers alone 62.8 ps
-  at SS (100). Flat: setup +17.1 ps, hold -5.1 ps at SS on one partition ingress path and
-  -2.9 ps at FF on three, register skew 121.8 ps at SS. Scan shift passes through all 34 chains
-  and the four-state run passes.
-- The top's ECO now adds hold buffers by name after its hold repair (`flow/siu_top/
-  eco_hold_pins.txt`, 792272f), one for the two endpoints above. Its ECO stage was made on run 34's routed top; the finished top
-  and its whole sign-off are not yet recorded here.
+- `siu_top` (run 34, `make FLOW_THREADS=14 top-final` at 7e38ab6, its ECO stage made again
+  with the hold buffers by name of 792272f and finished at 23ab22d, then `make
+  SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` at 23ab22d and our checks as `make
+  signoff` runs them): `SIGNOFF OPEN siu_top (not signed off): 28 passed; open: constrained`.
+  Setup +11.5 ps at SS, hold +1.3 ps at FF in func and in shift, slew met, every gate-level run
+  passing, power 338.6 mW, IR drop 0.79%, DRC and LVS clean. The open item is the receive
+  chains' shift ports (pending since run 14). Our figures fail on insertion (786.6 ps at SS
+  against 595 ps) and the SRAM offsets (29.0 ps off target, 34.7 ps early at FF against 45 ps);
+  registers alone spread 62.8 ps at SS. Flat: setup +17.1 ps, hold -5.1 ps at SS on one
+  partition ingress path and -2.9 ps at FF on two, register skew 121.8 ps at SS. Scan shift
+  passes through all 34 chains and the four-state run passes.
 
 Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
-at 3f80630) and from run 34 for the top (built at 7e38ab6; ff4c226 changes only a comment of the
-tree stage's script, whose key was then set by hand; sign-off at ff4c226, our figures with
-fdf566e's figure scripts), unless a row names another run. CI (`.ci/run`, clean clone, empty
-HOME) passed at 816a27d: `12 passed, 0 failed` in 27 minutes; the later commits change the top's
-tree stage and ECO, our figure scripts, pending rows and records, which CI does not reach.
+at 3f80630) and from run 34 for the top (built at 7e38ab6, ECO stage and finishing at 23ab22d,
+whose files differ from the build's only by a comment of the tree stage's script, with the keys
+set by hand; sign-off at 23ab22d; our figures with fdf566e's scripts), unless a row names another
+run. CI (`.ci/run`, clean clone, empty HOME) passed at 816a27d: `12 passed, 0 failed` in 27
+minutes; the later commits change the top's tree and ECO stages, our figure scripts, pending rows
+and records, which CI does not reach.
 
 ## Targets and results
 
@@ -61,13 +58,13 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 
 | target | limit | `siu_member` (run 33) | `siu_top` (run 34) |
 |---|---|---|---|
-| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | met at SS, TT and FF (run 33: -37.2 ps at SS on 35 host input port registers) |
-| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | -5.0 ps at FF on 2 endpoints (`u_host_if/request_address[14]` and `request_wdata[14]`), met at TT and SS (run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
-| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | -5.0 ps at FF on the same 2 endpoints, met at TT and SS, every register timed (run 33: -2.5 ps at FF on 11) |
+| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | +11.5 ps at SS (`host_in_data[6]` into `u_host_if/port_beat[6]`; run 33: -37.2 ps on 35 host input port registers) |
+| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | +1.3 ps at FF, +13.6 ps at TT (before the two buffers by name: -5.0 ps at FF on 2; run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
+| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | +1.3 ps at FF, every register timed (run 33: -2.5 ps at FF on 11) |
 | max slew | 0.32 ns | met (305.5 ps at SS) | met (run 33: 31 pins over at SS, up to 339.6 ps) |
-| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | passed (run 34's sign-off was stopped before its report; run 33: 41.0 ps) |
-| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | passed, the 51 host input registers listed as scheduled apart (run 33: 34.6 ps against 44.4 ps) |
-| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, func hold -5.1 ps at SS on 1 endpoint (`u_member1` ingress into `u_delay_unit1`) and -2.9 ps at FF on 3 (`u_member1` configuration read data, and `u_host_if/port_beat[14]`), the same in shift (R6 missed; run 33: -9.6, -19.3 and -19.4 ps) |
+| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 36.6 ps at TT (run 33: 41.0 ps) |
+| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 20.8 ps against 44.4 ps, the 51 host input registers listed apart (run 33: 34.6 ps) |
+| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, func hold -5.1 ps at SS on 1 endpoint (`u_member1` ingress into `u_delay_unit1`) and -2.9 ps at FF on 2 (`u_member1` configuration read data into `u_cfg_fanout`), the same in shift (R6 missed; run 33: -9.6, -19.3 and -19.4 ps) |
 | core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 786.6 ps at SS, 497.4 ps at FF; flat 784.7 ps at SS (run 33: 882.7 and 563.7 ps; run 31: 784.5 and 508.4 ps) |
 | rx_clk insertion | 350 ps | 216.9 ps at SS | 218.5 to 222.4 ps at SS (flat) |
 | skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 62.8 / 53.7 ps (SS / FF; the scheduled host input registers aside, 103 / 60 ps early; with gates 121.4 / 81.6 ps); flat 121.8 / 84.6 ps (fail at SS; run 33: 187.7 / 126.7 ps, run 31: 111.2 / 83.7 ps) |
@@ -78,7 +75,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 17,133 um2 (sign-off record) | 819.94 x 406.08 um (332,960 um2) |
 | core utilization, final | 52% | 48.0% (7,941.6 um2 of cells in 16,538.6 um2 of core) |  |
 | channels between partitions | at most 12 um |  | 10.8 um (run 14) |
-| IR drop, sign-off | 1% partition, 2% top | 0.57% (VDD; VSS 0.46%) | 1.47% (VSS; VDD 0.77%; run 31: 0.89%) |
+| IR drop, sign-off | 1% partition, 2% top | 0.57% (VDD; VSS 0.46%) | 0.79% (VSS; VDD 0.78%; run 33: 1.47%) |
 | detailed routing violations | 0 | 0 | 0 |
 | member throughput (`FIGURE member_mbps`) | at least 111,810 Mb/s | 111,999 Mb/s | 111,999 Mb/s |
 | latency, last member at delay 0 | 18 cycles FIFO read to transmit; 24 port to port | at most 5 core cycles from the FIFO read to the ingress output at every bit offset (ingress unit bench at b04cd2c) | at most 18 and 22.61 core cycles, member 0 at bit offset 0 (bench `fifo_latency_cycles` 18 in every run, at b04cd2c) |
@@ -97,15 +94,12 @@ given clock trees, routed with no violations, filled and streamed to GDS (runs 1
 partition's views written one corner a session, the partition's setup ECO by threshold-voltage
 swaps, which changes no wire (run 20), and its hold ECO after routing (run 32), the partition's
 output port buffers (run 26) and port register skew (run 29), and the partition's sign-off with
-every gate-level run of its final netlist, power and IR drop (run 33); at the top, setup, the host
-input window (its registers early by the skew schedule), slew after routing and hold at TT and SS
-(run 34).
+every gate-level run of its final netlist, power and IR drop (run 33); at the top, setup and hold in
+every mode and corner with the host input registers early by the skew schedule, slew after
+routing, and every sign-off check but the receive chains' shift ports (run 34).
 
 Open (each miss of a check with its row and figure in `signoff/pending`):
 
-- Hold at the top at FF: -5.0 ps on two endpoints fed from the early host input register
-  `u_host_if/port_beat[14]` (run 34). The ECO's buffers by name (792272f) are for them; the
-  finished top with them has not been signed off here yet.
 - Insertion at the top: 786.6 ps at SS against 595 ps (run 33: 882.7 ps; run 31: 784.5 ps). The
   trunk reaches the partition pins at about 453 ps and the partition's tree takes up to 359.5 ps
   against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least
@@ -135,7 +129,8 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
   comment-only change of `siu_top_post_cts.tcl` (ff4c226) before the ECO stage was made again
   (`runs/34_top_on_final_views.rst`).
 
-The partition is signed off. The top, and so the design, is not. Release 1.0 is not made:
+The partition is signed off. The top, and so the design, is not: its sign-off is open on the
+receive chains' shift ports, and our figures miss insertion, the SRAM offsets and flat timing. Release 1.0 is not made:
 `signoff run --release` was not run at either level.
 
 ## Tools
@@ -223,9 +218,9 @@ flat timing, scan shift and four-state run beside it.
 
 Run 34 built the top alone, from synthesis on the finished partition's views, with 14 threads:
 40 minutes to global placement, 7 for its tree, 55 for global routing with its hold repair, 36 of
-detailed routing (23.6 GB), 36 for the ECO stage and 19 to finish. Its sign-off run was killed for
-want of memory beside a second ECO stage (19 GB for its layout rules beside 22 GB of routing):
-nothing else large should run beside either.
+detailed routing (23.6 GB), 36 for the ECO stage and 19 to finish. Its first sign-off run was killed
+for want of memory beside a second ECO stage (19 GB for its layout rules beside 22 GB of
+routing), so nothing else large should run beside either; the second took 86 minutes on 11 cores.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
