@@ -108,7 +108,7 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
 - SRAM clocks: 29.0 ps (SS) and 21.5 ps (FF) from their target, 34.7 ps early at FF against
   45 ps (run 34).
 - Flat timing across the levels: hold -5.1 ps at SS on one partition ingress path into
-  `u_delay_unit1` and -2.9 ps at FF on three (R6 missed), register skew 121.8 ps at SS against
+  `u_delay_unit1` and -2.9 ps at FF on two (R6 missed), register skew 121.8 ps at SS against
   100 ps (run 34). Flat timing reads a partition's paths a few picoseconds worse than the top
   does with the partition's views.
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
