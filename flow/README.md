@@ -178,13 +178,14 @@ follows it.
   before the SRAM's target, never on the root mux's own net, and then balances every `core_clk`
   sink from the top down to the
   latest effective arrival at the slow corner: a partition's pin counts with the clock tree path
-  of its view, an SRAM with its scheduled 88 ps early offset. Chains are of BUFx4f, with a BUFx12f
+  of its view, an SRAM with its scheduled 104 ps early offset, and each register that a host input
+  reaches with `HOST_IN_CLOCK_OFFSET` (100 ps), or less where the registers' own arrival leaves
+  less room below the latest other sink. Chains are of BUFx4f, with a BUFx12f
   next to the loads where a chain drives several pins, a partition or an SRAM, in up to four
   rounds with the measured delay of a buffer in place. `scan_mode` is then repaired with its case
   analysis lifted, each unbuffered input port gets a BUFx4f at its pin, and setup and hold are
-  repaired at both corners. With `TOP_CLOCK_TRUNK=1` the partitions' `core_clk` pins get an own
-  trunk (`siu_top_trunk.tcl`), which is off, as its trial gained only 36 ps (run 12) and did not
-  mend hold (run 21).
+  repaired at both corners. With `TOP_CLOCK_TRUNK=1`, the default, the partitions' `core_clk` pins
+  get an own trunk (`siu_top_trunk.tcl`).
 - Top tree structure (run 21, on by default): before the tree, `siu_top_pre_cts.tcl` clones every
   clock gate of more than `TOP_CLOCK_GATE_FANOUT` (24) registers beside each share of them, and
   hangs each unit's sinks behind a BUFx12f tap at the unit's centre (`TOP_CLOCK_UNITS`; units of
@@ -248,7 +249,10 @@ follows it.
   again. It is the partition's default (`MEMBER_ECO=vt+hold`): in run 32 it inserted 22 buffers and
   took sign-off's hold at FF from -1.1 to +2.3 ps. The router still goes over the whole block
   (25 minutes on the partition). The top takes it too (`TOP_ECO=vt+hold`) from run 33 on, since
-  run 31's routed top missed hold at FF by up to 6.7 ps on 8 endpoints after its swaps.
+  run 31's routed top missed hold at FF by up to 6.7 ps on 8 endpoints after its swaps. The top's
+  runs `eco_route_slew.tcl`, which repairs slew and capacitance ahead of the hold buffers and adds
+  after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 34: one, for two
+  endpoints that sign-off read at -5.0 ps at FF and the flow above its margin).
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
 The partition's views (`write_abstract.tcl`) are written one corner a session, so that each
