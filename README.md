@@ -32,7 +32,7 @@ repaired in the routed top's ECO.
   0.57%. Our 27 figures pass and the scan shift passes through all 4 chains. Run 34 did not
   change it.
 - `siu_top` (run 34, `make FLOW_THREADS=14 top-final` at 7e38ab6, its ECO stage made again
-  with the hold buffers by name of 792272f and finished at 23ab22d, then `make
+  at 792272f with the hold buffers by name and finished on the same flow files, then `make
   SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` at 23ab22d and our checks as `make
   signoff` runs them): `SIGNOFF OPEN siu_top (not signed off): 28 passed; open: constrained`.
   Setup +11.5 ps at SS, hold +1.3 ps at FF in func and in shift, slew met, every gate-level run
@@ -44,9 +44,9 @@ repaired in the routed top's ECO.
   passes through all 34 chains and the four-state run passes.
 
 Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
-at 3f80630) and from run 34 for the top (built at 7e38ab6, ECO stage and finishing at 23ab22d,
-whose files differ from the build's only by a comment of the tree stage's script, with the keys
-set by hand; sign-off at 23ab22d; our figures with fdf566e's scripts), unless a row names another
+at 3f80630) and from run 34 for the top (built at 7e38ab6, ECO stage and finishing at 792272f's
+flow files, which differ from the build's before the ECO only by a comment of the tree stage's
+script, with the keys set by hand; sign-off at 23ab22d; our figures with fdf566e's scripts), unless a row names another
 run. CI (`.ci/run`, clean clone, empty HOME) passed at 816a27d: `12 passed, 0 failed` in 27
 minutes; the later commits change the top's tree and ECO stages, our figure scripts, pending rows
 and records, which CI does not reach.
