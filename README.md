@@ -47,9 +47,8 @@ Figures below come from run 33 for the partition (its build from 0cf8a07's files
 at 3f80630) and from run 34 for the top (built at 7e38ab6, ECO stage and finishing at 792272f's
 flow files, which differ from the build's before the ECO only by a comment of the tree stage's
 script, with the keys set by hand; sign-off at 23ab22d; our figures with fdf566e's scripts), unless a row names another
-run. CI (`.ci/run`, clean clone, empty HOME) passed at 816a27d: `12 passed, 0 failed` in 27
-minutes; the later commits change the top's tree and ECO stages, our figure scripts, pending rows
-and records, which CI does not reach.
+run. CI (`.ci/run`, clean clone, empty HOME) passed at 1b3390f: `12 passed, 0 failed` in 29
+minutes (at 816a27d in 27); the later commits change only the flow notes and this file.
 
 ## Targets and results
 
