@@ -36,6 +36,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   foreach pattern $scheduled {
     if {[string match $pattern [get_full_name $cell]]} {
       set group scheduled
+      break
     }
   }
   lappend sinks $pin $group

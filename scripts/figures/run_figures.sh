@@ -67,8 +67,7 @@ check_only=0
 top_netlist="" member_netlist="" top_spef="" member_spef="" odb=""
 top_odb="" member_odb="" member_views="" levels="siu_member siu_top" outside=""
 sram_targets=()
-# The host input registers are clocked early by the skew schedule (ports/core_clk/host_in).
-scheduled="u_host_if/port_beat* u_host_if/port_valid* u_host_if/port_ready*"
+scheduled_given=0
 
 # OPTIONS
 while [[ $# -gt 0 ]]; do
@@ -92,7 +91,7 @@ while [[ $# -gt 0 ]]; do
     --corners) corners=$2; shift ;;
     --limit) limits="$limits $2"; shift ;;
     --sram-target) sram_targets+=("$2"); shift ;;
-    --scheduled) scheduled=$2; shift ;;
+    --scheduled) scheduled=$2; scheduled_given=1; shift ;;
     --threads) threads=$2; shift ;;
     --jobs) parallel=$2; shift ;;
     --timeout) timeout=$2; shift ;;
@@ -122,7 +121,12 @@ results() {
 }
 
 export FIGURES_ROOT=$root
-[[ $target == siu_member ]] && scheduled=""
+# By default, at the top and flat, the host input registers, which the skew schedule clocks early
+# (ports/core_clk/host_in, the same names as under [[timing.offset]] in signoff/siu_top.toml).
+if [[ $scheduled_given == 0 ]]; then
+  scheduled=""
+  [[ $target == siu_member ]] || scheduled="u_host_if/port_beat* u_host_if/port_valid* u_host_if/port_ready*"
+fi
 export FIGURES_SCHEDULED=$scheduled
 export FIGURES_LIMITS=$limits
 export OMP_NUM_THREADS=$threads
