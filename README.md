@@ -48,7 +48,8 @@ at 3f80630) and from run 34 for the top (built at 7e38ab6, ECO stage and finishi
 flow files, which differ from the build's before the ECO only by a comment of the tree stage's
 script, with the keys set by hand; sign-off at 23ab22d; our figures with fdf566e's scripts), unless a row names another
 run. CI (`.ci/run`, clean clone, empty HOME) passed at 1b3390f: `12 passed, 0 failed` in 29
-minutes (at 816a27d in 27); the later commits change only the flow notes and this file.
+minutes (at 816a27d in 27); the later commits change only the flow notes, this file and the
+figure driver's option handling, which CI does not reach.
 
 ## Targets and results
 
