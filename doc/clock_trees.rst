@@ -98,6 +98,9 @@ SRAM clock pins                        104 ps early           R7: 50 ps of input
                                                               corner, at least 45 ps early at FF
                                                               (88 ps up to run 27, about 43 ps
                                                               at FF, review C4)
+host input port registers              100 ps early           host inputs, 490 ps against the
+                                       (60 ps at FF)          fabric: hold at FF without buffers
+                                                              against 10% OCV on the mean
 clock gate inputs                      one gate delay early   the gates' enable paths, which lose
                                                               that much (about 50 ps at SS)
 receive registers, functional mode     own tree               asynchronous to ``core_clk``

@@ -72,7 +72,13 @@ committed copies in ``runs/skew_schedule_member.rst``,
   are timed against;
 - the partitions' ``core_clk`` pins: ahead of the top's registers by the partition's own mean
   register latency;
-- port registers: at the neighbours' arrival, 595 ps on ``core_clk`` and 350 ps on ``rx_clkN`` at
+- host input port registers (``ports/core_clk/host_in``: the 51 registers ``port_beat*``,
+  ``port_valid`` and ``port_ready`` of ``u_host_if``, which the host inputs reach): 100 ps early
+  at SS and 60 ps early at FF, within 30 ps, for the host input hold window (host inputs, 490 ps
+  against the fabric: hold at FF without buffers against 10% OCV on the mean). The top's sign-off
+  configuration lists them as clocked apart in its port register skew;
+- host output and transmit port registers: at the neighbours' arrival, 595 ps on ``core_clk`` at
+  SS, within 30 ps; receive port registers: at the neighbours' arrival, 350 ps on ``rx_clkN`` at
   SS, within 30 ps.
 
 The port entries, across the hierarchy:
@@ -80,11 +86,12 @@ The port entries, across the hierarchy:
 .. include:: ../runs/integration/port_schedule.rst
 
 The plan times the ports against outside clocks at those latencies at SS and the matching
-latencies at FF, and gives no figure for FF, so the schedule judges the port registers at SS
-only. The port offsets are not built yet: the host and transmit port registers sit with the rest
-of the core tree, which is late, and the receive port registers with the receive tree, which is
-early against 350 ps. The port budgets below therefore still count from the mean arrival at the
-block's registers.
+latencies at FF, and gives no figure for FF, so the schedule judges the port registers at the
+neighbours' arrival at SS only; it judges the host input port registers at both corners. The
+top's flow builds the host input offset (run 34). The other port offsets are not built: the host
+output and transmit port registers sit with the rest of the core tree, which is late, and the
+receive port registers with the receive tree, which is early against 350 ps. The port budgets
+below therefore still count from the mean arrival at the block's registers.
 
 Timing budgets at the ports
 ---------------------------
@@ -218,20 +225,15 @@ procedure, where they are read.
 What is not signed off
 ----------------------
 
-Neither level is signed off. The open items, each with its row in ``signoff/pending`` and its
-figures in the README (Status and What is closed and what is open), are:
+The partition is signed off: ``siu_member`` gives SIGNOFF PASS (run 33). The top is not:
+``siu_top`` gives SIGNOFF OPEN (run 34), open on the receive chains' shift ports, and our own
+figures miss ``core_clk`` insertion at SS, the SRAM clock offsets and flat timing across the
+hierarchy. The figures of each open item are in the README's open list (What is closed and what
+is open), each miss with its row in ``signoff/pending``. Chip integration must act on these:
 
-- The top's ``core_clk`` tree: insertion over 595 ps at SS, skew over 100 ps, SRAM clocks off
-  their target (and at the top alone not 45 ps early at FF), port registers away from the
-  neighbours' arrival, and clock pin slew over 60 ps at TT.
-- The top's setup and hold at SS (``u_host_if``'s clock gate enables and its host inputs), its
-  hold at FF, its shift hold, and one pin over the slew limit at SS.
-- The top's receive inputs, whose hold budget the top counts from the port's edge, which costs
-  hold buffers on every ``rx_data`` bit.
-- The partition's setup at SS (``core_rst_n`` into the pattern table's clock gate enables), its
-  recovery, and its removal in shift.
-- The partition's skew and its hold-buffer share (over 8%).
-- Each partition's receive chain (chain 3) at the top in shift, whose ``scan_in`` and
-  ``scan_out`` pins only the partition's own run times.
-- Flat timing across the hierarchy in shift, which still leaves endpoints without a check.
+- The receive chains' shift ports. The top's sign-off cannot time the ``scan_in`` and
+  ``scan_out`` pins of each partition's chain 3 (``scan_in`` and ``scan_out`` [5], [9], [13],
+  [17], [21], [25], [29] and [33]) in shift, since the partition's view times that chain against
+  ``rx_clk``, which is idle in shift. Each partition's own shift run times that chain up to its
+  pins.
 - Everything that rests on the SRAM model, as above.

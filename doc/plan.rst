@@ -290,11 +290,15 @@ early SRAM clock at FF                      45 ps     85 to 90 ps at SS
 ==========================================  ========  ===========================
 
 The PHYs and the host fabric balance their clocks to 595 ps (core) and 350 ps (receive) at SS.
-The port budgets count from the mean arrival at the port registers, so those registers are
-scheduled at those arrivals, and after the tree is built a check of our own times the ports
-against outside clocks with those latencies at SS and the matching latencies at FF. The SRAM
-inputs need 50 ps of hold at every corner, met by a scheduled early SRAM clock of at least 45 ps
-at FF, each SRAM within 15 ps of its target.
+The port budgets count from the mean arrival at the port registers. The registers that the host
+inputs reach are clocked 100 ps (SS) and 60 ps (FF) before the reference, within 30 ps, for the
+host input hold window: a host input, with its 490 ps against the fabric, then holds at FF
+without buffers against 10% OCV on the mean arrival. The host output and transmit port registers
+are scheduled at the neighbours' arrival on ``core_clk`` (595 ps at SS, within 30 ps), and each
+partition's receive port registers at that on its ``rx_clk`` (350 ps at SS, within 30 ps). After
+the tree is built a check of our own times the ports against outside clocks with those latencies
+at SS and the matching latencies at FF. The SRAM inputs need 50 ps of hold at every corner, met
+by a scheduled early SRAM clock of at least 45 ps at FF, each SRAM within 15 ps of its target.
 
 Size
 ----

@@ -169,7 +169,7 @@ def port_entries(schedule, runs, targets):
                      f"{slow[2] - slow[1]:.1f}", f"{fast[3]:.1f}"])
     lines = [f"Port registers of the skew schedule across the hierarchy ({runs['flat']}), mean latency "
              "and spread in ps:", ""]
-    lines += table(["ports", "clock", "registers", "target at SS", "SS mean", "SS spread", "FF mean"], rows)
+    lines += table(["ports", "clock", "registers", "target", "SS mean", "SS spread", "FF mean"], rows)
     return lines
 
 
@@ -244,8 +244,13 @@ def main():
     targets = {}
     for line in args.targets.read_text().splitlines()[1:]:
         fields = line.split("\t")
-        if len(fields) == 8 and fields[2] == "outside" and "flat" in fields[0].split(","):
-            targets[fields[1]] = f"{fields[3]} ± {fields[5]}"
+        if len(fields) == 8 and "flat" in fields[0].split(","):
+            # An outside group is scheduled at the neighbours' arrival; a reference group by an
+            # offset before the reference at SS and FF.
+            if fields[2] == "outside":
+                targets[fields[1]] = f"{fields[3]} ± {fields[5]}"
+            elif fields[2] == "reference" and fields[1].startswith("ports/"):
+                targets[fields[1]] = f"{fields[3]} / {fields[4]} early ± {fields[5]}"
 
     fragments = {
         "outline.rst": outline(pins, runs),
