@@ -54,7 +54,9 @@ scan-sim-member:
 SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 SCAN_TOP_CHAINS ?= $(TOP_WORK)/reports/asap7/siu_top/base/scan_chains.txt
 SCAN_TOP_MEMBER_ODB ?= $(MEMBER_RESULTS)/6_final.odb
-SCAN_TOP_MEMBER_CHAINS ?= $(SCAN_MEMBER_CHAINS)
+# The finished partition's chains, as the chain-end stage of its flow leaves them.
+SCAN_MEMBER_FINAL_CHAINS = $(MEMBER_WORK)/reports/asap7/siu_member/base/scan_chains_ends.txt
+SCAN_TOP_MEMBER_CHAINS ?= $(SCAN_MEMBER_FINAL_CHAINS)
 SCAN_TOP_BREAK ?=
 
 .PHONY: scan-sim-top
@@ -73,6 +75,19 @@ eco-vt-bad:
 	  echo "FAIL  the swap step took a swap to another size"; rm -f build/eco_vt_bad.odb; exit 1; \
 	else \
 	  echo "PASS  the swap step refused a swap to another size"; \
+	fi
+
+# RECEIVE CHAIN ENDS
+# scan-ends-bad gives the chain-end stage its own output, whose chain 3 already ends on core_clk
+# flops, and must see it stop there (FLW-0614) before it changes anything.
+.PHONY: scan-ends-bad
+scan-ends-bad:
+	@if $(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_chain_ends.tcl \
+	    RUN_LOG_NAME_STEM=5_4_scan_ends_bad $(SCAN_ENDS_SETTINGS) SCAN_ENDS_INPUT=5_4_scan_ends.odb) 2>&1 \
+	    | grep -q "FLW-0614"; then \
+	  echo "PASS  the chain-end stage refused a chain 3 that ends on core_clk flops"; \
+	else \
+	  echo "FAIL  the chain-end stage did not refuse a chain 3 that ends on core_clk flops"; exit 1; \
 	fi
 
 # FOUR-STATE RUN
@@ -126,7 +141,8 @@ figures-flat:
 # $(call signoff_steps,STEPS,FILE) runs each step and writes its PASS or FAIL line to FILE.
 signoff_steps = for step in $(1); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory ABSTRACT_STAGE=6_final SCAN_MEMBER_ODB=$(MEMBER_RESULTS)/6_final.odb $$step; then \
+	  if $(MAKE) --no-print-directory ABSTRACT_STAGE=6_final SCAN_MEMBER_ODB=$(MEMBER_RESULTS)/6_final.odb \
+	      SCAN_MEMBER_CHAINS=$(SCAN_MEMBER_FINAL_CHAINS) $$step; then \
 	    echo "PASS  $$step" | tee -a $(2); \
 	  else \
 	    echo "FAIL  $$step" | tee -a $(2); \

@@ -210,7 +210,24 @@ endif
 	$(call orfs_be,siu_member,$(MEMBER_SDC),do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $< $@
 
-$(MEMBER_WORK)/stamps/final.hash: $(MEMBER_WORK)/stamps/eco.done FORCE
+# RECEIVE CHAIN ENDS
+# After the ECO, a core_clk flop is moved to each end of the receive chain (chain 3), so that the
+# partition's view times scan_in[3] and scan_out[3] against core_clk in shift as in functional
+# mode (scan_chain_ends.tcl). The changed shift paths get hold buffers, on the shift constraints.
+SCAN_ENDS_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,scan_chain_ends.tcl scan_util.tcl) $(FLOW_ROOT)/sdc/siu_member_shift.sdc
+SCAN_ENDS_SETTINGS = SCAN_ENDS_SDC=$(FLOW_ROOT)/sdc/siu_member_shift.sdc SCAN_ENDS_WINDOW=15 SCAN_ENDS_HOLD_MARGIN=10 \
+  SCAN_ENDS_PORT_MARGIN=30 SCAN_ENDS_HOLD_CELL=BUFx2_ASAP7_75t_R SCAN_ENDS_HOLD_LIMIT=12 SCAN_ENDS_ROUTE_TRIES=6
+
+$(MEMBER_WORK)/stamps/scan_ends.hash: $(MEMBER_WORK)/stamps/eco.done FORCE
+	$(call input_hash,$< $(SCAN_ENDS_SCRIPTS),$(SCAN_ENDS_SETTINGS))
+
+$(MEMBER_WORK)/stamps/scan_ends.done: $(MEMBER_WORK)/stamps/scan_ends.hash
+	$(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_chain_ends.tcl \
+	  RUN_LOG_NAME_STEM=5_4_scan_ends $(SCAN_ENDS_SETTINGS))
+	cp $(MEMBER_RESULTS)/5_4_scan_ends.odb $(MEMBER_RESULTS)/5_route.odb
+	cp $< $@
+
+$(MEMBER_WORK)/stamps/final.hash: $(MEMBER_WORK)/stamps/scan_ends.done FORCE
 	$(call input_hash,$<)
 
 $(MEMBER_WORK)/stamps/final.done: $(MEMBER_WORK)/stamps/final.hash

@@ -51,18 +51,13 @@ set_output_delay {*}$core -max 400 $inner_outputs
 set_output_delay {*}$core -min 0 $inner_outputs
 
 # Scan chains
-# Chain 3 holds the receive flops, which run on rx_clk in this mode. Its ports are timed
-# against rx_clk, and those of the core chains against core_clk.
-set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core -max 400 $core_chain_inputs
-set_input_delay {*}$core -min 0 $core_chain_inputs
-set_output_delay {*}$core -max 400 $core_chain_outputs
-set_output_delay {*}$core -min 0 $core_chain_outputs
-set_input_delay {*}$receive -max 400 [get_ports {scan_in[3]}]
-set_input_delay {*}$receive -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$receive -max 400 [get_ports {scan_out[3]}]
-set_output_delay {*}$receive -min 0 [get_ports {scan_out[3]}]
+# Every chain port meets a core_clk flop: chain 3 holds the receive flops, which run on rx_clk in
+# this mode, between one core_clk flop at each end (scan_chain_ends.tcl). All chain ports are
+# therefore timed against core_clk.
+set_input_delay {*}$core -max 400 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # CLOCK CROSSINGS
 # Both directions are bounded to one core period. That keeps the bits of a Gray pointer within

@@ -67,8 +67,8 @@ set_max_delay 8888 -from [get_ports scan_en]
 
 # Scan chains
 # The chain ports are timed here, so that the paths into and out of each chain get hold
-# repair. A chain port takes the clock that its flops run on in this mode: core_clk for the
-# top's chains and for a partition's chains 0 to 2, the member's rx_clk for its chain 3.
+# repair. Every chain port meets a core_clk flop, a partition's chain 3 too, whose receive flops
+# lie between a core_clk flop at each end, so every chain port is timed against core_clk.
 set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1]}]
 # The top's routed layout gets no hold repair, and routing took the first flops of its two chains
 # to -6.9 ps of hold in shift at FF (run 30, u_delay_unit4/in_word[80]), as in the partition. The
@@ -78,9 +78,8 @@ set_output_delay {*}$core 0 [get_ports {scan_out[0] scan_out[1]}]
 for {set member 0} {$member < 8} {incr member} {
   for {set chain 0} {$chain < 4} {incr chain} {
     set bit [expr {2 + 4 * $member + $chain}]
-    set clock [expr {$chain == 3 ? $receive($member) : $core}]
-    set_input_delay {*}$clock 0 [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$clock 0 [get_ports "scan_out\[$bit\]"]
+    set_input_delay {*}$core 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$core 0 [get_ports "scan_out\[$bit\]"]
   }
 }
 # Setup through the chain ports matters only in shift, where sign-off times them against the

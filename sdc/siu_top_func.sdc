@@ -51,16 +51,15 @@ set_output_delay {*}$core -max 400 $tx_outputs
 set_output_delay {*}$core -min 0 $tx_outputs
 
 # Scan chains
-# A chain port takes the clock that its flops run on in this mode: core_clk for the top's
-# chains and for a partition's chains 0 to 2, the member's rx_clk for its chain 3.
+# Every chain port meets a core_clk flop, a partition's chain 3 too, whose receive flops lie
+# between a core_clk flop at each end, so every chain port is timed against core_clk.
 set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[0] scan_out[1]}]
 for {set member 0} {$member < 8} {incr member} {
   for {set chain 0} {$chain < 4} {incr chain} {
     set bit [expr {2 + 4 * $member + $chain}]
-    set clock [expr {$chain == 3 ? $receive($member) : $core}]
-    set_input_delay {*}$clock 0 [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$clock 0 [get_ports "scan_out\[$bit\]"]
+    set_input_delay {*}$core 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$core 0 [get_ports "scan_out\[$bit\]"]
   }
 }
 # No scan data is launched or captured while scan_en is low. Paths through the scan ports are

@@ -31,8 +31,9 @@ if {[llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
 }
 # The receive clocks are idle, because each partition's receive logic shifts on its core_clk
-# pin. The partitions' views time rx_data, rx_valid, rx_rst_n and the chain 3 scan pins against
-# rx_clk, which leaves them untimed here. Each partition's own shift run times them.
+# pin. The partitions' views time rx_data, rx_valid and rx_rst_n against rx_clk, which leaves
+# them untimed here; the PHYs exchange no data in shift. The chain ports of every partition meet
+# core_clk flops and are timed against scan_clk.
 set_case_analysis 0 [get_ports rx_clk*]
 
 # DERATES

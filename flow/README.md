@@ -24,7 +24,7 @@ The root Makefile includes `flow/flow.mk`. Every target can also be run alone wi
 | `member-slack`, `top-slack` | setup and hold slack per clock at the slow corner, path families and worst paths |
 | `member-image`, `top-image` | a picture of the placed level: partitions, SRAMs, units and cell density |
 | `member-gpl-check-bad`, `flow-check-bad` | the gates and the check on their bad cases |
-| `member-cts`, `member-grt`, `member-route`, `member-eco`, `member-final` | clock tree, global route, detailed route, timing ECO with fill, and finishing with GDS |
+| `member-cts`, `member-grt`, `member-route`, `member-eco`, `member-final` | clock tree, global route, detailed route, timing ECO with fill, and finishing with GDS; finishing follows the receive chain's ends (`scan_ends`, see Scan) |
 | `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the same stages for `siu_top` |
 
 Outputs go to `build/flow/<level>/` (ORFS `WORK_HOME`), with the stage databases under
@@ -129,6 +129,23 @@ tie on each `scan_out` port is removed and the port joins the chain's last QN.
 | `siu_top` | 0, 1 | `core_clk` | `scan_in[i]` to `scan_out[i]` |
 
 The chain lengths are written to `reports/asap7/<level>/base/scan_chains.txt`.
+
+After the partition's ECO, `scan_chain_ends.tcl` (stage `scan_ends`, between the ECO and
+finishing) moves one `core_clk` flop out of a core chain to each end of chain 3: one between
+`scan_in[3]` and the first receive flop, one between the last receive flop and `scan_out[3]`. The
+partition's view is written in functional mode and times a port against the clock of the flop
+that it meets; chain 3's ports met receive flops, so the view timed them against `rx_clk`, which
+is idle in shift, and the top could not time them in shift. Both ports now meet `core_clk` flops,
+and the view times them against `core_clk` in every mode (the flow SDC still gives them `rx_clk`
+budgets, as they are up to this stage; the view's arcs follow the flops). Each end flop is the
+core flop nearest to its place in chain 3 whose clock arrives within 15 ps of the core flops' mean
+at SS (so that it stays within the port register window in functional mode), and that is neither
+a synchronizer stage nor the end of its own chain; its old neighbours in its chain are joined. The
+changed shift paths get `BUFx2` hold buffers, on the partition's shift constraints with the
+routed parasitics, until they meet 10 ps at both corners (30 ps at `scan_in[3]`, as the flow asks
+of the core chains' inputs); only the changed nets are routed again. The chains as they then run
+are written to `scan_chains_ends.txt`, which the scan shift checks of the finished partition read.
+`make scan-ends-bad` gives the stage its own output and must see it refused.
 
 ## Flow constraints
 
@@ -253,6 +270,7 @@ follows it.
   runs `eco_route_slew.tcl`, which repairs slew and capacitance ahead of the hold buffers and adds
   after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 34: one, for two
   endpoints that sign-off read at -5.0 ps at FF and the flow above its margin).
+- Receive chain ends (partition only): see Scan.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
 The partition's views (`write_abstract.tcl`) are written one corner a session, so that each
