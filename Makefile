@@ -78,16 +78,17 @@ eco-vt-bad:
 	fi
 
 # RECEIVE CHAIN ENDS
-# scan-ends-bad gives the chain-end stage its own output, whose chain 3 already ends on core_clk
-# flops, and must see it stop there (FLW-0614) before it changes anything.
+# scan-ends-bad gives the chain-end stage its own output, whose chains no longer hold the lengths
+# of the flow's stitched chains, and must see it stop at that first check (FLW-0613) before it
+# changes anything.
 .PHONY: scan-ends-bad
 scan-ends-bad:
 	@if $(call orfs_be,siu_member,$(MEMBER_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_chain_ends.tcl \
 	    RUN_LOG_NAME_STEM=5_4_scan_ends_bad $(SCAN_ENDS_SETTINGS) SCAN_ENDS_INPUT=5_4_scan_ends.odb) 2>&1 \
-	    | grep -q "FLW-0614"; then \
-	  echo "PASS  the chain-end stage refused a chain 3 that ends on core_clk flops"; \
+	    | grep -q "FLW-0613"; then \
+	  echo "PASS  the chain-end stage refused chains whose ends are already moved"; \
 	else \
-	  echo "FAIL  the chain-end stage did not refuse a chain 3 that ends on core_clk flops"; exit 1; \
+	  echo "FAIL  the chain-end stage did not refuse chains whose ends are already moved"; exit 1; \
 	fi
 
 # FOUR-STATE RUN
