@@ -42,3 +42,5 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 33,siu_top,6_final,-37.2,n/a,n/a,-2.6,0,0,9519.5,n/a,n/a,2026-12-25 d6a7c7d top on the partition's tree-stage views with its hold ECO; SIGNOFF FAIL 26 passed (slack: host inputs -37.2 / -2.6 ps; electrical: slew on 31 pins); insertion 882.7 ps; flat skew 187.7 ps
 34,siu_top,6_final,n/a,n/a,n/a,-5.0,0,0,n/a,n/a,n/a,2026-12-26 ff4c226 top on the finished partition's views with host input registers early by the schedule; sign-off killed for want of memory before its verdict: setup met (value not kept) and hold -5.0 ps at FF on 2 endpoints; insertion 786.6 ps; registers alone 62.8 ps; flat hold -5.1 ps
 34,siu_top,6_final hold buffers by name,11.5,n/a,n/a,1.3,0,0,9426.8,n/a,n/a,2026-12-26 23ab22d run 34's ECO stage again with one hold buffer by name (eco_hold_pins.txt); SIGNOFF OPEN 28 passed (open: constrained, receive chains' shift ports); insertion 786.6 ps; registers alone 62.8 ps; flat hold -5.1 ps
+35,siu_member,6_final chain ends,13.0,n/a,n/a,6.2,0,0,7942.3,n/a,48.3,2026-12-26 8a5e043 run 33's layout with core_clk flops at both ends of chain 3 (scan_chain_ends.tcl; 3 hold buffers; 9 nets routed again); SIGNOFF PASS 27 passed
+35,siu_top,6_final ECO again,12.1,n/a,n/a,1.3,0,0,9427.0,n/a,n/a,2026-12-26 187c0ad run 34's routed top; ECO stage and finishing again on run 35's partition with 4 hold buffers by name; SIGNOFF PASS 29 passed; insertion 786.6 ps; flat hold +0.7 ps; flat skew 121.8 ps
