@@ -10,7 +10,7 @@ are in the interface note (Plinth-SIU interface), and the structure in the plan 
 Most figures below are tables that our scripts generate from the final databases, and each table
 names the run that made its database. They are refreshed with every new final run, so the text
 around them gives rules and limits and leaves the figures to the tables. The tables in this
-version come from run 30 (both levels).
+version come from run 35 (both levels).
 
 Outline and placement
 ---------------------
@@ -49,8 +49,8 @@ Clocks
 .. include:: ../runs/integration/clocks.rst
 
 The block misses its ``core_clk`` limit at SS (see below). In shift, ``scan_clk`` reaches its
-sinks by 752.7 ps at SS and 502.4 ps at FF at the top alone (our own figures, run 30), and by
-305.8 ps at SS inside the partition (run 30).
+sinks by 802.1 ps at SS and 506.8 ps at FF at the top alone (our own figures, run 35), and by
+359.5 ps at SS inside the partition (run 35).
 
 Skew schedule
 -------------
@@ -145,8 +145,10 @@ shift    1                1              ``scan_clk`` to every flop through the 
 ``scan_mode`` is static and selects the root clock mux and each partition's receive clock mux,
 so it is set before the clocks start. The block has 34 scan chains, from ``scan_in[i]`` to
 ``scan_out[i]``: chains 0 and 1 cover the top's own flops, and chain ``2 + 4N + c`` is chain
-``c`` of member N (chains 0 to 2 core logic, chain 3 receive logic). SDFH cells have only an
-inverting output, so a chain may invert its data.
+``c`` of member N (chains 0 to 2 core logic, chain 3 receive logic). Chain 3 begins and ends
+on a ``core_clk`` flop, so every chain pin is timed against ``core_clk`` in functional mode and
+against ``scan_clk`` in shift. SDFH cells have only an inverting output, so a chain may invert
+its data.
 
 Power
 -----
@@ -222,18 +224,15 @@ sign-off, whose report must name the same database and whose netlist must be the
 The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and need it, or the same
 procedure, where they are read.
 
-What is not signed off
-----------------------
+Sign-off and what is open
+-------------------------
 
-The partition is signed off: ``siu_member`` gives SIGNOFF PASS (run 33). The top is not:
-``siu_top`` gives SIGNOFF OPEN (run 34), open on the receive chains' shift ports, and our own
-figures miss ``core_clk`` insertion at SS, the SRAM clock offsets and flat timing across the
-hierarchy. The figures of each open item are in the README's open list (What is closed and what
-is open), each miss with its row in ``signoff/pending``. Chip integration must act on these:
+Both levels are signed off: ``siu_member`` and ``siu_top`` give SIGNOFF PASS (run 35). Our own
+figures, which sign-off does not judge, miss ``core_clk`` insertion at SS, the SRAM clock
+offsets and the register skew across the hierarchy; their figures are in the README's open list
+(What is closed and what is open), each miss with its row in ``signoff/pending``. Chip
+integration must act on these:
 
-- The receive chains' shift ports. The top's sign-off cannot time the ``scan_in`` and
-  ``scan_out`` pins of each partition's chain 3 (``scan_in`` and ``scan_out`` [5], [9], [13],
-  [17], [21], [25], [29] and [33]) in shift, since the partition's view times that chain against
-  ``rx_clk``, which is idle in shift. Each partition's own shift run times that chain up to its
-  pins.
+- ``core_clk`` insertion. The block reaches its latest ``core_clk`` sink later than 595 ps at SS
+  (the clock table above), so the chip's tree must be balanced on that table.
 - Everything that rests on the SRAM model, as above.

@@ -7,65 +7,63 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route34.png" alt="Streamed siu_top of run 34" width="640">
+<img src="runs/images/siu_top_route35.png" alt="Streamed siu_top of run 35" width="640">
 
-M4 to M7 of the streamed top of run 34: partitions 0 to 3 along the north edge and 4 to 7 along
+M4 to M7 of the streamed top of run 35: partitions 0 to 3 along the north edge and 4 to 7 along
 the south edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on
 the west edge.
 
 ## Status
 
-The partition is signed off; the top is not. Run 33 (`runs/33_gate_clusters_and_restitch.rst`)
-built both levels from nothing on the RTL of run 32, which carries four behaviour mends (lock
-after a reset, words at bit offset 0, pattern registers taken whole, a late candidate's hold) and
-shift constraints that time every register behind a clock gate, at both levels, and signed off
-the partition. Run 34 (`runs/34_top_on_final_views.rst`) built the top again on the finished
-partition's views, with the host input registers clocked early by the skew schedule and slew
-repaired in the routed top's ECO.
+Both levels give SIGNOFF PASS. Run 33 (`runs/33_gate_clusters_and_restitch.rst`) built both
+levels from nothing on the RTL of run 32, run 34 (`runs/34_top_on_final_views.rst`) built the top
+again on the finished partition's views with the host input registers clocked early by the skew
+schedule, and run 35 (`runs/35_receive_chain_ends.rst`) moved a `core_clk` flop to each end of
+the partition's receive chain by an ECO on its routed layout, so that the top times that chain's
+scan ports in shift, and made the top's ECO stage and finishing again on the new partition. The
+design is still not done: our own figures miss the top's `core_clk` insertion (786.6 ps at SS
+against 595 ps), the SRAM clock offsets and the register skew across the levels (below).
 
-- `siu_member` (run 33, `make FLOW_THREADS=8 member-abstract` from 0cf8a07's files, then the
-  sign-off steps of `make signoff` at 3f80630: `make SIGNOFF_FLAGS=--record
-  SIGNOFF_MEMBER_CORES=6 signoff-member`, `figures-member`, `scan-sim-member`): `SIGNOFF PASS
-  siu_member: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults,
-  record`. Setup +13.0 ps at SS, hold +6.4 ps at FF in func and +6.2 ps in shift, every
-  gate-level run of the synthesized and the final netlist passing, power 15.51 mW at TT, IR drop
-  0.57%. Our 27 figures pass and the scan shift passes through all 4 chains. Run 34 did not
-  change it.
-- `siu_top` (run 34, `make FLOW_THREADS=14 top-final` at 7e38ab6, its ECO stage made again
-  at 792272f with the hold buffers by name and finished on the same flow files, then `make
-  SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` at 23ab22d and our checks as `make
-  signoff` runs them): `SIGNOFF OPEN siu_top (not signed off): 28 passed; open: constrained`.
-  Setup +11.5 ps at SS, hold +1.3 ps at FF in func and in shift, slew met, every gate-level run
-  passing, power 338.6 mW, IR drop 0.79%, DRC and LVS clean. The open item is the receive
-  chains' shift ports (pending since run 14). Our figures fail on insertion (786.6 ps at SS
-  against 595 ps) and the SRAM offsets (29.0 ps off target, 34.7 ps early at FF against 45 ps);
-  registers alone spread 62.8 ps at SS. Flat: setup +17.1 ps, hold -5.1 ps at SS on one
-  partition ingress path and -2.9 ps at FF on two, register skew 121.8 ps at SS. Scan shift
-  passes through all 34 chains and the four-state run passes.
+- `siu_member` (run 35: run 33's layout, its new chain-end stage, finishing and views at
+  8a5e043's files, `make FLOW_THREADS=8 .../stamps/views.done` with the earlier stages current;
+  then `make SIGNOFF_FLAGS=--record SIGNOFF_MEMBER_CORES=6 signoff-member` at 8a5e043,
+  `figures-member` and `scan-sim-member` on the finished database, at 187c0ad): `SIGNOFF PASS siu_member: 27
+  passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record`. Setup +13.0
+  ps at SS, hold +6.4 ps at FF in func and +6.2 ps in shift, every gate-level run of the
+  synthesized and the final netlist passing, power 15.50 mW at TT, IR drop 0.57%. Our 27 figures
+  pass and the scan shift passes through all 4 chains of the finished partition.
+- `siu_top` (run 35: run 34's stages to detailed routing, with their keys set by hand to the new
+  partition views and flow SDC; `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final` at 8a5e043
+  for the ECO stage and finishing; then `make SIGNOFF_FLAGS=--record SIGNOFF_CORES=12 signoff-top`
+  at 187c0ad's files and our checks as `make signoff` runs them): `SIGNOFF PASS siu_top: 29
+  passed; not applicable: frozen, antenna, rebuilt, faults, record`. Setup +12.1 ps at SS, hold
+  +1.3 ps at FF in func and in shift, slew met, every gate-level run passing, power 338.6 mW, IR
+  drop 0.79%, DRC and LVS clean, the receive chains' scan ports timed in shift. Our figures
+  fail on insertion (786.6 ps at SS against 595 ps) and the SRAM offsets (29.0 ps off target,
+  34.7 ps early at FF against 45 ps); registers alone spread 62.8 ps at SS. Flat: setup +17.1
+  ps, hold +1.5 ps at SS and +0.7 ps at FF, register skew 121.8 ps at SS against 100 ps. Scan
+  shift passes through all 34 chains and the four-state run passes.
 
-Figures below come from run 33 for the partition (its build from 0cf8a07's files, its sign-off
-at 3f80630) and from run 34 for the top (built at 7e38ab6, ECO stage and finishing at 792272f's
-flow files, which differ from the build's before the ECO only by a comment of the tree stage's
-script, with the keys set by hand; sign-off at 23ab22d; our figures with fdf566e's scripts), unless a row names another
-run. CI (`.ci/run`, clean clone, empty HOME) passed at 1b3390f: `12 passed, 0 failed` in 29
-minutes (at 816a27d in 27); the later commits change only the flow notes, this file and the
-figure driver's option handling, which CI does not reach.
+Figures below come from run 35 for both levels (the partition: run 33's build from 0cf8a07's
+files, its chain-end stage, finishing and views at 8a5e043, sign-off at 8a5e043; the top: run
+34's build at 7e38ab6 to detailed routing, its ECO stage and finishing at 8a5e043, sign-off at
+187c0ad's files; our figures with 82b4cf4's scripts), unless a row names another run. CICOMMIT
 
 ## Targets and results
 
 Timing is sign-off's, on extracted parasitics, in the worst mode and corner, unless the row says
 otherwise. Limits are the specification's (plan, Clocking targets and Size; interface).
 
-| target | limit | `siu_member` (run 33) | `siu_top` (run 34) |
+| target | limit | `siu_member` (run 35) | `siu_top` (run 35) |
 |---|---|---|---|
-| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | +11.5 ps at SS (`host_in_data[6]` into `u_host_if/port_beat[6]`; run 33: -37.2 ps on 35 host input port registers) |
-| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | +1.3 ps at FF, +13.6 ps at TT (before the two buffers by name: -5.0 ps at FF on 2; run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
-| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | +1.3 ps at FF, every register timed (run 33: -2.5 ps at FF on 11) |
+| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | +12.1 ps at SS (run 34: +11.5 ps; run 33: -37.2 ps on 35 host input port registers) |
+| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | +1.3 ps at FF, +13.6 ps at TT (run 34 before its first buffer by name: -5.0 ps at FF on 2; run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
+| hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | +1.3 ps at FF, every register and every chain port timed (run 34: the receive chains' scan ports untimed; run 33: -2.5 ps at FF on 11) |
 | max slew | 0.32 ns | met (305.5 ps at SS) | met (run 33: 31 pins over at SS, up to 339.6 ps) |
 | clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 36.6 ps at TT (run 33: 41.0 ps) |
 | port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 20.8 ps against 44.4 ps, the 51 host input registers listed apart (run 33: 34.6 ps) |
-| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, func hold -5.1 ps at SS on 1 endpoint (`u_member1` ingress into `u_delay_unit1`) and -2.9 ps at FF on 2 (`u_member1` configuration read data into `u_cfg_fanout`), the same in shift (R6 missed; run 33: -9.6, -19.3 and -19.4 ps) |
-| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 786.6 ps at SS, 497.4 ps at FF; flat 784.7 ps at SS (run 33: 882.7 and 563.7 ps; run 31: 784.5 and 508.4 ps) |
+| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, hold +1.5 ps at SS and +0.7 ps at FF, the same in shift (R6 met; run 34: hold -5.1 ps at SS and -2.9 ps at FF before the three buffers by name; run 31: +0.5 / -15.2 ps) |
+| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 786.6 ps at SS, 497.4 ps at FF, run 34's tree; flat 784.7 ps at SS (run 33: 882.7 and 563.7 ps; run 31: 784.5 and 508.4 ps) |
 | rx_clk insertion | 350 ps | 216.9 ps at SS | 218.5 to 222.4 ps at SS (flat) |
 | skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 62.8 / 53.7 ps (SS / FF; the scheduled host input registers aside, 103 / 60 ps early; with gates 121.4 / 81.6 ps); flat 121.8 / 84.6 ps (fail at SS; run 33: 187.7 / 126.7 ps, run 31: 111.2 / 83.7 ps) |
 | SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 34.7 ps early at FF; 29.0 ps (SS) and 21.5 ps (FF) off target (run 33: 15.3, 52.1 and 43.1 ps; run 31: 34.1, 37.9 and 30.4 ps) |
@@ -82,7 +80,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | bench runs, RTL and gates | all pass | RTL pass; gates: the eleven runs pass on the synthesized and on the final netlist | RTL pass; gates: the runs pass on the synthesized and on the final netlist (22 of 22) |
 | coverage, lines and branches | 90% | 100%, 99.3% | 100%, 99.7% |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 95% |
-| scan shift through every chain | all chains | 4 of 4 | 34 of 34 |
+| scan shift through every chain | all chains | 4 of 4, the finished partition's chains with their new ends | 34 of 34 |
 | four-state run | no unknown control output |  | pass (`make xprop`, 20,000 cycles) |
 
 ## What is closed and what is open
@@ -90,30 +88,35 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of
 every unit at full size (frozen), the self-checking top-level bench with coverage and mutants in
 CI, both levels' constraints in both modes, scan stitching at both levels, both levels placed,
-given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 34), the
+given clock trees, routed with no violations, filled and streamed to GDS (runs 13 to 35), the
 partition's views written one corner a session, the partition's setup ECO by threshold-voltage
 swaps, which changes no wire (run 20), and its hold ECO after routing (run 32), the partition's
-output port buffers (run 26) and port register skew (run 29), and the partition's sign-off with
-every gate-level run of its final netlist, power and IR drop (run 33); at the top, setup and hold in
-every mode and corner with the host input registers early by the skew schedule, slew after
-routing, and every sign-off check but the receive chains' shift ports (run 34).
+output port buffers (run 26) and port register skew (run 29), the partition's sign-off with
+every gate-level run of its final netlist, power and IR drop (run 33), the top's setup and hold in
+every mode and corner with the host input registers early by the skew schedule and slew after
+routing (run 34), and, with `core_clk` flops at both ends of each partition's receive chain, the
+top's sign-off with every check (run 35), flat timing across the levels (run 35) and the scan
+shift of all 34 chains through the finished partitions.
 
 Open (each miss of a check with its row and figure in `signoff/pending`):
 
-- Insertion at the top: 786.6 ps at SS against 595 ps (run 33: 882.7 ps; run 31: 784.5 ps). The
-  trunk reaches the partition pins at about 453 ps and the partition's tree takes up to 359.5 ps
-  against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least
-  the trunk can reach from the west pin). The balance target was set by an SRAM's effective
-  arrival, 45 ps above the latest register before the SRAMs joined.
+- Insertion at the top: 786.6 ps at SS against 595 ps (run 35, on run 34's tree; run 31:
+  784.5 ps). The trunk reaches the partition pins at about 453 ps and the partition's tree takes
+  up to 359.5 ps against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about
+  347 ps the least the trunk can reach from the west pin). The balance target was set by an
+  SRAM's effective arrival, 45 ps above the latest register before the SRAMs joined.
 - SRAM clocks: 29.0 ps (SS) and 21.5 ps (FF) from their target, 34.7 ps early at FF against
-  45 ps (run 34).
-- Flat timing across the levels: hold -5.1 ps at SS on one partition ingress path into
-  `u_delay_unit1` and -2.9 ps at FF on two (R6 missed), register skew 121.8 ps at SS against
-  100 ps (run 34). Flat timing reads a partition's paths a few picoseconds worse than the top
-  does with the partition's views.
-- Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`), since the port
-  registers are not scheduled at those arrivals (run 31's figures; not run again).
-- The receive chains' shift ports at the top (constrained).
+  45 ps (run 35).
+- Register skew across the levels (flat): 121.8 ps at SS against 100 ps (run 35; run 31:
+  111.2 ps). The partition's own tree spreads its registers over 97.4 ps at SS.
+- Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`): 22 of 108
+  checks missed (run 35), since the port registers other than the host input registers are not
+  scheduled at those arrivals.
+- The skew schedule (`make skew-schedule`, run 35): the partition meets 13 of its 31 groups (its
+  clock gates lead their registers by 63 to 91 ps at SS, against one gate delay, as run 33's
+  buffered gate clusters built them), the top 44 of 50, flat 36 of 90.
+- Our hold-buffer count of the top (`make hold-buffers`) finds 158 more hold buffers in the
+  database than the flow's logs count (8,517 against 8,359); their share, 6.60%, passes.
 - The partition's gate-level model of the final netlist still runs about 25 times slower than
   the synthesized netlist's (0.041 us/s on run 32's placement at the tree stage); the rest of the
   factor lies in the scan muxes of the final netlist, for a reason not established. Sign-off's
@@ -124,14 +127,16 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
   cycle against the unmutated design: the first alters only the write data forwarded with a
   partition read, which no partition reads, and the second only a frame start on the word where
   lock drops, while `ing_valid` is low. The tool's proof of equivalence runs out of time on
-  the whole design, so both stay survivors (run 31's finding; run 33's sign-off again caught 29 of 30 and 19 of 20).
-- The keys of the top's tree stage, global routing and detailed routing were set by hand to a
-  comment-only change of `siu_top_post_cts.tcl` (ff4c226) before the ECO stage was made again
-  (`runs/34_top_on_final_views.rst`).
+  the whole design, so both stay survivors (run 31's finding; run 35's sign-off again caught
+  29 of 30 and 19 of 20).
+- The top's stages from elaboration to detailed routing are run 34's, built on run 33's
+  partition views; their keys were set by hand to run 35's partition views and flow SDC
+  (`runs/35_receive_chain_ends.rst`). A build from nothing makes them again on the new views.
+- The early sign-off run of the top in CI reads the partition's views of its placement, before
+  the chain-end stage, and stays open on the receive chains' shift ports (two `early/` rows).
 
-The partition is signed off. The top, and so the design, is not: its sign-off is open on the
-receive chains' shift ports, and our figures miss insertion, the SRAM offsets and flat timing. Release 1.0 is not made:
-`signoff run --release` was not run at either level.
+Both levels give SIGNOFF PASS; the design misses the targets above, which sign-off does not
+judge. Release 1.0 is not made: `signoff run --release` was not run at either level.
 
 ## Tools
 
@@ -221,6 +226,13 @@ Run 34 built the top alone, from synthesis on the finished partition's views, wi
 detailed routing (23.6 GB), 36 for the ECO stage and 19 to finish. Its first sign-off run was killed
 for want of memory beside a second ECO stage (19 GB for its layout rules beside 22 GB of
 routing), so nothing else large should run beside either; the second took 86 minutes on 11 cores.
+
+Run 35 changed the finished partition and the top's last stages only, with 8 threads: the
+partition's chain-end stage 15 minutes (its router goes over the whole partition, 22.8 GB),
+finishing and views 8 minutes, then the partition's whole sign-off run (57 minutes on 6 cores)
+beside the top's ECO stage (56 minutes, 23.8 GB) and finishing (15 minutes); the top's whole
+sign-off run took 65 minutes on 12 cores, with the partition's and the top's figures, flat
+timing, scan shift and four-state run beside it.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
