@@ -47,7 +47,9 @@ against 595 ps), the SRAM clock offsets and the register skew across the levels 
 Figures below come from run 35 for both levels (the partition: run 33's build from 0cf8a07's
 files, its chain-end stage, finishing and views at 8a5e043, sign-off at 8a5e043; the top: run
 34's build at 7e38ab6 to detailed routing, its ECO stage and finishing at 8a5e043, sign-off at
-187c0ad's files; our figures with 82b4cf4's scripts), unless a row names another run. CICOMMIT
+187c0ad's files; our figures with 82b4cf4's scripts), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at bafce16:
+`12 passed, 0 failed` in 27 minutes; the later commits change only this file and the flow notes,
+which CI does not reach.
 
 ## Targets and results
 

@@ -268,8 +268,9 @@ follows it.
   (25 minutes on the partition). The top takes it too (`TOP_ECO=vt+hold`) from run 33 on, since
   run 31's routed top missed hold at FF by up to 6.7 ps on 8 endpoints after its swaps. The top's
   runs `eco_route_slew.tcl`, which repairs slew and capacitance ahead of the hold buffers and adds
-  after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 34: one, for two
-  endpoints that sign-off read at -5.0 ps at FF and the flow above its margin).
+  after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 35: four; one for two
+  endpoints that run 34's sign-off read at -5.0 ps at FF and the flow above its margin, and one
+  for each of the three endpoints that run 34's flat timing read under 0).
 - Receive chain ends (partition only): see Scan.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
