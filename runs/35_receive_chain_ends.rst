@@ -58,6 +58,12 @@ through ``u_rx_clock_mux``), so the core flop at the head needs its buffer into 
 flop, and the last receive flop is early against the core flop at the tail. The router went over
 the whole partition (15 minutes, 22.8 GB peak) and left no violation.
 
+.. image:: images/siu_member_route35.png
+   :width: 640
+
+M4 to M7 of the streamed partition of run 35 (``make member-route-image``); the three buffers
+and nine rerouted nets do not show at this scale.
+
 Commands
 --------
 

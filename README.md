@@ -61,7 +61,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | +12.1 ps at SS (run 34: +11.5 ps; run 33: -37.2 ps on 35 host input port registers) |
 | hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | +1.3 ps at FF, +13.6 ps at TT (run 34 before its first buffer by name: -5.0 ps at FF on 2; run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
 | hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | +1.3 ps at FF, every register and every chain port timed (run 34: the receive chains' scan ports untimed; run 33: -2.5 ps at FF on 11) |
-| max slew | 0.32 ns | met (305.5 ps at SS) | met (run 33: 31 pins over at SS, up to 339.6 ps) |
+| max slew | 0.32 ns | met (305.4 ps at SS; run 33: 305.5 ps) | met (run 33: 31 pins over at SS, up to 339.6 ps) |
 | clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 36.6 ps at TT (run 33: 41.0 ps) |
 | port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 20.8 ps against 44.4 ps, the 51 host input registers listed apart (run 33: 34.6 ps) |
 | flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, hold +1.5 ps at SS and +0.7 ps at FF, the same in shift (R6 met; run 34: hold -5.1 ps at SS and -2.9 ps at FF before the three buffers by name; run 31: +0.5 / -15.2 ps) |
@@ -73,7 +73,7 @@ otherwise. Limits are the specification's (plan, Clocking targets and Size; inte
 | SLVT share, cells | at most 32% | 27.62% | 5.73% |
 | cells after synthesis | 78,000 / 51,000 | 43,741 | 48,982 |
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 17,133 um2 (sign-off record) | 819.94 x 406.08 um (332,960 um2) |
-| core utilization, final | 52% | 48.0% (7,941.6 um2 of cells in 16,538.6 um2 of core) |  |
+| core utilization, final | 52% | 48.0% (7,941.6 um2 of cells in 16,538.6 um2 of core, run 33; sign-off of run 35: 48.3% with its own count) |  |
 | channels between partitions | at most 12 um |  | 10.8 um (run 14) |
 | IR drop, sign-off | 1% partition, 2% top | 0.57% (VDD; VSS 0.46%) | 0.79% (VSS; VDD 0.78%; run 33: 1.47%) |
 | detailed routing violations | 0 | 0 | 0 |
@@ -238,7 +238,7 @@ timing, scan shift and four-state run beside it.
 
 Other targets: `make bench` (the eleven bench runs), the flow's stages in `flow/flow.mk` (see
 `flow/README.md`), `make scan-sim-member`, `make scan-sim-top`, `make xprop` and their spoilt
-cases. Build output goes to `build/`.
+cases, and `make scan-ends-bad` (the partition's chain-end stage given its own output). Build output goes to `build/`.
 
 ## Layout of the repository
 
