@@ -77,7 +77,15 @@ TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_H
 # After the hold repair it adds the hold buffers that flow/siu_top/eco_hold_pins.txt names, for
 # endpoints that sign-off read under 0 where the flow's timing read them above its margin (run 34).
 TOP_ECO_HOLD_PINS ?= $(FLOW_DIR)/siu_top/eco_hold_pins.txt
-TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl $(TOP_ECO_HOLD_PINS)
+# Before the hold buffers, the threshold-voltage swaps of the top's ECO even the partitions' core_clk
+# pins on the extracted layout to within TOP_CLOCK_TRIM_TOLERANCE ps at SS (eco_clock_trim.tcl):
+# the trunk was balanced on placement estimates, and its spread at the pins adds to the register
+# skew across the levels.
+TOP_CLOCK_TRIM_TOLERANCE = 4
+TOP_CLOCK_TRIM_SWAPS = 16
+TOP_ECO_SETTINGS += ECO_CLOCK_TRIM_TOLERANCE=$(TOP_CLOCK_TRIM_TOLERANCE) ECO_CLOCK_TRIM_SWAPS=$(TOP_CLOCK_TRIM_SWAPS)
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl $(FLOW_DIR)/scripts/eco_clock_trim.tcl \
+  $(TOP_ECO_HOLD_PINS)
 
 # $(call eco_swaps,LEVEL,SDC,RESULTS,OUTPUT) extracts the routed layout and makes the
 # threshold-voltage swaps on it, into OUTPUT.
@@ -86,6 +94,17 @@ define eco_swaps
 	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
 	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(3)/5_2_route_base.odb \
 	  $(3)/5_2_eco_vt_swaps.txt $(3)/$(4)
+endef
+
+# $(call eco_swaps_trim,LEVEL,SDC,RESULTS,OUTPUT,SETTINGS) is eco_swaps with the partition clock
+# pin trim after the threshold-voltage ECO; both lists of swaps are made in one pass.
+define eco_swaps_trim
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
+	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_clock_trim.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_trim $(5))
+	cat $(3)/5_2_eco_vt_swaps.txt $(3)/5_2_eco_clock_trim.txt > $(3)/5_2_eco_swaps.txt
+	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(3)/5_2_route_base.odb \
+	  $(3)/5_2_eco_swaps.txt $(3)/$(4)
 endef
 
 # $(call eco_hold,LEVEL,SDC,SETTINGS[,SCRIPT]) adds hold buffers alone to the swapped layout, by
@@ -426,7 +445,7 @@ $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 ifeq ($(TOP_ECO),vt)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route.odb)
 else ifeq ($(TOP_ECO),vt+hold)
-	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb)
+	$(call eco_swaps_trim,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb,$(TOP_ECO_SETTINGS))
 	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS) ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS),eco_route_slew.tcl)
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)

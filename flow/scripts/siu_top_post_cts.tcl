@@ -108,14 +108,11 @@ set latest_before [tcl::mathfunc::max {*}[dict values [balance_sinks [balance_pa
 set bound [expr {$latest_before - $offset - $::env(SRAM_CLOCK_MARGIN)}]
 puts [format "Latest sink before the SRAMs join: %.1f ps; SRAM taps at most %.1f ps" $latest_before $bound]
 
-set sram_count 0
-foreach {name net_name} $::sram_clock_nets {
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  # The reach doubles until some ungated buffer early enough lies within it.
-  for {set limit $reach} {$best == "" && $limit < 16 * $reach} {set limit [expr {2 * $limit}]} {
+# The latest ungated buffer within reach of (x, y) whose input arrives by bound, as its input pin
+# and that arrival; the reach doubles until one is found.
+proc sram_clock_tap {taps x y reach bound} {
+  for {set limit $reach} {$limit < 16 * $reach} {set limit [expr {2 * $limit}]} {
+    set best ""
     foreach tap $taps {
       lassign $tap inst input arrival
       set box [$inst getBBox]
@@ -128,23 +125,86 @@ foreach {name net_name} $::sram_clock_nets {
         set best_arrival $arrival
       }
     }
+    if {$best != ""} {
+      return [list $best $best_arrival]
+    }
   }
-  if {$best == ""} {
+  return {}
+}
+
+set sram_tap_arrival [dict create]
+foreach {name net_name} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set found [sram_clock_tap $taps $x $y $reach $bound]
+  if {$found == {}} {
     utl::error FLW 541 "No ungated clock tree buffer near $name arrives by [format %.1f $bound] ps."
   }
+  lassign $found best best_arrival
   $pin connect [$best getNet]
   dict set ::balance_offsets $name $offset
+  dict set sram_tap_arrival $name $best_arrival
   puts [format "SRAM %s on %s (buffer input at %.1f ps)" $name [[$best getNet] getName] $best_arrival]
 }
 # The buffers go in once the parasitics know the new connections.
 estimate_parasitics -placement
+set sram_count 0
+set sram_buffer [dict create]
 foreach {name net_name} $::sram_clock_nets {
   lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
   insert_buffer -buffer_cell $::env(BALANCE_DRIVE_BUFFER) -load_pins [get_pins $name/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clksram_[incr sram_count] -net_name clksram_net_$sram_count
+  # The buffer as inserted, whatever name insert_buffer gave it: the driver of the SRAM's pin.
+  dict set sram_buffer $name [[[[[$block findInst $name] findITerm clk] getNet] getFirstOutput] getInst]
 }
 estimate_parasitics -placement
+
+# SRAM STAGE DELAY
+# The stage from a tap's input to the SRAM's pin (the tap net's wire, the SRAM's own buffer and its
+# wire) is known only once the buffer is in. An SRAM whose effective arrival (its pin's arrival
+# plus the offset) lies more than SRAM_CLOCK_TOLERANCE above the latest sink before the SRAMs
+# joined would set the balance target for every sink, so its buffer moves to the latest ungated
+# buffer within reach whose input arrives that measured stage before the SRAM's target, for up to
+# SRAM_CLOCK_ROUNDS rounds.
+for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
+  set moved 0
+  set latest_sram 0
+  foreach {name net_name} $::sram_clock_nets {
+    set arrival [late_arrival [get_pins $name/clk]]
+    set latest_sram [expr {max($latest_sram, $arrival + $offset)}]
+    if {$arrival + $offset <= $latest_before + $::env(SRAM_CLOCK_TOLERANCE)} {
+      continue
+    }
+    set stage [expr {$arrival - [dict get $sram_tap_arrival $name]}]
+    set sram_bound [expr {$latest_before - $offset - $stage}]
+    set buffer [dict get $sram_buffer $name]
+    set input [$buffer findITerm A]
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    set found [sram_clock_tap $taps $x $y $reach $sram_bound]
+    if {$found == {}} {
+      puts [format "SRAM %s: no ungated buffer within reach arrives by %.1f ps; left in place" $name $sram_bound]
+      continue
+    }
+    lassign $found best best_arrival
+    if {[$best getNet] == [$input getNet]} {
+      continue
+    }
+    $input disconnect
+    $input connect [$best getNet]
+    dict set sram_tap_arrival $name $best_arrival
+    incr moved
+    puts [format "SRAM %s: stage %.1f ps, effective arrival %.1f ps; moved to %s (buffer input at %.1f ps)" \
+      $name $stage [expr {$arrival + $offset}] [[$best getNet] getName] $best_arrival]
+  }
+  puts [format "SRAM round %d: latest effective arrival %.1f ps against %.1f ps, %d moved" \
+    $round $latest_sram $latest_before $moved]
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # HOST INPUT REGISTERS
 # The host input budgets count from the mean register arrival, and at sign-off the reference's early

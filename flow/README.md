@@ -192,7 +192,12 @@ follows it.
   delay buffer of the builder and repairs the long clock nets (`siu_top_balance_tree.tcl`), hangs
   each SRAM, through a BUFx12f of its own at its pin, on the input of the latest buffer of the
   ungated tree within 60 um of the pin (doubling until one is found) that arrives at least 50 ps
-  before the SRAM's target, never on the root mux's own net, and then balances every `core_clk`
+  before the SRAM's target, never on the root mux's own net. Once the SRAMs' buffers are in, the
+  stage from that buffer's input to each SRAM's pin is measured, and an SRAM whose effective
+  arrival lies more than 2 ps above the latest sink before the SRAMs joined moves to the latest
+  buffer within reach that arrives that stage before its target, in up to four rounds, so that no
+  SRAM sets the balance target (run 36: stages of 55 to 98 ps; seven SRAMs moved, the target fell
+  from 808.7 to 763.8 ps). It then balances every `core_clk`
   sink from the top down to the
   latest effective arrival at the slow corner: a partition's pin counts with the clock tree path
   of its view, an SRAM with its scheduled 104 ps early offset, and each register that a host input
@@ -271,6 +276,16 @@ follows it.
   after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 35: four; one for two
   endpoints that run 34's sign-off read at -5.0 ps at FF and the flow above its margin, and one
   for each of the three endpoints that run 34's flat timing read under 0).
+- Partition clock pin trim (top only): between the threshold-voltage swaps and the hold ECO,
+  `eco_clock_trim.tcl` reads the partitions' `core_clk` pins on the extracted layout with those
+  swaps made and evens their late arrivals at SS by swaps of the trunk's own buffers between L, R
+  and SL, one at a time, a step faster on a buffer that feeds only pins above the middle of the
+  spread or a step slower on one that feeds only pins below it, whichever narrows the spread
+  most, until it is within `TOP_CLOCK_TRIM_TOLERANCE` (4 ps) or no swap narrows it (at most
+  `TOP_CLOCK_TRIM_SWAPS`, 16). Its swaps are listed in `5_2_eco_clock_trim.txt` and made by
+  `eco_vt_apply.py` with the others, so no wire changes. The tree stage balances the trunk on
+  placement estimates; on run 35's routed top the pins spread over 21.2 ps, which the trim, tried
+  on that layout, took to 5.2 ps with six swaps.
 - Receive chain ends (partition only): see Scan.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
