@@ -77,13 +77,17 @@ TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_H
 # After the hold repair it adds the hold buffers that flow/siu_top/eco_hold_pins.txt names, for
 # endpoints that sign-off read under 0 where the flow's timing read them above its margin (run 34).
 TOP_ECO_HOLD_PINS ?= $(FLOW_DIR)/siu_top/eco_hold_pins.txt
-# Before the hold buffers, the threshold-voltage swaps of the top's ECO even the partitions' core_clk
-# pins on the extracted layout to within TOP_CLOCK_TRIM_TOLERANCE ps at SS (eco_clock_trim.tcl):
-# the trunk was balanced on placement estimates, and its spread at the pins adds to the register
-# skew across the levels.
+# Before the hold buffers, threshold-voltage swaps of the trunk's buffers narrow the spread of the
+# partitions' core_clk pins on the extracted layout as it adds to the register skew across the
+# levels, toward the arrival at which the partitions' latest registers meet the top's (the view's
+# clock tree path with the SDC's late cell derate), until the pins lie within
+# TOP_CLOCK_TRIM_TOLERANCE ps at SS (eco_clock_trim.tcl): the trunk was balanced on placement
+# estimates.
 TOP_CLOCK_TRIM_TOLERANCE = 4
 TOP_CLOCK_TRIM_SWAPS = 16
-TOP_ECO_SETTINGS += ECO_CLOCK_TRIM_TOLERANCE=$(TOP_CLOCK_TRIM_TOLERANCE) ECO_CLOCK_TRIM_SWAPS=$(TOP_CLOCK_TRIM_SWAPS)
+TOP_CLOCK_TRIM_DERATE = 1.05
+TOP_ECO_SETTINGS += ECO_CLOCK_TRIM_TOLERANCE=$(TOP_CLOCK_TRIM_TOLERANCE) ECO_CLOCK_TRIM_SWAPS=$(TOP_CLOCK_TRIM_SWAPS) \
+  ECO_CLOCK_TRIM_DERATE=$(TOP_CLOCK_TRIM_DERATE)
 TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl $(FLOW_DIR)/scripts/eco_clock_trim.tcl \
   $(TOP_ECO_HOLD_PINS)
 

@@ -1,13 +1,17 @@
 # PARTITION CLOCK PIN TRIM
 # The tree stage balances the trunk to the partitions' core_clk pins on placement estimates; on the
 # extracted routed layout the pins' late arrivals at SS spread wider, and that spread adds to the
-# register skew across the levels. clock_trim_partition_pins evens them by threshold-voltage swaps
+# register skew across the levels. clock_trim_partition_pins narrows it by threshold-voltage swaps
 # of the trunk's own buffers (L, R and SL share one footprint and pin layout, so no cell moves and
-# no wire changes): one swap at a time, a step faster on a buffer that feeds only pins above the
-# middle of the spread, or a step slower on one that feeds only pins below it, whichever leaves the
-# least spread, until the spread is within ECO_CLOCK_TRIM_TOLERANCE (ps) or no swap narrows it, at
-# most ECO_CLOCK_TRIM_SWAPS swaps. Every swap is timed on the loaded parasitics; the arrivals are
-# read at the slow corner.
+# no wire changes). The reference is the pin arrival at which a partition's latest register (the
+# pin plus its view's clock tree path, with the SDC's late derate ECO_CLOCK_TRIM_DERATE) meets the
+# top's latest register, held within the pins' own spread. One swap at a time, a step faster on a
+# buffer that feeds only pins after the reference or a step slower on one that feeds only pins
+# before it, whichever narrows most the spread across the levels that the trunk sets (the later of
+# the top's and the partitions' latest registers, less the earliest pin), until the pins lie within
+# ECO_CLOCK_TRIM_TOLERANCE (ps), no swap narrows it, or ECO_CLOCK_TRIM_SWAPS swaps are made. A
+# trunk buffer that also feeds unit taps moves the top's registers too, which the spread counts.
+# Every swap is timed on the loaded parasitics; the arrivals are read at the slow corner.
 #
 # As a session of the top's ECO it reads the extracted routed layout with the swaps of eco_vt.tcl
 # and lists its own swaps in 5_2_eco_clock_trim.txt, which eco_vt_apply.py makes on the routed
@@ -67,6 +71,36 @@ proc clock_trim_flavor {master step} {
   return $name
 }
 
+# The latest core_clk register of the top itself, the partitions and SRAMs left out.
+proc clock_trim_top_latest {} {
+  set latest 0
+  foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# The view's max_clock_tree_path on core_clk at the slow corner.
+proc clock_trim_partition_latency {} {
+  foreach library $::env(MACRO_SLOW_LIBS) {
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regexp {cell\s*\(\s*"?siu_member"?\s*\)} $text]} {
+      continue
+    }
+    set rest [string range $text [string first {pin("core_clk")} $text] end]
+    if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $rest -> latency]} {
+      return $latency
+    }
+  }
+  utl::error FLW 591 "Clock trim found no max_clock_tree_path of siu_member's core_clk among MACRO_SLOW_LIBS."
+}
+
 proc clock_trim_spread {pins} {
   set arrivals [lmap pin $pins {clock_trim_arrival $pin}]
   return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $arrivals]
@@ -79,6 +113,17 @@ proc clock_trim_report {label pins} {
   }
   lassign [clock_trim_spread $pins] spread
   puts [format "Partition clock pins %s: spread %.1f ps at SS (%s)" $label $spread [join $parts {, }]]
+}
+
+# The spread of core_clk registers across the levels, as far as the trunk's buffers move it: the
+# later of the top's latest register and the partitions' latest (the latest pin plus the view's
+# clock tree path with the late derate), less the earliest pin. The partitions' own spread below
+# their pins is left out, since no swap here changes it.
+proc clock_trim_objective {pins path} {
+  set arrivals [lmap pin $pins {clock_trim_arrival $pin}]
+  set top [clock_trim_top_latest]
+  set latest [expr {max($top, [tcl::mathfunc::max {*}$arrivals] + $path)}]
+  return [list [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}] $arrivals $top]
 }
 
 proc clock_trim_partition_pins {tolerance max_swaps} {
@@ -94,25 +139,29 @@ proc clock_trim_partition_pins {tolerance max_swaps} {
     }
   }
   clock_trim_report "before the trim" $pins
+  set latency [clock_trim_partition_latency]
+  set path [expr {$::env(ECO_CLOCK_TRIM_DERATE) * $latency}]
+  lassign [clock_trim_objective $pins $path] objective arrivals top_latest
+  # The reference: the pin arrival at which a partition's latest register meets the top's, held
+  # within the pins' own spread.
+  set reference [expr {min(max($top_latest - $path, [tcl::mathfunc::min {*}$arrivals]), [tcl::mathfunc::max {*}$arrivals])}]
+  puts [format "Clock trim: top registers by %.1f ps, partition clock tree path %.1f ps, reference %.1f ps, earliest pin to latest register %.1f ps at SS" \
+    $top_latest $latency $reference $objective]
   set ::clock_trim_swaps [dict create]
   set swaps 0
   while {$swaps < $max_swaps} {
-    lassign [clock_trim_spread $pins] spread arrivals
-    if {$spread <= $tolerance} {
+    lassign [clock_trim_objective $pins $path] objective arrivals
+    if {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] <= $tolerance} {
       break
     }
-    set middle [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2.0}]
     set late {}
-    set early {}
     foreach pin $pins arrival $arrivals {
-      if {$arrival > $middle} {
+      if {$arrival > $reference} {
         lappend late $pin
-      } else {
-        lappend early $pin
       }
     }
     set best ""
-    set best_spread $spread
+    set best_objective $objective
     dict for {name fed} $below {
       set fed_late 0
       foreach pin $fed {
@@ -134,11 +183,11 @@ proc clock_trim_partition_pins {tolerance max_swaps} {
         continue
       }
       replace_cell $name $other
-      lassign [clock_trim_spread $pins] trial
+      lassign [clock_trim_objective $pins $path] trial
       replace_cell $name $master
-      if {$trial < $best_spread - 0.1} {
+      if {$trial < $best_objective - 0.1} {
         set best [list $name $master $other]
-        set best_spread $trial
+        set best_objective $trial
       }
     }
     if {$best eq ""} {
@@ -148,9 +197,12 @@ proc clock_trim_partition_pins {tolerance max_swaps} {
     replace_cell $name $other
     dict set ::clock_trim_swaps $name $other
     incr swaps
-    puts [format "Clock trim: %s %s to %s, spread %.1f to %.1f ps" $name $master $other $spread $best_spread]
+    puts [format "Clock trim: %s %s to %s, earliest pin to latest register %.1f to %.1f ps" $name $master $other \
+      $objective $best_objective]
   }
   clock_trim_report "after $swaps swaps" $pins
+  lassign [clock_trim_objective $pins $path] objective arrivals top_latest
+  puts [format "Clock trim: top registers by %.1f ps, earliest pin to latest register %.1f ps after the trim" $top_latest $objective]
   return $swaps
 }
 

@@ -9,6 +9,9 @@ HOLD_TABLE = re.compile(r"^Iteration \| Resized \| Buffers \| Cloned Gates \|")
 # A printed row comes every ten iterations, and an iteration has added at most two buffers in
 # our logs, so a pass that restarts its count can hide up to 20 buffers behind its last row.
 HIDDEN_PER_RESTART = 20
+# The top's ECO counts its hold buffers in the database (flow/scripts/eco_route_slew.tcl), since its
+# table counts fewer than it inserts; that count replaces the tables of its log.
+DATABASE_COUNT = re.compile(r"^Hold buffers inserted: (\d+) \(new instances named hold and a number, counted in the database\)$")
 
 
 class HoldError(Exception):
@@ -100,8 +103,12 @@ def log_count(folder):
                 last = buffers
         if inside:
             raise HoldError(f"{log}: a hold table without its final row")
+        counted = [int(match.group(1)) for match in map(DATABASE_COUNT.match, log.read_text(errors="replace").splitlines()) if match]
+        if counted:
+            total += sum(counted) - found
+            found = sum(counted)
         if found:
-            sources.append(f"{log.name} {found:,}")
+            sources.append(f"{log.name} {found:,}" + (" counted in the database" if counted else ""))
     if tables == 0:
         raise HoldError(f"{folder}: no hold repair table in the logs")
     return total, restarts, reported, sources

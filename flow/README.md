@@ -278,14 +278,18 @@ follows it.
   for each of the three endpoints that run 34's flat timing read under 0).
 - Partition clock pin trim (top only): between the threshold-voltage swaps and the hold ECO,
   `eco_clock_trim.tcl` reads the partitions' `core_clk` pins on the extracted layout with those
-  swaps made and evens their late arrivals at SS by swaps of the trunk's own buffers between L, R
-  and SL, one at a time, a step faster on a buffer that feeds only pins above the middle of the
-  spread or a step slower on one that feeds only pins below it, whichever narrows the spread
-  most, until it is within `TOP_CLOCK_TRIM_TOLERANCE` (4 ps) or no swap narrows it (at most
-  `TOP_CLOCK_TRIM_SWAPS`, 16). Its swaps are listed in `5_2_eco_clock_trim.txt` and made by
-  `eco_vt_apply.py` with the others, so no wire changes. The tree stage balances the trunk on
-  placement estimates; on run 35's routed top the pins spread over 21.2 ps, which the trim, tried
-  on that layout, took to 5.2 ps with six swaps.
+  swaps made, and narrows the spread of `core_clk` registers across the levels that the trunk
+  sets (the later of the top's latest register and the partitions' latest, the latest pin plus the
+  view's clock tree path with the 5% late derate, less the earliest pin) by swaps of the trunk's
+  own buffers between L, R and SL, one at a time: a step faster on a buffer that feeds only pins
+  after the reference (the pin arrival at which a partition's latest register meets the top's,
+  held within the pins' spread), or a step slower on one that feeds only pins before it, the swap
+  that narrows the spread most, until the pins lie within `TOP_CLOCK_TRIM_TOLERANCE` (4 ps), no
+  swap narrows it, or `TOP_CLOCK_TRIM_SWAPS` (16) are made. Its swaps are listed in
+  `5_2_eco_clock_trim.txt` and made by `eco_vt_apply.py` with the others, so no wire changes. The
+  tree stage balances the trunk on placement estimates; tried on run 35's routed top, whose pins
+  spread over 21.2 ps and whose latest register was the top's own, it slowed four buffers and
+  took that spread 10.8 ps narrower (pins over 13.1 ps), the top's latest register 0.5 ps later.
 - Receive chain ends (partition only): see Scan.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
