@@ -34,16 +34,17 @@ Structure
   sized like the partition's, and the builder builds only below the taps.
 - Balance. Every sink is then delayed from the top down to the latest effective arrival, a
   partition pin counting with its view's clock tree path and an SRAM with its scheduled early
-  offset (``siu_top_balance_tree.tcl``). An SRAM hangs on a tree buffer that arrives early enough
-  for its own stage (the tap net's wire, a BUFx12f at its pin and its wire), which is measured
-  once that buffer is in, so that no SRAM sets the balance target: the stage takes 55 to 98 ps at
-  SS, and an SRAM hung 50 ps before its target had set the target 45 ps above the latest register
-  (run 36).
-- Trim. On the extracted routed top, the ECO narrows the spread of the eight partition pins'
-  late arrivals at SS, as it adds to the register skew across the levels, by threshold-voltage
-  swaps of the trunk's own buffers, which move no cell and no wire (``eco_clock_trim.tcl``): the
-  trunk is balanced on placement estimates, and the pins of run 35 spread over 21.2 ps once
-  routed.
+  offset (``siu_top_balance_tree.tcl``). An SRAM hangs on a tree buffer whose input arrives at
+  least 50 ps before its target. Its own stage (the tap net's wire, a BUFx12f at its pin and its
+  wire) takes 55 to 98 ps at SS, so the latest SRAM sets the balance target, 45 ps above the
+  latest register. With ``SRAM_CLOCK_ROUNDS`` set, the stage is measured once the buffer is in and
+  the SRAM moves to a tap early enough for it (run 36); the top that is signed off predates it.
+- Trim. With ``TOP_CLOCK_TRIM=1``, on the extracted routed top, the ECO narrows the spread of the
+  eight partition pins' late arrivals at SS, as it adds to the register skew across the levels,
+  by threshold-voltage swaps of the trunk's own buffers, which move no cell and no wire
+  (``eco_clock_trim.tcl``, run 36). The trunk is balanced on placement estimates, and its nets
+  carry no non-default rule, so their routed delay follows the signal wires beside them: the
+  pins of run 35 spread over 21.2 ps once routed, those of run 36 over 55.2 ps.
 
 Budget at SS
 ------------

@@ -77,17 +77,21 @@ TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(if $(filter vt+hold,$(TOP_ECO)),$(TOP_ECO_H
 # After the hold repair it adds the hold buffers that flow/siu_top/eco_hold_pins.txt names, for
 # endpoints that sign-off read under 0 where the flow's timing read them above its margin (run 34).
 TOP_ECO_HOLD_PINS ?= $(FLOW_DIR)/siu_top/eco_hold_pins.txt
-# Before the hold buffers, threshold-voltage swaps of the trunk's buffers narrow the spread of the
-# partitions' core_clk pins on the extracted layout as it adds to the register skew across the
-# levels, toward the arrival at which the partitions' latest registers meet the top's (the view's
-# clock tree path with the SDC's late cell derate), until the pins lie within
-# TOP_CLOCK_TRIM_TOLERANCE ps at SS (eco_clock_trim.tcl): the trunk was balanced on placement
-# estimates.
+# With TOP_CLOCK_TRIM=1, before the hold buffers, threshold-voltage swaps of the trunk's buffers
+# narrow the spread of the partitions' core_clk pins on the extracted layout as it adds to the
+# register skew across the levels, toward the arrival at which the partitions' latest registers
+# meet the top's (the view's clock tree path with the SDC's late cell derate), until the pins lie
+# within TOP_CLOCK_TRIM_TOLERANCE ps at SS (eco_clock_trim.tcl): the trunk was balanced on
+# placement estimates. It is off (0) in the build that is signed off, whose ECO predates it; run
+# 36 made it.
+TOP_CLOCK_TRIM ?= 0
 TOP_CLOCK_TRIM_TOLERANCE = 4
 TOP_CLOCK_TRIM_SWAPS = 16
 TOP_CLOCK_TRIM_DERATE = 1.05
+ifeq ($(TOP_CLOCK_TRIM),1)
 TOP_ECO_SETTINGS += ECO_CLOCK_TRIM_TOLERANCE=$(TOP_CLOCK_TRIM_TOLERANCE) ECO_CLOCK_TRIM_SWAPS=$(TOP_CLOCK_TRIM_SWAPS) \
   ECO_CLOCK_TRIM_DERATE=$(TOP_CLOCK_TRIM_DERATE)
+endif
 TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl $(FLOW_DIR)/scripts/eco_clock_trim.tcl \
   $(TOP_ECO_HOLD_PINS)
 
@@ -449,7 +453,7 @@ $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 ifeq ($(TOP_ECO),vt)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route.odb)
 else ifeq ($(TOP_ECO),vt+hold)
-	$(call eco_swaps_trim,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb,$(TOP_ECO_SETTINGS))
+	$(call $(if $(filter 1,$(TOP_CLOCK_TRIM)),eco_swaps_trim,eco_swaps),siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb,$(TOP_ECO_SETTINGS))
 	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS) ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS),eco_route_slew.tcl)
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)

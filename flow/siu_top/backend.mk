@@ -12,10 +12,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/siu_top_post_cts.tcl
 export SRAM_CLOCK_OFFSET = 104
 export SRAM_CLOCK_REACH = 60
 export SRAM_CLOCK_MARGIN = 50
-# Once its buffer is in, an SRAM that would come more than SRAM_CLOCK_TOLERANCE ps (SS) after its
-# target moves to an earlier tap by its measured stage delay, in up to SRAM_CLOCK_ROUNDS rounds,
-# so that no SRAM sets the balance target.
-export SRAM_CLOCK_ROUNDS = 4
+# With SRAM_CLOCK_ROUNDS > 0, once its buffer is in, an SRAM that would come more than
+# SRAM_CLOCK_TOLERANCE ps (SS) after its target moves to an earlier tap by its measured stage
+# delay, in up to that many rounds, so that no SRAM sets the balance target. It is off (0) in the
+# build that is signed off, whose tree predates it; run 36 made it with 4 rounds.
+export SRAM_CLOCK_ROUNDS ?= 0
 export SRAM_CLOCK_TOLERANCE = 2
 # The registers that the host inputs reach are balanced to HOST_IN_CLOCK_OFFSET ps (SS) before the
 # registers, about 60 ps at FF, or less where their own arrival leaves less room below the latest

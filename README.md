@@ -20,7 +20,11 @@ levels from nothing on the RTL of run 32, run 34 (`runs/34_top_on_final_views.rs
 again on the finished partition's views with the host input registers clocked early by the skew
 schedule, and run 35 (`runs/35_receive_chain_ends.rst`) moved a `core_clk` flop to each end of
 the partition's receive chain by an ECO on its routed layout, so that the top times that chain's
-scan ports in shift, and made the top's ECO stage and finishing again on the new partition. The
+scan ports in shift, and made the top's ECO stage and finishing again on the new partition. Run
+36 (`runs/36_sram_stage_and_clock_trim.rst`) made the top's stages again from the tree with two
+new steps, the SRAMs' measured clock stage and a trim of the partition clock pins; it was not
+landed (its sign-off failed setup at SS by 5.0 ps on one host input, and its insertion rose), so
+both steps stay in the flow, off by default, and the top that is signed off is run 35's. The
 design is still not done: our own figures miss the top's `core_clk` insertion (786.6 ps at SS
 against 595 ps), the SRAM clock offsets and the register skew across the levels (below).
 
@@ -106,19 +110,30 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
   784.5 ps). The trunk reaches the partition pins at about 453 ps and the partition's tree takes
   up to 359.5 ps against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about
   347 ps the least the trunk can reach from the west pin). The balance target was set by an
-  SRAM's effective arrival, 45 ps above the latest register before the SRAMs joined.
+  SRAM's effective arrival, 45 ps above the latest register before the SRAMs joined. Run 36
+  measured the SRAMs' own stage (55 to 98 ps) and took the target down by 44.9 ps at the tree
+  stage (`SRAM_CLOCK_ROUNDS`), but its routed trunk came out 25 to 55 ps slower than run 35's
+  on the same cells and wires, since the trunk nets carry no non-default rule and their
+  neighbours' coupling rose (up to 8.4 fF a net), and the routed top reached 804.9 ps. A trunk
+  with double spacing, set before global routing, is the next step; it needs the top's stages
+  again from the tree.
 - SRAM clocks: 29.0 ps (SS) and 21.5 ps (FF) from their target, 34.7 ps early at FF against
   45 ps (run 35).
 - Register skew across the levels (flat): 121.8 ps at SS against 100 ps (run 35; run 31:
-  111.2 ps). The partition's own tree spreads its registers over 97.4 ps at SS.
+  111.2 ps). The partition's own tree spreads its registers over 97.4 ps at SS, and the routed
+  partition pins over 21.2 ps. Run 36's trim of the pins (`TOP_CLOCK_TRIM`) took its flat skew
+  to 108.9 ps at SS (90.8 ps at FF, against run 35's 84.6 ps).
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`): 22 of 108
   checks missed (run 35), since the port registers other than the host input registers are not
   scheduled at those arrivals.
 - The skew schedule (`make skew-schedule`, run 35): the partition meets 13 of its 31 groups (its
   clock gates lead their registers by 63 to 91 ps at SS, against one gate delay, as run 33's
   buffered gate clusters built them), the top 44 of 50, flat 36 of 90.
-- Our hold-buffer count of the top (`make hold-buffers`) finds 158 more hold buffers in the
-  database than the flow's logs count (8,517 against 8,359); their share, 6.60%, passes.
+- Our hold-buffer count of the top (`make hold-buffers`) finds 158 more hold buffers in run 35's
+  database than its flow logs count (8,517 against 8,359); their share, 6.60%, passes. Counted
+  stage by stage in the databases, the difference is the ECO's: its repair table said 90 where
+  244 were inserted. The top's ECO now logs the count that it finds in the database, which the
+  check reads (run 36 passed, 7,998 against 7,997); run 35's log predates that line.
 - The partition's gate-level model of the final netlist still runs about 25 times slower than
   the synthesized netlist's (0.041 us/s on run 32's placement at the tree stage); the rest of the
   factor lies in the scan muxes of the final netlist, for a reason not established. Sign-off's
@@ -133,7 +148,9 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
   29 of 30 and 19 of 20).
 - The top's stages from elaboration to detailed routing are run 34's, built on run 33's
   partition views; their keys were set by hand to run 35's partition views and flow SDC
-  (`runs/35_receive_chain_ends.rst`). A build from nothing makes them again on the new views.
+  (`runs/35_receive_chain_ends.rst`), and again, after run 36, to the tree stage's script with
+  `SRAM_CLOCK_ROUNDS=0`, whose SRAM taps are chosen as run 34's were. A build from nothing makes
+  them again on the new views.
 - The early sign-off run of the top in CI reads the partition's views of its placement, before
   the chain-end stage, and stays open on the receive chains' shift ports (two `early/` rows).
 

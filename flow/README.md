@@ -192,11 +192,12 @@ follows it.
   delay buffer of the builder and repairs the long clock nets (`siu_top_balance_tree.tcl`), hangs
   each SRAM, through a BUFx12f of its own at its pin, on the input of the latest buffer of the
   ungated tree within 60 um of the pin (doubling until one is found) that arrives at least 50 ps
-  before the SRAM's target, never on the root mux's own net. Once the SRAMs' buffers are in, the
-  stage from that buffer's input to each SRAM's pin is measured, and an SRAM whose effective
-  arrival lies more than 2 ps above the latest sink before the SRAMs joined moves to the latest
-  buffer within reach that arrives that stage before its target, in up to four rounds, so that no
-  SRAM sets the balance target (run 36: stages of 55 to 98 ps; seven SRAMs moved, the target fell
+  before the SRAM's target, never on the root mux's own net. With `SRAM_CLOCK_ROUNDS` above 0
+  (0, off, in the build that is signed off), once the SRAMs' buffers are in, the stage from that
+  buffer's input to each SRAM's pin is measured, and an SRAM whose effective arrival lies more
+  than 2 ps above the latest sink before the SRAMs joined moves to the latest buffer within reach
+  that arrives that stage before its target, for up to that many rounds, so that no SRAM sets the
+  balance target (run 36, four rounds: stages of 55 to 98 ps; seven SRAMs moved, the target fell
   from 808.7 to 763.8 ps). It then balances every `core_clk`
   sink from the top down to the
   latest effective arrival at the slow corner: a partition's pin counts with the clock tree path
@@ -276,20 +277,20 @@ follows it.
   after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 35: four; one for two
   endpoints that run 34's sign-off read at -5.0 ps at FF and the flow above its margin, and one
   for each of the three endpoints that run 34's flat timing read under 0).
-- Partition clock pin trim (top only): between the threshold-voltage swaps and the hold ECO,
-  `eco_clock_trim.tcl` reads the partitions' `core_clk` pins on the extracted layout with those
-  swaps made, and narrows the spread of `core_clk` registers across the levels that the trunk
-  sets (the later of the top's latest register and the partitions' latest, the latest pin plus the
-  view's clock tree path with the 5% late derate, less the earliest pin) by swaps of the trunk's
-  own buffers between L, R and SL, one at a time: a step faster on a buffer that feeds only pins
-  after the reference (the pin arrival at which a partition's latest register meets the top's,
-  held within the pins' spread), or a step slower on one that feeds only pins before it, the swap
-  that narrows the spread most, until the pins lie within `TOP_CLOCK_TRIM_TOLERANCE` (4 ps), no
-  swap narrows it, or `TOP_CLOCK_TRIM_SWAPS` (16) are made. Its swaps are listed in
-  `5_2_eco_clock_trim.txt` and made by `eco_vt_apply.py` with the others, so no wire changes. The
-  tree stage balances the trunk on placement estimates; tried on run 35's routed top, whose pins
-  spread over 21.2 ps and whose latest register was the top's own, it slowed four buffers and
-  took that spread 10.8 ps narrower (pins over 13.1 ps), the top's latest register 0.5 ps later.
+- Partition clock pin trim (top only, with `TOP_CLOCK_TRIM=1`; off in the build that is signed
+  off): between the threshold-voltage swaps and the hold ECO, `eco_clock_trim.tcl` reads the
+  partitions' `core_clk` pins on the extracted layout with those swaps made, and narrows the
+  spread of `core_clk` registers across the levels that the trunk sets (the later of the top's
+  latest register and the partitions' latest, the latest pin plus the view's clock tree path with
+  the 5% late derate, less the earliest pin) by swaps of the trunk's own buffers between L, R and
+  SL, one at a time: a step faster on a buffer that feeds only pins after the reference (the pin
+  arrival at which a partition's latest register meets the top's, held within the pins' spread),
+  or a step slower on one that feeds only pins before it, the swap that narrows the spread most,
+  until the pins lie within `TOP_CLOCK_TRIM_TOLERANCE` (4 ps), no swap narrows it, or
+  `TOP_CLOCK_TRIM_SWAPS` (16) are made. Its swaps are listed in `5_2_eco_clock_trim.txt` and made
+  by `eco_vt_apply.py` with the others, so no wire changes. In run 36 it took the pins from 55.2
+  to 10.2 ps apart with nine swaps and the register skew across the levels to 108.9 ps at SS
+  (`runs/36_sram_stage_and_clock_trim.rst`).
 - Receive chain ends (partition only): see Scan.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
