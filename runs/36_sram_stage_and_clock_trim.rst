@@ -86,6 +86,14 @@ routed trunk took back more than that. A trunk routed with double spacing (a non
 given before global routing) would hold its estimate; that needs the top's stages again from the
 tree, and was not made in this run.
 
+.. image:: images/siu_top_route36.png
+   :width: 640
+
+M4 to M7 of the streamed top of run 36 (``gds_image.py`` on its final GDS, kept outside the
+repository): the trunk runs along the middle of the die at y = 203 um, on M6 from the clock pin
+on the west edge, where the horizontal signal wiring of the middle band is densest in the west
+half.
+
 The ECO
 -------
 
