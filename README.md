@@ -52,8 +52,9 @@ Figures below come from run 35 for both levels (the partition: run 33's build fr
 files, its chain-end stage, finishing and views at 8a5e043, sign-off at 8a5e043; the top: run
 34's build at 7e38ab6 to detailed routing, its ECO stage and finishing at 8a5e043, sign-off at
 187c0ad's files; our figures with 82b4cf4's scripts), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at bafce16:
-`12 passed, 0 failed` in 27 minutes; the later commits change only this file and the flow notes,
-which CI does not reach.
+`12 passed, 0 failed` in 27 minutes. `make ci` on a clean clone with an empty HOME and fewer
+cores (`CI_FLOW_THREADS=2 CI_CHECK_CORES=1 CI_SIGNOFF_CORES=3`, beside a flow run) passed at
+d69b5c3: `12 passed, 0 failed` in 40 minutes.
 
 ## Targets and results
 
