@@ -39,10 +39,11 @@ Structure
   wire) takes 55 to 98 ps at SS, so the latest SRAM sets the balance target, 45 ps above the
   latest register. With ``SRAM_CLOCK_ROUNDS`` set, the stage is measured once the buffer is in and
   the SRAM moves to a tap early enough for it (run 36); the top that is signed off predates it.
-- Trim. With ``TOP_CLOCK_TRIM=1``, on the extracted routed top, the ECO narrows the spread of the
-  eight partition pins' late arrivals at SS, as it adds to the register skew across the levels,
-  by threshold-voltage swaps of the trunk's own buffers, which move no cell and no wire
-  (``eco_clock_trim.tcl``, run 36). The trunk is balanced on placement estimates, and its nets
+- Trim. On the extracted routed top, the ECO narrows the spread of the eight partition pins'
+  late arrivals at SS, as it adds to the register skew across the levels, by threshold-voltage
+  swaps of the trunk's own buffers, which move no cell and no wire (``eco_clock_trim.tcl``, runs
+  36 and 37; on the top that is signed off, four buffers slowed to RVT took the pins from 21.2 to
+  13.1 ps apart). The trunk is balanced on placement estimates, and its nets
   carry no non-default rule, so their routed delay follows the signal wires beside them: the
   pins of run 35 spread over 21.2 ps once routed, those of run 36 over 55.2 ps.
 

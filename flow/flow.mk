@@ -82,9 +82,9 @@ TOP_ECO_HOLD_PINS ?= $(FLOW_DIR)/siu_top/eco_hold_pins.txt
 # register skew across the levels, toward the arrival at which the partitions' latest registers
 # meet the top's (the view's clock tree path with the SDC's late cell derate), until the pins lie
 # within TOP_CLOCK_TRIM_TOLERANCE ps at SS (eco_clock_trim.tcl): the trunk was balanced on
-# placement estimates. It is off (0) in the build that is signed off, whose ECO predates it; run
-# 36 made it.
-TOP_CLOCK_TRIM ?= 0
+# placement estimates. Run 36 made it on a new tree, run 37 on run 35's routed top, which is the
+# build that is signed off.
+TOP_CLOCK_TRIM ?= 1
 TOP_CLOCK_TRIM_TOLERANCE = 4
 TOP_CLOCK_TRIM_SWAPS = 16
 TOP_CLOCK_TRIM_DERATE = 1.05

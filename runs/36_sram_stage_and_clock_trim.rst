@@ -188,8 +188,9 @@ against 29.0 ps) and the hold buffers, and loses on insertion (804.9 against 786
 SRAMs' early offset at FF (32.5 against 34.7 ps) and on sign-off's setup at SS (-5.0 ps on one
 host input). The database is kept outside the repository.
 
-Both changes stay in the flow, off by default (``SRAM_CLOCK_ROUNDS=0``, ``TOP_CLOCK_TRIM=0``), so
-that the committed flow makes the top that is signed off. What run 36 shows for the next tree:
+Both changes stay in the flow: the SRAM step off by default (``SRAM_CLOCK_ROUNDS=0``), so that the
+committed flow makes the tree that is signed off, and the trim on, since run 37 made it on run
+35's routed top (``runs/37_clock_trim_on_run35.rst``). What run 36 shows for the next tree:
 
 - the trunk needs a non-default rule with double spacing, set before global routing, so that its
   routed delay holds the tree stage's estimate; without it the SRAM stage's 45 ps are lost again

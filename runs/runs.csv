@@ -44,3 +44,5 @@ run,level,stage,wns_core_ps,tns_core_ps,wns_rx_ps,hold_ps,overflow,drc,cell_area
 34,siu_top,6_final hold buffers by name,11.5,n/a,n/a,1.3,0,0,9426.8,n/a,n/a,2026-12-26 23ab22d run 34's ECO stage again with one hold buffer by name (eco_hold_pins.txt); SIGNOFF OPEN 28 passed (open: constrained, receive chains' shift ports); insertion 786.6 ps; registers alone 62.8 ps; flat hold -5.1 ps
 35,siu_member,6_final chain ends,13.0,n/a,n/a,6.2,0,0,7942.3,n/a,48.3,2026-12-26 8a5e043 run 33's layout with core_clk flops at both ends of chain 3 (scan_chain_ends.tcl; 3 hold buffers; 9 nets routed again); SIGNOFF PASS 27 passed
 35,siu_top,6_final ECO again,12.1,n/a,n/a,1.3,0,0,9427.0,n/a,n/a,2026-12-26 187c0ad run 34's routed top; ECO stage and finishing again on run 35's partition with 4 hold buffers by name; SIGNOFF PASS 29 passed; insertion 786.6 ps; flat hold +0.7 ps; flat skew 121.8 ps
+36,siu_top,6_final (not kept),-5.0,n/a,n/a,1.4,0,0,9347.2,65393,n/a,2026-12-26 caa593f top from the tree with the SRAMs' measured clock stage (balance target 808.7 to 763.8 ps) and the partition clock pin trim; routed trunk slower by its neighbours' coupling; sign-off stopped after slack failed (setup -5.0 ps at SS on one host input); insertion 804.9 ps; flat skew 108.9 ps; hold is flat timing's at FF
+37,siu_top,6_final ECO with pin trim,3.3,n/a,n/a,1.3,0,0,9427.0,66113,n/a,2026-12-26 d69b5c3 run 35's routed top; ECO stage again with the partition clock pin trim (4 swaps) and finishing; SIGNOFF PASS 29 passed; insertion 787.1 ps; flat skew 108.6 ps; flat hold +1.3 ps

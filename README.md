@@ -7,9 +7,9 @@ with chosen alignment marker, PID and overhead map fields replaced, so that a fa
 be tested. It is built in ASAP7 at 1.125 GHz as a top level `siu_top` with eight copies
 (`u_member0` to `u_member7`) of one hardened partition `siu_member` and 24 SRAMs.
 
-<img src="runs/images/siu_top_route35.png" alt="Streamed siu_top of run 35" width="640">
+<img src="runs/images/siu_top_route37.png" alt="Streamed siu_top of run 37" width="640">
 
-M4 to M7 of the streamed top of run 35: partitions 0 to 3 along the north edge and 4 to 7 along
+M4 to M7 of the streamed top of run 37: partitions 0 to 3 along the north edge and 4 to 7 along
 the south edge, each member's SRAMs and delay unit in the middle band, the clock and host pins on
 the west edge.
 
@@ -23,10 +23,13 @@ the partition's receive chain by an ECO on its routed layout, so that the top ti
 scan ports in shift, and made the top's ECO stage and finishing again on the new partition. Run
 36 (`runs/36_sram_stage_and_clock_trim.rst`) made the top's stages again from the tree with two
 new steps, the SRAMs' measured clock stage and a trim of the partition clock pins; it was not
-landed (its sign-off failed setup at SS by 5.0 ps on one host input, and its insertion rose), so
-both steps stay in the flow, off by default, and the top that is signed off is run 35's. The
-design is still not done: our own figures miss the top's `core_clk` insertion (786.6 ps at SS
-against 595 ps), the SRAM clock offsets and the register skew across the levels (below).
+kept (its sign-off failed setup at SS by 5.0 ps on one host input, and its insertion rose, since
+its routed trunk came out slower), and the SRAM step stays in the flow, off by default. Run 37
+(`runs/37_clock_trim_on_run35.rst`) made the top's ECO stage and finishing again on run 35's
+routed top with the pin trim, which took the register skew across the levels from 121.8 to
+108.6 ps at SS. The design is still not done: our own figures miss the top's `core_clk`
+insertion (787.1 ps at SS against 595 ps), the SRAM clock offsets and the register skew across
+the levels (below).
 
 - `siu_member` (run 35: run 33's layout, its new chain-end stage, finishing and views at
   8a5e043's files, `make FLOW_THREADS=8 .../stamps/views.done` with the earlier stages current;
@@ -36,22 +39,21 @@ against 595 ps), the SRAM clock offsets and the register skew across the levels 
   ps at SS, hold +6.4 ps at FF in func and +6.2 ps in shift, every gate-level run of the
   synthesized and the final netlist passing, power 15.50 mW at TT, IR drop 0.57%. Our 27 figures
   pass and the scan shift passes through all 4 chains of the finished partition.
-- `siu_top` (run 35: run 34's stages to detailed routing, with their keys set by hand to the new
-  partition views and flow SDC; `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final top-final` at 8a5e043
-  for the ECO stage and finishing; then `make SIGNOFF_FLAGS=--record SIGNOFF_CORES=12 signoff-top`
-  at 187c0ad's files and our checks as `make signoff` runs them): `SIGNOFF PASS siu_top: 29
-  passed; not applicable: frozen, antenna, rebuilt, faults, record`. Setup +12.1 ps at SS, hold
-  +1.3 ps at FF in func and in shift, slew met, every gate-level run passing, power 338.6 mW, IR
-  drop 0.79%, DRC and LVS clean, the receive chains' scan ports timed in shift. Our figures
-  fail on insertion (786.6 ps at SS against 595 ps) and the SRAM offsets (29.0 ps off target,
-  34.7 ps early at FF against 45 ps); registers alone spread 62.8 ps at SS. Flat: setup +17.1
-  ps, hold +1.5 ps at SS and +0.7 ps at FF, register skew 121.8 ps at SS against 100 ps. Scan
-  shift passes through all 34 chains and the four-state run passes.
+- `siu_top` (run 37: run 35's routed top, that is run 34's stages to detailed routing, with their
+  keys set by hand to the current flow; `make FLOW_THREADS=8 ABSTRACT_STAGE=6_final
+  TOP_CLOCK_TRIM=1 .../stamps/final.done` at d69b5c3's files for the ECO stage with the pin trim
+  and finishing; then `make SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top` and our checks
+  at the same files): `SIGNOFF PASS siu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`. Setup +3.3 ps at SS, hold +1.3 ps at FF in func and in
+  shift, +13.6 ps at TT, slew met, every gate-level run passing, power 338.6 mW, IR drop 0.79%,
+  DRC and LVS clean. Our figures fail on insertion (787.1 ps at SS against 595 ps) and the SRAM
+  offsets (22.4 ps off target, 37.6 ps early at FF against 45 ps); registers alone spread 55.8 ps
+  at SS. Flat: setup +15.2 ps, hold +5.5 ps at SS and +1.3 ps at FF, register skew 108.6 ps at SS
+  against 100 ps. Scan shift passes through all 34 chains and the four-state run passes.
 
-Figures below come from run 35 for both levels (the partition: run 33's build from 0cf8a07's
-files, its chain-end stage, finishing and views at 8a5e043, sign-off at 8a5e043; the top: run
-34's build at 7e38ab6 to detailed routing, its ECO stage and finishing at 8a5e043, sign-off at
-187c0ad's files; our figures with 82b4cf4's scripts), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at bafce16:
+Figures below come from run 35 for the partition (run 33's build from 0cf8a07's files, its
+chain-end stage, finishing and views at 8a5e043, sign-off at 8a5e043) and from run 37 for the top
+(run 34's build at 7e38ab6 to detailed routing, its ECO stage and finishing at d69b5c3, sign-off
+and our figures at d69b5c3's files), unless a row names another run. CI (`.ci/run`, clean clone, empty HOME) passed at bafce16:
 `12 passed, 0 failed` in 27 minutes. `make ci` on a clean clone with an empty HOME and fewer
 cores (`CI_FLOW_THREADS=2 CI_CHECK_CORES=1 CI_SIGNOFF_CORES=3`, beside a flow run) passed at
 d69b5c3: `12 passed, 0 failed` in 40 minutes.
@@ -61,20 +63,20 @@ d69b5c3: `12 passed, 0 failed` in 40 minutes.
 Timing is sign-off's, on extracted parasitics, in the worst mode and corner, unless the row says
 otherwise. Limits are the specification's (plan, Clocking targets and Size; interface).
 
-| target | limit | `siu_member` (run 35) | `siu_top` (run 35) |
+| target | limit | `siu_member` (run 35) | `siu_top` (run 37) |
 |---|---|---|---|
-| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | +12.1 ps at SS (run 34: +11.5 ps; run 33: -37.2 ps on 35 host input port registers) |
-| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | +1.3 ps at FF, +13.6 ps at TT (run 34 before its first buffer by name: -5.0 ps at FF on 2; run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
+| setup, worst (func) | at least 0 | +13.0 ps at SS (run 32: +23.2 ps) | +3.3 ps at SS, on a host input (run 35: +12.1 ps; run 36: -5.0 ps, not kept; run 33: -37.2 ps on 35 host input port registers) |
+| hold, worst (func) | at least 0 | +6.4 ps at FF (run 32: -1.1 ps, +2.3 ps after its hold ECO) | +1.3 ps at FF, +13.6 ps at TT (run 35: the same; run 34 before its first buffer by name: -5.0 ps at FF on 2; run 33: -2.6 ps at FF on 12, -0.5 ps at TT on 1) |
 | hold and removal, worst (shift) | at least 0 | +6.2 ps at FF, every register timed | +1.3 ps at FF, every register and every chain port timed (run 34: the receive chains' scan ports untimed; run 33: -2.5 ps at FF on 11) |
 | max slew | 0.32 ns | met (305.4 ps at SS; run 33: 305.5 ps) | met (run 33: 31 pins over at SS, up to 339.6 ps) |
-| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 36.6 ps at TT (run 33: 41.0 ps) |
-| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 20.8 ps against 44.4 ps, the 51 host input registers listed apart (run 33: 34.6 ps) |
-| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +17.1 ps at SS, hold +1.5 ps at SS and +0.7 ps at FF, the same in shift (R6 met; run 34: hold -5.1 ps at SS and -2.9 ps at FF before the three buffers by name; run 31: +0.5 / -15.2 ps) |
-| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 786.6 ps at SS, 497.4 ps at FF, run 34's tree; flat 784.7 ps at SS (run 33: 882.7 and 563.7 ps; run 31: 784.5 and 508.4 ps) |
+| clock pin slew (sign-off's clocks check) | 60 ps | 34.2 ps at TT (run 32: 57.0 ps) | 36.6 ps at TT (run 35: the same; run 33: 41.0 ps) |
+| port register skew (sign-off) | window | 26.9 ps against 44.4 ps (core_clk), 48.0 ps against 71.4 ps (rx_clk) | 27.9 ps against 44.4 ps at SS, the 51 host input registers listed apart (run 35: 20.8 ps; run 33: 34.6 ps) |
+| flat timing, both netlists with every copy's SPEF | at least 0 |  | func setup +15.2 ps at SS, hold +5.5 ps at SS and +1.3 ps at FF, the same in shift (R6 met; run 35: +17.1, +1.5 and +0.7 ps; run 34: hold -5.1 ps at SS and -2.9 ps at FF before the three buffers by name; run 31: +0.5 / -15.2 ps) |
+| core_clk insertion, top pin to any sink | 595 ps | 359.5 ps at SS, 209.3 ps at FF (own pin; run 32: 312.6 ps) | 787.1 ps at SS, 497.4 ps at FF, run 34's tree with the pin trim; flat 786.0 ps at SS (run 35: 786.6 ps; run 36: 804.9 ps, not kept; run 33: 882.7 and 563.7 ps; run 31: 784.5 and 508.4 ps) |
 | rx_clk insertion | 350 ps | 216.9 ps at SS | 218.5 to 222.4 ps at SS (flat) |
-| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 62.8 / 53.7 ps (SS / FF; the scheduled host input registers aside, 103 / 60 ps early; with gates 121.4 / 81.6 ps); flat 121.8 / 84.6 ps (fail at SS; run 33: 187.7 / 126.7 ps, run 31: 111.2 / 83.7 ps) |
-| SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 34.7 ps early at FF; 29.0 ps (SS) and 21.5 ps (FF) off target (run 33: 15.3, 52.1 and 43.1 ps; run 31: 34.1, 37.9 and 30.4 ps) |
-| hold buffers, share of cell area | under 8% / 10% | 1.57% (own figures; run 32: 5.70%) | 6.60% (own figures; run 33: 7.10%) |
+| skew at register clock pins (SRAMs and gates are offsets) | 100 ps core, 80 ps receive | core 97.4 / 64.8 ps (SS / FF; with gates 140.7 / 87.9 ps), receive 64.4 / 36.0 ps, scan 99.4 / 64.8 ps | core 55.8 / 50.6 ps (SS / FF; the scheduled host input registers aside; with gates 111.2 / 77.4 ps); flat 108.6 / 80.9 ps (fail at SS; run 35: 121.8 / 84.6 ps; run 33: 187.7 / 126.7 ps, run 31: 111.2 / 83.7 ps) |
+| SRAM clock early at FF, within 15 ps of target | at least 45 ps |  | 37.6 ps early at FF; 22.4 ps (SS) and 18.9 ps (FF) off target (run 35: 34.7, 29.0 and 21.5 ps; run 33: 15.3, 52.1 and 43.1 ps; run 31: 34.1, 37.9 and 30.4 ps) |
+| hold buffers, share of cell area | under 8% / 10% | 1.57% (own figures; run 32: 5.70%) | 6.60% (own figures; 8,518 buffers, agreeing with the flow's logs; run 33: 7.10%) |
 | SLVT share, cells | at most 32% | 27.62% | 5.73% |
 | cells after synthesis | 78,000 / 51,000 | 43,741 | 48,982 |
 | die outline | near 2:1, goals 17,600 / 350,000 um2 | 17,133 um2 (sign-off record) | 819.94 x 406.08 um (332,960 um2) |
@@ -102,39 +104,34 @@ output port buffers (run 26) and port register skew (run 29), the partition's si
 every gate-level run of its final netlist, power and IR drop (run 33), the top's setup and hold in
 every mode and corner with the host input registers early by the skew schedule and slew after
 routing (run 34), and, with `core_clk` flops at both ends of each partition's receive chain, the
-top's sign-off with every check (run 35), flat timing across the levels (run 35) and the scan
-shift of all 34 chains through the finished partitions.
+top's sign-off with every check (run 35, again on run 37), flat timing across the levels (runs
+35 and 37), the scan shift of all 34 chains through the finished partitions, and the top's
+hold-buffer count agreeing with its flow's logs (run 37).
 
 Open (each miss of a check with its row and figure in `signoff/pending`):
 
-- Insertion at the top: 786.6 ps at SS against 595 ps (run 35, on run 34's tree; run 31:
-  784.5 ps). The trunk reaches the partition pins at about 453 ps and the partition's tree takes
-  up to 359.5 ps against its 220 ps (`doc/clock_trees.rst`, Budget at SS; review C1 found about
-  347 ps the least the trunk can reach from the west pin). The balance target was set by an
-  SRAM's effective arrival, 45 ps above the latest register before the SRAMs joined. Run 36
-  measured the SRAMs' own stage (55 to 98 ps) and took the target down by 44.9 ps at the tree
-  stage (`SRAM_CLOCK_ROUNDS`), but its routed trunk came out 25 to 55 ps slower than run 35's
-  on the same cells and wires, since the trunk nets carry no non-default rule and their
-  neighbours' coupling rose (up to 8.4 fF a net), and the routed top reached 804.9 ps. A trunk
-  with double spacing, set before global routing, is the next step; it needs the top's stages
-  again from the tree.
-- SRAM clocks: 29.0 ps (SS) and 21.5 ps (FF) from their target, 34.7 ps early at FF against
-  45 ps (run 35).
-- Register skew across the levels (flat): 121.8 ps at SS against 100 ps (run 35; run 31:
-  111.2 ps). The partition's own tree spreads its registers over 97.4 ps at SS, and the routed
-  partition pins over 21.2 ps. Run 36's trim of the pins (`TOP_CLOCK_TRIM`) took its flat skew
-  to 108.9 ps at SS (90.8 ps at FF, against run 35's 84.6 ps).
+- Insertion at the top: 787.1 ps at SS against 595 ps (run 37, on run 34's tree; run 35:
+  786.6 ps; run 31: 784.5 ps). The trunk reaches the partition pins at 446 to 468 ps (458 to
+  471 ps after the trim) and the partition's tree takes up to 359.5 ps against its 220 ps
+  (`doc/clock_trees.rst`, Budget at SS; review C1 found about 347 ps the least the trunk can
+  reach from the west pin). The balance target was set by an SRAM's effective arrival, 45 ps
+  above the latest register before the SRAMs joined. Run 36 measured the SRAMs' own stage (55 to
+  98 ps) and took the target down by 44.9 ps at the tree stage (`SRAM_CLOCK_ROUNDS`), but its
+  routed trunk came out 25 to 55 ps slower than run 35's on the same cells and wires, since the
+  trunk nets carry no non-default rule and their neighbours' coupling rose (up to 8.4 fF a net),
+  and the routed top reached 804.9 ps. A trunk with double spacing, set before global routing,
+  is the next step; it needs the top's stages again from the tree.
+- SRAM clocks: 22.4 ps (SS) and 18.9 ps (FF) from their target, 37.6 ps early at FF against
+  45 ps (run 37; run 35: 29.0, 21.5 and 34.7 ps).
+- Register skew across the levels (flat): 108.6 ps at SS against 100 ps (run 37; run 35:
+  121.8 ps; run 31: 111.2 ps); 80.9 ps at FF passes. The partition's own tree spreads its
+  registers over 97.4 ps at SS, and the trimmed partition pins spread over 13.1 ps.
 - Port budgets against outside clocks at 595 and 350 ps (`run_figures.sh ports`): 22 of 108
   checks missed (run 35), since the port registers other than the host input registers are not
   scheduled at those arrivals.
-- The skew schedule (`make skew-schedule`, run 35): the partition meets 13 of its 31 groups (its
+- The skew schedule (`make skew-schedule`, runs 35 and 37 alike): the partition meets 13 of its 31 groups (its
   clock gates lead their registers by 63 to 91 ps at SS, against one gate delay, as run 33's
   buffered gate clusters built them), the top 44 of 50, flat 36 of 90.
-- Our hold-buffer count of the top (`make hold-buffers`) finds 158 more hold buffers in run 35's
-  database than its flow logs count (8,517 against 8,359); their share, 6.60%, passes. Counted
-  stage by stage in the databases, the difference is the ECO's: its repair table said 90 where
-  244 were inserted. The top's ECO now logs the count that it finds in the database, which the
-  check reads (run 36 passed, 7,998 against 7,997); run 35's log predates that line.
 - The partition's gate-level model of the final netlist still runs about 25 times slower than
   the synthesized netlist's (0.041 us/s on run 32's placement at the tree stage); the rest of the
   factor lies in the scan muxes of the final netlist, for a reason not established. Sign-off's
@@ -150,8 +147,8 @@ Open (each miss of a check with its row and figure in `signoff/pending`):
 - The top's stages from elaboration to detailed routing are run 34's, built on run 33's
   partition views; their keys were set by hand to run 35's partition views and flow SDC
   (`runs/35_receive_chain_ends.rst`), and again, after run 36, to the tree stage's script with
-  `SRAM_CLOCK_ROUNDS=0`, whose SRAM taps are chosen as run 34's were. A build from nothing makes
-  them again on the new views.
+  `SRAM_CLOCK_ROUNDS=0`, whose SRAM taps are chosen as run 34's were; run 37's ECO stage was made
+  on them. A build from nothing makes them again on the new views.
 - The early sign-off run of the top in CI reads the partition's views of its placement, before
   the chain-end stage, and stays open on the receive chains' shift ports (two `early/` rows).
 

@@ -277,8 +277,7 @@ follows it.
   after them the buffers that `flow/siu_top/eco_hold_pins.txt` names (run 35: four; one for two
   endpoints that run 34's sign-off read at -5.0 ps at FF and the flow above its margin, and one
   for each of the three endpoints that run 34's flat timing read under 0).
-- Partition clock pin trim (top only, with `TOP_CLOCK_TRIM=1`; off in the build that is signed
-  off): between the threshold-voltage swaps and the hold ECO, `eco_clock_trim.tcl` reads the
+- Partition clock pin trim (top only, `TOP_CLOCK_TRIM=1`, the default): between the threshold-voltage swaps and the hold ECO, `eco_clock_trim.tcl` reads the
   partitions' `core_clk` pins on the extracted layout with those swaps made, and narrows the
   spread of `core_clk` registers across the levels that the trunk sets (the later of the top's
   latest register and the partitions' latest, the latest pin plus the view's clock tree path with
@@ -289,8 +288,9 @@ follows it.
   until the pins lie within `TOP_CLOCK_TRIM_TOLERANCE` (4 ps), no swap narrows it, or
   `TOP_CLOCK_TRIM_SWAPS` (16) are made. Its swaps are listed in `5_2_eco_clock_trim.txt` and made
   by `eco_vt_apply.py` with the others, so no wire changes. In run 36 it took the pins from 55.2
-  to 10.2 ps apart with nine swaps and the register skew across the levels to 108.9 ps at SS
-  (`runs/36_sram_stage_and_clock_trim.rst`).
+  to 10.2 ps apart with nine swaps (`runs/36_sram_stage_and_clock_trim.rst`); on run 35's routed
+  top (run 37) from 21.2 to 13.1 ps with four, and the register skew across the levels from
+  121.8 to 108.6 ps at SS (`runs/37_clock_trim_on_run35.rst`).
 - Receive chain ends (partition only): see Scan.
 - Finishing: the stock final report and GDS. The top merges the partition's GDS.
 
