@@ -10,7 +10,10 @@ are in the interface note (Plinth-SIU interface), and the structure in the plan 
 Most figures below are tables that our scripts generate from the final databases, and each table
 names the run that made its database. They are refreshed with every new final run, so the text
 around them gives rules and limits and leaves the figures to the tables. The tables in this
-version come from run 35 (both levels).
+version come from run 35 (both levels). The top that is signed off is run 37's, run 35's routed
+top whose ECO also trims the partition clock pins by threshold-voltage swaps of the trunk's
+buffers; the tables were not generated again from it, so its clock arrivals differ from theirs by
+up to 18 ps at the partition pins (``runs/37_clock_trim_on_run35.rst``).
 
 Outline and placement
 ---------------------
