@@ -92,25 +92,17 @@ ifeq ($(TOP_CLOCK_TRIM),1)
 TOP_ECO_SETTINGS += ECO_CLOCK_TRIM_TOLERANCE=$(TOP_CLOCK_TRIM_TOLERANCE) ECO_CLOCK_TRIM_SWAPS=$(TOP_CLOCK_TRIM_SWAPS) \
   ECO_CLOCK_TRIM_DERATE=$(TOP_CLOCK_TRIM_DERATE)
 endif
-TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_route_slew.tcl $(FLOW_DIR)/scripts/eco_clock_trim.tcl \
-  $(TOP_ECO_HOLD_PINS)
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(addprefix $(FLOW_DIR)/scripts/,eco_route_slew.tcl eco_clock_trim.tcl \
+  siu_top_balance_tree.tcl) $(TOP_ECO_HOLD_PINS)
 
-# $(call eco_swaps,LEVEL,SDC,RESULTS,OUTPUT) extracts the routed layout and makes the
-# threshold-voltage swaps on it, into OUTPUT.
+# $(call eco_swaps,LEVEL,SDC,RESULTS,OUTPUT[,TRIM]) extracts the routed layout and makes the
+# threshold-voltage swaps on it, into OUTPUT. With TRIM, the settings of the top's partition clock
+# pin trim, eco_clock_trim.tcl adds its swaps after them, and both lists are made in one pass.
 define eco_swaps
 	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
 	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
-	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(3)/5_2_route_base.odb \
-	  $(3)/5_2_eco_vt_swaps.txt $(3)/$(4)
-endef
-
-# $(call eco_swaps_trim,LEVEL,SDC,RESULTS,OUTPUT,SETTINGS) is eco_swaps with the partition clock
-# pin trim after the threshold-voltage ECO; both lists of swaps are made in one pass.
-define eco_swaps_trim
-	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)
-	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt)
-	$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_clock_trim.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_trim $(5))
-	cat $(3)/5_2_eco_vt_swaps.txt $(3)/5_2_eco_clock_trim.txt > $(3)/5_2_eco_swaps.txt
+	$(if $(5),$(call orfs_be,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_clock_trim.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_trim $(5)))
+	cat $(3)/5_2_eco_vt_swaps.txt $(if $(5),$(3)/5_2_eco_clock_trim.txt) > $(3)/5_2_eco_swaps.txt
 	openroad -python -exit $(FLOW_DIR)/scripts/eco_vt_apply.py $(3)/5_2_route_base.odb \
 	  $(3)/5_2_eco_swaps.txt $(3)/$(4)
 endef
@@ -453,7 +445,7 @@ $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 ifeq ($(TOP_ECO),vt)
 	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route.odb)
 else ifeq ($(TOP_ECO),vt+hold)
-	$(call $(if $(filter 1,$(TOP_CLOCK_TRIM)),eco_swaps_trim,eco_swaps),siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb,$(TOP_ECO_SETTINGS))
+	$(call eco_swaps,siu_top,$(TOP_SDC),$(TOP_RESULTS),5_2_route_vt.odb,$(if $(filter 1,$(TOP_CLOCK_TRIM)),$(TOP_ECO_SETTINGS)))
 	$(call eco_hold,siu_top,$(TOP_SDC),$(TOP_ECO_SETTINGS) ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS),eco_route_slew.tcl)
 else ifeq ($(TOP_ECO),1)
 	$(call orfs_be,siu_top,$(TOP_SDC),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract)

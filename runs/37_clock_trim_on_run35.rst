@@ -58,6 +58,13 @@ chooses its SRAM taps as run 34's did), then ``make FLOW_THREADS=8 ABSTRACT_STAG
 TOP_CLOCK_TRIM=1 .../stamps/final.done`` at d69b5c3's files (ECO stage and finishing), then
 ``make SIGNOFF_FLAGS=--record SIGNOFF_CORES=11 signoff-top`` beside our checks.
 
+After the run, the trim reads the view's clock tree path through the tree stage's own procedure
+(``balance_partition_latency``) instead of a copy of it, and ``eco_swaps`` in ``flow/flow.mk``
+takes the trim as an optional argument instead of a second macro. That changed the top's ECO key;
+the trim session, run again alone on run 37's extracted layout with the new script, listed the
+same four swaps (the files compare equal), and the ECO and finishing keys were then set by hand
+to the new inputs.
+
 Sign-off
 --------
 

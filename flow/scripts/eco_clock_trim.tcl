@@ -17,6 +17,9 @@
 # and lists its own swaps in 5_2_eco_clock_trim.txt, which eco_vt_apply.py makes on the routed
 # database with the others. With ::clock_trim_procedures_only set it defines the procedures only.
 
+# balance_partition_latency reads the partition view's clock tree path (the tree stage's procedures).
+source [file join [file dirname [info script]] siu_top_balance_tree.tcl]
+
 proc clock_trim_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -84,23 +87,6 @@ proc clock_trim_top_latest {} {
   return $latest
 }
 
-# The view's max_clock_tree_path on core_clk at the slow corner.
-proc clock_trim_partition_latency {} {
-  foreach library $::env(MACRO_SLOW_LIBS) {
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    if {![regexp {cell\s*\(\s*"?siu_member"?\s*\)} $text]} {
-      continue
-    }
-    set rest [string range $text [string first {pin("core_clk")} $text] end]
-    if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $rest -> latency]} {
-      return $latency
-    }
-  }
-  utl::error FLW 591 "Clock trim found no max_clock_tree_path of siu_member's core_clk among MACRO_SLOW_LIBS."
-}
-
 proc clock_trim_spread {pins} {
   set arrivals [lmap pin $pins {clock_trim_arrival $pin}]
   return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $arrivals]
@@ -139,7 +125,8 @@ proc clock_trim_partition_pins {tolerance max_swaps} {
     }
   }
   clock_trim_report "before the trim" $pins
-  set latency [clock_trim_partition_latency]
+  # The view's max_clock_tree_path on core_clk at SS, as the tree stage reads it.
+  set latency [balance_partition_latency]
   set path [expr {$::env(ECO_CLOCK_TRIM_DERATE) * $latency}]
   lassign [clock_trim_objective $pins $path] objective arrivals top_latest
   # The reference: the pin arrival at which a partition's latest register meets the top's, held
